@@ -1,69 +1,409 @@
 Integration notes
 =================
 
-These notes are for the chip team placing ``scene_convolver``. Ports and registers are in
-`Scene convolver interface`, and the design in `Scene convolver specification`.
+``scene_convolver`` is a hard block for IHP SG13G2. Its L-shaped outline holds the six
+``scatter_tile`` instances in the lower leg, the five SRAMs in the arm and the top's own cells in
+the band between them. It runs on ``clk`` at 140 MHz and ``cfg_clk`` at 70 MHz. Ports and
+registers are in `Scene convolver interface`, and the floorplan, clocking and budgets in `Scene
+convolver specification` (sections Floorplan, Clocks and resets, and Timing budgets).
 
-Clocks
-------
+Figures come from the build that passed sign-off of both levels at commit 555e366, unless another
+run is named. "Top sign-off" is the sign-off of ``scene_convolver`` and "tile sign-off" that of
+``scatter_tile`` on that build. "The fill stage" is the top's clock tree report after fill in the
+same build, and "the timer session" is a timing run of our own on its final database, with the
+flow's constraints and extraction at all three corners. That session gives the same slow and fast
+figures as the fill stage.
 
-``clk`` (140 MHz) and ``cfg_clk`` (70 MHz) must come from one source, with ``cfg_clk`` divided by
-two so that its rising edges fall on every second rising edge of ``clk``, within the skew that the
-block's own tree allows for (0.8 ns). The block times every transfer between them as a synchronous
-path of one ``clk`` period and has no synchronizer. A ``cfg_clk`` that drifts against ``clk`` breaks
-the control port and the scene tables.
+Outline and obstructions
+------------------------
 
-In scan shift both clock pins are driven at 25 MHz from the tester. Flip-flops of the two clocks
-meet only through lockup latches.
+The outline is a polygon with its origin at the south-west corner. The notch at the north-east
+corner, 2,933.28 x 967.68 um, is left to the chip's control subsystem.
 
-Resets
-------
+.. list-table:: Outline corners, counter-clockwise (final DEF and abstract)
+   :header-rows: 1
 
-``rst_n`` and ``cfg_rst_n`` are active low and drive asynchronous clears inside the block, but they
-must be asserted and released on a rising edge of their own clock, as a reset controller with a
-synchronizer on each clock gives. Both edges are timed with an input delay of 3.0 ns. A reset
-asserted at any other time could clear a register of one clock inside the capture window of the
-other, which no timing report would show. Minimum low times are 4 ``clk`` cycles for ``rst_n`` and
-2 ``cfg_clk`` cycles for ``cfg_rst_n``. The effect of each reset alone is in the interface
-document.
+   * - Corner
+     - x (um)
+     - y (um)
+   * - South-west
+     - 0
+     - 0
+   * - South-east
+     - 3,913.44
+     - 0
+   * - East end of the notch
+     - 3,913.44
+     - 929.88
+   * - Inner corner of the notch
+     - 980.16
+     - 929.88
+   * - North end of the notch
+     - 980.16
+     - 1,897.56
+   * - North-west
+     - 0
+     - 1,897.56
 
-The host should not start the sample stream until ``CORE_STATUS.LOADED`` shows that a scene is
-waiting, or until it has decided to run with a zero output.
+The bounding box is 3,913.44 x 1,897.56 um and the block covers 4.59 mm2. The abstract
+(``scene_convolver.lef``) gives the bounding box as its SIZE and the L as a polygon on the OVERLAP
+layer, so a placer that reads the polygon can use the notch. Nothing is obstructed over the notch,
+on any layer. Over the L the abstract blocks the following:
 
-Ports and pins
---------------
+.. list-table:: Obstructions of the abstract over the L
+   :header-rows: 1
+
+   * - Layer
+     - Blocked
+   * - Metal1, Metal2, Metal5
+     - everything
+   * - Metal3
+     - everything but the openings at the pins on the west, east and notch-west edges
+   * - Metal4
+     - everything but the openings at the five pins on the notch's south edge
+   * - TopMetal1
+     - everything but a 5.48 um opening over each supply strap
+   * - TopMetal2
+     - nothing
+
+TopMetal2 is left free for the chip over the whole block, for its grid and for routes across it.
+The block has no shape on TopMetal2 or TopVia2. The abstract asks for no halo. The placement
+blockages inside the block (the channels between tiles and the gaps between back-to-back SRAMs)
+are the block's own and are not in the abstract.
+
+Pins
+----
+
+Every signal pin is a 0.2 x 0.72 um shape on the outline. Positions are pin centres from the
+abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Edge
+     - Layer
+     - Position (um)
      - Budget (from the mean clock arrival at the registers)
-   * - ``s_axis_*``
+   * - ``s_axis_*`` (22 pins)
      - west, at the foot of the arm
+     - Metal3
+     - y 950.04 to 985.32, pitch 1.68
      - input 2.9 ns (ADC capture is adjacent)
-   * - ``m_axis_*``
-     - east end of the lower leg
+   * - ``m_axis_*`` (26)
+     - east, level with tile 5's partial-sum outputs
+     - Metal3
+     - y 403.62 to 445.62, pitch 1.68
      - output 3.2 ns (the DAC interface is across the die)
-   * - ``s_axil_*``
-     - notch, west edge, facing the controller
+   * - ``s_axil_*`` (106)
+     - notch's west edge, facing the controller
+     - Metal3
+     - y 1,656.48 to 1,788.78, pitch 1.26
      - input and output 7.1 ns
-   * - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
-     - notch, south edge
+   * - ``rst_n``, ``cfg_rst_n``, ``clk``, ``cfg_clk``, ``scan_en``
+     - notch's south edge
+     - Metal4
+     - x 1,917.60, 1,927.20, 1,936.80, 1,946.40, 1,956.00
      - resets 3.0 ns
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - ``scan_in`` west, ``scan_out`` east
-     - 10 ns at 40 ns in shift mode
+   * - ``scan_in[3:0]``
+     - west, in the arm
+     - Metal3
+     - y 1,719.90 to 1,724.94, pitch 1.68
+     - 10 ns in shift
+   * - ``scan_out[3:0]``
+     - east
+     - Metal3
+     - y 613.62 to 618.66, pitch 1.68
+     - 10 ns in shift
 
-Every input is budgeted with a ``sg13g2_buf_4`` driver and every output with a 10 fF load.
+Every input is budgeted with a ``sg13g2_buf_4`` driver and every output with a 10 fF load. The
+address bits ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` reach nothing inside the block,
+since the control port ignores them (`Scene convolver interface`, section Registers).
 
 Power
 -----
 
-The block routes signals on Metal1 to Metal5. Its grid is on Metal5 and TopMetal1, and its supply
-pins are the TopMetal1 stripes. TopMetal2 is left to the chip for its own grid, which should drop
-onto every TopMetal1 stripe. The static IR drop budget is 3% per rail for the block, of which the
-block uses 1.5% (the tiles' share) plus 1.5% (the top's share), measured from the TopMetal1 pins.
+The block's supply pins are vertical TopMetal1 straps, and the chip's TopMetal2 grid should drop
+onto every one of them. TopMetal2 runs horizontally in the kit, so its stripes cross all straps.
+Sign-off took every strap as an ideal supply, and its drop figures hold only if each is joined.
+
+.. list-table:: Supply pins (abstract, and the IR check of top sign-off)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Layer and width
+     - TopMetal1, 2.2 um
+   * - Count
+     - VDD 58, VSS 55
+   * - Pitch
+     - 79.44 um for each net, VDD and VSS alternating every 39.72 um (eight pairs to each tile
+       pitch of 635.52 um). The main straps start with VSS at x 47.90 and VDD at x 87.62 (left
+       edges).
+   * - Arm, x 47.90 to 963.66
+     - 24 straps from y 7.34 to 1,890.22
+   * - Lower leg, x 1,001.18 to 3,902.94
+     - 74 straps from y 7.34 to 928.24
+   * - Short straps
+     - a VDD and VSS pair west of tile 0 and in each of the five channels between tiles (y 7.34 to
+       846.94), and three VDD pieces at x 25.44 in the arm's west column. The grid generator added
+       them where no main strap crosses the rows.
+   * - Strap ends
+     - a few VSS straps reach 0.41 um further than the values above
+
+At full load the block takes 186.3 mW at the typical corner (1.20 V, 25 C), which is 155 mA on each
+rail (top sign-off, power on the bench's sustained workload with all 48 scatterers). The six tiles
+take 153.2 mW of it (25.53 mW each, from tile sign-off), the five SRAMs 16.3 mW and the top's own
+cells 16.9 mW. This is an estimate: the activity comes from a simulation without cell delays, so
+glitch power is left out, the SRAMs count by their Liberty model, and only the typical corner was
+analysed.
+
+The specification splits the static drop limit of 3% per rail into 1.5% for the tile, measured
+from its Metal5 stripes, and 1.5% for the top, measured from the TopMetal1 straps. Both levels
+were analysed static, with ideal supplies at their own pins.
+
+.. list-table:: Static IR drop at 1.2 V
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - ``scatter_tile``
+     - 1.5% (18 mV)
+     - 0.253% (3.03 mV)
+     - 0.209% (2.51 mV)
+     - tile sign-off
+   * - ``scene_convolver`` top
+     - 1.5% (18 mV)
+     - 0.125% (1.50 mV)
+     - 0.121% (1.45 mV)
+     - top sign-off
+   * - Block, the two in series
+     - 3% (36 mV)
+     - 0.378% (4.53 mV)
+     - 0.330% (3.96 mV)
+     - sum of the two
+
+The block uses about 13% of its 3% on VDD. The drop in the chip's grid down to the TopMetal1
+straps is not part of these figures.
+
+Clocks
+------
+
+``clk`` (140 MHz) and ``cfg_clk`` (70 MHz) must come from one source, with ``cfg_clk`` divided by
+two so that its rising edges fall on every second rising edge of ``clk``. Either phase of the
+divider serves. The block times every transfer between the two clocks as a synchronous path of one
+``clk`` period and has no synchronizer, so a ``cfg_clk`` that drifts against ``clk`` breaks the
+control port and the scene tables.
+
+The two clock pins must be driven in phase. The margin is the worst hold slack between the two
+clocks' registers, at the fast corner in the timer session: 0.140 ns from ``clk`` to ``cfg_clk``
+and 0.185 ns from ``cfg_clk`` to ``clk``. So ``cfg_clk`` may reach its pin at most 0.14 ns after
+``clk`` and at most 0.18 ns before it, beyond the 0.05 ns hold uncertainty that the constraints
+already hold. Setup between the clocks leaves at least 2.88 ns and does not bind.
+
+The chip balances its tree against the block's insertion delay, from each clock pin to the
+registers. The range counts the tiles' registers through the tile's timing model, and the means
+are over the top's own flip-flops. Inside the block ``cfg_clk`` is balanced to the mean of ``clk``.
+
+.. list-table:: Insertion delay from the clock pins (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, all registers
+     - ``clk``, mean
+     - ``cfg_clk`` (mean)
+     - Sign-off means, ``clk`` and ``cfg_clk``
+     - Run
+   * - Slow, 1.08 V, 125 C
+     - 2.050 to 2.293
+     - 2.153
+     - 2.164 to 2.172 (2.168)
+     - 2.189, 2.175
+     - fill stage
+   * - Typical, 1.20 V, 25 C
+     - 1.282 to 1.412
+     - 1.340
+     - 1.339 to 1.344 (1.341)
+     - 1.381, 1.358
+     - timer session
+   * - Fast, 1.32 V, -40 C
+     - 0.859 to 0.933
+     - 0.894
+     - 0.889 to 0.893 (0.891)
+     - 0.937, 0.913
+     - fill stage
+
+The sign-off means come from top sign-off's own timing run and read 0.01 to 0.04 ns later.
+
+The Liberty view of each corner gives both pins' insertion delay as minimum and maximum clock
+tree paths, for a tree builder that reads them.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are active low and drive asynchronous clears inside the block, but they
+must be asserted and released on a rising edge of their own clock, as a reset controller with a
+synchronizer on each clock gives. The release is timed by recovery and removal against an input
+delay of 3.0 ns. The assertion acts through the flip-flops' clear arcs, which neither sign-off nor
+our own timing checks time (`Verification`, section What is not checked), so the edge rule above
+is all that guards it. A reset asserted at any other time could clear a register of one clock
+inside the capture window of the other, which no timing report would show. Minimum low times are
+4 ``clk`` cycles for ``rst_n`` and 2 ``cfg_clk`` cycles for ``cfg_rst_n``. The effect of each
+reset alone is in `Scene convolver interface`, section Effects of each reset alone.
+
+The host should not start the sample stream until ``CORE_STATUS.LOADED`` shows that a scene is
+waiting, or until it has decided to run with a zero output.
+
+Scan
+----
+
+The block has four chains from ``scan_in[3:0]`` on the west edge to ``scan_out[3:0]`` on the east
+edge. Each runs through the control channel's ``cfg_clk`` flip-flops, a lockup latch, the ``clk``
+flip-flops of the arm and the band, a lockup latch, the six tiles (each tile's part ends in a
+lockup latch of its own), the output strip and a last lockup latch.
+
+.. list-table:: Flip-flops in each chain (top's stitch log, shift simulation of the placed block)
+   :header-rows: 1
+
+   * - Chain
+     - Top, ``cfg_clk``
+     - Top, ``clk``
+     - Each tile
+     - Output strip
+     - Total
+     - Lockup latches
+   * - 0, 1, 2
+     - 24
+     - 344
+     - 549
+     - 49
+     - 3,711
+     - 9
+   * - 3
+     - 21
+     - 344
+     - 546
+     - 48
+     - 3,689
+     - 9
+
+The chains hold 14,822 flip-flops and 36 lockup latches, 12 in the top and 4 in each tile (top and
+tile sign-off, listed latches). The shift simulation of the placed netlist passed on all four
+chains (`Verification`, section Scan shift).
+
+Shift runs at 25 MHz on both clock pins, driven from one edge. The shift constraints give the
+tester 10 ns outside the block on ``scan_in`` and ``scan_out``. Every chain leaves through a
+lockup latch, so ``scan_out`` changes after the falling edge of ``clk``. Top sign-off of the shift
+mode leaves 9.106 ns of setup slack at slow and 0.092 ns of hold slack at fast. A load of the
+longest chain takes 3,711 shift cycles, 148.4 us.
+
+``scan_en`` is held constant in both modes by case analysis, so its net to the scan flip-flops and
+clock gates is not timed. The tester should switch it with the clocks stopped. No capture patterns
+have been generated for the block, so its fault coverage is not known.
+
+Memory test
+-----------
+
+The five SRAMs, three ``RM_IHPSG13_2P_256x32_c2_bm_bist`` for the delay line and two
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` for the scene tables, have their BIST ports tied off in their
+wrappers (BIST enable low, every BIST input zero). The block has no memory BIST and no direct test
+access to the macros. In production they can be tested through the functional paths:
+
+- Scene tables. The host writes and reads back every bit of the inactive table through the table
+  window at 0x800 to 0xFFF, with any pattern and every byte strobe (`Scene convolver interface`,
+  sections Registers, and Scene table and records). After a commit and a swap at a chirp start
+  the other table is the inactive one, so both tables can be tested over AXI4-Lite.
+- Delay line. Every sample is written into all three copies, and tile ``2j`` reads copy ``j`` on
+  port B and tile ``2j + 1`` on port A. The host cannot read the delay line, but a scene with one
+  scatterer on one tile (gain 255, tap 0, zero increment and offset, fraction 0, output shift 7,
+  every other gain 0) returns each input sample, scaled, at the programmed delay, and the
+  reference model gives the expected output. At any one delay the write pointer passes every word
+  within 256 samples, once the fill count has passed the delay. Longer delays test longer
+  retention. Six such scenes, one for each tile, cover both ports of all three copies. Bits 31:20
+  of each word are never written, and cannot be tested.
+
+No march test of the SRAMs has been written or run. The benches use the tables and the delay line
+only as far as the interface cases need.
+
+Scan does not test the SRAM arrays. It also leaves the shadow logic around each macro untested:
+the cells between the flip-flops and the SRAM inputs (address, data, enables and bit masks, with
+their hold buffers) have no load but the macro, so scan cannot observe them, and in capture the
+SRAM outputs are not controlled, so the read registers at the data outputs capture unknown values.
+The functional tests above cover these paths together with the arrays.
+
+Antennas
+--------
+
+The abstract carries antenna figures on every pin that reaches a cell, so the chip's router can
+check its own wires to the block:
+
+- Gate area on 92 of the 96 inputs, 0.109 to 4.352 um2 (``rst_n`` the largest), with the maximum
+  area ratios. The four unread address bits carry no antenna figure at all.
+- Diffusion area on all 71 outputs, 0.677 to 2.827 um2.
+- Partial metal area on 162 of the 167 signal pins (all but the four unread bits and
+  ``cfg_rst_n``), up to 7.341 um2 on Metal4 (``scan_en``).
+
+The block puts no diode at its own ports, so a long chip wire to an input may need a diode on the
+chip's side. Inside, the top placed 376 diodes before global routing (its global route log): 262
+just outside the tiles' input pins and 114 beside the top's cells that the tiles drive. The 560
+chain-hop inputs between neighbouring tiles have about 20 um of Metal3 and no diode. Top sign-off
+found no net that breaks an antenna rule, and neither did the tile's.
+
+Metal fill and density
+----------------------
+
+Neither level carries metal fill. The fill stage places filler cells in the row gaps only, and the
+GDS has no fill shapes. Sign-off ran the kit's KLayout deck (862 rules on the top) without its
+density rules, since neither sign-off configuration turns them on, and both levels' DRC reports
+"density was not checked". The top's DRC also took the tiles (checked at tile sign-off) and the
+kit's SRAMs as black boxes.
+
+The chip must therefore fill the block, on Metal1 to TopMetal1 inside the L, and check density on
+the chip. Fill adds wire capacitance that no timing or extraction of the block included. The
+block's smallest slack is +0.080 ns of setup at slow (top sign-off), so the filled layout should be
+timed again.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Spare cells are being added to both levels for a late fix by a metal-only change, and the build
+signed off at 555e366 has none yet. They are named ``spare_*`` and are a mix of inverters, NAND and
+NOR gates, multiplexers, buffers and scan flip-flops, about 1% of each level's cells, spread evenly
+over the rows, with their inputs tied.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - Level
+     - Spare cells
+     - Share of the level's cells
+     - Masters
+     - Spacing
+   * - ``scatter_tile`` (each of six)
+     - (to be filled from the release build)
+     - (to be filled from the release build)
+     - (to be filled from the release build)
+     - (to be filled from the release build)
+   * - ``scene_convolver`` top
+     - (to be filled from the release build)
+     - (to be filled from the release build)
+     - (to be filled from the release build)
+     - (to be filled from the release build)
+
+Inputs are tied by (to be filled from the release build). The spare flip-flops' clock, reset and
+scan pins are connected as follows: (to be filled from the release build).
+
+A metal-only change picks the nearest spare of the kind it needs, cuts its inputs from their tie
+and wires them and its output to the logic, on the level's own routing layers (Metal2 to Metal5 in
+the top, Metal2 to Metal4 in the tile). The cells and base layers stay as they are. The level is
+then extracted, timed and signed off again, and the GDS and views are released anew. A change in
+the tile changes its one master, so all six instances get it, and the top's GDS is merged and
+signed off again with it. The outline, the pins and the TopMetal1 straps do not move, so the
+chip's floorplan and TopMetal2 grid stay. The chip's fill must be redone where the block's metal
+changed.
 
 Hand-off views
 --------------
