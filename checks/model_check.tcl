@@ -1,4 +1,4 @@
-# The tile's timing views held to its extracted layout, arc by arc
+# A level's timing views held to its extracted layout, arc by arc
 
 source $::env(LEVEL_SETTINGS)
 set build $::env(BUILD_DIR)
@@ -10,7 +10,7 @@ set arcs_file $out/${design}_${corner}_$condition.arcs
 file mkdir $out
 
 # Conditions: ideal inputs, as the views are written, and a buffer on every input, as the
-# tile's SDC has it, which brings the slew axes of the tables into play
+# level's SDC has it, which brings the slew axes of the tables into play
 switch $condition {
     views   { set ::sdc_without_drivers 1 }
     drivers { set ::sdc_without_drivers 0 }
@@ -22,7 +22,8 @@ foreach lib [dict get $corner_libs $corner] {
     read_liberty $lib
 }
 
-# Extracted tile, or one instance of its view in a harness with the same ports
+# Extracted level (for the top, with the Liberty of its blocks and macros), or one instance of
+# its view in a harness with the same ports
 if {$side eq "extracted"} {
     read_verilog $build/handoff/$design.v
     link_design $design
@@ -100,19 +101,45 @@ if {$side eq "extracted"} {
 }
 
 # Arcs as a Liberty view states them: no uncertainty, no port delays, every input at the
-# rising clock edge. The derates stay, because the view's checks carry the tile's own
+# rising clock edge. The derates stay, because the view's checks carry the level's own
 # derates while its delays take those of the level above, which are the same.
-set clock [lindex [all_clocks] 0]
-set period [get_property $clock period]
-set clock_ports [lmap source [get_property $clock sources] { get_full_name $source }]
+set clocks [all_clocks]
+set clock_ports {}
+set clock_edges [dict create]
+foreach clock $clocks {
+    lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
+    dict set clock_edges [get_name $clock] [lmap edge [$clock waveform] { sta::time_sta_ui $edge }]
+}
 
 # A constant input (the scan enable under case analysis) has no arc, only a zero slack
 set data_inputs [lmap port [all_inputs] {
     expr {[get_full_name $port] in $clock_ports || [sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1} \
         ? [continue] : $port}
 }]
-set_clock_uncertainty 0 $clock
-unset_input_delay $data_inputs
+
+# Each input's budget is replaced by a zero delay of the same clock, which its paths name.
+# A budget with a reference pin can't be unset, only replaced, because OpenSTA fails some
+# time after such a delay is deleted. An input that starts no path (an unread address bit of
+# the top) has no arc, although OpenSTA gives its port a finite slack.
+set input_clocks [dict create]
+set data_inputs [lmap port $data_inputs {
+    set paths [find_timing_paths -from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        puts "model check: [get_full_name $port] starts no timed path"
+        continue
+    }
+    dict set input_clocks [get_full_name $port] \
+        [lsort -unique [lmap path $paths { get_name [get_property $path startpoint_clock] }]]
+    set port
+}]
+set_clock_uncertainty 0 $clocks
+foreach port $data_inputs {
+    foreach clock $clocks {
+        if {[get_name $clock] in [dict get $input_clocks [get_full_name $port]]} {
+            set_input_delay 0 -clock $clock $port
+        }
+    }
+}
 unset_output_delay [all_outputs]
 set arcs [dict create]
 
@@ -126,11 +153,14 @@ foreach port [all_outputs] {
             -> from edge rise_early rise_late fall_early fall_late]} {
             error "model check: unparsed arrival at $name: $line"
         }
-        set edge_time [expr {$edge eq "^" ? 0.0 : $period / 2}]
+        if {![dict exists $clock_edges $from]} {
+            error "model check: arrival at $name from $from, which is no clock"
+        }
+        set edge_time [lindex [dict get $clock_edges $from] [expr {$edge eq "^" ? 0 : 1}]]
         foreach {transition value} [list rise $rise_early rise $rise_late fall $fall_early fall $fall_late] \
                 timing {early late early late} {
             if {[string is double -strict $value] && abs($value) < 1e6} {
-                dict set arcs "$name clock [expr {$edge eq "^" ? "rise" : "fall"}] to output $transition, $timing" \
+                dict set arcs "$name $from [expr {$edge eq "^" ? "rise" : "fall"}] to output $transition, $timing" \
                     [expr {$value - $edge_time}]
                 set found 1
             }
@@ -143,19 +173,40 @@ foreach port [all_outputs] {
 
 # Setup and hold at each input against the rising edge: with no delay at the input, the
 # setup constraint is the period less the setup slack, and the hold constraint the
-# negative hold slack
-set_input_delay 0 -clock $clock $data_inputs
+# negative hold slack. With several clocks every input is launched by each of them, and only
+# the paths from one clock to its own registers are kept at a time, so that an input gets an
+# arc for each clock that captures it, as the view relates each check to one clock pin.
 foreach port $data_inputs {
-    set name [get_full_name $port]
-    foreach transition {rise fall} {
-        set slack [get_property $port slack_max_$transition]
-        if {abs($slack) < 1e6} {
-            dict set arcs "$name setup, input $transition" [expr {$period - $slack}]
+    foreach clock $clocks {
+        if {[get_name $clock] ni [dict get $input_clocks [get_full_name $port]]} {
+            set_input_delay 0 -clock $clock -add_delay $port
         }
-        set slack [get_property $port slack_min_$transition]
-        if {abs($slack) < 1e6} {
-            dict set arcs "$name hold, input $transition" [expr {-$slack}]
+    }
+}
+foreach clock $clocks {
+    set clock_name [get_name $clock]
+    set period [get_property $clock period]
+    set others [lsearch -all -inline -not -exact $clocks $clock]
+    if {[llength $others]} {
+        set_false_path -from $others
+        set_false_path -to $others
+    }
+    foreach port $data_inputs {
+        set name [get_full_name $port]
+        foreach transition {rise fall} {
+            set slack [get_property $port slack_max_$transition]
+            if {abs($slack) < 1e6} {
+                dict set arcs "$name setup to $clock_name, input $transition" [expr {$period - $slack}]
+            }
+            set slack [get_property $port slack_min_$transition]
+            if {abs($slack) < 1e6} {
+                dict set arcs "$name hold to $clock_name, input $transition" [expr {-$slack}]
+            }
         }
+    }
+    if {[llength $others]} {
+        unset_path_exceptions -from $others
+        unset_path_exceptions -to $others
     }
 }
 
@@ -164,7 +215,7 @@ if {$side eq "extracted"} {
     set channel [open $arcs_file w]
     puts $channel $arcs
     close $channel
-    puts "model check: $corner $condition, [dict size $arcs] arcs of the extracted tile in $arcs_file"
+    puts "model check: $corner $condition, [dict size $arcs] arcs of the extracted $design in $arcs_file"
     exit 0
 }
 
@@ -177,7 +228,7 @@ set failed 0
 set rows {}
 foreach name [lsort -unique [concat [dict keys $extracted] [dict keys $arcs]]] {
     if {![dict exists $arcs $name]} {
-        puts "FAIL  $corner $condition: $name is in the extracted tile only"
+        puts "FAIL  $corner $condition: $name is in the extracted $design only"
         incr failed
         continue
     }
@@ -199,7 +250,7 @@ foreach name [lsort -unique [concat [dict keys $extracted] [dict keys $arcs]]] {
 }
 set report $out/${design}_${corner}_$condition.report
 set channel [open $report w]
-puts "model check: $corner $condition, worst arcs (view against extracted tile, ns; all in $report)"
+puts "model check: $corner $condition, worst arcs (view against extracted $design, ns; all in $report)"
 set shown 0
 foreach row [lsort -real -decreasing -index 0 $rows] {
     lassign $row ratio name reference value difference limit

@@ -1,4 +1,4 @@
-# Own timing checks: the tile's views against its extracted layout, and the block timed flat
+# Own timing checks: each level's views against its extracted layout, and the block timed flat
 
 include tools/timer.mk
 
@@ -6,47 +6,59 @@ TIMING_OUT := $(BUILD)/timing_checks
 MODEL_CHECK_OUT := $(TIMING_OUT)/model_check
 MODEL_CHECK_CORNERS := slow typical fast
 MODEL_CHECK_CONDITIONS := views drivers
-MODEL_CHECK_INPUTS := $(BUILD)/scatter_tile/handoff/scatter_tile_func.sdc \
-	$(foreach corner,$(MODEL_CHECK_CORNERS),$(BUILD)/scatter_tile/views/scatter_tile_$(corner).lib)
 
-.PHONY: scatter_tile-model-check scatter_tile-model-check-fault
+# The planted fault of each level: the setup table of one input moved by 100 ps in a copy of
+# the slow view, and the arc that must then fail. The top's input is on cfg_clk, its second clock.
+scatter_tile_MODEL_CHECK_FAULT := feed_start setup_rising rise_constraint
+scatter_tile_MODEL_CHECK_FAULT_ARC := feed_start setup to clk, input rise
+scene_convolver_MODEL_CHECK_FAULT := s_axil_awvalid setup_rising rise_constraint
+scene_convolver_MODEL_CHECK_FAULT_ARC := s_axil_awvalid setup to cfg_clk, input rise
 
-# One session of the model check: output folder, corner, condition, side and further settings
-model_check = env LEVEL_SETTINGS=$(scatter_tile_SETTINGS) BUILD_DIR=$(BUILD)/scatter_tile CHECK_OUT=$(1) \
-	MODEL_CHECK_CORNER=$(2) MODEL_CHECK_CONDITION=$(3) MODEL_CHECK_SIDE=$(4) $(5) $(TIMER) checks/model_check.tcl
+# One session of the model check: level, output folder, corner, condition, side and further settings
+model_check = env LEVEL_SETTINGS=$($(1)_SETTINGS) BUILD_DIR=$(BUILD)/$(1) CHECK_OUT=$(2) \
+	MODEL_CHECK_CORNER=$(3) MODEL_CHECK_CONDITION=$(4) MODEL_CHECK_SIDE=$(5) $(6) $(TIMER) checks/model_check.tcl
+
+# The top's extracted side reads the tile's views and the SRAMs' Liberty with its own SPEF, as
+# its views were written
+define model_check_rules
+$(1)_MODEL_CHECK_OUT := $(MODEL_CHECK_OUT)/$(1)
+$(1)_MODEL_CHECK_INPUTS := $(BUILD)/$(1)/handoff/$(1)_func.sdc \
+	$$(foreach corner,$(MODEL_CHECK_CORNERS),$(BUILD)/$(1)/views/$(1)_$$(corner).lib)
+.PHONY: $(1)-model-check $(1)-model-check-fault
 
 # Every corner under both conditions; the view's session compares and gives the verdict
-scatter_tile-model-check: $(MODEL_CHECK_INPUTS)
-	@mkdir -p $(MODEL_CHECK_OUT)
+$(1)-model-check: $$($(1)_MODEL_CHECK_INPUTS)
+	@mkdir -p $$($(1)_MODEL_CHECK_OUT)
 	@failed=0; \
 	for corner in $(MODEL_CHECK_CORNERS); do for condition in $(MODEL_CHECK_CONDITIONS); do \
-		log=$(MODEL_CHECK_OUT)/$$corner-$$condition; \
-		rm -f $(MODEL_CHECK_OUT)/scatter_tile_$${corner}_$$condition.arcs; \
-		if ! $(call model_check,$(MODEL_CHECK_OUT),$$corner,$$condition,extracted) > $$log-extracted.log 2>&1; then \
-			tail -n 5 $$log-extracted.log; echo "model check: $$corner $$condition, the extracted tile was not timed"; \
+		log=$$($(1)_MODEL_CHECK_OUT)/$$$$corner-$$$$condition; \
+		rm -f $$($(1)_MODEL_CHECK_OUT)/$(1)_$$$${corner}_$$$$condition.arcs; \
+		if ! $$(call model_check,$(1),$$($(1)_MODEL_CHECK_OUT),$$$$corner,$$$$condition,extracted) > $$$$log-extracted.log 2>&1; then \
+			tail -n 5 $$$$log-extracted.log; echo "model check: $$$$corner $$$$condition, the extracted $(1) was not timed"; \
 			failed=1; continue; \
 		fi; \
-		$(call model_check,$(MODEL_CHECK_OUT),$$corner,$$condition,liberty) > $$log.log 2>&1 || failed=1; \
-		grep -h "^PASS\|^FAIL\|^model check:" $$log.log || { tail -n 5 $$log.log; failed=1; }; \
-	done; done; exit $$failed
+		$$(call model_check,$(1),$$($(1)_MODEL_CHECK_OUT),$$$$corner,$$$$condition,liberty) > $$$$log.log 2>&1 || failed=1; \
+		grep -h "^PASS\|^FAIL\|^model check:" $$$$log.log || { tail -n 5 $$$$log.log; failed=1; }; \
+	done; done; exit $$$$failed
 
-# The check is seen to fail on a copy of the slow view whose setup at feed_start is 100 ps late
-MODEL_CHECK_FAULT := feed_start setup_rising rise_constraint
-scatter_tile-model-check-fault: $(MODEL_CHECK_INPUTS)
-	@mkdir -p $(MODEL_CHECK_OUT)/fault
-	@rm -f $(MODEL_CHECK_OUT)/fault/scatter_tile_slow_views.arcs
-	@$(call model_check,$(MODEL_CHECK_OUT)/fault,slow,views,extracted) > $(MODEL_CHECK_OUT)/fault/extracted.log 2>&1 \
-		|| { tail -n 5 $(MODEL_CHECK_OUT)/fault/extracted.log; echo "model check fault: the extracted tile was not timed"; exit 1; }
-	@if $(call model_check,$(MODEL_CHECK_OUT)/fault,slow,views,liberty,MODEL_CHECK_FAULT="$(MODEL_CHECK_FAULT)") \
-		> $(MODEL_CHECK_OUT)/fault/liberty.log 2>&1; then \
-		echo "model check fault: the check passed a view with a moved arc"; exit 1; \
+# The check is seen to fail on the level's planted fault, and to name the moved arc
+$(1)-model-check-fault: $$($(1)_MODEL_CHECK_INPUTS)
+	@mkdir -p $$($(1)_MODEL_CHECK_OUT)/fault
+	@rm -f $$($(1)_MODEL_CHECK_OUT)/fault/$(1)_slow_views.arcs
+	@$$(call model_check,$(1),$$($(1)_MODEL_CHECK_OUT)/fault,slow,views,extracted) > $$($(1)_MODEL_CHECK_OUT)/fault/extracted.log 2>&1 \
+		|| { tail -n 5 $$($(1)_MODEL_CHECK_OUT)/fault/extracted.log; echo "model check fault: the extracted $(1) was not timed"; exit 1; }
+	@if $$(call model_check,$(1),$$($(1)_MODEL_CHECK_OUT)/fault,slow,views,liberty,MODEL_CHECK_FAULT="$$($(1)_MODEL_CHECK_FAULT)") \
+		> $$($(1)_MODEL_CHECK_OUT)/fault/liberty.log 2>&1; then \
+		echo "model check fault: the check passed a view of $(1) with a moved arc"; exit 1; \
 	fi
-	@grep -q "^model check: fault planted" $(MODEL_CHECK_OUT)/fault/liberty.log \
-		|| { tail -n 5 $(MODEL_CHECK_OUT)/fault/liberty.log; echo "model check fault: not planted"; exit 1; }
-	@grep -h "^FAIL" $(MODEL_CHECK_OUT)/fault/liberty.log
-	@grep -q "^FAIL  feed_start setup, input rise " $(MODEL_CHECK_OUT)/fault/liberty.log \
+	@grep -q "^model check: fault planted" $$($(1)_MODEL_CHECK_OUT)/fault/liberty.log \
+		|| { tail -n 5 $$($(1)_MODEL_CHECK_OUT)/fault/liberty.log; echo "model check fault: not planted"; exit 1; }
+	@grep -h "^FAIL" $$($(1)_MODEL_CHECK_OUT)/fault/liberty.log
+	@grep -q "^FAIL  $$($(1)_MODEL_CHECK_FAULT_ARC) " $$($(1)_MODEL_CHECK_OUT)/fault/liberty.log \
 		|| { echo "model check fault: the check failed without naming the moved arc"; exit 1; }
-	@echo "model check fault: caught at feed_start setup, input rise"
+	@echo "model check fault: caught at $$($(1)_MODEL_CHECK_FAULT_ARC)"
+endef
+$(foreach level,scatter_tile scene_convolver,$(eval $(call model_check_rules,$(level))))
 
 # Flat timing of the block at slow and fast: the model-based run first, then the flat one,
 # which compares
