@@ -12,10 +12,11 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] scatter_tile_common.tcl]
 
 # Scan ports
-# The scan input reaches only scan data pins, which are ignored while scan_en is low. The
-# scan output leaves a lockup latch that opens at the falling edge, so its budget is the
-# part of the period left after that edge.
-set_input_delay {*}$outside -max 1.61 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -0.51 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2.0 [get_ports {scan_out[*]}]
+# The scan hop leaves a lockup latch that opens at the falling edge and ends at the next tile's
+# first flip-flop on the following rising edge, so it has half a period. The launching tile gets
+# 1.0 ns after the falling edge, and the receiving tile the rest after uncertainty, pin spread
+# and unshared OCV (specification, Timing budgets).
+set_input_delay {*}$outside -max 5.181 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 2.961 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 2.371 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -0.10 [get_ports {scan_out[*]}]

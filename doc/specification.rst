@@ -264,7 +264,8 @@ gated by the period token, shadow registers by the chain strobe, and active para
 apply strobes. The transport pipeline is not gated.
 
 Scan is full. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
-location after the first global placement. Each tile has four chains from ``scan_in`` on its west
+location after the first global placement. Detailed placement moves them again, so each run of
+flip-flops between two chain elements is walked once more on the legal placement. Each tile has four chains from ``scan_in`` on its west
 edge to ``scan_out`` on its east edge, each leaving through a lockup latch so that the hop to the
 next tile has half a cycle of hold margin in shift. The block's four chains run from ``scan_in``
 through the arm, the six tiles and the output stage to ``scan_out``. Flip-flops of ``clk`` and
@@ -309,6 +310,36 @@ pads its own inputs. The top must keep the spread of the tile clock pins within 
 unshared trunk within 1.9 ns. The feeder stream comes from a top register right above the feed
 pins and ends in a tile input register, so it gets an input delay of 3.0 ns and the same -0.51 ns
 for hold.
+
+The scan hop between tiles has only half a period. It leaves the launching tile's lockup latch,
+which opens at the falling edge, and ends at the first flip-flop of the next tile on the following
+rising edge. The functional mode times it as well, because the tile's timing model keeps its scan
+arcs, so we budget it from the same terms:
+
+.. list-table:: Scan hop, setup (half of the ``clk`` period, 3.571 ns)
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - Launching tile, falling edge to output pin through the lockup latch
+     - 1.00
+   * - Setup uncertainty
+     - 0.20
+   * - Spread of the six tile clock pins
+     - 0.15
+   * - 5% OCV on the two tile trees
+     - 0.27
+   * - 5% OCV on the unshared part of the top's trunk
+     - 0.19
+   * - Receiving tile, input pin to flip-flop
+     - 1.761
+
+In the functional mode the tile's constraints therefore set an output delay of 2.371 ns on
+``scan_out`` (7.142 - 3.571 - 1.0 - 0.2) and an input delay of 5.181 ns on ``scan_in``
+(3.571 + 1.0 + 0.61). A scan input changes no earlier than the falling edge less the same 0.61 ns,
+so its hold budget is an input delay of 2.961 ns, and the tile needs no padding there. The earlier
+budgets (2.0 ns out, 1.61 ns in) added up to more than the half period, so the tile could pass
+while the top failed. In the shift mode the scan ports keep a quarter of the 40 ns period outside.
 
 Every control-port output comes from a register, and no input reaches an output in the same cycle,
 since the budgets of 7.1 ns in and 7.1 ns out leave no time for it. The block's port budgets are
@@ -392,7 +423,7 @@ It routes signals on Metal2 to Metal4. Its grid is the Metal1 rails, vertical Me
 cross them (a 1.6 um pair every 120 um, about 4% of the Metal4 tracks), and horizontal Metal5
 stripes (2.2 um every 50.4 um) that are its supply pins. Metal1 and Metal5 are both horizontal, so
 without the Metal4 straps most rails would reach no stripe. The top routes Metal1 to Metal5. Its
-grid is the Metal1 rails and TopMetal1 straps (2.2 um, VDD and VSS every 75.12 um, centred on each
+grid is the Metal1 rails and TopMetal1 straps (2.2 um, VDD and VSS every 79.44 um, eight pairs a tile pitch, centred on each
 tile so that no strap lands in a channel), joined to the tiles' Metal5 stripes by vias only, and a
 Metal5 macro grid over each SRAM's Metal4 supply pins. TopMetal2 belongs to the chip.
 
@@ -400,6 +431,44 @@ Scan chains run, each of the four, from ``scan_in`` on the west edge through the
 flip-flops of the control channel, a lockup latch, the ``clk`` flip-flops of the arm and band, a
 lockup latch, the six tiles, the output strip's flip-flops and a last lockup latch to ``scan_out``
 on the east edge.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a late logic fix by a metal-only change. They are placed after
+detailed placement's first pass and before the clock tree, in groups of eight: two inverters
+(``sg13g2_inv_2``), two NAND gates (``sg13g2_nand2_2``), a NOR gate (``sg13g2_nor2_2``), a
+multiplexer (``sg13g2_mux2_2``), a buffer (``sg13g2_buf_4``) and a scan flip-flop
+(``sg13g2_sdfrbpq_1``). The groups sit on an even grid over the rows that standard cells may use,
+so a fix finds a group within about one grid pitch of any point. Every input is tied low by tie
+cells of the group (``sg13g2_tielo``, eight inputs each), which also holds the flip-flop in reset.
+The flip-flop's clock pin is on ``clk``, so it is already clocked by the tree, and a fix needs only
+its data and reset pins. The gates and tie cells are marked do-not-touch, so no repair or later
+stage moves them off their inputs; the flip-flops are left free, because the tree builder stops on
+a register it may not touch. Spare flip-flops are on no scan chain.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Tie cells
+     - Grid pitch
+   * - ``scatter_tile``
+     - 24
+     - 192
+     - 48
+     - about 144 um, over the whole core
+   * - ``scene_convolver``
+     - 16
+     - 128
+     - 32
+     - about 202 um, over the band, the arm and the output strip
+
+Each spare is named ``spare_GG_KIND_N`` (group ``GG``, for example ``spare_07_nand2_2_1``), and its
+tie cells ``spare_GG_tie_N``, so a later change can list them all as ``spare_*``. They are about 1%
+of each level's placed cells and are counted apart from the design's cells.
 
 Sizes
 -----

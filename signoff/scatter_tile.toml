@@ -2,10 +2,14 @@
 include = "signoff/scatter_tile.limits.toml"
 design = "designs/scatter_tile.json"
 
+# Build folder, for a trial run on another build: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/scatter_tile/synth.v"
-def = "build/scatter_tile/final.def"
-gds = "build/scatter_tile/final.gds"
+synth = "$build/scatter_tile/synth.v"
+def = "$build/scatter_tile/final.def"
+gds = "$build/scatter_tile/final.gds"
 
 # The SRAMs of the top, which the top-level bench around the tile simulates
 [[macro]]
@@ -52,16 +56,17 @@ input_ns = [-0.51, 3.0]
 name = "rst_n"
 input_ns = [0.0, 3.0]
 
+# The scan hop between tiles has half a period: it leaves a lockup latch that opens on the
+# falling edge (specification, Timing budgets, scan hop)
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.51, 1.61]
+input_ns = [2.961, 5.181]
 
-# The scan outputs leave through lockup latches that open on the falling edge
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.10, 2.0]
+output_ns = [-0.10, 2.371]
 
 # Shift at 40 ns: the scan ports get a quarter of the period outside
 [[timing.port]]

@@ -6,10 +6,14 @@ patience = 3
 # cfg_clk is clk divided by two from one source: its edges fall on every second edge of clk
 related_clocks = [["clk", "cfg_clk"]]
 
+# Build folder, for a trial run on another build: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/scene_convolver/synth.v"
-def = "build/scene_convolver/final.def"
-gds = "build/scene_convolver/final.gds"
+synth = "$build/scene_convolver/synth.v"
+def = "$build/scene_convolver/final.def"
+gds = "$build/scene_convolver/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +25,9 @@ sdc = ["constraints/scene_convolver_shift.sdc"]
 
 [[macro]]
 name = "scatter_tile"
-lef = "build/scatter_tile/views/scatter_tile.lef"
-gds = "build/scatter_tile/final.gds"
-lib = { slow = "build/scatter_tile/views/scatter_tile_slow.lib", typical = "build/scatter_tile/views/scatter_tile_typical.lib", fast = "build/scatter_tile/views/scatter_tile_fast.lib" }
+lef = "$build/scatter_tile/views/scatter_tile.lef"
+gds = "$build/scatter_tile/final.gds"
+lib = { slow = "$build/scatter_tile/views/scatter_tile_slow.lib", typical = "$build/scatter_tile/views/scatter_tile_typical.lib", fast = "$build/scatter_tile/views/scatter_tile_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
