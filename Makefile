@@ -12,9 +12,9 @@ export NUM_THREADS
 help:
 	@echo "Targets of each level (LEVEL = $(LEVELS)):"
 	@echo "  LEVEL-synth LEVEL-floorplan LEVEL-global-place LEVEL-place LEVEL-views LEVEL-image LEVEL-guards LEVEL-ci"
-	@echo "  LEVEL-cts LEVEL-global-route LEVEL-route LEVEL-fill LEVEL-gds LEVEL-handoff LEVEL-final-image"
+	@echo "  LEVEL-cts LEVEL-global-route LEVEL-route LEVEL-eco LEVEL-fill LEVEL-gds LEVEL-handoff LEVEL-final-image"
 	@echo "Short names for the tile: tile-synth tile-floorplan tile-place tile-views tile-image tile-guards tile-ci"
-	@echo "  tile-cts tile-global-route tile-route tile-fill tile-gds tile-handoff tile-final-image"
+	@echo "  tile-cts tile-global-route tile-route tile-eco tile-fill tile-gds tile-handoff tile-final-image"
 
 include tools/tools.mk
 
@@ -33,6 +33,7 @@ stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
 
 COMMON_SCRIPTS := flow/common/lib.tcl
 ROUTED_SCRIPTS := flow/common/clock_tree.tcl flow/common/parasitics.tcl
+PLACE_SCRIPTS := flow/common/spare_cells.tcl flow/common/scan_order.tcl flow/common/scan_walk.tcl
 
 # The GDS merge runs in KLayout, with the kit's technology for the layer map
 STREAM = klayout -b -zz -r
@@ -44,7 +45,7 @@ $(BUILD)/$(1)/$(2).odb: $(call stamp,flow/common/$(3).tcl $(COMMON_SCRIPTS) $($(
 	@mkdir -p $(BUILD)/$(1)/logs
 	@env $$($(1)_ENV) $(LAYOUT) flow/common/$(3).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
-	@grep -h "^floorplan:\|^scan:\|^timing:\|^supplies:\|^macros:\|^clock tree:\|^route:\|^fill:" $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -h "^floorplan:\|^scan:\|^timing:\|^supplies:\|^macros:\|^clock tree:\|^route:\|^fill:\|^eco:\|^spares:" $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 define level_rules
@@ -71,17 +72,18 @@ $$(eval $$(call layout_stage,$(1),3_scan,scan_swap,$(BUILD)/$(1)/2_floorplan.odb
 $$(eval $$(call layout_stage,$(1),4_pins,pins,$(BUILD)/$(1)/3_scan.odb))
 $$(eval $$(call layout_stage,$(1),5_grid,grid,$(BUILD)/$(1)/4_pins.odb))
 $$(eval $$(call layout_stage,$(1),6_global_place,global_place,$(BUILD)/$(1)/5_grid.odb))
-$$(eval $$(call layout_stage,$(1),7_scan_chains,scan_stitch,$(BUILD)/$(1)/6_global_place.odb))
+$$(eval $$(call layout_stage,$(1),7_scan_chains,scan_stitch,$(BUILD)/$(1)/6_global_place.odb flow/common/scan_walk.tcl))
 $$(eval $$(call layout_stage,$(1),8_repair,repair,$(BUILD)/$(1)/7_scan_chains.odb))
-$$(eval $$(call layout_stage,$(1),9_place,detail_place,$(BUILD)/$(1)/8_repair.odb))
+$$(eval $$(call layout_stage,$(1),9_place,detail_place,$(BUILD)/$(1)/8_repair.odb $(PLACE_SCRIPTS)))
 $(BUILD)/$(1)/9_place.def: $(BUILD)/$(1)/9_place.odb
 
 # Clock tree to fill; the fill stage also writes the final database and DEF
 $$(eval $$(call layout_stage,$(1),10_cts,cts,$(BUILD)/$(1)/9_place.odb flow/common/clock_tree.tcl))
 $$(eval $$(call layout_stage,$(1),11_global_route,global_route,$(BUILD)/$(1)/10_cts.odb flow/common/clock_tree.tcl))
 $$(eval $$(call layout_stage,$(1),12_route,route,$(BUILD)/$(1)/11_global_route.odb $(ROUTED_SCRIPTS)))
-$$(eval $$(call layout_stage,$(1),13_fill,fill,$(BUILD)/$(1)/12_route.odb $(ROUTED_SCRIPTS)))
-$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/13_fill.odb
+$$(eval $$(call layout_stage,$(1),13_eco,eco,$(BUILD)/$(1)/12_route.odb $(ROUTED_SCRIPTS)))
+$$(eval $$(call layout_stage,$(1),14_fill,fill,$(BUILD)/$(1)/13_eco.odb $(ROUTED_SCRIPTS)))
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/14_fill.odb
 
 # GDS: the cells' layouts merged into the final DEF
 $(BUILD)/$(1)/final.gds: $$(call stamp,$(BUILD)/$(1)/final.def flow/common/gds.py $$($(1)_SETTINGS))
@@ -119,7 +121,7 @@ $(BUILD)/$(1)/final.png: $$(call stamp,$(BUILD)/$(1)/final.def flow/common/image
 		> $(BUILD)/$(1)/logs/final_image.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/final_image.log; exit 1; }
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-views $(1)-image $(1)-guards $(1)-ci
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-fill $(1)-gds $(1)-handoff $(1)-final-image
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-fill $(1)-gds $(1)-handoff $(1)-final-image
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/5_grid.odb
 $(1)-global-place: $(BUILD)/$(1)/6_global_place.odb
@@ -129,7 +131,8 @@ $(1)-image: $(BUILD)/$(1)/9_place.png
 $(1)-cts: $(BUILD)/$(1)/10_cts.odb
 $(1)-global-route: $(BUILD)/$(1)/11_global_route.odb
 $(1)-route: $(BUILD)/$(1)/12_route.odb
-$(1)-fill: $(BUILD)/$(1)/13_fill.odb
+$(1)-eco: $(BUILD)/$(1)/13_eco.odb
+$(1)-fill: $(BUILD)/$(1)/14_fill.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-final-image: $(BUILD)/$(1)/final.png
 $(1)-handoff: $(1)-gds $(1)-views $(foreach mode,func shift,$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc)
@@ -147,3 +150,6 @@ include tools/equiv.mk
 
 # Own checks, early sign-off and the benches
 include checks/checks.mk
+
+# Hand-off folders of both levels
+include flow/handoff.mk

@@ -55,21 +55,23 @@ early-scene_convolver: $(BUILD)/scene_convolver/synth.v scatter_tile-views
 	@$(SIGNOFF) run signoff/scene_convolver.toml --early $< -j $(NUM_THREADS) --out $(CI_OUT)/scene_convolver-early
 
 include checks/timing.mk
+include checks/reset_timing.mk
 
-# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
+# Views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
 .PHONY: views signoff
 views: tile-handoff top-handoff
 
 # Sign-off of every level, the tile first since the top's check of its levels reads the tile's
 # run, and the own checks that the command does not make. Every step runs; any failure fails.
 SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-scan-sim scatter_tile-model-check \
-	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim flat-timing xprop
+	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim scene_convolver-model-check \
+	flat-timing reset-timing xprop
 
 .PHONY: signoff-scatter_tile signoff-scene_convolver
 signoff-scatter_tile signoff-scene_convolver: signoff-%:
 	@$(SIGNOFF) run signoff/$*.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/$*
 
-signoff: views
+signoff: views handoff
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "=== $$step"; \

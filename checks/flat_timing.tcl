@@ -268,12 +268,12 @@ foreach check {setup hold} index {0 1} {
 
 # The top's own run, whose last stage times the block with the views at both corners in one
 # session
-set channel [open $build/logs/13_fill.log]
+set channel [open $build/logs/14_fill.log]
 set log [read $channel]
 close $channel
-if {![regexp -line "^timing: 13_fill $corner setup WNS (\\S+) ns, TNS (\\S+) ns, hold WNS (\\S+) ns\$" $log \
+if {![regexp -line "^timing: 14_fill $corner setup WNS (\\S+) ns, TNS (\\S+) ns, hold WNS (\\S+) ns\$" $log \
         -> own_setup own_tns own_hold]} {
-    error "flat timing: $build/logs/13_fill.log has no $corner timing line"
+    error "flat timing: $build/logs/14_fill.log has no $corner timing line"
 }
 foreach check {setup hold} own [list $own_setup $own_hold] {
     set flat_wns [dict get $flat_summary ${check}_wns]

@@ -283,12 +283,14 @@ if {[llength $target_channel_row]} {
     report channels/keepout [expr {[lsearch $blocked 0] < 0}] "placement blockage over every channel ($blocked)"
 }
 
-# Scan: every flip-flop is a scan flip-flop with its enable on the scan enable port
+# Scan: every flip-flop is a scan flip-flop with its enable on the scan enable port. Spare
+# flip-flops (spare_*) have their inputs tied and are on no chain.
 set plain {}
 set unlinked {}
 set scan_count 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match sg13g2_dfrbp* $name]} {
         lappend plain [$inst getName]
     }

@@ -1,9 +1,17 @@
-# Detailed placement, and the placed design as DEF for tools that can't read the database
+# Spare cells, detailed placement and the scan order on it, and the placed design as DEF for
+# tools that can't read the database
 source flow/common/lib.tcl
 
 load_stage $build/8_repair.odb
 read_constraints $sdc_func
 
+if {[info exists spare_group]} {
+    source flow/common/spare_cells.tcl
+}
+detailed_placement
+
+# Scan order, then the moved lockup latches made legal
+source flow/common/scan_order.tcl
 detailed_placement
 optimize_mirroring
 check_placement

@@ -4,7 +4,7 @@ source flow/common/clock_tree.tcl
 source flow/common/parasitics.tcl
 file mkdir $build/parasitics
 
-load_stage $build/12_route.odb
+load_stage $build/13_eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
@@ -20,7 +20,7 @@ if {$faults} {
 }
 report_design_area
 
-save_stage 13_fill
+save_stage 14_fill
 write_db $build/final.odb
 write_def $build/final.def
 puts "fill: wrote $build/final.odb and $build/final.def"
@@ -31,6 +31,6 @@ if {[info exists final_def_script]} {
 }
 
 # Timing on extracted parasitics, after the DEF is written
-read_extracted_parasitics $build/parasitics/13_fill
-report_clock_tree 13_fill
-report_stage_timing 13_fill
+read_extracted_parasitics $build/parasitics/14_fill
+report_clock_tree 14_fill
+report_stage_timing 14_fill

@@ -30,9 +30,13 @@ if {[info exists floorplan_script]} {
         }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
-    set core_width [expr {sqrt($area / $core_utilization / $core_aspect)}]
-    set sites [expr {int(ceil($core_width / $site_width))}]
-    set rows [expr {2 * int(ceil($core_width * $core_aspect / $row_height / 2))}]
+    if {[info exists frozen_core]} {
+        lassign $frozen_core rows sites
+    } else {
+        set core_width [expr {sqrt($area / $core_utilization / $core_aspect)}]
+        set sites [expr {int(ceil($core_width / $site_width))}]
+        set rows [expr {2 * int(ceil($core_width * $core_aspect / $row_height / 2))}]
+    }
     initialize_floorplan -site $site -rows $rows -sites $sites \
         -core_space [list $core_margin_y $core_margin_y $core_margin_x $core_margin_x]
     puts [format "floorplan: cell area %.0f um2 with scan, core %.2f x %.2f um (%d rows of %d sites), utilization %.1f%%" \

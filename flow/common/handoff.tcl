@@ -9,7 +9,8 @@ file mkdir $handoff
 
 load_stage $build/final.odb [list slow]
 
-# Constraints, with the budgets referred to the tree's mean arrival
+# Constraints, with the budgets referred to the tree's mean arrival on the extracted wires
+read_extracted_parasitics $handoff/${design}_$mode
 set ::clock_tree_built 1
 read_constraints [set sdc_$mode]
 set_propagated_clock [all_clocks]

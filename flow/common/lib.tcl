@@ -312,7 +312,7 @@ proc port_loads {net {inverters 0}} {
 # other, and through hardened blocks from a scan input pin to the scan output of the same
 # number, to a lockup latch that drives its scan output. Flip-flops of two clocks meet only
 # through a lockup latch on the clock of those before it, a block is entered only through a
-# lockup latch, and the chains hold every scan flip-flop once.
+# lockup latch, and the chains hold every scan flip-flop but the spares once.
 proc check_scan_chains {} {
     set block [ord::get_db_block]
     set latch_pin [lindex $::scan_clock 1]
@@ -411,7 +411,7 @@ proc check_scan_chains {} {
     }
     set total 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] in [dict values $::scan_flops]} {
+        if {[[$inst getMaster] getName] in [dict values $::scan_flops] && ![string match spare_* [$inst getName]]} {
             incr total
         }
     }

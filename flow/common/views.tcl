@@ -9,12 +9,14 @@ file mkdir $views
 
 load_stage $build/final.odb [list $corner]
 
+# The extracted wires come first, so that the budgets' reference pins are chosen on them
+read_extracted_parasitics $views/$design
+
 # The timing model would count the clock port's driving cell into every arc
 set ::sdc_without_drivers 1
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-read_extracted_parasitics $views/$design
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 puts "views: wrote $views/${design}_$corner.lib"

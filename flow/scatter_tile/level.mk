@@ -6,7 +6,7 @@ scatter_tile_BLACKBOXES :=
 scatter_tile_BLOCK_LIBS :=
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-views tile-image tile-guards tile-ci
-.PHONY: tile-cts tile-global-route tile-route tile-fill tile-gds tile-handoff tile-final-image
+.PHONY: tile-cts tile-global-route tile-route tile-eco tile-fill tile-gds tile-handoff tile-final-image
 tile-synth: scatter_tile-synth
 tile-floorplan: scatter_tile-floorplan
 tile-global-place: scatter_tile-global-place
@@ -14,6 +14,7 @@ tile-place: scatter_tile-place
 tile-cts: scatter_tile-cts
 tile-global-route: scatter_tile-global-route
 tile-route: scatter_tile-route
+tile-eco: scatter_tile-eco
 tile-fill: scatter_tile-fill
 tile-gds: scatter_tile-gds
 tile-handoff: scatter_tile-handoff

@@ -45,13 +45,15 @@ set layout_dont_use {
 }
 
 # Floorplan
-# The core starts at 58% of the synthesized cell area, scan flip-flops counted, and keeps
-# the 600 x 810 um shape.
+# The core was sized at RTL freeze for 58% of the synthesized cell area, scan flip-flops
+# counted, in the 600 x 810 um shape. That outline is now frozen (218 rows of 1262 sites, a
+# 615.36 x 831.60 um die), so spare cells and later changes fill the same core.
 set site CoreSite
 set core_utilization 0.58
 set core_aspect [expr {810.0 / 600.0}]
 set core_margin_x 4.80
 set core_margin_y 3.78
+set frozen_core {218 1262}
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
@@ -84,6 +86,14 @@ set ground_nets {VSS}
 set place_density 0.68
 set repair_setup_margin 0.0
 
+# Spare cells
+# About 1% of the level's 19,800 placed cells, in groups of eight spread evenly over the rows
+set spare_groups 24
+set spare_group {
+    sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_2
+    sg13g2_buf_4 sg13g2_sdfrbpq_1
+}
+
 # Clock tree
 # The fanout limit of 8 binds the tree too, so leaves drive at most 8 registers.
 set cts_cluster_size 8
@@ -103,6 +113,14 @@ set antenna_margin 10
 set route_top_layer Metal4
 set route_setup_margin 0.05
 set route_hold_margin 0.08
+
+# ECO
+# Repair on the routed layout targets what sign-off judges: no negative slack, and slew and
+# capacitance within their limits.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0
+set eco_slew_margin 0
+set eco_cap_margin 0
 
 # Fill
 # Plain fill cells only: the decap cells break Metal1 spacing (M1.b) beside some cells.

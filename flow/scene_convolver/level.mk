@@ -14,7 +14,7 @@ $(BUILD)/scene_convolver/2_floorplan.odb: $(scene_convolver_TILE_VIEWS)
 $(BUILD)/scene_convolver/final.gds: $(BUILD)/scatter_tile/final.gds
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-views top-image top-guards top-ci
-.PHONY: top-cts top-global-route top-route top-fill top-gds top-handoff top-final-image
+.PHONY: top-cts top-global-route top-route top-eco top-fill top-gds top-handoff top-final-image
 top-synth: scene_convolver-synth
 top-floorplan: scene_convolver-floorplan
 top-global-place: scene_convolver-global-place
@@ -26,6 +26,7 @@ top-ci: scene_convolver-ci
 top-cts: scene_convolver-cts
 top-global-route: scene_convolver-global-route
 top-route: scene_convolver-route
+top-eco: scene_convolver-eco
 top-fill: scene_convolver-fill
 top-gds: scene_convolver-gds
 top-handoff: scene_convolver-handoff

@@ -105,6 +105,14 @@ set place_script flow/scene_convolver/place.tcl
 set place_density 0.60
 set repair_setup_margin 0.0
 
+# Spare cells
+# About 1% of the level's 12,600 placed cells, in groups of eight spread evenly over the rows
+set spare_groups 16
+set spare_group {
+    sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_2
+    sg13g2_buf_4 sg13g2_sdfrbpq_1
+}
+
 # Clock tree
 # The tile's model puts its registers about 1.2 ns (slow) behind its clock pin, which the tree
 # builder counts, so the tile pins come early. Its skew limit of 0.15 ns keeps the six tile pins
@@ -132,6 +140,14 @@ set antenna_margin 10
 set route_top_layer Metal5
 set route_setup_margin 0.05
 set route_hold_margin 0.08
+
+# ECO
+# Repair on the routed layout targets what sign-off judges: no negative slack, and slew and
+# capacitance within their limits.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0
+set eco_slew_margin 0
+set eco_cap_margin 0
 
 # Fill and the final DEF
 # Plain fill cells only: the decap cells break Metal1 spacing (M1.b) beside some cells.
