@@ -36,7 +36,7 @@ read_spef $build/handoff/${design}_$corner.spef
 # Parasitics: every driver with a load annotated
 proc has_loads {pin} {
     set net [lindex [get_nets -quiet -of_objects $pin] 0]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
         return 0
     }
     set pins [$net connected_pin_iterator]
