@@ -33,8 +33,8 @@ set_input_delay {*}$outside_cfg_clk -min 0.0 $axil_inputs
 set_output_delay {*}$outside_cfg_clk -max 7.1 $axil_outputs
 set_output_delay {*}$outside_cfg_clk -min 0.0 $axil_outputs
 
-# Resets, each released on an edge of its own clock
-set_input_delay {*}$outside_clk -max 3.0 [get_ports rst_n]
+# Resets, each asserted and released by a flip-flop of its own clock beside the reset pins
+set_input_delay {*}$outside_clk -max 1.0 [get_ports rst_n]
 set_input_delay {*}$outside_clk -min 0.0 [get_ports rst_n]
-set_input_delay {*}$outside_cfg_clk -max 3.0 [get_ports cfg_rst_n]
+set_input_delay {*}$outside_cfg_clk -max 1.0 [get_ports cfg_rst_n]
 set_input_delay {*}$outside_cfg_clk -min 0.0 [get_ports cfg_rst_n]

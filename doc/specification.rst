@@ -249,11 +249,22 @@ crossing. Signals passed from ``clk`` to ``cfg_clk`` are held for two ``clk`` cy
 ``cfg_clk`` edge sees them.
 
 Both resets are asserted and released on an edge of their own clock by the chip's reset
-controller. They drive the flip-flops' asynchronous clears directly, and both edges are timed (the
-release by recovery and removal, the assertion through the clear arcs). A reset that could be
-asserted at any time would make every transfer between the clocks asynchronous while one domain is
-in reset, so the integration notes make this a requirement on the chip. Minimum lengths and the
+controller. They drive the flip-flops' asynchronous clears directly, and both edges are timed. The
+release is timed by recovery and removal in sign-off. The assertion is timed through the clear
+arcs by our own reset timing check: a register cleared in mid-cycle must not upset a register that
+the same reset does not hold, an SRAM input or a port in that cycle. A reset that could be asserted
+at any time would make every transfer between the clocks asynchronous while one domain is in
+reset, so the integration notes make this a requirement on the chip. Minimum lengths and the
 effect of each reset alone are in the interface document.
+
+An assertion has to clear the registers early in the cycle, so that what they feed settles before
+the next edge. At the top each reset therefore has a tree of its own, built on the global
+placement: leaf buffers of eight clears each, zone buffers of up to eight leaves, and a spine of
+``sg13g2_buf_16`` along the band, one buffer for each 800 um column of zones. The reset ports get
+an input delay of 1.0 ns, which the chip meets with its reset controller's last flip-flop beside
+the block's reset pins. With the earlier 3.0 ns and trees left to repair (up to 19 buffers deep),
+the assertion reached the output strip 6.5 ns after the mean clock arrival and missed by up to
+3.6 ns.
 
 Clock gating and scan
 ---------------------
@@ -344,7 +355,8 @@ while the top failed. In the shift mode the scan ports keep a quarter of the 40 
 Every control-port output comes from a register, and no input reaches an output in the same cycle,
 since the budgets of 7.1 ns in and 7.1 ns out leave no time for it. The block's port budgets are
 the requirements': 2.9 ns on the sample input, 3.2 ns on the sample output and 7.1 ns on the control
-port, counted from the mean clock arrival at the registers. The resets get 3.0 ns. The static IR
+port, counted from the mean clock arrival at the registers. The top's resets get 1.0 ns (section
+Clocks and resets), and the tile's reset pin 3.0 ns, which the top's spine to the tiles meets. The static IR
 drop limit of 3% per rail is split as 1.5% (18 mV) for the tile and 1.5% for the top.
 
 Floorplan

@@ -38,11 +38,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Port budgets beyond the locked ones: specification, section Timing budgets
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "cfg_rst_n"
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 1.0]
 
 # In the functional mode the scan ports keep the sample ports' budgets; scan_out leaves through
 # a lockup latch that opens on the falling edge

@@ -6,6 +6,12 @@ check_scan_chains
 read_constraints $sdc_func
 estimate_parasitics -placement
 
+# The level's own set-up: trees that repair should not build alone
+if {[info exists repair_script]} {
+    source $repair_script
+    estimate_parasitics -placement
+}
+
 repair_design
 repair_tie_fanout [join $tie_low /]
 repair_tie_fanout [join $tie_high /]

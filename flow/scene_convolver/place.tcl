@@ -94,8 +94,8 @@ puts "place: [dict size $stages] transport registers in [array size group] regio
 
 # The tiles' reset pins hang on a spine of their own along the top of the band: a root at the port
 # for each side, then a buffer over each tile that drives that tile's pin and the next buffer out.
-# The tiles' recovery leaves 1.0 ns after the port's 3.0 ns budget for up to 1.5 mm, and in one
-# tree with the register clears repair strung the far tiles 17 buffers deep (-1.07 ns).
+# With the port's first budget of 3.0 ns the tiles' recovery left 1.0 ns for up to 1.5 mm, and in
+# one tree with the register clears repair strung the far tiles 17 buffers deep (-1.07 ns).
 set spine_y [expr {$band_top - 5.0}]
 set port_pin [lindex [[$block findBTerm rst_n] getBPins] 0]
 set port_x [ord::dbu_to_microns [[$port_pin getBBox] xMin]]
@@ -128,7 +128,7 @@ foreach {side branch} [list west $west east $east] {
 }
 set_dont_touch $spine
 
-# The register clears get a root of their own
+# The register clears get a root of their own, whose tree is built after global placement
 set clears {}
 foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
   if {![string match tile_reset_root_* [[$iterm getInst] getName]]} {

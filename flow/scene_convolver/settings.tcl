@@ -104,6 +104,7 @@ set ground_nets {VSS}
 set place_script flow/scene_convolver/place.tcl
 set place_density 0.60
 set repair_setup_margin 0.0
+set repair_script flow/scene_convolver/reset_tree.tcl
 
 # Spare cells
 # About 1% of the level's 12,600 placed cells, in groups of eight spread evenly over the rows
