@@ -66,7 +66,7 @@ if {$side eq "flat"} {
 # nothing reads (spare SRAM data bits, the last tile's chain outputs) have no wire to extract.
 proc has_loads {pin} {
     set net [lindex [get_nets -of_objects $pin] 0]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
         return 0
     }
     set pins [$net connected_pin_iterator]
@@ -260,6 +260,7 @@ foreach check {setup hold} index {0 1} {
     dict for {name row} $pins {
         set shared [expr {min($shared, [lindex $row [expr {$index + 1}]])}]
     }
+    dict set shared_wns $check $shared
     set model_wns [dict get $model_summary ${check}_wns]
     judge [expr {abs($shared - $model_wns) <= $agreement}] [format \
         "%s %s WNS of the paths that both runs time: flat %.3f ns, model-based %.3f ns, difference %+.3f ns (endpoints inside the tiles %.3f ns)" \
@@ -267,7 +268,8 @@ foreach check {setup hold} index {0 1} {
 }
 
 # The top's own run, whose last stage times the block with the views at both corners in one
-# session
+# session. Like the model-based run it sees no path inside a tile, so it is held against the
+# same flat paths.
 set channel [open $build/logs/14_fill.log]
 set log [read $channel]
 close $channel
@@ -276,9 +278,10 @@ if {![regexp -line "^timing: 14_fill $corner setup WNS (\\S+) ns, TNS (\\S+) ns,
     error "flat timing: $build/logs/14_fill.log has no $corner timing line"
 }
 foreach check {setup hold} own [list $own_setup $own_hold] {
-    set flat_wns [dict get $flat_summary ${check}_wns]
+    set flat_wns [dict get $shared_wns $check]
     judge [expr {abs($flat_wns - $own) <= $agreement}] [format \
-        "%s %s WNS flat %.3f ns, the top's own run %.3f ns, difference %+.3f ns" $corner $check $flat_wns $own [expr {$flat_wns - $own}]]
+        "%s %s WNS of the paths that both time, flat %.3f ns, the top's own run %.3f ns, difference %+.3f ns" \
+        $corner $check $flat_wns $own [expr {$flat_wns - $own}]]
 }
 
 # Every crossing of a tile boundary, and the worst of each kind

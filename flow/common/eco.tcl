@@ -97,12 +97,13 @@ proc spare_cells {} {
 
 set started [clock seconds]
 load_stage $build/12_route.odb
+
+# Violations, with the budgets' reference pins chosen on the extracted wires as in the hand-off
+# constraints
+read_extracted_parasitics $build/parasitics/13_eco_before
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-
-# Violations
-read_extracted_parasitics $build/parasitics/13_eco_before
 report_stage_timing 13_eco_before
 set counts_before [eco_violations]
 report_violations before $counts_before

@@ -5,9 +5,6 @@ source flow/common/parasitics.tcl
 file mkdir $build/parasitics
 
 load_stage $build/13_eco.odb
-set ::clock_tree_built 1
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
 
 filler_placement $fill_cells
 global_connect
@@ -30,7 +27,11 @@ if {[info exists final_def_script]} {
     source $final_def_script
 }
 
-# Timing on extracted parasitics, after the DEF is written
+# Timing on extracted parasitics, after the DEF is written. The wires come first, so that the
+# budgets' reference pins are chosen on them, as in the hand-off constraints.
 read_extracted_parasitics $build/parasitics/14_fill
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
 report_clock_tree 14_fill
 report_stage_timing 14_fill
