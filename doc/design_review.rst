@@ -74,8 +74,8 @@ First review
      - medium
      - Resets are asserted and released on their own clock's edge, both edges are timed, and the
        integration notes require it.
-     - Timing of the reset ports in both directions at sign-off; the bench drives resets on clock
-       edges
+     - Release: recovery and removal at sign-off. Assertion: our reset timing check through the
+       clear arcs (C2). The bench drives resets on clock edges
    * - L6
      - At bulk delay 0 the transient reached the chirp-start sample itself.
      - low
@@ -150,3 +150,36 @@ Second review
      - Stated as tap outputs, or tap + 1 with a fraction above zero, with no exception at bulk
        delay 0.
      - ``test=swap``, against the model
+
+Findings after layout
+---------------------
+
+Two faults of the plan's budgets were found on the layout, by the top's worst path and by our own
+reset timing check, and the plan was fixed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The tile's functional scan budgets (2.0 ns out, 1.61 ns in) were the chain hop's, but the
+       scan hop leaves a lockup latch on the falling edge and has half a period. The tile passed
+       and the top's hop from tile 4 to tile 5 was its worst path (+0.080 ns).
+     - medium
+     - Scan hop budgets from the half period: 2.371 ns on ``scan_out``, 5.181 ns (hold 2.961 ns)
+       on ``scan_in``.
+     - Sign-off of both levels; run record Scan hop budgets of the tile
+   * - C2
+     - The reset assertion was not timed. Timed, it missed by up to 3.8 ns at the top: a 3.0 ns
+       port budget and repair's deep reset trees cleared registers late in the cycle, so a
+       ``cfg_rst_n`` alone could upset ``clk`` registers and the scene-table SRAMs.
+     - high
+     - Reset trees of the top's own after global placement, and a 1.0 ns reset budget that the
+       integration notes require of the chip.
+     - ``make reset-timing`` at slow and fast, part of ``make signoff``
+

@@ -244,17 +244,33 @@ top's netlist with the tile's placed netlist in each instance, so every chain ru
 Timing checks of our own
 ------------------------
 
-Sign-off times each level alone, the top against the tile's Liberty views. Two scripts of our own
-cover the rest. ``make scatter_tile-model-check`` times the routed tile at slow, typical and
-fast, once from its netlist and extracted parasitics and once from its view in a wrapper with the
-same ports, and compares all 986 boundary arcs (clock to output on both edges, setup and hold at
-every input), with ideal inputs and again with an ``sg13g2_buf_4`` on every input. Every arc lies
-within 50 ps or 3%, the worst 18 ps off (``feed_start`` setup at slow, with the buffers), and a
-copy of the slow view with one arc 100 ps off fails. ``make flat-timing`` times the whole block
-flat, the top's netlist and parasitics with each tile's read under its instance, at slow and fast,
-and compares it with the same run on the tile views. Flat and model-based WNS agree within 3 ps,
-and the worst path through each of the 835 tile pins within 50 ps, the limit for two arcs of the
-model check. A copy of the constraints at 6.0 ns fails it.
+Sign-off times each level alone, the top against the tile's Liberty views. Three scripts of our
+own cover the rest, and ``make signoff`` runs all of them. The figures below come from the build of
+the commit that the README names.
+
+``make scatter_tile-model-check`` and ``make scene_convolver-model-check`` time each routed level
+at slow, typical and fast, once from its netlist and extracted parasitics and once from its view
+in a wrapper with the same ports, and compare every boundary arc (clock to output on both edges,
+setup and hold at every input, for each clock that captures it), with ideal inputs and again with
+an ``sg13g2_buf_4`` on every input. All 986 arcs of the tile lie within 50 ps or 3%, the worst
+17.8 ps off (``feed_valid`` setup at slow, with the buffers), and all 636 of the top, the worst
+8.7 ps off (``s_axil_wvalid`` hold at slow). A copy of a slow view with one arc 100 ps off fails
+at each level (``make LEVEL-model-check-fault``).
+
+``make flat-timing`` times the whole block flat, the top's netlist and parasitics with each tile's
+read under its instance, at slow and fast, and compares it with the same run on the tile views and
+with the top's own last stage. On the paths that both time, flat and model-based WNS agree within
+1 ps (setup +0.424 ns at slow, hold +0.050 ns at fast), and the worst path through each of the
+835 tile pins within 50 ps. Flat, the paths inside the tiles read +0.270 ns at slow, which no
+model-based run sees. A copy of the constraints at 6.0 ns fails it.
+
+``make reset-timing`` times each reset's assertion through the registers' clear arcs at slow and
+fast on both levels: every register, SRAM pin and port that a reset reaches through a clear pin
+must meet setup and hold in that cycle, unless the same reset holds it in clear. The top passes
+with +0.123 ns at slow (delay-line SRAM 0's ``A_WEN``) and the tile, whose reset holds all its
+flip-flops, judges only its lockup latches. A copy of the tile's constraints with the reset 6.0 ns
+late fails (``make reset-timing-fault``). The run record Reset assertion through the clear arcs
+has the first run, which failed by up to 3.8 ns, and the fix.
 
 What is not checked
 -------------------
@@ -268,8 +284,10 @@ What is not checked
   ``CORE_STATUS.LOADING`` shows while a commit waits for the quiet time, and that address bits 1:0
   are ignored. The bench checks none of these three.
 - The surviving mutants above.
-- The assertion of a reset through the flip-flops' clear arcs: neither sign-off nor our own
-  timing checks time it. The release is timed by recovery and removal.
+- Reset assertion paths that leave a tile: the tile's view has no arc from ``rst_n`` to an
+  output, so the top's reset check only confirms that every receiver of those outputs is held by
+  the same reset. Reset assertion at the typical corner and in the shift mode.
+- Spare cells: that each can serve a metal-only change, which only a trial change would show.
 - The model check loads every output with the constraints' 10 fF only. The tiles' real chain
   loads, up to 85 fF, are timed in the flat run alone.
 - Flat timing at the typical corner and in the shift mode.

@@ -69,7 +69,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 310,353
-   * - Sign-off, `report excerpt <signoff/scatter_tile.txt>`_
+   * - Sign-off (its excerpt now replaced by the run of 6a74684)
      - tile
      - 25ef9a2, again at 555e366
      - GDS, SIGNOFF PASS
@@ -79,7 +79,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 310,353
-   * - `Top clock tree, routing, sign-off <top-route-signoff.rst>`_, `report excerpt <signoff/scene_convolver.txt>`_
+   * - `Top clock tree, routing, sign-off <top-route-signoff.rst>`_
      - top
      - 7099d88, again at 555e366
      - GDS, SIGNOFF PASS
@@ -89,3 +89,103 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 208,533 (own cells)
+   * - `Frozen outline <frozen-outline.rst>`_
+     - both
+     - 6a74684
+     - sign-off goals
+     - see sign-off rows
+     - 0
+     - see sign-off rows
+     - 0
+     - 0
+     - see sign-off rows
+   * - `Scan hop budgets of the tile <scan-hop-budget.rst>`_
+     - both
+     - 6a74684
+     - sign-off
+     - +0.514 (top)
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - see sign-off rows
+   * - `Spare cells <spare-cells.rst>`_
+     - both
+     - 6a74684
+     - sign-off
+     - +0.125, +0.514
+     - 0
+     - +0.040, +0.067
+     - 0
+     - 0
+     - 314,610 (tile), 215,449 (top own cells)
+   * - `Scan order on the legal placement <top-scan-order.rst>`_
+     - both
+     - 6a74684
+     - fill
+     - +0.004, +0.421 (flow)
+     - 0
+     - +0.045, +0.050 (flow)
+     - 0
+     - 0
+     - see sign-off rows
+   * - `ECO stage <eco-stage.rst>`_
+     - tile
+     - 7f7eb30 (trials), 6a74684
+     - ECO, fill
+     - -0.003 to +0.004 (flow)
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - see sign-off rows
+   * - `Flat timing against sign-off <flat-timing.rst>`_
+     - top
+     - 555e366, 6a74684
+     - flat timing
+     - +0.424 (paths both time)
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - (none)
+   * - `Reset assertion through the clear arcs <reset-assertion-timing.rst>`_
+     - both
+     - 555e366, c4974fd, 6a74684
+     - reset timing
+     - -3.785, then +0.123
+     - 0
+     - +0.244
+     - not run
+     - not run
+     - (none)
+   * - `Model check of the top's views <block-model-check.rst>`_
+     - top
+     - 555e366, 6a74684
+     - model check
+     - (none)
+     - (none)
+     - (none)
+     - not run
+     - not run
+     - (none)
+   * - Sign-off, `report excerpt <signoff/scatter_tile.txt>`__
+     - tile
+     - 6a74684
+     - GDS, SIGNOFF PASS
+     - +0.125
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 314,610
+   * - Sign-off, `report excerpt <signoff/scene_convolver.txt>`__
+     - top
+     - 6a74684
+     - GDS, SIGNOFF PASS
+     - +0.514
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 215,449 (own cells)

@@ -161,3 +161,17 @@ Not covered:
 - Outputs are loaded with the constraints' 10 fF only.
 - Only the functional mode is compared.
 - The four unread address bits have no arc on either side.
+
+On the rebuilt layout
+---------------------
+
+On the layout of commit 6a74684, whose views choose the budgets' reference pins on the extracted
+wires, the top's worst arc is 8.7 ps off (``s_axil_wvalid`` hold to ``cfg_clk``, input fall, at
+slow), down from 39.5 ps. All 636 arcs pass at every corner and condition, and the tile's 986 with
+17.8 ps at worst (``feed_valid`` setup at slow, with input buffers). The planted fault is caught
+at both levels:
+
+.. code-block:: text
+
+   model check: slow views, 636 passed, 0 failed
+   model check fault: caught at s_axil_awvalid setup to cfg_clk, input rise

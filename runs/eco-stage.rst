@@ -143,3 +143,24 @@ hand-off files were not written from them. On the top, the level's rule of a dio
 cell that a tile drives is not applied to new cells: in case C one new cell takes an input from a
 tile and 29 drive tile inputs, and the routing checks do not see the tiles' gate areas. The
 stage makes one round of repair, and a miss that the round leaves is reported, not retried.
+
+In the build
+------------
+
+The stage runs in every build of both levels. On the layout of commit 6a74684, whose ECO stage
+reads the extracted wires before the constraints, the tile came out of routing 3 ps short at one
+chain output against its launch budget, and the stage closed it:
+
+.. code-block:: text
+
+   timing: 13_eco_before slow setup WNS -0.003 ns, TNS -0.003 ns, hold WNS 0.334 ns
+   eco: before 1 endpoints under the setup margin, 0 under the hold margin, 0 slew, 0 capacitance and 0 fanout violations
+   eco: 0 routing violations after detailed routing
+   eco: 0 antenna violations
+   timing: 13_eco slow setup WNS 0.004 ns, TNS 0.000 ns, hold WNS 0.334 ns
+   eco: 0 cells added, 1 resized, 0 moved, 0 removed, 2 nets routed again, 0 more moved by the router, see build/scatter_tile/reports/13_eco.changes.txt
+
+The change log names ``resized hold4577 sg13g2_dlygate4sd1_1 sg13g2_buf_1`` and the rerouted nets
+``net4214`` and ``pchain_out_data[23]``. Hold at fast stayed at +0.045 ns. The top found nothing to
+repair (``eco: nothing to repair``) and its stage output is a copy of the routed database. Both
+levels then passed sign-off on this layout (runs/signoff.csv).

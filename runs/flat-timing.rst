@@ -259,3 +259,41 @@ library, SPEF and reference pins. Their slack is 0.3 ns or more in every run, an
 traced. The typical corner and the shift mode were not compared. The tile's own gap (+0.009 ns in
 its flow against +0.120 ns at sign-off) was not taken apart, except that the platform's library
 alone gives +0.040 ns on the tile's hand-off netlist, SPEF and SDC.
+
+On the rebuilt layout
+---------------------
+
+The layout of commit 6a74684 took the fix above: the hand-off, view, ECO and fill stages all read
+the extracted wires before the constraints. The scan hop is no longer the worst path (its budgets
+now follow the half period, run record Scan hop budgets of the tile), and the reset trees moved
+the release paths. ``make flat-timing`` on that build:
+
+.. code-block:: text
+
+   PASS  slow setup WNS of the paths that both runs time: flat 0.424 ns, model-based 0.424 ns, difference -0.000 ns (endpoints inside the tiles 0.270 ns)
+   PASS  slow setup WNS of the paths that both time, flat 0.424 ns, the top's own run 0.421 ns, difference +0.003 ns
+   PASS  fast hold WNS of the paths that both runs time: flat 0.050 ns, model-based 0.050 ns, difference +0.000 ns (endpoints inside the tiles 0.093 ns)
+
+.. list-table:: Setup WNS at slow and hold WNS at fast, ns
+   :header-rows: 1
+
+   * - Run
+     - Layout of 555e366
+     - Layout of 6a74684
+   * - Top's fill stage (kit library)
+     - +0.024, +0.081
+     - +0.421, +0.050
+   * - Flat, paths that both runs time
+     - +0.027, +0.081
+     - +0.424, +0.050
+   * - Flat, endpoints inside the tiles
+     - not the worst
+     - +0.270, +0.093
+   * - Sign-off of the top (platform library)
+     - +0.080, +0.092
+     - see runs/signoff.csv
+
+The check's last comparison used to hold the whole flat WNS against the top's own run. Once the
+top's paths rose above those inside the tiles, which the top's run can't see, that line failed at
+-0.053 ns for a reason that is no fault, so it now compares the paths that both time, as the
+model-based comparison already did. The flat WNS itself must still be positive on its own line.

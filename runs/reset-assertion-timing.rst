@@ -2,7 +2,8 @@ Reset assertion through the clear arcs
 ======================================
 
 Both resets are active low and clear the block's flip-flops asynchronously. The chip asserts
-and releases each on an edge of its own clock, 3.0 ns after it at most. Sign-off times the
+and releases each on an edge of its own clock, first budgeted at 3.0 ns after it at most and now
+at 1.0 ns (see Fix below). Sign-off times the
 release by recovery and removal, and until now nothing timed the assertion. When a reset
 asserts, its flip-flops change in the middle of a cycle, and a register that the reset does
 not hold (one on the other clock, an SRAM pin, a receiver outside the block) must still meet
@@ -17,11 +18,13 @@ reset holds its register in clear (found by simulating the reset asserted as a c
 when it is a clock gate that clocks only such registers, or when it is a tile input that
 reaches only such registers inside the tile. The rest are judged against the SDC, and any
 negative slack fails the check. A path into an open lockup latch is followed on from the latch
-for setup, with the time that the latch borrowed. The run used the present build in
-``build/``, read only.
+for setup, with the time that the latch borrowed.
 
-Results
--------
+First run
+---------
+
+The first run timed the layout of 555e366, with the 3.0 ns reset budget and the reset trees that
+repair had built.
 
 .. list-table:: Worst slack of the judged endpoints, ns (``make reset-timing``)
    :header-rows: 1
@@ -153,20 +156,79 @@ The worst ``cfg_rst_n`` path, from the log (buffers left out):
 
 These are the timer's figures for every path, whether or not the logic lets it act: an enable
 that is low in that cycle, or a write that can't be under way, would make a path harmless,
-and the check does not know that. No fix has been made. Each group needs either a change in the
-design or a written timing exception, and an exception needs the interface to state what may
-happen in the cycle in which a reset asserts.
+and the check does not know that. We took none of them as harmless.
+
+Fix
+---
+
+The paths were short by the time the reset took to reach its clears, so the fix was there, and no
+exception was written. Two changes, first built at commit c4974fd:
+
+- The top builds its own reset trees after global placement (``flow/scene_convolver/reset_tree.tcl``,
+  sourced by the repair stage). The placement's reset buffers go (266 on ``rst_n``, 20 on
+  ``cfg_rst_n``), and each reset gets leaf buffers of eight clears, zone buffers of up to eight
+  leaves and a ``sg13g2_buf_16`` spine along the band, one buffer for each 800 um column. Repair
+  may still pad a single clear for hold, but no longer strings the tree.
+- The reset ports' input delay went from 3.0 to 1.0 ns: the chip's reset controller must drive
+  the pins from a flip-flop beside them (integration notes, section Resets). The tile's reset pin
+  keeps its 3.0 ns budget.
+
+A first trial with zones 400 um wide and the leaves left to repair still missed by 2.438 ns at
+``m_axis_tdata[7]``: repair had put slew buffers between the spine buffers, a hold buffer after
+the root, and chains of ``sg13g2_buf_1`` under the zones. With the spine, zone and root nets held
+as built it missed only at the delay-line SRAM 0 (-0.477 ns at ``A_WEN``), and with 800 um columns,
+which halved the spine's hops to the west end, it passed.
+
+.. list-table:: Worst slack of the judged endpoints, ns, before (layout of 555e366) and after (layout of 6a74684)
+   :header-rows: 1
+
+   * - Level and reset
+     - Setup slow
+     - Setup fast
+     - Hold slow
+     - Hold fast
+   * - ``scatter_tile``, ``rst_n``
+     - 0.000, 0.000
+     - 0.000, 0.000
+     - +1.544, +1.612
+     - +0.580, +0.608
+   * - ``scene_convolver``, ``rst_n``
+     - -3.167, +0.123
+     - -0.890, +1.109
+     - +1.459, +1.021
+     - +0.553, +0.438
+   * - ``scene_convolver``, ``cfg_rst_n``
+     - -3.785, +0.756
+     - +0.952, +3.898
+     - +2.530, +0.633
+     - +0.963, +0.244
+
+The top's ``rst_n`` setup line at slow reads 0.000 at a lockup latch (borrowed time); the worst
+endpoint that is not a latch is +0.123 ns at ``u_delay_line.u_copy_0.u_ram/A_WEN``, through
+``u_input.input_cycle[0]``. From ``make reset-timing`` on the layout of 6a74684:
+
+::
+
+    PASS  scene_convolver rst_n setup slow: worst 0.000 ns at scan_lockup_0_1/D, through u_transport.g_transport[2].stage[9]$_DFF_PN0_/RESET_B, 0 of 223 endpoints failing
+    PASS  scene_convolver cfg_rst_n setup slow: worst 0.756 ns at u_control.u_loader.index[3]$_DFFE_PN0P_/D, through u_control.u_port.committed$_DFFE_PN0P_/RESET_B, 0 of 377 endpoints failing
+    PASS  scene_convolver rst_n setup fast: worst 1.109 ns at scan_out[0], through latch scan_lockup_0, 0 of 223 endpoints failing
+    PASS  scene_convolver cfg_rst_n hold fast: worst 0.244 ns at scan_lockup_1_0/D, through u_control.u_port.write_data[8]$_DFFE_PN0P_/RESET_B, 0 of 373 endpoints failing
+    reset tree: register_reset_root14, 266 buffers of placement removed, 5 columns, 26 zones, 199 leaves, 7 spine buffers
+    reset tree: config_reset_root2604, 20 buffers of placement removed, 2 columns, 3 zones, 12 leaves, 2 spine buffers
+
+The functional timing gained as well: in the build of c4974fd the flow's setup slack at slow
+after fill rose from +0.072 to +0.323 ns, since the release paths (recovery) had been the worst.
 
 Fault run
 ---------
 
 ``make reset-timing-fault`` times the tile at slow on a copy of its SDC in which ``rst_n``
-arrives 6.0 ns after the edge instead of 3.0 ns. The check fails and names the path through
+arrives 6.0 ns after the edge instead of 3.0 ns. On the layout of 6a74684 the check fails and names the path through
 the clear pin, so the target passes:
 
 ::
 
-    FAIL  scatter_tile rst_n setup slow: worst -1.788 ns at scan_lockup_3/D, through u_param_chain.out_data[35]$_DFF_PN0_/RESET_B, 4 of 4 endpoints failing
+    FAIL  scatter_tile rst_n setup slow: worst -1.814 ns at scan_lockup_2/D, through u_param_chain.out_data[22]$_DFF_PN0_/RESET_B, 4 of 4 endpoints failing
     reset timing fault: caught at rst_n setup through a clear pin
 
 What is covered and what is not

@@ -3,31 +3,31 @@ scatter_tile,bench_cycles_per_kilosample,2000
 scatter_tile,bench_latency_cycles,19
 scatter_tile,bench_workload_end_ns,23924
 scatter_tile,bench_workload_start_ns,7363
-scatter_tile,cell_area_um2,310353
+scatter_tile,cell_area_um2,314610
 scatter_tile,core_area_um2,499170
 scatter_tile,die_area_um2,511733
 scatter_tile,excepted_endpoints,0
 scatter_tile,exceptions,1
-scatter_tile,hold_slack_ns,0.057153
+scatter_tile,hold_slack_ns,0.040465
 scatter_tile,period_ns,7.142
-scatter_tile,power_mw,25.5334
-scatter_tile,setup_slack_ns,0.120076
+scatter_tile,power_mw,25.7033
+scatter_tile,setup_slack_ns,0.124523
 scatter_tile,synth_cells,17535
 scatter_tile,timed_endpoints,15637
-scatter_tile,wire_length_um,687323
+scatter_tile,wire_length_um,689819
 scene_convolver,bench_cycles_per_kilosample,2000
 scene_convolver,bench_latency_cycles,19
 scene_convolver,bench_workload_end_ns,23924
 scene_convolver,bench_workload_start_ns,7363
-scene_convolver,cell_area_um2,208533
+scene_convolver,cell_area_um2,215449
 scene_convolver,core_area_um2,7.3379e+06
 scene_convolver,die_area_um2,7.42599e+06
 scene_convolver,excepted_endpoints,0
 scene_convolver,exceptions,2
-scene_convolver,hold_slack_ns,0.092422
+scene_convolver,hold_slack_ns,0.067237
 scene_convolver,period_ns,7.142
-scene_convolver,power_mw,186.347
-scene_convolver,setup_slack_ns,0.080401
-scene_convolver,synth_cells,8270
+scene_convolver,power_mw,188.076
+scene_convolver,setup_slack_ns,0.514396
+scene_convolver,synth_cells,8277
 scene_convolver,timed_endpoints,12550
-scene_convolver,wire_length_um,974859
+scene_convolver,wire_length_um,1.0182e+06
