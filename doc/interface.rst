@@ -266,6 +266,29 @@ cycles, and ``CORE_STATUS.LOADED`` shows its end. A chirp start accepted 100 cyc
 the load started therefore applies the scene, and one accepted within 40 cycles of the start
 cannot.
 
+Scan ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``scan_en``
+     - 1
+     - Scan enable, high while the chains shift. It must be low in normal operation, and it
+       changes only while both clocks are stopped, since no mode times it.
+   * - ``scan_in``
+     - 4
+     - Chain inputs, on the west edge.
+   * - ``scan_out``
+     - 4
+     - Chain outputs, on the east end of the lower leg, each from a lockup latch.
+
+In shift both clocks run at 25 MHz. The chains, their lengths and their timing are in the
+integration notes (section Scan).
+
 Effects of each reset alone
 ---------------------------
 

@@ -10,7 +10,7 @@ the delay line, the six feeders, the scene tables, the control port and the outp
 <img src="doc/images/scene_convolver.png" width="480" alt="Routed scene_convolver">
 
 The routed block (3.91 x 1.90 mm bounding box, L-shaped, notch at the north-east), from the
-layout signed off at commit 555e366. The six tiles sit in the lower leg, the five SRAMs in the arm.
+layout built and signed off at commit 6a74684. The six tiles sit in the lower leg, the five SRAMs in the arm.
 
 ## Targets and results
 
@@ -20,35 +20,44 @@ named.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | 7.142 ns | setup slack +0.120 ns (tile), +0.080 ns (top) | sign-off of each level |
-| Hold at slow and fast | 0 ns | +0.057 ns (tile), +0.092 ns (top) | sign-off of each level |
+| Core clock at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | 7.142 ns | setup slack +0.125 ns (tile), +0.514 ns (top) | sign-off of each level |
+| Hold at slow and fast | 0 ns | +0.040 ns (tile), +0.067 ns (top) | sign-off of each level |
+| Outline at RTL freeze (die area) | 511,800 um2 tile, 7,426,000 um2 top | 511,733 and 7,425,987 | sign-off goals, [runs](runs/frozen-outline.rst) |
 | Latency at zero delay, every scatterer and tile | 21 cycles | 19 cycles | bench `test=workload` |
 | Throughput | 2,000 cycles per 1,000 samples | 2,000 | bench `test=workload` |
 | Tile clock insertion delay | 2.7 ns | 1.24 ns mean at slow | tile sign-off |
-| Tile clock skew | 0.5 ns | 0.10 ns | tile sign-off |
-| Block clock insertion delay, all registers | 4.6 ns | 2.05 to 2.29 ns at slow | top clock tree report after fill, [runs](runs/top-route-signoff.rst) |
-| Block clock skew, all registers | 0.8 ns | 0.24 ns | top clock tree report |
-| Spread of the tile clock pins | 0.15 ns | 0.065 ns | top clock tree report |
+| Tile clock skew | 0.5 ns | 0.11 ns | tile sign-off |
+| Block clock insertion delay, all registers | 4.6 ns | 2.63 to 2.81 ns at slow | top clock tree report after fill |
+| Block clock skew, all registers | 0.8 ns | 0.19 ns | top clock tree report after fill |
+| Spread of the tile clock pins | 0.15 ns | 0.065 ns | top clock tree report after fill |
 | Tile starting utilization | 58% | 57.5% | tile floorplan, [runs](runs/tile-floorplan-scan-area.rst) |
 | Channels between tiles | 30 um | 20.16 um | top floorplan check |
 | Sample input, sample output, control port budgets | 2.9, 3.2, 7.1 ns | met (sdc and slack checks) | top sign-off |
-| Tile models against extracted timing | 50 ps or 3% | 986 of 986 arcs within, worst 18 ps | `make scatter_tile-model-check` |
-| Flat timing against model-based timing | agrees | within 3 ps of WNS at slow and fast | `make flat-timing` |
-| Static IR drop | 1.5% tile, 1.5% top | 0.25% (3.0 mV), 0.125% (1.5 mV) | sign-off of each level |
-| Cells: tile about 18,000, top about 11,000, all about 119,000 | 1.5 x the locked plan | 17,535 (tile, synthesized), 8,270 (top), 109,889 over all levels | sign-off of each level |
+| Reset assertion through the clear arcs, slow and fast | 0 ns | +0.123 ns worst (top, slow) | `make reset-timing`, [runs](runs/reset-assertion-timing.rst) |
+| Tile and block views against extracted timing | 50 ps or 3% | 986 of 986 arcs (worst 17.8 ps), 636 of 636 (8.7 ps) | `make LEVEL-model-check`, [runs](runs/block-model-check.rst) |
+| Flat timing against model-based timing | agrees | within 1 ps on the paths both time, slow and fast | `make flat-timing`, [runs](runs/flat-timing.rst) |
+| Static IR drop | 1.5% tile, 1.5% top | 0.27% (3.2 mV), 0.126% (1.5 mV) | sign-off of each level |
+| Cells: tile about 18,000, top about 11,000, all about 119,000 | 1.5 x the locked plan | 17,535 (tile, synthesized), 8,277 (top), 109,945 over all levels | sign-off of each level |
+| Spare cells, about 1% of each level, counted apart from the above | | 192 and 48 tie cells in each tile, 128 and 32 at the top | stage logs, [runs](runs/spare-cells.rst) |
 | Coverage of lines and branches | 90% | 100%, 100% | sign-off of each level |
 | Mutants caught, all and control | 85%, 70% | tile 86.7%, 80%; top 96.7%, 85% | sign-off of each level |
 
 ## Status
 
-Signed off: `scatter_tile` and `scene_convolver`, each with SIGNOFF PASS on the layout built
-from commit 555e366, and the own checks of `make signoff` on the same build (excerpt in
-[runs/own_checks.txt](runs/own_checks.txt)). `make signoff` on a clean clone of commit fd92714
-rebuilt both levels to GDS, byte for byte the same, and passed all nine steps (both sign-offs,
-with their record checks, and the seven own checks) in 21 minutes. The landing check passed on a
-clean clone of the same commit with an empty HOME in 9.5 minutes. The RTL is frozen at commit 023e2f1. Open: nothing on the pending list. What is not
-checked is listed in [Verification](doc/verification.rst), section What is not checked, and the
-runs' records say what each run left out.
+Signed off: `scatter_tile` and `scene_convolver`, each with SIGNOFF PASS on the layout built from
+commit 6a74684, with the own checks of `make signoff` passing on the same build (excerpt in
+[runs/own_checks.txt](runs/own_checks.txt)). Later commits change documents only. `make signoff` on a clean clone of commit 76f5cbb
+rebuilt both levels to the same GDS, byte for byte, and passed all eleven steps (both sign-offs
+and nine own checks) in 18.4 minutes, and the landing check passed on a clean clone of the same
+commit with an empty HOME in 7.7 minutes (17 of 17 steps).
+The RTL is frozen at commit 023e2f1. Open: nothing on the pending list. What is not checked is
+listed in [Verification](doc/verification.rst), section What is not checked, and the runs'
+records say what each run left out.
+
+Since the layout of 555e366, the closure work added an ECO stage between routing and fill, spare
+cells, the scan order on the legal placement, scan hop budgets of the tile from the half period,
+and reset trees of the top's own with a 1.0 ns reset budget, after a new check of the reset
+assertion found the top up to 3.8 ns short. Each has a record in [runs](runs/README.rst).
 
 ## Building and testing
 
@@ -61,7 +70,9 @@ the top's placement and the floorplan checks, and ends with a count of passed an
 | --- | --- |
 | `make tile-place`, `make top-place` | synthesis to detailed placement of a level |
 | `make views` | both levels to GDS, with LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC under `build/LEVEL/views` and `build/LEVEL/handoff` |
-| `make signoff` | `make views`, then the sign-off of the tile and the top and the own checks: floorplan and scan targets, scan shift simulation, tile model accuracy, flat timing, four-state run |
+| `make handoff` | one folder a level, `build/handoff/LEVEL`, with GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF at three corners, self-contained SDC of both modes (each read alone by the timer first) and a manifest of checksums and the commit |
+| `make signoff` | `make views handoff`, then the sign-off of the tile and the top and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of both levels' views, flat timing, reset assertion timing, four-state run |
+| `make LEVEL-eco` | the ECO stage on the routed database of a level (it runs in every build) |
 | `make scatter_tile-floorplan-check` | the placed tile against its floorplan and scan targets |
 
 `build/` holds every product. The flow's tools, their versions and which one runs each step are in
