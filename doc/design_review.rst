@@ -61,7 +61,7 @@ First review
    * - L3
      - A chirp start soon after reset read delay-line words never written.
      - medium
-     - A fill count since ``rst_n``; reads past it give zero.
+     - A fill count since ``rst_n``. Reads past it give zero.
      - ``test=core_reset`` (swap on the first sample at delay 200, no unknown output)
    * - L4
      - The output shift and its scene could take effect at different chirp starts.
@@ -74,8 +74,8 @@ First review
      - medium
      - Resets are asserted and released on their own clock's edge, both edges are timed, and the
        integration notes require it.
-     - Release: recovery and removal at sign-off. Assertion: our reset timing check through the
-       clear arcs (C2). The bench drives resets on clock edges
+     - Release by recovery and removal at sign-off, assertion by our reset timing check through the
+       clear arcs (C2). The bench drives resets on clock edges.
    * - L6
      - At bulk delay 0 the transient reached the chirp-start sample itself.
      - low
@@ -86,7 +86,7 @@ First review
      - The tile's grid had no layer crossing the Metal1 rails.
      - high
      - Vertical Metal4 straps between the rails and the Metal5 stripes.
-     - Tile grid and IR checks; the floorplan check in CI (layers)
+     - Tile grid and IR checks, and the floorplan check in CI (layers)
    * - B2
      - Chain hops between tiles had no hold budget, and the launch budget left nothing for
        uncertainty and OCV.
@@ -94,7 +94,7 @@ First review
      - Hop budgets from the mean register arrival, with uncertainty, pin spread and unshared OCV
        taken off first. Each tile pads its own chain inputs. Lockup latches at the tiles' scan
        outputs.
-     - Tile timing with those budgets; flat timing across the hierarchy
+     - Tile timing with those budgets, and flat timing across the hierarchy
    * - B3
      - The SRAM input hold was understated.
      - low
@@ -143,7 +143,7 @@ Second review
        0.19 ns).
      - medium
      - 0.19 ns taken off the hop budget, and the top's unshared trunk is limited to 1.9 ns.
-     - Tile timing with the budgets; flat timing across the hierarchy
+     - Tile timing with the budgets, and flat timing across the hierarchy
    * - R5
      - The stated swap transient was one output longer than the pointer switch gives.
      - low
@@ -169,15 +169,15 @@ reset timing check, and the plan was fixed in the same way.
    * - C1
      - The tile's functional scan budgets (2.0 ns out, 1.61 ns in) were the chain hop's, but the
        scan hop leaves a lockup latch on the falling edge and has half a period. The tile passed
-       and the top's hop from tile 4 to tile 5 was its worst path (+0.080 ns).
+       and the top's hop from tile 4 to tile 5 was its worst path (+0.080 ns, sign-off of 555e366).
      - medium
      - Scan hop budgets from the half period: 2.371 ns on ``scan_out``, 5.181 ns (hold 2.961 ns)
        on ``scan_in``.
-     - Sign-off of both levels; run record Scan hop budgets of the tile
+     - Sign-off of both levels, and run record Scan hop budgets of the tile
    * - C2
-     - The reset assertion was not timed. Timed, it missed by up to 3.8 ns at the top: a 3.0 ns
-       port budget and repair's deep reset trees cleared registers late in the cycle, so a
-       ``cfg_rst_n`` alone could upset ``clk`` registers and the scene-table SRAMs.
+     - The reset assertion was not timed. Timed, it missed by up to 3.8 ns at the top (layout of
+       555e366). A 3.0 ns port budget and repair's deep reset trees cleared registers late in the
+       cycle, so a ``cfg_rst_n`` alone could upset ``clk`` registers and the scene-table SRAMs.
      - high
      - Reset trees of the top's own after global placement, and a 1.0 ns reset budget that the
        integration notes require of the chip.

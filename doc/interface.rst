@@ -1,10 +1,11 @@
 Scene convolver interface
 =========================
 
-This document gives what is seen at the ports of ``scene_convolver`` and ``scatter_tile`` and in the
-control registers, fully enough to build a testbench from. The arithmetic and the pipeline are in
-the specification (`Scene convolver specification`, sections Arithmetic and Pipeline). Numbers that
-verification needs are given here once.
+The scene convolver takes a sample stream in and gives one out on ``clk``, and the host loads its
+scenes through an AXI4-Lite port on ``cfg_clk``. Each level has four scan chains. Below is what is
+seen at the ports of ``scene_convolver`` and ``scatter_tile`` and in the control registers, fully
+enough to build a testbench from. The arithmetic and the pipeline are in `Scene convolver
+specification` (sections Arithmetic and Pipeline).
 
 Clocks and resets
 -----------------
@@ -305,7 +306,7 @@ start without a swap of roles.
 
 ``cfg_rst_n`` alone clears the control port, ``ACTIVE_TABLE`` (table 0 active), ``COMMITTED`` and
 ``SCENE_VALID``. The core goes on running the scene in its tiles, and ``EVENTS``, which lives in
-the core, keeps its flags. Any load or apply pending in the core is cancelled: no later chirp
+the core, keeps its flags. Any load or apply pending in the core is cancelled, and no later chirp
 start applies the shadow registers or swaps the tables until a new commit has been fully loaded.
 The one exception is a chirp-start sample whose decision falls in the first ``clk`` cycle after
 ``cfg_rst_n`` is asserted: its transfer was captured before the reset, and it may still apply a

@@ -233,8 +233,8 @@ when both want the same SRAM. The table roles, ``COMMITTED`` and ``SCENE_VALID``
 A load reads word 54 (shift), words 48 to 53 (feeder records, into the feeders' shadow registers)
 and the 48 scatterer records, which it sends down the parameter chain, last tile first (see the
 interface, section scatter_tile ports). When the chain has settled, the load is finished. At the next chirp start the core applies
-the scene: it marks the chirp-start token so that each stage copies its shadow values as the
-sample passes (``feed_start`` for the tiles), and it reports the swap to the ``cfg_clk`` domain,
+the scene. It marks the chirp-start token so that each stage copies its shadow values as the
+sample passes (``feed_start`` for the tiles), and reports the swap to the ``cfg_clk`` domain,
 which toggles ``ACTIVE_TABLE`` (only for a committed table), clears ``COMMITTED`` and sets
 ``SCENE_VALID``. The loader starts no new load until 16 cycles after a swap, by when tile 5 has
 copied its shadows (11 cycles after the decision).
@@ -255,16 +255,16 @@ arcs by our own reset timing check: a register cleared in mid-cycle must not ups
 the same reset does not hold, an SRAM input or a port in that cycle. A reset that could be asserted
 at any time would make every transfer between the clocks asynchronous while one domain is in
 reset, so the integration notes make this a requirement on the chip. Minimum lengths and the
-effect of each reset alone are in the interface document.
+effect of each reset alone are in `Scene convolver interface`.
 
 An assertion has to clear the registers early in the cycle, so that what they feed settles before
 the next edge. At the top each reset therefore has a tree of its own, built on the global
 placement: leaf buffers of eight clears each, zone buffers of up to eight leaves, and a spine of
 ``sg13g2_buf_16`` along the band, one buffer for each 800 um column of zones. The reset ports get
 an input delay of 1.0 ns, which the chip meets with its reset controller's last flip-flop beside
-the block's reset pins. With the earlier 3.0 ns and trees left to repair (up to 19 buffers deep),
-the assertion reached the output strip 6.5 ns after the mean clock arrival and missed by up to
-3.6 ns.
+the block's reset pins. With the earlier 3.0 ns and trees left to repair (19 buffers deep on
+``rst_n`` and 23 on ``cfg_rst_n``), the assertion missed setup by up to 3.8 ns at slow (run record
+Reset assertion through the clear arcs, layout of 555e366).
 
 Clock gating and scan
 ---------------------
@@ -456,7 +456,7 @@ so a fix finds a group within about one grid pitch of any point. Every input is 
 cells of the group (``sg13g2_tielo``, eight inputs each), which also holds the flip-flop in reset.
 The flip-flop's clock pin is on ``clk``, so it is already clocked by the tree, and a fix needs only
 its data and reset pins. The gates and tie cells are marked do-not-touch, so no repair or later
-stage moves them off their inputs; the flip-flops are left free, because the tree builder stops on
+stage moves them off their inputs. The flip-flops are left free, because the tree builder stops on
 a register it may not touch. Spare flip-flops are on no scan chain.
 
 .. list-table:: Spare cells

@@ -245,8 +245,8 @@ Timing checks of our own
 ------------------------
 
 Sign-off times each level alone, the top against the tile's Liberty views. Three scripts of our
-own cover the rest, and ``make signoff`` runs all of them. The figures below come from the build of
-the commit that the README names.
+own cover the rest, and ``make signoff`` runs all of them. The figures below come from these checks
+on the layout of commit 6a74684.
 
 ``make scatter_tile-model-check`` and ``make scene_convolver-model-check`` time each routed level
 at slow, typical and fast, once from its netlist and extracted parasitics and once from its view
@@ -265,7 +265,7 @@ with the top's own last stage. On the paths that both time, flat and model-based
 model-based run sees. A copy of the constraints at 6.0 ns fails it.
 
 ``make reset-timing`` times each reset's assertion through the registers' clear arcs at slow and
-fast on both levels: every register, SRAM pin and port that a reset reaches through a clear pin
+fast on both levels. Every register, SRAM pin and port that a reset reaches through a clear pin
 must meet setup and hold in that cycle, unless the same reset holds it in clear. The top passes
 with +0.123 ns at slow (delay-line SRAM 0's ``A_WEN``) and the tile, whose reset holds all its
 flip-flops, judges only its lockup latches. A copy of the tile's constraints with the reset 6.0 ns
@@ -280,7 +280,7 @@ What is not checked
 - The 16-cycle quiet time after a swap and the settle time of a load are not visible at the
   ports. The bench checks only the outcomes that `Scene convolver interface` gives for loads
   (section Loads).
-- The interface now states that ``cfg_rst_n`` leaves ``EVENTS`` alone, what
+- The interface states that ``cfg_rst_n`` leaves ``EVENTS`` alone, what
   ``CORE_STATUS.LOADING`` shows while a commit waits for the quiet time, and that address bits 1:0
   are ignored. The bench checks none of these three.
 - The surviving mutants above.

@@ -69,7 +69,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 310,353
-   * - Sign-off (its excerpt now replaced by the run of 6a74684)
+   * - Sign-off (report excerpt not kept)
      - tile
      - 25ef9a2, again at 555e366
      - GDS, SIGNOFF PASS

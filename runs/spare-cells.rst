@@ -64,11 +64,11 @@ Three things failed on the way. The first tie cells shared their names with thei
 stopped and parasitics counted 48 nets without parasitics. The nets are now named
 ``spare_GG_low_N``. The stage scripts that detailed placement sources were missing from its make
 dependencies, so the renamed nets did not reach the layout until they were added. The own checks
-counted the spare flip-flops as scan flip-flops on no chain: the flow's chain check, the
-floorplan check and the scan harness now leave out ``spare_*``.
+counted the spare flip-flops as scan flip-flops on no chain, so the flow's chain check, the
+floorplan check and the scan harness leave out ``spare_*``.
 
 Sign-off's structure check names none of the spares (tied inputs, unconnected outputs), so no
 ``[[allow]]`` entry was needed, and equivalence with the synthesized netlist passes with them.
-The gates and tie cells are marked do-not-touch; the ECO stage also holds them and stops if a
+The gates and tie cells are marked do-not-touch, and the ECO stage also holds them and stops if a
 repair changes one. Not checked: that every spare is reachable by a short metal-only change, which
 only a trial change would show.

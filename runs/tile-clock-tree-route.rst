@@ -14,7 +14,7 @@ Port buffers. A sign-off run on the first routed tile failed ``electrical/port_b
 ports met logic with no buffer between, among them ``psum_in_i[0]`` and ``scan_out[0..3]``). The
 tree stage now puts a buffer on every switching port and keeps it through repair.
 
-.. list-table:: Stage results (commit f6e888c); slack in ns, extracted from detailed route on
+.. list-table:: Stage results (commit f6e888c), slack in ns, extracted from detailed route on
    :header-rows: 1
 
    * - Stage
@@ -40,13 +40,13 @@ tree stage now puts a buffer on every switching port and keeps it through repair
      - +0.575
      - +0.347
      - +0.075
-     - overflow 298 before repair, 0 after; 15 antenna faults, 0 after 18 diodes
+     - overflow 298 before repair and 0 after, 15 antenna faults and 0 after 18 diodes
    * - Detailed route
      - +0.009
      - +0.585
      - +0.340
      - +0.043
-     - 206 violations in the first passes, 0 at the end; 687 mm of wire
+     - 206 violations in the first passes, 0 at the end, 687 mm of wire
    * - Fill
      - +0.009
      - +0.585
@@ -55,6 +55,6 @@ tree stage now puts a buffer on every switching port and keeps it through repair
      - 310,353 um2, 62.2% of the core
 
 The tile's clock tree, measured at its 2,193 flip-flops after routing: insertion 1.163 to
-1.280 ns at slow (limit 2.7 ns) and skew 0.117 ns (limit 0.5 ns); at fast 0.473 to 0.510 ns
-and 0.037 ns. The flow's own extraction reads the routed slack lower than sign-off does (setup
+1.280 ns at slow (limit 2.7 ns) and skew 0.117 ns (limit 0.5 ns), and at fast 0.473 to
+0.510 ns and 0.037 ns. The flow's own extraction reads the routed slack lower than sign-off does (setup
 +0.009 against +0.120 ns, hold +0.043 against +0.057 ns), so it errs on the safe side.

@@ -12,8 +12,9 @@ flip-flops by their scan twins and added about 32,000 um2, so the tile started a
     scan: 2076 sg13g2_dfrbpq_1 swapped for sg13g2_sdfrbpq_1
     scan: 117 sg13g2_dfrbpq_2 swapped for sg13g2_sdfrbpq_2
 
-The plan's 58% counts scan (18,000 cells at 15.5 um2 each, scan included). The floorplan now
-counts every flip-flop as its scan twin (commit ab768d8):
+The plan's 58% counts scan (18,000 cells at 15.5 um2 each, scan included). From commit ab768d8 the
+floorplan counted every flip-flop as its scan twin, and the frozen outline keeps the core it gave
+(run record Frozen outline):
 
 ::
 

@@ -40,5 +40,5 @@ row. The recovery slack became +0.06 ns.
      - +0.031
 
 TNS was 0 in every case. With the routed tile's views the worst setup path is the scan hop into
-the next tile's ``scan_in[3]``, which the tile's timing model times in the functional mode; the
+the next tile's ``scan_in[3]``, which the tile's timing model times in the functional mode, and the
 worst functional path is the reset recovery at +0.433 ns. Hold is set by the SRAM inputs.

@@ -85,4 +85,5 @@ both levels were signed off again on it, with the same figures.
 The worst setup paths are the scan hops between tiles, timed in the functional mode because the
 tile's Liberty model keeps its scan arcs. They launch on the falling edge from the tile's lockup
 latch, and the tile's functional budgets of 2.0 ns on ``scan_out`` and 1.61 ns on ``scan_in`` add
-up to more than the half period, so a later tile run should tighten them.
+up to more than the half period. The tile's later budgets follow the half period (run record Scan
+hop budgets of the tile).

@@ -70,9 +70,9 @@ chain enters the tiles at the west. Giving the band's east part to all four chai
 that return, which the strips by x don't do. The tile's order hardly changes, since its
 flip-flops move little after global placement.
 
-The repairs put 91 hold buffers on the top's scan connections, as many as before; a first build
+The repairs put 91 hold buffers on the top's scan connections, as many as before. A first build
 of the new order, before the top's reset trees, had 114, since a neighbour's clock can be later
 than the short wire to it. In the tile the count fell from 16 to 2. The top's shift-mode hold at
 fast in sign-off went from +0.101 ns to +0.117 ns (scan data pins), and neither level has a
-hold repair of its own in the shift mode; the functional repair covers these pins, since its
+hold repair of its own in the shift mode. The functional repair covers these pins, since its
 timer does not drop the scan data checks under ``scan_en`` = 0.

@@ -50,7 +50,7 @@ commit 6a74684, with the own checks of `make signoff` passing on the same build 
 rebuilt both levels to the same GDS, byte for byte, and passed all eleven steps (both sign-offs
 and nine own checks) in 18.4 minutes, and the landing check passed on a clean clone of the same
 commit with an empty HOME in 7.7 minutes (17 of 17 steps).
-The RTL is frozen at commit 023e2f1. Open: nothing on the pending list. What is not checked is
+The RTL is frozen at commit 023e2f1, and nothing is left open. What is not checked is
 listed in [Verification](doc/verification.rst), section What is not checked, and the runs'
 records say what each run left out.
 
