@@ -7,12 +7,14 @@ the band between them. It runs on ``clk`` at 140 MHz and ``cfg_clk`` at 70 MHz. 
 registers are in `Scene convolver interface`, and the floorplan, clocking and budgets in `Scene
 convolver specification` (sections Floorplan, Clocks and resets, and Timing budgets).
 
-Figures come from the build that passed sign-off of both levels at commit 555e366, unless another
-run is named. "Top sign-off" is the sign-off of ``scene_convolver`` and "tile sign-off" that of
-``scatter_tile`` on that build. "The fill stage" is the top's clock tree report after fill in the
+Figures come from the build of commit 6a74684, which passed sign-off of both levels, unless another
+run is named. Its hand-off manifests name commit c4974fd with uncommitted changes, those to the ECO
+stage, the fill stage and the flat timing check among them, which commit 6a74684 then committed.
+"Top sign-off" is the sign-off of ``scene_convolver`` and "tile sign-off" that of ``scatter_tile``
+on that build. "The fill stage" is the top's clock tree report after fill (stage ``14_fill``) in the
 same build, and "the timer session" is a timing run of our own on its final database, with the
-flow's constraints and extraction at all three corners. That session gives the same slow and fast
-figures as the fill stage.
+flow's constraints and extraction at all three corners. That session gives the same clock tree
+figures at slow and fast as the fill stage.
 
 Outline and obstructions
 ------------------------
@@ -104,7 +106,7 @@ abstract.
      - notch's south edge
      - Metal4
      - x 1,917.60, 1,927.20, 1,936.80, 1,946.40, 1,956.00
-     - resets 3.0 ns
+     - resets 1.0 ns (section Resets)
    * - ``scan_in[3:0]``
      - west, in the arm
      - Metal3
@@ -151,10 +153,10 @@ Sign-off took every strap as an ideal supply, and its drop figures hold only if 
    * - Strap ends
      - a few VSS straps reach 0.41 um further than the values above
 
-At full load the block takes 186.3 mW at the typical corner (1.20 V, 25 C), which is 155 mA on each
+At full load the block takes 188.1 mW at the typical corner (1.20 V, 25 C), which is 157 mA on each
 rail (top sign-off, power on the bench's sustained workload with all 48 scatterers). The six tiles
-take 153.2 mW of it (25.53 mW each, from tile sign-off), the five SRAMs 16.3 mW and the top's own
-cells 16.9 mW. This is an estimate: the activity comes from a simulation without cell delays, so
+take 154.2 mW of it (25.70 mW each, from tile sign-off), the five SRAMs 16.2 mW and the top's own
+cells 17.6 mW. This is an estimate: the activity comes from a simulation without cell delays, so
 glitch power is left out, the SRAMs count by their Liberty model, and only the typical corner was
 analysed.
 
@@ -172,18 +174,18 @@ were analysed static, with ideal supplies at their own pins.
      - Run
    * - ``scatter_tile``
      - 1.5% (18 mV)
-     - 0.253% (3.03 mV)
-     - 0.209% (2.51 mV)
+     - 0.268% (3.21 mV)
+     - 0.226% (2.72 mV)
      - tile sign-off
    * - ``scene_convolver`` top
      - 1.5% (18 mV)
-     - 0.125% (1.50 mV)
-     - 0.121% (1.45 mV)
+     - 0.126% (1.51 mV)
+     - 0.122% (1.46 mV)
      - top sign-off
    * - Block, the two in series
      - 3% (36 mV)
-     - 0.378% (4.53 mV)
-     - 0.330% (3.96 mV)
+     - 0.393% (4.72 mV)
+     - 0.348% (4.18 mV)
      - sum of the two
 
 The block uses about 13% of its 3% on VDD. The drop in the chip's grid down to the TopMetal1
@@ -199,14 +201,15 @@ divider serves. The block times every transfer between the two clocks as a synch
 control port and the scene tables.
 
 The two clock pins must be driven in phase. The margin is the worst hold slack between the two
-clocks' registers, at the fast corner in the timer session: 0.140 ns from ``clk`` to ``cfg_clk``
-and 0.185 ns from ``cfg_clk`` to ``clk``. So ``cfg_clk`` may reach its pin at most 0.14 ns after
+clocks' registers, at the fast corner in the timer session: 0.165 ns from ``clk`` to ``cfg_clk``
+and 0.184 ns from ``cfg_clk`` to ``clk``. So ``cfg_clk`` may reach its pin at most 0.16 ns after
 ``clk`` and at most 0.18 ns before it, beyond the 0.05 ns hold uncertainty that the constraints
-already hold. Setup between the clocks leaves at least 2.88 ns and does not bind.
+already hold. Setup between the clocks leaves at least 1.69 ns and does not bind.
 
 The chip balances its tree against the block's insertion delay, from each clock pin to the
 registers. The range counts the tiles' registers through the tile's timing model, and the means
-are over the top's own flip-flops. Inside the block ``cfg_clk`` is balanced to the mean of ``clk``.
+are over the top's own flip-flops (its 16 spare flip-flops among them). Inside the block
+``cfg_clk`` is balanced to within 0.04 ns of the mean of ``clk``.
 
 .. list-table:: Insertion delay from the clock pins (ns)
    :header-rows: 1
@@ -218,25 +221,25 @@ are over the top's own flip-flops. Inside the block ``cfg_clk`` is balanced to t
      - Sign-off means, ``clk`` and ``cfg_clk``
      - Run
    * - Slow, 1.08 V, 125 C
-     - 2.050 to 2.293
-     - 2.153
-     - 2.164 to 2.172 (2.168)
-     - 2.189, 2.175
+     - 2.626 to 2.814
+     - 2.734
+     - 2.699 to 2.705 (2.702)
+     - 2.767, 2.713
      - fill stage
    * - Typical, 1.20 V, 25 C
-     - 1.282 to 1.412
-     - 1.340
-     - 1.339 to 1.344 (1.341)
-     - 1.381, 1.358
+     - 1.621 to 1.740
+     - 1.694
+     - 1.675 to 1.679 (1.677)
+     - 1.735, 1.700
      - timer session
    * - Fast, 1.32 V, -40 C
-     - 0.859 to 0.933
-     - 0.894
-     - 0.889 to 0.893 (0.891)
-     - 0.937, 0.913
+     - 1.079 to 1.160
+     - 1.129
+     - 1.122 to 1.124 (1.123)
+     - 1.175, 1.150
      - fill stage
 
-The sign-off means come from top sign-off's own timing run and read 0.01 to 0.04 ns later.
+The sign-off means come from top sign-off's own timing run and read 0.01 to 0.05 ns later.
 
 The Liberty view of each corner gives both pins' insertion delay as minimum and maximum clock
 tree paths, for a tree builder that reads them.
@@ -244,15 +247,58 @@ tree paths, for a tree builder that reads them.
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are active low and drive asynchronous clears inside the block, but they
-must be asserted and released on a rising edge of their own clock, as a reset controller with a
-synchronizer on each clock gives. The release is timed by recovery and removal against an input
-delay of 3.0 ns. The assertion acts through the flip-flops' clear arcs, which neither sign-off nor
-our own timing checks time (`Verification`, section What is not checked), so the edge rule above
-is all that guards it. A reset asserted at any other time could clear a register of one clock
-inside the capture window of the other, which no timing report would show. Minimum low times are
-4 ``clk`` cycles for ``rst_n`` and 2 ``cfg_clk`` cycles for ``cfg_rst_n``. The effect of each
-reset alone is in `Scene convolver interface`, section Effects of each reset alone.
+``rst_n`` and ``cfg_rst_n`` are active low and drive asynchronous clears inside the block. The chip
+must assert and release each of them with a flip-flop of its own clock, and the pin must change
+within 1.0 ns of the mean clock arrival at the block's registers. The constraints give both reset
+pins an input delay of 1.0 ns at most and 0.0 ns at least. A reset controller meets this when its
+last flip-flop on each clock sits beside the block's reset pins on the notch's south edge. Inside
+the block each reset drives a buffer tree of its own (`Scene convolver specification`, section
+Clocks and resets).
+
+The release is timed by recovery and removal in sign-off. The assertion is timed through the
+flip-flops' clear arcs by the project's reset timing check (`Verification`, section Timing checks
+of our own). Every register, SRAM pin and port that a reset reaches through a clear pin, and that
+the same reset does not hold in clear, must meet setup and hold in the cycle in which the reset
+asserts. A reset asserted at any other time, or later than its budget, could clear a register of
+one clock inside the capture window of the other, which no timing report would show.
+
+.. list-table:: Reset assertion, worst slack of the judged endpoints in ns (reset timing check)
+   :header-rows: 1
+
+   * - Level
+     - Reset
+     - Setup, slow
+     - Setup, fast
+     - Hold, slow
+     - Hold, fast
+   * - ``scatter_tile``
+     - ``rst_n``
+     - 0.000 (latch)
+     - 0.000 (latch)
+     - +1.612
+     - +0.608
+   * - ``scene_convolver`` top
+     - ``rst_n``
+     - +0.123
+     - +1.109
+     - +1.021
+     - +0.438
+   * - ``scene_convolver`` top
+     - ``cfg_rst_n``
+     - +0.756
+     - +3.898
+     - +0.633
+     - +0.244
+
+The tile's ``rst_n`` holds all its flip-flops, so only its four lockup latches are judged, and 0.000
+is how the timer shows a latch that borrows time (``scan_lockup_2`` borrows 2.244 of the 3.430 ns it
+may, at slow). The top's worst setup endpoint is the write enable of delay-line SRAM 0 (``A_WEN``).
+The lockup latch ahead of the tiles on chain 0 also reads 0.000 at slow, because it borrows
+0.144 ns. The 112 outputs of each tile that ``rst_n`` reaches feed only receivers that the same
+reset holds, which the check confirms for all six tiles. The check was not run at the typical corner
+or in the shift mode. Minimum low times are 4 ``clk`` cycles for ``rst_n`` and 2 ``cfg_clk`` cycles
+for ``cfg_rst_n``. The effect of each reset alone is in `Scene convolver interface`, section Effects
+of each reset alone.
 
 The host should not start the sample stream until ``CORE_STATUS.LOADED`` shows that a scene is
 waiting, or until it has decided to run with a zero output.
@@ -265,7 +311,7 @@ edge. Each runs through the control channel's ``cfg_clk`` flip-flops, a lockup l
 flip-flops of the arm and the band, a lockup latch, the six tiles (each tile's part ends in a
 lockup latch of its own), the output strip and a last lockup latch.
 
-.. list-table:: Flip-flops in each chain (top's stitch log, shift simulation of the placed block)
+.. list-table:: Flip-flops in each chain (chain report after fill, shift simulation)
    :header-rows: 1
 
    * - Chain
@@ -291,13 +337,15 @@ lockup latch of its own), the output strip and a last lockup latch.
      - 9
 
 The chains hold 14,822 flip-flops and 36 lockup latches, 12 in the top and 4 in each tile (top and
-tile sign-off, listed latches). The shift simulation of the placed netlist passed on all four
-chains (`Verification`, section Scan shift).
+tile sign-off, listed latches). Detailed placement orders each chain again on the legal placement,
+and the counts above are those of the final layout. The spare flip-flops are on no chain. The
+shift simulation of the placed netlist passed on all four chains (`Verification`, section Scan
+shift).
 
 Shift runs at 25 MHz on both clock pins, driven from one edge. The shift constraints give the
 tester 10 ns outside the block on ``scan_in`` and ``scan_out``. Every chain leaves through a
 lockup latch, so ``scan_out`` changes after the falling edge of ``clk``. Top sign-off of the shift
-mode leaves 9.106 ns of setup slack at slow and 0.092 ns of hold slack at fast. A load of the
+mode leaves 9.165 ns of setup slack at slow and 0.067 ns of hold slack at fast. A load of the
 longest chain takes 3,711 shift cycles, 148.4 us.
 
 ``scan_en`` is held constant in both modes by case analysis, so its net to the scan flip-flops and
@@ -342,9 +390,9 @@ check its own wires to the block:
 
 - Gate area on 92 of the 96 inputs, 0.109 to 4.352 um2 (``rst_n`` the largest), with the maximum
   area ratios. The four unread address bits carry no antenna figure at all.
-- Diffusion area on all 71 outputs, 0.677 to 2.827 um2.
-- Partial metal area on 162 of the 167 signal pins (all but the four unread bits and
-  ``cfg_rst_n``), up to 7.341 um2 on Metal4 (``scan_en``).
+- Diffusion area on all 71 outputs, 0.632 to 2.827 um2.
+- Partial metal area on 161 of the 167 signal pins (all but the four unread bits and the two
+  resets), up to 30.778 um2 on Metal5 (``clk``).
 
 The block puts no diode at its own ports, so a long chip wire to an input may need a diode on the
 chip's side. Inside, the top placed 376 diodes before global routing (its global route log): 262
@@ -363,50 +411,78 @@ kit's SRAMs as black boxes.
 
 The chip must therefore fill the block, on Metal1 to TopMetal1 inside the L, and check density on
 the chip. Fill adds wire capacitance that no timing or extraction of the block included. The
-block's smallest slack is +0.080 ns of setup at slow (top sign-off), so the filled layout should be
-timed again.
+block's smallest setup slack at slow is +0.125 ns inside the tile (tile sign-off), and +0.514 ns
+on the top's own paths (top sign-off), so the filled layout should be timed again.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-Spare cells are being added to both levels for a late fix by a metal-only change, and the build
-signed off at 555e366 has none yet. They are named ``spare_*`` and are a mix of inverters, NAND and
-NOR gates, multiplexers, buffers and scan flip-flops, about 1% of each level's cells, spread evenly
-over the rows, with their inputs tied.
+Both levels carry spare cells for a late logic fix by a metal-only change. They are placed in
+groups after the first pass of detailed placement, and each group holds two inverters
+(``sg13g2_inv_2``), two NAND gates (``sg13g2_nand2_2``), a NOR gate (``sg13g2_nor2_2``), a
+multiplexer (``sg13g2_mux2_2``), a buffer (``sg13g2_buf_4``), a scan flip-flop
+(``sg13g2_sdfrbpq_1``) and two tie cells (``sg13g2_tielo``). The groups lie on an even grid over
+the rows that standard cells may use.
 
-.. list-table:: Spare cells
+.. list-table:: Spare cells (placement log of each level, final DEF)
    :header-rows: 1
 
    * - Level
+     - Groups
      - Spare cells
-     - Share of the level's cells
-     - Masters
+     - Tie cells
+     - Share of the placed cells
      - Spacing
-   * - ``scatter_tile`` (each of six)
-     - (to be filled from the release build)
-     - (to be filled from the release build)
-     - (to be filled from the release build)
-     - (to be filled from the release build)
+   * - ``scatter_tile`` (each of the six instances)
+     - 24
+     - 192
+     - 48
+     - 1.2% of 20,069
+     - about 144 um, over the whole core
    * - ``scene_convolver`` top
-     - (to be filled from the release build)
-     - (to be filled from the release build)
-     - (to be filled from the release build)
-     - (to be filled from the release build)
+     - 16
+     - 128
+     - 32
+     - 1.3% of 12,728
+     - about 202 um, nine groups along the band and seven in the arm
 
-Inputs are tied by (to be filled from the release build). The spare flip-flops' clock, reset and
-scan pins are connected as follows: (to be filled from the release build).
+The share counts spare and tie cells against the placed cells of sign-off, without fill. The
+block holds 1,280 spare cells in all, 1,152 of them in the tiles.
 
-A metal-only change picks the nearest spare of the kind it needs, cuts its inputs from their tie
-and wires them and its output to the logic, on the level's own routing layers (Metal2 to Metal5 in
-the top, Metal2 to Metal4 in the tile). The cells and base layers stay as they are. The level is
-then extracted, timed and signed off again, and the GDS and views are released anew. A change in
-the tile changes its one master, so all six instances get it, and the top's GDS is merged and
-signed off again with it. The outline, the pins and the TopMetal1 straps do not move, so the
-chip's floorplan and TopMetal2 grid stay. The chip's fill must be redone where the block's metal
-changed.
+A spare cell is named ``spare_GG_KIND_N`` (``spare_07_nand2_2_1`` is the second NAND gate of group
+7), a tie cell ``spare_GG_tie_N``, and the tie cell's net ``spare_GG_low_N``. In each group
+``spare_GG_tie_0`` drives the eight inputs of the inverters and the NAND and NOR gates, and
+``spare_GG_tie_1`` those of the buffer, the multiplexer and the flip-flop. The outputs of the gates
+and flip-flops are left open. The flip-flop has ``CLK`` on ``clk`` through the level's clock tree,
+and ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low, so it is held in reset. The gates, the tie
+cells and their nets are marked do-not-touch, so no repair or later stage removes them or moves them
+off their inputs. The flip-flops are not, because the clock tree builder stops at a register it may
+not touch.
+
+A metal-only change picks the nearest group with the kind of cell it needs. Each input that the
+fix uses is disconnected from its tie net and connected to the new net, and the output is
+connected to the logic it drives. A flip-flop also needs its ``RESET_B`` on a reset or high net.
+Only the changed nets are routed again, on the level's own routing layers (Metal2 to Metal5 in the
+top, Metal2 to Metal4 in the tile), and the cells and base layers stay as they are. Unused inputs
+stay on their tie net. The level is then extracted, timed and signed off again, and the GDS and
+views are released anew. The flow's ECO stage (``13_eco``) is a timing repair, not a metal-only
+change. It may resize or add cells, and it holds every spare cell as it is. In this build it
+resized one hold buffer of the tile and left the top unchanged.
+
+Every instance of the tile holds the same 24 groups at the same places, since the tile is one
+master. A change in the tile changes that master, so all six instances get it and use the same
+spare cells, and the top's GDS is merged and signed off again with it. The outline, the pins and
+the TopMetal1 straps do not move, so the chip's floorplan and TopMetal2 grid stay. The chip's fill
+must be redone where the block's metal changed.
 
 Hand-off views
 --------------
 
-``make views`` builds, for ``scatter_tile`` and ``scene_convolver``: GDS, LEF, Liberty at the slow,
-typical and fast corners, the Verilog netlist, SPEF at each corner, and the SDC of each mode.
+``make handoff`` collects the views of each level in ``build/handoff/LEVEL``
+(``build/handoff/scatter_tile`` and ``build/handoff/scene_convolver``): the GDS, the abstract
+(LEF), Liberty at the slow, typical and fast corners, the Verilog netlist and a netlist with supply
+pins, SPEF at each corner, and the SDC of each mode. An SDC is copied only when it stands alone,
+sourcing no script and naming no file, and reads without a warning in a plain timer session with
+the level's netlist and Liberty at every corner. The folder's ``manifest.txt`` lists every file
+with its content, size and SHA-256, the commit that was checked out and the tracked files that
+differed from it, so each copy can be checked against it.
