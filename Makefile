@@ -22,6 +22,9 @@ include tools/tools.mk
 LEVELS :=
 -include flow/*/level.mk
 
+# A file that another stage's session writes on the side gets a recipe of its own, so that make
+# reads its date again once that session has run and the files that copy it follow.
+
 # Content stamps: a stamp's date moves only when the hash of its file changes, so a stage is
 # redone when an input's content changes, not its date
 STAMPS := $(BUILD)/stamps
@@ -76,6 +79,7 @@ $$(eval $$(call layout_stage,$(1),7_scan_chains,scan_stitch,$(BUILD)/$(1)/6_glob
 $$(eval $$(call layout_stage,$(1),8_repair,repair,$(BUILD)/$(1)/7_scan_chains.odb))
 $$(eval $$(call layout_stage,$(1),9_place,detail_place,$(BUILD)/$(1)/8_repair.odb $(PLACE_SCRIPTS)))
 $(BUILD)/$(1)/9_place.def: $(BUILD)/$(1)/9_place.odb
+	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 
 # Clock tree to fill; the fill stage also writes the final database and DEF
 $$(eval $$(call layout_stage,$(1),10_cts,cts,$(BUILD)/$(1)/9_place.odb flow/common/clock_tree.tcl))
@@ -84,6 +88,7 @@ $$(eval $$(call layout_stage,$(1),12_route,route,$(BUILD)/$(1)/11_global_route.o
 $$(eval $$(call layout_stage,$(1),13_eco,eco,$(BUILD)/$(1)/12_route.odb $(ROUTED_SCRIPTS)))
 $$(eval $$(call layout_stage,$(1),14_fill,fill,$(BUILD)/$(1)/13_eco.odb $(ROUTED_SCRIPTS)))
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/14_fill.odb
+	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 
 # GDS: the cells' layouts merged into the final DEF
 $(BUILD)/$(1)/final.gds: $$(call stamp,$(BUILD)/$(1)/final.def flow/common/gds.py $$($(1)_SETTINGS))
@@ -101,6 +106,7 @@ $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BU
 		|| { tail -n 30 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
 	@grep -h "^views:" $(BUILD)/$(1)/logs/views_$$*.log
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
+	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 
 # Hand-off views of the routed level: constraints of each mode, netlist and parasitics
 $(BUILD)/$(1)/handoff/$(1)_%.sdc: $$(call stamp,$(BUILD)/$(1)/final.odb flow/common/handoff.tcl flow/common/parasitics.tcl $(COMMON_SCRIPTS) $$($(1)_LEVEL_FILES))

@@ -18,6 +18,7 @@ $(1)_HANDOFF_FILES := $$(addprefix $(HANDOFF_OUT)/$(1)/,$(1).gds $(1).lef $$($(1
 
 # The main mode's session also writes the netlists and the parasitics
 $$(addprefix $(BUILD)/$(1)/handoff/,$(1).v $(1)_supplies.v $$($(1)_HANDOFF_SPEF)): $(BUILD)/$(1)/handoff/$(1)_func.sdc
+	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 
 # Copies of the layout and the views
 $(HANDOFF_OUT)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
