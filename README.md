@@ -46,10 +46,11 @@ named.
 
 Signed off: `scatter_tile` and `scene_convolver`, each with SIGNOFF PASS on the layout built from
 commit 6a74684, with the own checks of `make signoff` passing on the same build (excerpt in
-[runs/own_checks.txt](runs/own_checks.txt)). Later commits change documents only. `make signoff` on a clean clone of commit 76f5cbb
-rebuilt both levels to the same GDS, byte for byte, and passed all eleven steps (both sign-offs
-and nine own checks) in 18.4 minutes, and the landing check passed on a clean clone of the same
-commit with an empty HOME in 7.7 minutes (17 of 17 steps).
+[runs/own_checks.txt](runs/own_checks.txt)). `make signoff` on a clean clone of commit 85f2850,
+which adds only documents and a make fix for the hand-off copies, rebuilt both levels to the
+same GDS, byte for byte, and passed all eleven steps (both sign-offs and nine own checks) in 19.6
+minutes. The landing check passed on a clean clone of the same commit with an empty HOME in 8.4
+minutes (17 of 17 steps). Release 1.0 is not cut yet.
 The RTL is frozen at commit 023e2f1, and nothing is left open. What is not checked is
 listed in [Verification](doc/verification.rst), section What is not checked, and the runs'
 records say what each run left out.
