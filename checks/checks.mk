@@ -58,7 +58,7 @@ include checks/timing.mk
 include checks/reset_timing.mk
 
 # Views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
-.PHONY: views signoff
+.PHONY: views signoff release
 views: tile-handoff top-handoff
 
 # Sign-off of every level, the tile first since the top's check of its levels reads the tile's
@@ -80,3 +80,12 @@ signoff: views handoff
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release bars of both levels, the tile first, each run in a folder of its own
+.PHONY: release-scatter_tile release-scene_convolver
+release-scatter_tile release-scene_convolver: release-%:
+	@$(SIGNOFF) run signoff/$*.toml --release -j $(NUM_THREADS) --out $(BUILD)/signoff/release_$*
+
+release: views handoff
+	@$(MAKE) --no-print-directory release-scatter_tile
+	@$(MAKE) --no-print-directory release-scene_convolver

@@ -73,6 +73,7 @@ the top's placement and the floorplan checks, and ends with a count of passed an
 | `make views` | both levels to GDS, with LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC under `build/LEVEL/views` and `build/LEVEL/handoff` |
 | `make handoff` | one folder a level, `build/handoff/LEVEL`, with GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF at three corners, self-contained SDC of both modes (each read alone by the timer first) and a manifest of checksums and the commit |
 | `make signoff` | `make views handoff`, then the sign-off of the tile and the top and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of both levels' views, flat timing, reset assertion timing, four-state run |
+| `make release` | the release bars of the sign-off command (`--release`), the tile and then the top, on the build that `make signoff` made |
 | `make LEVEL-eco` | the ECO stage on the routed database of a level (it runs in every build) |
 | `make scatter_tile-floorplan-check` | the placed tile against its floorplan and scan targets |
 
