@@ -1,0 +1,140 @@
+Releases
+========
+
+Release 1.0
+-----------
+
+Release 1.0 hands the scene convolver to chip integration: the top level ``scene_convolver`` on
+IHP SG13G2 at 140 MHz, with six instances of the hardened ``scatter_tile`` (eight scatterers
+each, 48 in all), the five SRAMs of the delay line and the scene tables, and the views of both
+levels. It is the commit that adds this record. The RTL is the one frozen at commit 023e2f1.
+
+``make signoff`` builds both levels from a clean checkout to GDS, writes the hand-off set and runs
+the sign-off of both levels and our own checks. ``make release`` then runs the sign-off command
+again with its release bars (``--release``), the tile first, since the top's check of its levels
+reads the tile's run. The hand-off set of each level is in ``build/handoff/LEVEL``. It holds the
+GDS, the abstract LEF, Liberty at slow, typical and fast, the netlist with and without supplies,
+SPEF at the three extraction corners, the SDC of the functional and the shift mode, and a
+manifest with the SHA-256 of each file and the commit it was built from.
+
+Signed off
+~~~~~~~~~~
+
+Both levels give SIGNOFF PASS with ``--release``, with nothing open (29 checks passed on the
+tile, 31 on the top). The figures below come from those two runs unless another run is named.
+Slack is in ns, with 5% OCV derates and 0.2 ns setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scatter_tile``
+     - ``scene_convolver``
+     - Run
+   * - Setup slack, slow, functional mode (the worst of both modes)
+     - +0.125
+     - +0.514
+     - ``make release``
+   * - Hold slack, slow and fast, both modes
+     - +0.040 (shift, fast)
+     - +0.067 (functional, fast)
+     - ``make release``
+   * - Clock insertion delay at slow and skew
+     - 1.24 ns, 0.107 ns
+     - 2.77 ns, 0.180 ns (own registers)
+     - ``make release``
+   * - Logic cells, and cells over all levels
+     - 16,972
+     - 8,113, and 109,945 over all levels
+     - ``make release``
+   * - Cell area, die area (um2)
+     - 314,610, 511,733
+     - 215,449, 7,425,987
+     - ``make release``
+   * - Power at full load, typical corner
+     - 25.7 mW
+     - 188.08 mW, tiles and SRAMs included
+     - ``make release``
+   * - Static IR drop
+     - 0.27% (3.2 mV)
+     - 0.126% (1.5 mV)
+     - ``make release``
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+     - ``make release``
+   * - Latency at zero delay, throughput
+     - 19 cycles, 2,000 cycles per 1,000 samples
+     - the same
+     - ``make release`` (bench ``test=workload``)
+   * - Coverage of lines and branches, mutants caught (all, control)
+     - 100%, 100%, 86.7%, 80%
+     - 100%, 100%, 96.7%, 85%
+     - ``make release``
+   * - Views against extracted timing, 50 ps or 3%
+     - 986 of 986 arcs at each corner
+     - 636 of 636 arcs at each corner
+     - ``make LEVEL-model-check`` in ``make signoff``
+   * - Flat timing against timing by the tile views
+     - (none)
+     - agree on every path both time, slow and fast
+     - ``make flat-timing`` in ``make signoff``
+   * - Reset assertion through the clear arcs, slow and fast
+     - met
+     - met, +0.123 ns worst
+     - ``make reset-timing`` in ``make signoff``
+   * - Scan shift through every chain
+     - 4 chains, 2,193 flip-flops
+     - 4 chains, 14,822 flip-flops
+     - ``make LEVEL-scan-sim`` in ``make signoff``
+   * - Floorplan and scan targets
+     - 27 of 27
+     - 32 of 32
+     - ``make LEVEL-floorplan-check`` in ``make signoff``
+   * - No control output unknown after reset, four-state
+     - (none)
+     - passed
+     - ``make xprop`` in ``make signoff``
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command states what each check leaves out. For this release it left out the
+following:
+
+- Metal and Activ density. Fill is left to the chip (`Integration notes`, section Metal fill and
+  density).
+- The kit's extra DRC rules, which the release bars do not run on a design of over 10,000 cells.
+- Some LEF58_ENCLOSURE rules, which the router's own checker skips. Nets with a non-default rule
+  were held to the LEF's spacing, not to the rule's.
+- The inside of the SRAMs and, at the top, the inside of the tiles in DRC and LVS. The tiles pass
+  both in their own run.
+- The scan outputs in the equivalence checks, which compare with ``scan_en`` at 0 only. The scan
+  shift simulation stands in for the chains.
+- A full proof of the RTL against the netlist: 275 of 6,687 compare points of the tile and 110 of
+  7,369 of the top rest on 20,000 random cycles.
+- Glitch power, since activity comes from a simulation without cell delays. IR drop is static,
+  with ideal supplies at the pins.
+- The SPEF corners: the kit's extraction rules are nominal, and the command takes 1.12 and 0.88
+  times their capacitance as the maximum and minimum.
+- The shift mode in the crossings check, which shifts scan chains only.
+
+Our own checks leave out reset assertion paths that leave a tile (only the receivers' reset is
+checked), reset assertion at the typical corner and in the shift mode, and flat timing at the
+typical corner and in the shift mode. `Verification` (section What is not checked) lists the
+rest, the surviving mutants among them.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Sign-off times the cells with the flow platform's older copy of the kit's standard-cell
+  Liberty, which has no pin-capacitance ranges. The kit's current files read 40 to 60 ps slower
+  on the worst paths. The flow and our own checks use the kit's files, and the tile's slack
+  against its port budgets is only +0.004 ns there.
+- The reset input budget is 1.0 ns, against 3.0 ns in the first plan, and ``clk`` and
+  ``cfg_clk`` may differ by about 0.16 ns at the block's pins. Both are requirements on the chip
+  (`Integration notes`, sections Clocks and Resets).
+- The SRAMs' BIST ports are tied off. The tables are tested over AXI4-Lite and the delay line
+  through a scene of one scatterer (`Integration notes`, section Memory test).
+- A metal-only change with the spare cells has not been tried. New cells of a later ECO at the
+  top get no diode beside the tile inputs.

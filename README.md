@@ -50,7 +50,8 @@ commit 6a74684, with the own checks of `make signoff` passing on the same build 
 which adds only documents and a make fix for the hand-off copies, rebuilt both levels to the
 same GDS, byte for byte, and passed all eleven steps (both sign-offs and nine own checks) in 19.6
 minutes. The landing check passed on a clean clone of the same commit with an empty HOME in 8.4
-minutes (17 of 17 steps). Release 1.0 is not cut yet.
+minutes (17 of 17 steps). Release 1.0, its figures and what it leaves unchecked are in
+[Releases](doc/releases.rst).
 The RTL is frozen at commit 023e2f1, and nothing is left open. What is not checked is
 listed in [Verification](doc/verification.rst), section What is not checked, and the runs'
 records say what each run left out.
@@ -88,4 +89,5 @@ on the machine. Only its SIGNOFF PASS counts as signed off.
 - [Integration notes](doc/integration.rst)
 - [Design review](doc/design_review.rst)
 - [Verification](doc/verification.rst)
+- [Releases](doc/releases.rst)
 - [Runs](runs/README.rst)
