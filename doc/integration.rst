@@ -7,13 +7,13 @@ the band between them. It runs on ``clk`` at 140 MHz and ``cfg_clk`` at 70 MHz. 
 registers are in `Scene convolver interface`, and the floorplan, clocking and budgets in `Scene
 convolver specification` (sections Floorplan, Clocks and resets, and Timing budgets).
 
-Figures come from the build of commit 6a74684, which passed sign-off of both levels, unless another
-run is named. Its hand-off manifests name commit c4974fd with uncommitted changes, those to the ECO
-stage, the fill stage and the flat timing check among them, which commit 6a74684 then committed.
-"Top sign-off" is the sign-off of ``scene_convolver`` and "tile sign-off" that of ``scatter_tile``
-on that build. "The fill stage" is the top's clock tree report after fill (stage ``14_fill``) in the
-same build, and "the timer session" is a timing run of our own on its final database, with the
-flow's constraints and extraction at all three corners. That session gives the same clock tree
+Figures come from the build of release 1.0 (commit 16119ac) on a clean clone, which passed
+sign-off of both levels with the release bars, unless another run is named. Its GDS equals that
+of commit 6a74684, on which these notes were first written, byte for byte. "Top sign-off" is the
+sign-off of ``scene_convolver`` and "tile sign-off" that of ``scatter_tile`` on that build. "The
+fill stage" is the top's clock tree report after fill (stage ``14_fill``) in the same build, and
+"the timer session" is a timing run of our own on the final database of 6a74684, with the flow's
+constraints and extraction at all three corners. That session gives the same clock tree
 figures at slow and fast as the fill stage.
 
 Outline and obstructions

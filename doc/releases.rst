@@ -7,7 +7,8 @@ Release 1.0
 Release 1.0 hands the scene convolver to chip integration: the top level ``scene_convolver`` on
 IHP SG13G2 at 140 MHz, with six instances of the hardened ``scatter_tile`` (eight scatterers
 each, 48 in all), the five SRAMs of the delay line and the scene tables, and the views of both
-levels. It is the commit that adds this record. The RTL is the one frozen at commit 023e2f1.
+levels. Release 1.0 is commit 16119ac, which added this record, and its RTL is the one frozen at
+commit 023e2f1. The layout that it builds equals that of commit 6a74684 byte for byte.
 
 ``make signoff`` builds both levels from a clean checkout to GDS, writes the hand-off set and runs
 the sign-off of both levels and our own checks. ``make release`` then runs the sign-off command
@@ -21,8 +22,11 @@ Signed off
 ~~~~~~~~~~
 
 Both levels give SIGNOFF PASS with ``--release``, with nothing open (29 checks passed on the
-tile, 31 on the top). The figures below come from those two runs unless another run is named.
-Slack is in ns, with 5% OCV derates and 0.2 ns setup uncertainty.
+tile, 31 on the top). We ran ``make signoff`` and ``make release`` on a clean clone of commit
+16119ac, in 17.3 and 10.7 minutes, and every figure below comes from that build, from the two
+release runs unless another step is named. The run record is `Release 1.0 from a clean clone`,
+with the verdict lines and each check's notes. Slack is in ns, with 5% OCV derates and 0.2 ns
+setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +123,8 @@ following:
   times their capacitance as the maximum and minimum.
 - The shift mode in the crossings check, which shifts scan chains only.
 
-Our own checks leave out reset assertion paths that leave a tile (only the receivers' reset is
+A stricter copy of the kit's antenna deck, run by hand on both GDS of the release build, found
+no marker. Our own checks leave out reset assertion paths that leave a tile (only the receivers' reset is
 checked), reset assertion at the typical corner and in the shift mode, and flat timing at the
 typical corner and in the shift mode. `Verification` (section What is not checked) lists the
 rest, the surviving mutants among them.

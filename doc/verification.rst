@@ -246,7 +246,7 @@ Timing checks of our own
 
 Sign-off times each level alone, the top against the tile's Liberty views. Three scripts of our
 own cover the rest, and ``make signoff`` runs all of them. The figures below come from these checks
-on the layout of commit 6a74684.
+in the clean-clone ``make signoff`` of release 1.0 (commit 16119ac).
 
 ``make scatter_tile-model-check`` and ``make scene_convolver-model-check`` time each routed level
 at slow, typical and fast, once from its netlist and extracted parasitics and once from its view

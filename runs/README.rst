@@ -169,9 +169,19 @@ of the last recorded sign-off run, which its record check compares against.
      - not run
      - not run
      - (none)
-   * - Sign-off, `report excerpt <signoff/scatter_tile.txt>`__
+   * - `Release 1.0 from a clean clone <release-1.0.rst>`_
+     - both
+     - 16119ac
+     - GDS, ``make signoff`` and ``make release``
+     - +0.125, +0.514
+     - 0
+     - +0.040, +0.067
+     - 0
+     - 0
+     - 314,610 (tile), 215,449 (top own cells)
+   * - Release sign-off, `report excerpt <signoff/scatter_tile.txt>`__
      - tile
-     - 6a74684
+     - 16119ac
      - GDS, SIGNOFF PASS
      - +0.125
      - 0
@@ -179,9 +189,9 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 314,610
-   * - Sign-off, `report excerpt <signoff/scene_convolver.txt>`__
+   * - Release sign-off, `report excerpt <signoff/scene_convolver.txt>`__
      - top
-     - 6a74684
+     - 16119ac
      - GDS, SIGNOFF PASS
      - +0.514
      - 0

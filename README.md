@@ -9,14 +9,17 @@ the delay line, the six feeders, the scene tables, the control port and the outp
 
 <img src="doc/images/scene_convolver.png" width="480" alt="Routed scene_convolver">
 
-The routed block (3.91 x 1.90 mm bounding box, L-shaped, notch at the north-east), from the
-layout built and signed off at commit 6a74684. The six tiles sit in the lower leg, the five SRAMs in the arm.
+The routed block (3.91 x 1.90 mm bounding box, L-shaped, notch at the north-east), drawn from the
+layout of commit 6a74684, which release 1.0 rebuilds byte for byte. The six tiles sit in the lower
+leg, the five SRAMs in the arm.
 
 ## Targets and results
 
-Both levels pass the whole sign-off (SIGNOFF PASS). Figures come from the sign-off runs named in
-the last column, whose report excerpts are in [runs/signoff/](runs/signoff), unless another run is
-named.
+Both levels pass the whole sign-off (SIGNOFF PASS), with its release bars. Every figure comes from
+one build, that of release 1.0 (commit 16119ac) on a clean clone. "Sign-off" in the last column is
+the release run of each level (`make release`), whose report excerpts are in
+[runs/signoff/](runs/signoff). The other runs named there are steps of `make signoff`, benches
+of the sign-off run, or stage logs of the same build.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -44,17 +47,19 @@ named.
 
 ## Status
 
-Signed off: `scatter_tile` and `scene_convolver`, each with SIGNOFF PASS on the layout built from
-commit 6a74684, with the own checks of `make signoff` passing on the same build (excerpt in
-[runs/own_checks.txt](runs/own_checks.txt)). `make signoff` on a clean clone of commit 85f2850,
-which adds only documents and a make fix for the hand-off copies, rebuilt both levels to the
-same GDS, byte for byte, and passed all eleven steps (both sign-offs and nine own checks) in 19.6
-minutes. The landing check passed on a clean clone of the same commit with an empty HOME in 8.4
-minutes (17 of 17 steps). Release 1.0, its figures and what it leaves unchecked are in
-[Releases](doc/releases.rst).
-The RTL is frozen at commit 023e2f1, and nothing is left open. What is not checked is
-listed in [Verification](doc/verification.rst), section What is not checked, and the runs'
-records say what each run left out.
+Release 1.0 is commit 16119ac, and both levels are signed off on its build. `make signoff` on a
+clean clone of that commit rebuilt both levels from the RTL and passed all eleven steps in 17.3
+minutes: SIGNOFF PASS for `scatter_tile` (29 checks) and `scene_convolver` (31 checks), and the
+nine own checks (excerpt in [runs/own_checks.txt](runs/own_checks.txt)). `make release` on the same
+build then passed the release bars at both levels with nothing open, in 10.7 minutes. The run is
+recorded in [runs/release-1.0.rst](runs/release-1.0.rst), and the release, what it leaves
+unchecked and its known limitations in [Releases](doc/releases.rst). The landing check passed on a
+clean clone of 64b4d5b, which differs from the release only in documents, with an empty HOME in 8.2
+minutes (17 of 17 steps).
+
+The RTL is frozen at commit 023e2f1, and nothing is left open. What is not checked is listed in
+[Verification](doc/verification.rst), section What is not checked, and the runs' records say what
+each run left out.
 
 Since the layout of 555e366, the closure work added an ECO stage between routing and fill, spare
 cells, the scan order on the legal placement, scan hop budgets of the tile from the half period,
