@@ -35,7 +35,7 @@ setup uncertainty.
      - ``scatter_tile``
      - ``scene_convolver``
      - Run
-   * - Setup slack, slow, functional mode (the worst of both modes)
+   * - Setup slack at slow (functional mode, the worse of the two)
      - +0.125
      - +0.514
      - ``make release``
@@ -123,11 +123,11 @@ following:
   times their capacitance as the maximum and minimum.
 - The shift mode in the crossings check, which shifts scan chains only.
 
-A stricter copy of the kit's antenna deck, run by hand on both GDS of the release build, found
-no marker. Our own checks leave out reset assertion paths that leave a tile (only the receivers' reset is
-checked), reset assertion at the typical corner and in the shift mode, and flat timing at the
-typical corner and in the shift mode. `Verification` (section What is not checked) lists the
-rest, the surviving mutants among them.
+A stricter copy of the kit's antenna deck, run by hand on both GDS of the release build, found no
+marker. Our own checks leave out reset assertion paths that leave a tile (only the receivers' reset
+is checked), reset assertion at the typical corner and in the shift mode, and flat timing at the
+typical corner and in the shift mode. `Verification` (section What is not checked) lists the rest,
+the surviving mutants among them.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
