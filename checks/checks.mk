@@ -57,6 +57,36 @@ early-scene_convolver: $(BUILD)/scene_convolver/synth.v scatter_tile-views
 include checks/timing.mk
 include checks/reset_timing.mk
 
+# Placed cells of both levels by class, from the final DEFs
+CELL_COUNT_OUT := $(BUILD)/cell_count
+CELL_COUNT_INPUTS := $(foreach level,scatter_tile scene_convolver,$(BUILD)/$(level)/final.def $(BUILD)/$(level)/synth.v) \
+	$(BUILD)/scatter_tile/views/scatter_tile.lef
+CELL_COUNT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef) $(BUILD)/scatter_tile/views/scatter_tile.lef
+.PHONY: cell-count cell-count-fault
+cell-count: $(CELL_COUNT_INPUTS)
+	@tclsh checks/cell_count.tcl $(BUILD) $(CELL_COUNT_OUT) $(CELL_COUNT_LEFS)
+
+# The count is seen to fail on a copy of the tile's DEF in which one synthesized cell has a name
+# that no rule knows and one clock tree buffer has a NAND master
+CELL_COUNT_FAULT := $(CELL_COUNT_OUT)/fault
+cell-count-fault: $(CELL_COUNT_INPUTS)
+	@mkdir -p $(CELL_COUNT_FAULT)/scatter_tile $(CELL_COUNT_FAULT)/scene_convolver
+	@for file in scatter_tile/synth.v scene_convolver/synth.v scene_convolver/final.def; do \
+		ln -sf $(abspath $(BUILD))/$$file $(CELL_COUNT_FAULT)/$$file; done
+	@sed -e '0,/^    - _[0-9]*_ /s/^    - _\([0-9]*\)_ /    - stray_\1 /' \
+		-e '0,/^    - clkbuf_/s/^\(    - clkbuf_[^ ]*\) sg13g2_buf_[0-9]* /\1 sg13g2_nand2_1 /' \
+		$(BUILD)/scatter_tile/final.def > $(CELL_COUNT_FAULT)/scatter_tile/final.def
+	@if tclsh checks/cell_count.tcl $(CELL_COUNT_FAULT) $(CELL_COUNT_FAULT)/out $(CELL_COUNT_LEFS) \
+		> $(CELL_COUNT_FAULT)/cell_count.log 2>&1; then \
+		echo "cell count fault: the count passed a DEF with two cells in no class"; exit 1; \
+	fi
+	@grep -h "^FAIL" $(CELL_COUNT_FAULT)/cell_count.log
+	@grep -q "^FAIL  scatter_tile: 2 cells in no class: .*stray_[0-9]* (no rule for the name" $(CELL_COUNT_FAULT)/cell_count.log \
+		&& grep -q "^FAIL  scatter_tile: .*clkbuf_[^ ]* (clock name with master sg13g2_nand2_1)" $(CELL_COUNT_FAULT)/cell_count.log \
+		|| { echo "cell count fault: the count failed without naming both cells"; exit 1; }
+	@echo "cell count fault: both planted cells named"
+
 # Views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
 .PHONY: views signoff release
 views: tile-handoff top-handoff
@@ -65,7 +95,7 @@ views: tile-handoff top-handoff
 # run, and the own checks that the command does not make. Every step runs; any failure fails.
 SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-scan-sim scatter_tile-model-check \
 	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim scene_convolver-model-check \
-	flat-timing reset-timing xprop
+	cell-count flat-timing reset-timing xprop
 
 .PHONY: signoff-scatter_tile signoff-scene_convolver
 signoff-scatter_tile signoff-scene_convolver: signoff-%:

@@ -199,3 +199,13 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 215,449 (own cells)
+   * - `Placed cells by class <placed-cells.rst>`_
+     - both
+     - 16119ac (build)
+     - cell count of the final DEF
+     - (none)
+     - (none)
+     - (none)
+     - not run
+     - not run
+     - (none)
