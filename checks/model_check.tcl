@@ -9,11 +9,13 @@ set condition $::env(MODEL_CHECK_CONDITION)
 set arcs_file $out/${design}_${corner}_$condition.arcs
 file mkdir $out
 
-# Conditions: ideal inputs, as the views are written, and a buffer on every input, as the
-# level's SDC has it, which brings the slew axes of the tables into play
+# Conditions: ideal inputs, as the views are written, a buffer on every input, as the
+# level's SDC has it, which brings the slew axes of the tables into play, and ideal inputs with
+# every output loaded as the level above loads it, which brings in the load axes
 switch $condition {
     views   { set ::sdc_without_drivers 1 }
     drivers { set ::sdc_without_drivers 0 }
+    loads   { set ::sdc_without_drivers 1 }
     default { error "model check: unknown condition $condition" }
 }
 set ::clock_tree_built 1
@@ -30,9 +32,13 @@ if {$side eq "extracted"} {
 } elseif {$side eq "liberty"} {
     set view $build/views/${design}_$corner.lib
 
-    # A planted fault: one table of a copy of the view moved by 100 ps
+    # A planted fault: one table of a copy of the view moved by 100 ps, or by a given shift in
+    # one column alone (along the second index, the load of an output's delay table)
     if {[info exists ::env(MODEL_CHECK_FAULT)]} {
-        lassign $::env(MODEL_CHECK_FAULT) fault_pin fault_type fault_table
+        lassign $::env(MODEL_CHECK_FAULT) fault_pin fault_type fault_table fault_column fault_shift
+        if {$fault_shift eq ""} {
+            set fault_shift 0.1
+        }
         set channel [open $view]
         set text [read $channel]
         close $channel
@@ -46,14 +52,29 @@ if {$side eq "extracted"} {
         if {$at < 0 || ![regexp -start $at -indices {values\(([^;]*)\);} $text -> span]} {
             error "model check: the view has no $fault_table table of $fault_type at $fault_pin"
         }
-        set values [string range $text {*}$span]
-        set moved [regsub -all {\-?[0-9]+\.?[0-9]*(?:e-?[0-9]+)?} $values {[format %.6g [expr {&+0.1}]]}]
-        set text [string replace $text {*}$span [subst -nobackslashes -novariables $moved]]
+        set rows {}
+        foreach {- row} [regexp -all -inline {"([^"]*)"} [string range $text {*}$span]] {
+            set entries [split $row ,]
+            if {$fault_column ne "" && $fault_column >= [llength $entries]} {
+                error "model check: the $fault_table table at $fault_pin has no column $fault_column"
+            }
+            set index 0
+            lappend rows [join [lmap entry $entries {
+                set entry [string trim $entry]
+                if {$fault_column eq "" || $index == $fault_column} {
+                    set entry [format %.6g [expr {$entry + $fault_shift}]]
+                }
+                incr index
+                set entry
+            }] ,]
+        }
+        set text [string replace $text {*}$span "\"[join $rows "\", \""]\""]
         set view $out/${design}_${corner}_fault.lib
         set channel [open $view w]
         puts -nonewline $channel $text
         close $channel
-        puts "model check: fault planted in $view, $fault_table of $fault_type at $fault_pin moved by 0.1 ns"
+        puts "model check: fault planted in $view, $fault_table of $fault_type at $fault_pin\
+            [expr {$fault_column eq "" ? "" : "column $fault_column "}]moved by $fault_shift ns"
     }
     read_liberty $view
 
@@ -92,6 +113,30 @@ if {$side eq "extracted"} {
 read_sdc $sdc_func
 foreach clock [all_clocks] {
     set_propagated_clock $clock
+}
+
+# Loads of the level above, one line an output: name and load in pF first
+if {$condition eq "loads"} {
+    set loads_file $::env(MODEL_CHECK_LOADS)
+    set channel [open $loads_file]
+    set loaded {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lassign $line name load
+        set port [get_ports -quiet $name]
+        if {![llength $port] || [get_property $port direction] ne "output" || ![string is double -strict $load]} {
+            error "model check: unparsed load in $loads_file: $line"
+        }
+        set_load $load $port
+        lappend loaded $name
+    }
+    close $channel
+    foreach port [all_outputs] {
+        if {[get_full_name $port] ni $loaded} {
+            error "model check: $loads_file has no load for [get_full_name $port]"
+        }
+    }
+    puts "model check: [llength $loaded] outputs loaded from $loads_file"
 }
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1

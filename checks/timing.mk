@@ -5,7 +5,14 @@ include tools/timer.mk
 TIMING_OUT := $(BUILD)/timing_checks
 MODEL_CHECK_OUT := $(TIMING_OUT)/model_check
 MODEL_CHECK_CORNERS := slow typical fast
-MODEL_CHECK_CONDITIONS := views drivers
+
+# The tile is also checked with each output loaded as the top loads it: the largest extracted load
+# (receiving pins and wire) over its six instances, read from the top's netlist and SPEF of the
+# same corner
+scatter_tile_MODEL_CHECK_CONDITIONS := views drivers loads
+scatter_tile_LOADS_LEVEL := scene_convolver
+scatter_tile_LOADS_INSTANCES := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5
+scene_convolver_MODEL_CHECK_CONDITIONS := views drivers
 
 # The planted fault of each level: the setup table of one input moved by 100 ps in a copy of
 # the slow view, and the arc that must then fail. The top's input is on cfg_clk, its second clock.
@@ -18,6 +25,11 @@ scene_convolver_MODEL_CHECK_FAULT_ARC := s_axil_awvalid setup to cfg_clk, input 
 model_check = env LEVEL_SETTINGS=$($(1)_SETTINGS) BUILD_DIR=$(BUILD)/$(1) CHECK_OUT=$(2) \
 	MODEL_CHECK_CORNER=$(3) MODEL_CHECK_CONDITION=$(4) MODEL_CHECK_SIDE=$(5) $(6) $(TIMER) checks/model_check.tcl
 
+# One session of a level's output loads in the level above: level, loads file, corner
+block_loads = env LEVEL_SETTINGS=$($($(1)_LOADS_LEVEL)_SETTINGS) BUILD_DIR=$(BUILD)/$($(1)_LOADS_LEVEL) \
+	LOADS_BLOCK=$(1) LOADS_INSTANCES="$($(1)_LOADS_INSTANCES)" LOADS_CORNER=$(3) LOADS_FILE=$(2) \
+	$(TIMER) checks/block_loads.tcl
+
 # The top's extracted side reads the tile's views and the SRAMs' Liberty with its own SPEF, as
 # its views were written
 define model_check_rules
@@ -26,18 +38,30 @@ $(1)_MODEL_CHECK_INPUTS := $(BUILD)/$(1)/handoff/$(1)_func.sdc \
 	$$(foreach corner,$(MODEL_CHECK_CORNERS),$(BUILD)/$(1)/views/$(1)_$$(corner).lib)
 .PHONY: $(1)-model-check $(1)-model-check-fault
 
-# Every corner under both conditions; the view's session compares and gives the verdict
+# Every corner under each condition; the view's session compares and gives the verdict. The loads
+# are read again for each corner, and a level without its loads fails that condition.
 $(1)-model-check: $$($(1)_MODEL_CHECK_INPUTS)
 	@mkdir -p $$($(1)_MODEL_CHECK_OUT)
 	@failed=0; \
-	for corner in $(MODEL_CHECK_CORNERS); do for condition in $(MODEL_CHECK_CONDITIONS); do \
+	for corner in $(MODEL_CHECK_CORNERS); do for condition in $$($(1)_MODEL_CHECK_CONDITIONS); do \
 		log=$$($(1)_MODEL_CHECK_OUT)/$$$$corner-$$$$condition; \
 		rm -f $$($(1)_MODEL_CHECK_OUT)/$(1)_$$$${corner}_$$$$condition.arcs; \
-		if ! $$(call model_check,$(1),$$($(1)_MODEL_CHECK_OUT),$$$$corner,$$$$condition,extracted) > $$$$log-extracted.log 2>&1; then \
+		settings=; \
+		if [ $$$$condition = loads ]; then \
+			loads=$$($(1)_MODEL_CHECK_OUT)/$(1)_$$$$corner.loads; \
+			rm -f $$$$loads; \
+			if ! $$(call block_loads,$(1),$$$$loads,$$$$corner) > $$$$log-read.log 2>&1; then \
+				tail -n 5 $$$$log-read.log; echo "model check: $$$$corner loads, the loads of $(1) were not read"; \
+				failed=1; continue; \
+			fi; \
+			grep -h "^block loads: $$$$corner," $$$$log-read.log; \
+			settings=MODEL_CHECK_LOADS=$$$$loads; \
+		fi; \
+		if ! $$(call model_check,$(1),$$($(1)_MODEL_CHECK_OUT),$$$$corner,$$$$condition,extracted,$$$$settings) > $$$$log-extracted.log 2>&1; then \
 			tail -n 5 $$$$log-extracted.log; echo "model check: $$$$corner $$$$condition, the extracted $(1) was not timed"; \
 			failed=1; continue; \
 		fi; \
-		$$(call model_check,$(1),$$($(1)_MODEL_CHECK_OUT),$$$$corner,$$$$condition,liberty) > $$$$log.log 2>&1 || failed=1; \
+		$$(call model_check,$(1),$$($(1)_MODEL_CHECK_OUT),$$$$corner,$$$$condition,liberty,$$$$settings) > $$$$log.log 2>&1 || failed=1; \
 		grep -h "^PASS\|^FAIL\|^model check:" $$$$log.log || { tail -n 5 $$$$log.log; failed=1; }; \
 	done; done; exit $$$$failed
 
@@ -59,6 +83,43 @@ $(1)-model-check-fault: $$($(1)_MODEL_CHECK_INPUTS)
 	@echo "model check fault: caught at $$($(1)_MODEL_CHECK_FAULT_ARC)"
 endef
 $(foreach level,scatter_tile scene_convolver,$(eval $(call model_check_rules,$(level))))
+
+# The planted fault of the loads: the column at 180 fF of the first rising delay table of
+# psum_out_i[18], the output with the largest load in the top (103.5 fF at slow), moved by 300 ps
+# in a copy of the slow view. The 10 fF load lies below that column, so the views condition must
+# pass the copy and the loads condition must fail it. A shift of 100 ps stays within the limit,
+# because the view's second rising arc of that output takes over.
+scatter_tile_MODEL_CHECK_LOADS_FAULT := psum_out_i[18] rising_edge cell_rise 2 0.3
+scatter_tile_MODEL_CHECK_LOADS_FAULT_ARC := psum_out_i[18] clk rise to output rise, late
+LOADS_FAULT_OUT := $(scatter_tile_MODEL_CHECK_OUT)/loads_fault
+
+.PHONY: scatter_tile-model-check-loads-fault
+scatter_tile-model-check-loads-fault: $(scatter_tile_MODEL_CHECK_INPUTS)
+	@mkdir -p $(LOADS_FAULT_OUT)
+	@rm -f $(LOADS_FAULT_OUT)/scatter_tile_slow_views.arcs $(LOADS_FAULT_OUT)/scatter_tile_slow_loads.arcs \
+		$(LOADS_FAULT_OUT)/scatter_tile_slow.loads $(LOADS_FAULT_OUT)/views.status $(LOADS_FAULT_OUT)/loads.status
+	@$(call block_loads,scatter_tile,$(LOADS_FAULT_OUT)/scatter_tile_slow.loads,slow) > $(LOADS_FAULT_OUT)/read.log 2>&1 \
+		|| { tail -n 5 $(LOADS_FAULT_OUT)/read.log; echo "model check loads fault: the loads were not read"; exit 1; }
+	@for condition in views loads; do \
+		settings=MODEL_CHECK_LOADS=$(LOADS_FAULT_OUT)/scatter_tile_slow.loads; \
+		$(call model_check,scatter_tile,$(LOADS_FAULT_OUT),slow,$$condition,extracted,$$settings) \
+			> $(LOADS_FAULT_OUT)/$$condition-extracted.log 2>&1 \
+			|| { tail -n 5 $(LOADS_FAULT_OUT)/$$condition-extracted.log; echo "model check loads fault: the extracted scatter_tile was not timed"; exit 1; }; \
+		$(call model_check,scatter_tile,$(LOADS_FAULT_OUT),slow,$$condition,liberty,$$settings \
+			MODEL_CHECK_FAULT="$(scatter_tile_MODEL_CHECK_LOADS_FAULT)") > $(LOADS_FAULT_OUT)/$$condition.log 2>&1; \
+		echo $$? > $(LOADS_FAULT_OUT)/$$condition.status; \
+		grep -q "^model check: fault planted" $(LOADS_FAULT_OUT)/$$condition.log \
+			|| { tail -n 5 $(LOADS_FAULT_OUT)/$$condition.log; echo "model check loads fault: not planted"; exit 1; }; \
+		grep -h "^model check: slow $$condition, [0-9]* passed" $(LOADS_FAULT_OUT)/$$condition.log; \
+	done
+	@test "$$(cat $(LOADS_FAULT_OUT)/views.status)" = 0 \
+		|| { echo "model check loads fault: the moved column already fails at 10 fF"; exit 1; }
+	@test "$$(cat $(LOADS_FAULT_OUT)/loads.status)" != 0 \
+		|| { echo "model check loads fault: the check passed a view of scatter_tile with a moved load column"; exit 1; }
+	@grep -h "^FAIL" $(LOADS_FAULT_OUT)/loads.log
+	@grep -qF "FAIL  $(scatter_tile_MODEL_CHECK_LOADS_FAULT_ARC) " $(LOADS_FAULT_OUT)/loads.log \
+		|| { echo "model check loads fault: the check failed without naming the moved arc"; exit 1; }
+	@echo "model check loads fault: passed at 10 fF, caught at $(scatter_tile_MODEL_CHECK_LOADS_FAULT_ARC) under the top's loads"
 
 # Flat timing of the block at slow and fast: the model-based run first, then the flat one,
 # which compares
