@@ -159,3 +159,6 @@ include checks/checks.mk
 
 # Hand-off folders of both levels
 include flow/handoff.mk
+
+# Release 1.1: the SATURATED flag as a change on release 1.0's routed top level
+include eco/saturation/eco.mk
