@@ -209,3 +209,13 @@ of the last recorded sign-off run, which its record check compares against.
      - not run
      - not run
      - (none)
+   * - `Tile model check at the top's loads <tile-model-loads.rst>`_
+     - tile
+     - a6e7ed1 (build of 2239e48)
+     - model check
+     - (none)
+     - (none)
+     - (none)
+     - not run
+     - not run
+     - (none)
