@@ -55,6 +55,14 @@ of sign-off, which builds the testbench first, took 39 s in the last run.
        with every byte strobe, writes whose address and data come apart, COMMIT written with 0, with
        its strobe low and twice, table reads during a load, a table write while committed, a write
        and a read of one register in the same cycle, and ``EVENTS`` clears against new events.
+       Then every register and both halves of four table words at byte offsets 0 to 3 (reads,
+       whole and strobed table writes, COMMIT, ``EVENTS`` clears and writes to the read-only
+       registers), each against the aligned access. ``CORE_STATUS`` is read back to back across
+       a load whose COMMIT is answered 7 edges after a swap, so that it waits for the quiet time,
+       and across one long after a swap. It must show neither ``LOADING`` nor ``LOADED`` before
+       the load starts, ``LOADING`` for its first 40 cycles, one of the two up to the latest end
+       and ``LOADED`` after it, and never ``LOADING`` once ``LOADED`` has shown. Last, all four
+       ``EVENTS`` flags are raised, and each must still be set after a ``cfg_rst_n`` of 2 cycles.
    * - ``test=core_reset``
      - ``rst_n`` alone: the output stays zero with nothing committed, a delay of 200 applied on
        the first sample after a reset shows no old word, core accesses answer SLVERR during the
@@ -280,9 +288,13 @@ What is not checked
 - The 16-cycle quiet time after a swap and the settle time of a load are not visible at the
   ports. The bench checks only the outcomes that `Scene convolver interface` gives for loads
   (section Loads).
-- The interface states that ``cfg_rst_n`` leaves ``EVENTS`` alone, what
-  ``CORE_STATUS.LOADING`` shows while a commit waits for the quiet time, and that address bits 1:0
-  are ignored. The bench checks none of these three.
+- The edge on which a ``CORE_STATUS`` read samples the core, which the interface does not fix.
+  ``test=control`` bounds it from the read's presentation (or the response of the COMMIT served
+  just before it) to the edge before its response, 4 to 6 edges, and judges a read only where
+  that whole span lies in one window. One read fits in the quiet time after a COMMIT answered
+  7 edges after a swap, and the rise of ``LOADING`` and its change to ``LOADED`` are seen only to
+  within the 6 edges between reads. The run takes a load's start as its first table read, and the
+  end of the quiet time as 16 or 17 edges after the edge that captured the chirp start.
 - The surviving mutants above.
 - Reset assertion paths that leave a tile: the tile's view has no arc from ``rst_n`` to an
   output, so the top's reset check only confirms that every receiver of those outputs is held by
