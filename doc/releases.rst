@@ -18,6 +18,20 @@ GDS, the abstract LEF, Liberty at slow, typical and fast, the netlist with and w
 SPEF at the three extraction corners, the SDC of the functional and the shift mode, and a
 manifest with the SHA-256 of each file and the commit it was built from.
 
+The release GDS, as ``make`` builds it from commit 16119ac or any later commit that keeps its
+sources and scripts, has these SHA-256 sums, so that a rebuild can be compared without this
+repository's history:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``scatter_tile.gds``
+     - ``ae5c4778b8268aa650cb5e22923c877a26050512a60c9191dffc8ce87b31a6a2``
+   * - ``scene_convolver.gds``
+     - ``f2cfa3762fb575e75a5b5c830bf2fc17e27a447d0bbe9cbe79040403b6689caa``
+
 Signed off
 ~~~~~~~~~~
 
@@ -128,6 +142,13 @@ marker. Our own checks leave out reset assertion paths that leave a tile (only t
 is checked), reset assertion at the typical corner and in the shift mode, and flat timing at the
 typical corner and in the shift mode. `Verification` (section What is not checked) lists the rest,
 the surviving mutants among them.
+
+Not done
+~~~~~~~~
+
+- Tie sharing. Repair gives each tied SRAM and tile pin a tie cell of its own, 1,201 at the top
+  (`Placed cells by class`). Sharing ties within a short distance and the cell's fan-out limit
+  would change the released layout, which the ECO of release 1.1 starts from, so it was left out.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
