@@ -20,8 +20,9 @@ failed.
 Runs
 ----
 
-The runs are named by their plusargs. All ten together take 2.5 s in Verilator. The bench check
-of sign-off, which builds the testbench first, took 39 s in the last run.
+The runs are named by their plusargs. The bench check of sign-off, which builds the testbench
+first and runs all ten, took 105 s at three threads in the last run, since ``test=control`` grew
+to 14,603 edges with the checks of the three outcomes below.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +264,12 @@ setup and hold at every input, for each clock that captures it), with ideal inpu
 an ``sg13g2_buf_4`` on every input. All 986 arcs of the tile lie within 50 ps or 3%, the worst
 17.8 ps off (``feed_valid`` setup at slow, with the buffers), and all 636 of the top, the worst
 8.7 ps off (``s_axil_wvalid`` hold at slow). A copy of a slow view with one arc 100 ps off fails
-at each level (``make LEVEL-model-check-fault``).
+at each level (``make LEVEL-model-check-fault``). The tile's check also runs with each output
+loaded as the block loads it, its largest extracted load over the six instances (up to 103.5 fF
+at slow), read from the top's SPEF at run time. All 986 arcs pass there too, the worst 2.3 ps off
+(run record Model check of the tile at the top's loads), and a copy of the slow view with one load
+column moved passes at 10 fF and fails at the block's loads
+(``make scatter_tile-model-check-loads-fault``).
 
 ``make flat-timing`` times the whole block flat, the top's netlist and parasitics with each tile's
 read under its instance, at slow and fast, and compares it with the same run on the tile views and
@@ -285,9 +291,9 @@ What is not checked
 
 - An ``EVENTS`` clear against an event of the same flag. The interface leaves the outcome free
   between the write's acceptance and its response, and the bench accepts either value there.
-- The 16-cycle quiet time after a swap and the settle time of a load are not visible at the
-  ports. The bench checks only the outcomes that `Scene convolver interface` gives for loads
-  (section Loads).
+- The settle time of a load, which the ports do not show. The bench checks the outcomes that
+  `Scene convolver interface` gives for loads (section Loads), and ``CORE_STATUS`` across the
+  quiet time and the load as far as a read's span allows (next item).
 - The edge on which a ``CORE_STATUS`` read samples the core, which the interface does not fix.
   ``test=control`` bounds it from the read's presentation (or the response of the COMMIT served
   just before it) to the edge before its response, 4 to 6 edges, and judges a read only where
@@ -299,9 +305,13 @@ What is not checked
 - Reset assertion paths that leave a tile: the tile's view has no arc from ``rst_n`` to an
   output, so the top's reset check only confirms that every receiver of those outputs is held by
   the same reset. Reset assertion at the typical corner and in the shift mode.
-- Spare cells: that each can serve a metal-only change, which only a trial change would show.
-- The model check loads every output with the constraints' 10 fF only. The tiles' real chain
-  loads, up to 85 fF, are timed in the flat run alone.
+- Spare cells: that each can serve a metal-only change. The release 1.1 change uses 15 of the
+  top's 128, and found spare group 8 too far from the output stage for a path that ends at E19
+  (run record Release 1.1 change: the SATURATED flag).
+- The model check loads each tile output with 10 fF and with its largest load in the block, as a
+  lumped capacitance. The smallest load of an output is covered by the 10 fF run only, the
+  resistance of the longest chain wires is left out, and only the functional mode is checked
+  (run record Model check of the tile at the top's loads).
 - Flat timing at the typical corner and in the shift mode.
 
 Figures
