@@ -475,6 +475,29 @@ spare cells, and the top's GDS is merged and signed off again with it. The outli
 the TopMetal1 straps do not move, so the chip's floorplan and TopMetal2 grid stay. The chip's fill
 must be redone where the block's metal changed.
 
+Release 1.1 change
+------------------
+
+Release 1.1 adds the ``SATURATED`` flag to ``EVENTS`` as a change on release 1.0's routed top
+(`Scene convolver interface`, section Registers). The tile is the same in both releases. The
+changed top keeps release 1.0's outline, pins, TopMetal1 straps and clock tree, and its hand-off
+folder is ``build/handoff/scene_convolver_saturation``, with ``changed_masks.txt`` listing the
+layers that differ from release 1.0 and ``eco_changes.txt`` the change log. Metal1 to Metal5 and
+Via1 to Via4 changed, and so did the base layers at the output stage, where four new cells went
+in because the nearest spare group was too far for the saturation path to meet setup (run record
+`Release 1.1 change: the SATURATED flag`). TopVia1 and TopMetal1 are the same, so the chip's grid
+connection stays, but its fill must be redone over the block.
+
+Neither new register is on a scan chain. The saturation mark (``u_output.saturated``) is a new
+flip-flop without scan, and the flag is spare group 15's scan flip-flop with its scan enable and
+scan input left tied low. Scan can therefore neither load nor observe them, and leaves untested
+the three gates of the mark, the five buffers that carry it, the flag's set and clear gates, the
+two registers, and the flag input of the read-data multiplexer in spare group 14. The multiplexer's
+select side and the read register are tested, since ``read_data[4]`` stays on its chain. A
+functional test covers the rest: after reset, a scene that saturates the output (for example
+output shift 0 and a full-scale tone at full gain) and a read of ``EVENTS`` that returns bit 4 set,
+then a write of 1 and a read that returns it clear.
+
 Hand-off views
 --------------
 

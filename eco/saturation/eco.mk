@@ -141,3 +141,6 @@ eco-saturation-handoff: eco-saturation-gds eco-saturation-views \
 	$(foreach mode,func shift,$(ECO_SATURATION_DIR)/handoff/scene_convolver_$(mode).sdc) \
 	$(ECO_SATURATION_HANDOFF)/manifest.txt
 .PHONY: eco-saturation-views
+
+# make handoff writes the changed top's folder beside release 1.0's
+handoff: eco-saturation-handoff
