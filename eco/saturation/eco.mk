@@ -13,7 +13,7 @@ ECO_SATURATION_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13
 .PHONY: eco-saturation-src eco-saturation-synth eco-saturation eco-saturation-gds eco-saturation-handoff
 
 # Patched copy of the sources, and its design file with the copy's paths
-$(ECO_SATURATION_SRC)/scene_convolver.json: $(call stamp,$(ECO_SATURATION_PATCHES) designs/scene_convolver.json \
+$(ECO_SATURATION_SRC)/scene_convolver.json: $(call stamp,$(ECO_SATURATION_PATCHES) eco/saturation/bench_tests.txt designs/scene_convolver.json \
 		$(wildcard rtl/*.sv tb/*.sv doc/*.rst))
 	@echo "$(ECO_SATURATION): patched sources"
 	@rm -rf $(ECO_SATURATION_SRC)
