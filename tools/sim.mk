@@ -11,6 +11,7 @@ SIM_OUT = $(BUILD)/sim
 XPROP_JSON ?= designs/scene_convolver.json
 XPROP_BENCH ?= scene_convolver_tb
 XPROP_TEST ?= core_reset
+XPROP_OUT ?= $(SIM_OUT)/xprop
 
 # Fault for the demonstration: the control port's read response valid loses its reset
 XPROP_FAULT_FILE := control_port.sv
@@ -24,12 +25,12 @@ endef
 .PHONY: xprop xprop-fault
 xprop:
 	@echo "four-state run of $(XPROP_BENCH), test $(XPROP_TEST)"
-	@mkdir -p $(SIM_OUT)/xprop
-	@tclsh tools/sim_files.tcl bench $(XPROP_JSON) > $(SIM_OUT)/xprop/files.f
-	@$(call run_bench,$(SIM_OUT)/xprop/files.f,$(SIM_OUT)/xprop/run.log); status=$$?; \
-		last=$$(tail -n 1 $(SIM_OUT)/xprop/run.log); echo "xprop: $$last"; \
+	@mkdir -p $(XPROP_OUT)
+	@tclsh tools/sim_files.tcl bench $(XPROP_JSON) > $(XPROP_OUT)/files.f
+	@$(call run_bench,$(XPROP_OUT)/files.f,$(XPROP_OUT)/run.log); status=$$?; \
+		last=$$(tail -n 1 $(XPROP_OUT)/run.log); echo "xprop: $$last"; \
 		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
-			grep -m 10 "ERROR\|error" $(SIM_OUT)/xprop/run.log; exit 1; fi
+			grep -m 10 "ERROR\|error" $(XPROP_OUT)/run.log; exit 1; fi
 
 xprop-fault:
 	@echo "four-state run of $(XPROP_BENCH) on RTL whose $(XPROP_FAULT_FILE) lost a reset, which must fail"
@@ -57,12 +58,16 @@ KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
 scan_blocks = $(filter $(LEVELS),$(shell tclsh tools/sim_files.tcl blocks $($(1)_JSON)))
 scan_netlists = $(BUILD)/$(1)/scan/netlist.v $(foreach block,$(call scan_blocks,$(1)),$(BUILD)/$(block)/scan/netlist.v)
 
-# Netlist of the stage, written by the layout tool
+# Netlist of a stage, written by the layout tool: name, settings, stage
+define scan_netlist
+@echo "$(1): netlist of $(3) for the scan shift"
+@mkdir -p $(@D)
+@env $(2) NETLIST_STAGE=$(3) NETLIST_FILE=$@ $(LAYOUT) flow/common/netlist.tcl \
+	> $(@D)/netlist.log 2>&1 || { tail -n 30 $(@D)/netlist.log; exit 1; }
+endef
+
 $(BUILD)/%/scan/netlist.v: $(BUILD)/%/$(SCAN_STAGE).odb flow/common/netlist.tcl
-	@echo "$*: netlist of $(SCAN_STAGE) for the scan shift"
-	@mkdir -p $(@D)
-	@env $($*_ENV) NETLIST_STAGE=$(SCAN_STAGE) NETLIST_FILE=$@ $(LAYOUT) flow/common/netlist.tcl \
-		> $(@D)/netlist.log 2>&1 || { tail -n 30 $(@D)/netlist.log; exit 1; }
+	$(call scan_netlist,$*,$($*_ENV),$(SCAN_STAGE))
 
 # run_scan: level, its netlist, folder
 define run_scan
@@ -74,13 +79,18 @@ tclsh tb/scan_harness.tcl $($(1)_JSON) '$(SCAN_CELLS)' $(3)/harness.sv $(2) \
 $(SIM) -nospecify -f $(3)/files.f --top scan_shift_tb --seed $(SIM_SEED) > $(3)/shift.log 2>&1
 endef
 
+# scan_shift: name, level, its netlist, folder, stage
+define scan_shift
+@echo "$(1): scan shift of $(5)"
+@$(call run_scan,$(2),$(3),$(4)); status=$$?; \
+	cat $(4)/harness.log; grep -s "^chain\|^SCAN\|ERROR\|rror" $(4)/shift.log; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(4)/shift.log | grep -q "^SCAN PASS"; then exit 1; fi
+endef
+
 %-scan-sim: $(BUILD)/%/scan/netlist.v
 	@for block in $(call scan_blocks,$*); do \
 		$(MAKE) --no-print-directory $(BUILD)/$$block/scan/netlist.v || exit 1; done
-	@echo "$*: scan shift of $(SCAN_STAGE)"
-	@$(call run_scan,$*,$<,$(BUILD)/$*/scan); status=$$?; \
-		cat $(BUILD)/$*/scan/harness.log; grep -s "^chain\|^SCAN\|ERROR\|rror" $(BUILD)/$*/scan/shift.log; \
-		if [ $$status -ne 0 ] || ! tail -n 1 $(BUILD)/$*/scan/shift.log | grep -q "^SCAN PASS"; then exit 1; fi
+	$(call scan_shift,$*,$*,$<,$(BUILD)/$*/scan,$(SCAN_STAGE))
 
 # The same shift through a copy of the netlist in which the first scan input pin is tied low
 %-scan-sim-fault: $(BUILD)/%/scan/netlist.v
