@@ -154,11 +154,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include tools/equiv.mk
 
-# Own checks, early sign-off and the benches
-include checks/checks.mk
-
 # Hand-off folders of both levels
 include flow/handoff.mk
 
 # Release 1.1: the SATURATED flag as a change on release 1.0's routed top level
 include eco/saturation/eco.mk
+
+# Own checks, early sign-off and the benches. They come last, because they also run on the
+# changed top and name its files.
+include checks/checks.mk

@@ -269,13 +269,19 @@ foreach check {setup hold} index {0 1} {
 
 # The top's own run, whose last stage times the block with the views at both corners in one
 # session. Like the model-based run it sees no path inside a tile, so it is held against the
-# same flat paths.
-set channel [open $build/logs/14_fill.log]
+# same flat paths. A top changed after its fill stage names its last stage and log in
+# FLAT_STAGE.
+set stage 14_fill
+set stage_log $build/logs/14_fill.log
+if {[info exists ::env(FLAT_STAGE)]} {
+    lassign $::env(FLAT_STAGE) stage stage_log
+}
+set channel [open $stage_log]
 set log [read $channel]
 close $channel
-if {![regexp -line "^timing: 14_fill $corner setup WNS (\\S+) ns, TNS (\\S+) ns, hold WNS (\\S+) ns\$" $log \
+if {![regexp -line "^timing: $stage $corner setup WNS (\\S+) ns, TNS (\\S+) ns, hold WNS (\\S+) ns\$" $log \
         -> own_setup own_tns own_hold]} {
-    error "flat timing: $build/logs/14_fill.log has no $corner timing line"
+    error "flat timing: $stage_log has no $stage $corner timing line"
 }
 foreach check {setup hold} own [list $own_setup $own_hold] {
     set flat_wns [dict get $shared_wns $check]

@@ -16,14 +16,15 @@ scene_convolver_RESET_OUTPUTS := budgets
 
 .PHONY: reset-timing reset-timing-fault
 
-# One session: level, output folder, corner and further settings
-reset_timing = env LEVEL_SETTINGS=$($(1)_SETTINGS) BUILD_DIR=$(BUILD)/$(1) CHECK_OUT=$(2) RESET_CORNER=$(3) \
+# One session: level, output folder, corner, further settings and, for a changed level, its build
+# folder
+reset_timing = env LEVEL_SETTINGS=$($(1)_SETTINGS) BUILD_DIR=$(or $(5),$(BUILD)/$(1)) CHECK_OUT=$(2) RESET_CORNER=$(3) \
 	RESET_PORTS="$($(1)_RESETS)" RESET_OUTPUTS=$($(1)_RESET_OUTPUTS) $(4) $(TIMER) checks/reset_timing.tcl
 
-# A session with its verdict lines: level, output folder, corner
+# A session with its verdict lines: level, output folder, corner and the level's build folder
 define reset_timing_session
 rm -f $(2)/$(1)_$(3).boundary; \
-$(call reset_timing,$(1),$(2),$(3)) > $(2)/$(1)_$(3).log 2>&1 || failed=1; \
+$(call reset_timing,$(1),$(2),$(3),,$(4)) > $(2)/$(1)_$(3).log 2>&1 || failed=1; \
 grep -h "^PASS\|^FAIL\|^failing \|^reset timing: .* reaches \|^reset timing: .* passed, " $(2)/$(1)_$(3).log; \
 grep -q "^reset timing: $(1) $(3), .* passed, " $(2)/$(1)_$(3).log \
 	|| { tail -n 5 $(2)/$(1)_$(3).log; echo "reset timing: $(1) $(3), the session did not end"; failed=1; };
@@ -33,6 +34,17 @@ reset-timing: $(RESET_TIMING_INPUTS)
 	@mkdir -p $(RESET_TIMING_OUT)
 	@failed=0; \
 	$(foreach corner,$(RESET_TIMING_CORNERS),$(foreach level,scatter_tile scene_convolver,$(call reset_timing_session,$(level),$(RESET_TIMING_OUT),$(corner)))) \
+	exit $$failed
+
+# The changed top of release 1.1 with the same tile. The tile's sessions run again into this
+# folder, so that the top reads the boundary of its own run.
+ECO_SATURATION_RESET_OUT := $(BUILD)/timing_checks/eco_saturation/reset_timing
+.PHONY: eco-saturation-reset-timing
+eco-saturation-reset-timing: $(ECO_SATURATION_DIR)/handoff/scene_convolver_func.sdc \
+		$(filter-out $(BUILD)/scene_convolver/%,$(RESET_TIMING_INPUTS))
+	@mkdir -p $(ECO_SATURATION_RESET_OUT)
+	@failed=0; \
+	$(foreach corner,$(RESET_TIMING_CORNERS),$(call reset_timing_session,scatter_tile,$(ECO_SATURATION_RESET_OUT),$(corner))$(call reset_timing_session,scene_convolver,$(ECO_SATURATION_RESET_OUT),$(corner),$(ECO_SATURATION_DIR))) \
 	exit $$failed
 
 # The check is seen to fail on the tile's constraints with rst_n arriving 6.0 ns after the

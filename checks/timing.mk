@@ -21,8 +21,9 @@ scatter_tile_MODEL_CHECK_FAULT_ARC := feed_start setup to clk, input rise
 scene_convolver_MODEL_CHECK_FAULT := s_axil_awvalid setup_rising rise_constraint
 scene_convolver_MODEL_CHECK_FAULT_ARC := s_axil_awvalid setup to cfg_clk, input rise
 
-# One session of the model check: level, output folder, corner, condition, side and further settings
-model_check = env LEVEL_SETTINGS=$($(1)_SETTINGS) BUILD_DIR=$(BUILD)/$(1) CHECK_OUT=$(2) \
+# One session of the model check: level, output folder, corner, condition, side, further settings
+# and, for a changed level, its build folder
+model_check = env LEVEL_SETTINGS=$($(1)_SETTINGS) BUILD_DIR=$(or $(7),$(BUILD)/$(1)) CHECK_OUT=$(2) \
 	MODEL_CHECK_CORNER=$(3) MODEL_CHECK_CONDITION=$(4) MODEL_CHECK_SIDE=$(5) $(6) $(TIMER) checks/model_check.tcl
 
 # One session of a level's output loads in the level above: level, loads file, corner
@@ -30,40 +31,45 @@ block_loads = env LEVEL_SETTINGS=$($($(1)_LOADS_LEVEL)_SETTINGS) BUILD_DIR=$(BUI
 	LOADS_BLOCK=$(1) LOADS_INSTANCES="$($(1)_LOADS_INSTANCES)" LOADS_CORNER=$(3) LOADS_FILE=$(2) \
 	$(TIMER) checks/block_loads.tcl
 
+# Every corner under each condition; the view's session compares and gives the verdict. The loads
+# are read again for each corner, and a level without its loads fails that condition. Target,
+# name, level, build folder and output folder.
+define model_check_target
+.PHONY: $(1)
+$(1): $(4)/handoff/$(3)_func.sdc $$(foreach corner,$(MODEL_CHECK_CORNERS),$(4)/views/$(3)_$$(corner).lib)
+	@mkdir -p $(5)
+	@failed=0; \
+	for corner in $(MODEL_CHECK_CORNERS); do for condition in $$($(3)_MODEL_CHECK_CONDITIONS); do \
+		log=$(5)/$$$$corner-$$$$condition; \
+		rm -f $(5)/$(3)_$$$${corner}_$$$$condition.arcs; \
+		settings=; \
+		if [ $$$$condition = loads ]; then \
+			loads=$(5)/$(3)_$$$$corner.loads; \
+			rm -f $$$$loads; \
+			if ! $$(call block_loads,$(3),$$$$loads,$$$$corner) > $$$$log-read.log 2>&1; then \
+				tail -n 5 $$$$log-read.log; echo "model check: $$$$corner loads, the loads of $(2) were not read"; \
+				failed=1; continue; \
+			fi; \
+			grep -h "^block loads: $$$$corner," $$$$log-read.log; \
+			settings=MODEL_CHECK_LOADS=$$$$loads; \
+		fi; \
+		if ! $$(call model_check,$(3),$(5),$$$$corner,$$$$condition,extracted,$$$$settings,$(4)) > $$$$log-extracted.log 2>&1; then \
+			tail -n 5 $$$$log-extracted.log; echo "model check: $$$$corner $$$$condition, the extracted $(2) was not timed"; \
+			failed=1; continue; \
+		fi; \
+		$$(call model_check,$(3),$(5),$$$$corner,$$$$condition,liberty,$$$$settings,$(4)) > $$$$log.log 2>&1 || failed=1; \
+		grep -h "^PASS\|^FAIL\|^model check:" $$$$log.log || { tail -n 5 $$$$log.log; failed=1; }; \
+	done; done; exit $$$$failed
+endef
+
 # The top's extracted side reads the tile's views and the SRAMs' Liberty with its own SPEF, as
 # its views were written
 define model_check_rules
 $(1)_MODEL_CHECK_OUT := $(MODEL_CHECK_OUT)/$(1)
 $(1)_MODEL_CHECK_INPUTS := $(BUILD)/$(1)/handoff/$(1)_func.sdc \
 	$$(foreach corner,$(MODEL_CHECK_CORNERS),$(BUILD)/$(1)/views/$(1)_$$(corner).lib)
-.PHONY: $(1)-model-check $(1)-model-check-fault
-
-# Every corner under each condition; the view's session compares and gives the verdict. The loads
-# are read again for each corner, and a level without its loads fails that condition.
-$(1)-model-check: $$($(1)_MODEL_CHECK_INPUTS)
-	@mkdir -p $$($(1)_MODEL_CHECK_OUT)
-	@failed=0; \
-	for corner in $(MODEL_CHECK_CORNERS); do for condition in $$($(1)_MODEL_CHECK_CONDITIONS); do \
-		log=$$($(1)_MODEL_CHECK_OUT)/$$$$corner-$$$$condition; \
-		rm -f $$($(1)_MODEL_CHECK_OUT)/$(1)_$$$${corner}_$$$$condition.arcs; \
-		settings=; \
-		if [ $$$$condition = loads ]; then \
-			loads=$$($(1)_MODEL_CHECK_OUT)/$(1)_$$$$corner.loads; \
-			rm -f $$$$loads; \
-			if ! $$(call block_loads,$(1),$$$$loads,$$$$corner) > $$$$log-read.log 2>&1; then \
-				tail -n 5 $$$$log-read.log; echo "model check: $$$$corner loads, the loads of $(1) were not read"; \
-				failed=1; continue; \
-			fi; \
-			grep -h "^block loads: $$$$corner," $$$$log-read.log; \
-			settings=MODEL_CHECK_LOADS=$$$$loads; \
-		fi; \
-		if ! $$(call model_check,$(1),$$($(1)_MODEL_CHECK_OUT),$$$$corner,$$$$condition,extracted,$$$$settings) > $$$$log-extracted.log 2>&1; then \
-			tail -n 5 $$$$log-extracted.log; echo "model check: $$$$corner $$$$condition, the extracted $(1) was not timed"; \
-			failed=1; continue; \
-		fi; \
-		$$(call model_check,$(1),$$($(1)_MODEL_CHECK_OUT),$$$$corner,$$$$condition,liberty,$$$$settings) > $$$$log.log 2>&1 || failed=1; \
-		grep -h "^PASS\|^FAIL\|^model check:" $$$$log.log || { tail -n 5 $$$$log.log; failed=1; }; \
-	done; done; exit $$$$failed
+.PHONY: $(1)-model-check-fault
+$$(eval $$(call model_check_target,$(1)-model-check,$(1),$(1),$(BUILD)/$(1),$(MODEL_CHECK_OUT)/$(1)))
 
 # The check is seen to fail on the level's planted fault, and to name the moved arc
 $(1)-model-check-fault: $$($(1)_MODEL_CHECK_INPUTS)
@@ -83,6 +89,10 @@ $(1)-model-check-fault: $$($(1)_MODEL_CHECK_INPUTS)
 	@echo "model check fault: caught at $$($(1)_MODEL_CHECK_FAULT_ARC)"
 endef
 $(foreach level,scatter_tile scene_convolver,$(eval $(call model_check_rules,$(level))))
+
+# The changed top of release 1.1 under the same conditions
+ECO_SATURATION_TIMING_OUT := $(TIMING_OUT)/eco_saturation
+$(eval $(call model_check_target,eco-saturation-model-check,$(ECO_SATURATION),scene_convolver,$(ECO_SATURATION_DIR),$(ECO_SATURATION_TIMING_OUT)/model_check))
 
 # The planted fault of the loads: the column at 180 fF of the first rising delay table of
 # psum_out_i[18], the output with the largest load in the top (103.5 fF at slow), moved by 300 ps
@@ -132,20 +142,21 @@ FLAT_TIMING_INPUTS := $(FLAT_TIMING_SDC) \
 
 .PHONY: flat-timing flat-timing-fault
 
-# One session of flat timing: output folder, corner, side and further settings
-flat_timing = env LEVEL_SETTINGS=$(scene_convolver_SETTINGS) BUILD_DIR=$(BUILD)/scene_convolver CHECK_OUT=$(1) \
+# One session of flat timing: output folder, corner, side, further settings and, for a changed
+# top, its build folder
+flat_timing = env LEVEL_SETTINGS=$(scene_convolver_SETTINGS) BUILD_DIR=$(or $(5),$(BUILD)/scene_convolver) CHECK_OUT=$(1) \
 	FLAT_BLOCK=scatter_tile FLAT_BLOCK_DIR=$(BUILD)/scatter_tile FLAT_CORNER=$(2) FLAT_SIDE=$(3) \
 	FLAT_SINGLE_INPUTS=$(FLAT_SINGLE_INPUTS) $(4) \
 	$(FLAT_TIMER) checks/flat_timing.tcl
 
-# A corner's pair of sessions: output folder, corner and further settings
+# A corner's pair of sessions: output folder, corner, further settings and the top's build folder
 define flat_timing_corner
 rm -f $(1)/scene_convolver_$(2)_model.timing; \
-if ! $(call flat_timing,$(1),$(2),model,$(3)) > $(1)/$(2)-model.log 2>&1; then \
+if ! $(call flat_timing,$(1),$(2),model,$(3),$(4)) > $(1)/$(2)-model.log 2>&1; then \
 	tail -n 5 $(1)/$(2)-model.log; echo "flat timing: $(2), the model-based run did not end"; failed=1; \
 else \
 	grep -h "^flat timing:" $(1)/$(2)-model.log; \
-	$(call flat_timing,$(1),$(2),flat,$(3)) > $(1)/$(2)-flat.log 2>&1 || failed=1; \
+	$(call flat_timing,$(1),$(2),flat,$(3),$(4)) > $(1)/$(2)-flat.log 2>&1 || failed=1; \
 	grep -h "^PASS\|^FAIL\|^flat timing:\|^crossing \|^beyond " $(1)/$(2)-flat.log || { tail -n 5 $(1)/$(2)-flat.log; failed=1; }; \
 fi
 endef
@@ -155,6 +166,18 @@ flat-timing: $(FLAT_TIMING_INPUTS)
 	@failed=0; \
 	for corner in $(FLAT_TIMING_CORNERS); do \
 		$(call flat_timing_corner,$(FLAT_TIMING_OUT),$$corner); \
+	done; exit $$failed
+
+# The changed top of release 1.1 with the same tiles. Its last stage is the change itself, which
+# times the block in its own log.
+ECO_SATURATION_FLAT_OUT := $(ECO_SATURATION_TIMING_OUT)/flat_timing
+ECO_SATURATION_FLAT_STAGE := FLAT_STAGE="eco_saturation $(ECO_SATURATION_DIR)/logs/eco.log"
+.PHONY: eco-saturation-flat-timing
+eco-saturation-flat-timing: $(ECO_SATURATION_DIR)/handoff/scene_convolver_func.sdc $(filter-out $(FLAT_TIMING_SDC),$(FLAT_TIMING_INPUTS))
+	@mkdir -p $(ECO_SATURATION_FLAT_OUT)
+	@failed=0; \
+	for corner in $(FLAT_TIMING_CORNERS); do \
+		$(call flat_timing_corner,$(ECO_SATURATION_FLAT_OUT),$$corner,$(ECO_SATURATION_FLAT_STAGE),$(ECO_SATURATION_DIR)); \
 	done; exit $$failed
 
 # The check is seen to fail on the top's constraints with clk at 6.0 ns
