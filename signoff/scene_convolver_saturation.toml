@@ -121,6 +121,9 @@ except = [
     "eco_saturation_low",
     "eco_saturation_high",
     "eco_saturation_mark",
+    # the output stage's flip-flop whose scan input now comes from the mark's register, which
+    # joins that chain
+    "u_output.even_i[9]$_DFF_PN0_",
     # buffers that carry the mark along the band and up the arm
     "spare_08_buf_4_0",
     "spare_06_buf_4_0",

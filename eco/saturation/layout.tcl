@@ -20,8 +20,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Gates: cell and its pins. <role> is a net that find_nets.py found by its function, <rst_n> the
-# reset leaf nearest the cell, <clock> the clock leaf of the output register, eco_* a new net, and
-# a spare pin not listed keeps its tie.
+# reset leaf nearest the cell, <clock> the clock leaf of the output register, <scan_*> the chain
+# link that the new register joins, eco_* a new net, and a spare pin not listed keeps its tie.
 set mark_spares {
     spare_08_nand2_2_0   {A <high_i_n> B <high_q_n> Y eco_high}
     spare_08_nor2_2_0    {A <low_i_n> B <low_q_n> Y eco_not_low}
@@ -35,7 +35,7 @@ set mark_cells {
     eco_saturation_low              sg13g2_nor2_1   {A <low_i_n> B <low_q_n> Y eco_not_low}
     eco_saturation_high             sg13g2_and2_1   {A <high_i_n> B <high_q_n> X eco_not_high}
     eco_saturation_mark             sg13g2_o21ai_1  {A1 <valid_n> A2 eco_not_low B1 eco_not_high Y eco_saturated_d}
-    {u_output.saturated$_DFF_PN0_}  sg13g2_dfrbpq_2 {D eco_saturated_d CLK <clock> RESET_B <rst_n> Q eco_saturated}
+    {u_output.saturated$_DFF_PN0_}  sg13g2_sdfrbpq_2 {D eco_saturated_d CLK <clock> RESET_B <rst_n> SCD <scan_in> SCE <scan_enable> Q eco_saturated}
 }
 set gates {
     spare_08_buf_4_0     {A eco_saturated X eco_saturated_1}
@@ -270,6 +270,30 @@ if {[llength $mark_cells]} {
     foreach {name master_name pins} $mark_cells {
         lappend gates $name $pins
     }
+
+    # The mark's register joins a scan chain of the output stage, between a flip-flop and the
+    # next one, whose scan input it drove directly; the next one nearest the register is taken
+    set register [$block findInst [lindex $mark_cells end-2]]
+    set best ""
+    foreach inst [$block getInsts] {
+        if {![string match u_output.* [$inst getName]]} continue
+        set scan_input [$inst findITerm SCD]
+        if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} continue
+        set driver [lindex [lmap iterm [[$scan_input getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+        if {$driver eq "" || ![string match u_output.* [[$driver getInst] getName]]
+                || [[$driver getInst] findITerm SCD] eq "NULL"} continue
+        set span [distance [inst_centre $inst] [inst_centre $register]]
+        if {$best eq "" || $span < $best_span} {
+            set best $inst
+            set best_span $span
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no chain link in the output stage for the mark's register"
+    }
+    dict set eco_found scan_in [[$best findITerm SCD] getNet]
+    dict set eco_found scan_enable [[$best findITerm SCE] getNet]
+    lappend moved_pins [$best getName] SCD eco_saturated
 }
 
 # Connections
