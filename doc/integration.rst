@@ -488,15 +488,16 @@ in because the nearest spare group was too far for the saturation path to meet s
 `Release 1.1 change: the SATURATED flag`). TopVia1 and TopMetal1 are the same, so the chip's grid
 connection stays, but its fill must be redone over the block.
 
-Neither new register is on a scan chain. The saturation mark (``u_output.saturated``) is a new
-flip-flop without scan, and the flag is spare group 15's scan flip-flop with its scan enable and
-scan input left tied low. Scan can therefore neither load nor observe them, and leaves untested
-the three gates of the mark, the five buffers that carry it, the flag's set and clear gates, the
-two registers, and the flag input of the read-data multiplexer in spare group 14. The multiplexer's
-select side and the read register are tested, since ``read_data[4]`` stays on its chain. A
-functional test covers the rest: after reset, a scene that saturates the output (for example
-output shift 0 and a full-scale tone at full gain) and a read of ``EVENTS`` that returns bit 4 set,
-then a write of 1 and a read that returns it clear.
+The saturation mark's register (``u_output.saturated``) is a new scan flip-flop on chain 2,
+between ``u_output.odd_i[9]`` and ``u_output.even_i[9]``, so that chain holds 418 flip-flops in
+release 1.1. The flag is spare group 15's scan flip-flop, whose scan enable and scan input stay
+tied low, so it is on no chain. Scan therefore cannot load or observe the flag, and leaves
+untested its set and clear gates in group 15, the five buffers that carry the mark to it, and the
+flag input of the read-data multiplexer in group 14. The mark's gates and register, the
+multiplexer's select side and the read register are tested by scan. A functional test covers the
+rest: after reset, a scene that saturates the output (for example output shift 0 and a full-scale
+input at full gain) and a read of ``EVENTS`` that returns bit 4 set, then a write of 1 and a read
+that returns it clear.
 
 Hand-off views
 --------------

@@ -109,7 +109,7 @@ to_ns = "workload_end_ns"
 # are routed again on Metal1 to Metal5, so only the top metal layers stay as they were. The cells,
 # their connections, the pins, outline and clock tree stay, apart from the entries below. The
 # check names no tie net and no fill cell as a change, so the tie nets that the spare inputs leave
-# and the six fill cells under the new cells are not listed (run record of the change).
+# and the seven fill cells under the new cells are not listed (run record of the change).
 [frozen]
 start = "$build/scene_convolver/final.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
