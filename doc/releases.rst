@@ -1,6 +1,104 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 adds the sticky ``SATURATED`` flag as bit 4 of ``EVENTS``, set on the ``clk`` edge
+after an output sample whose I or Q the output stage saturated. It is a change on release 1.0's
+routed and filled top level. The tile, the RTL in ``rtl/``, the bench in ``tb/`` and every
+script of release 1.0 stay as they were, and ``make`` still builds release 1.0 byte for byte. The
+change's RTL, bench and document edits are the patches in ``eco/saturation/``, which ``make
+eco-saturation-src`` applies to a copy in ``build/eco/saturation/src``, and the layout change is
+``eco/saturation/layout.tcl`` on release 1.0's ``final.odb``. The interface and specification of
+release 1.1 are the patched copies; they mark what is new in 1.1. The run record is `Release 1.1
+change: the SATURATED flag`.
+
+The change was meant to be metal-only, from the spare cells. The saturation mark has to be
+captured on the same edge as the output register, and the nearest spare group lies 600 um from the
+output stage, so three metal-only attempts missed setup by 0.44 to 0.59 ns. The mark's register and
+three gates are therefore new cells beside the output stage, in room taken from seven fill cells,
+and the rest (five buffers along the band and up the arm, the flag and its set and clear, the read
+path) is made from 15 spare cells of groups 2, 4, 6, 8, 12, 14 and 15. The configuration's goal
+of no added cell is missed and stands in ``signoff/pending``.
+
+``make signoff`` builds both releases and runs the sign-off of ``scatter_tile``,
+``scene_convolver`` and ``scene_convolver_saturation`` and the own checks on both tops. ``make
+release`` runs the release bars on all three. The changed top's hand-off folder is
+``build/handoff/scene_convolver_saturation``, with the list of changed masks and the change log.
+
+.. list-table:: Release 1.1 GDS (``scatter_tile.gds`` is release 1.0's)
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``scene_convolver.gds`` of release 1.1
+     - ``b0c7fe7f362e0e484d558dd656b15191cbf142acc1be8a36af5a474b88055397``
+
+Signed off
+~~~~~~~~~~
+
+The tile's sign-off stands for both tops. The changed top passes every check of the sign-off
+command but the goal of no added cell, so its verdict is SIGNOFF OPEN, and its release bars fail on
+that open item alone. The figures come from the sign-off run of the changed top recorded in
+``runs/signoff.csv`` (commit 813b455) and from the own checks of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 top
+     - Run
+   * - Setup slack at slow, hold slack at fast
+     - +0.514, +0.067 (release 1.0's worst paths)
+     - sign-off of ``scene_convolver_saturation``
+   * - The change's own paths, flow timing: mark path, mark to flag, flag clear (setup, hold)
+     - +0.252, +3.857, +4.016 and +0.217
+     - ``make eco-saturation``
+   * - Cells added, removed, moved, nets routed again
+     - 4, 0, 0, 45
+     - sign-off, frozen check
+   * - Logic cells, over all levels
+     - 8,192, 110,024
+     - sign-off
+   * - Power at full load, static IR drop
+     - 188.11 mW, 0.126%
+     - sign-off
+   * - Coverage of lines and branches, mutants caught (all, control)
+     - 100%, 100%, 96.7%, 85%
+     - sign-off (eleven bench runs with ``test=saturation``)
+   * - DRC, LVS, antennas, routing, equivalence with the patched RTL's synthesis
+     - clean, equal
+     - sign-off
+   * - Changed masks
+     - Metal1 to Metal5, Via1 to Via4, and Activ, GatPoly, Cont, NWell, pSD at the new cells
+     - ``changed_masks.txt``
+   * - Own checks on the changed top: floorplan and scan, scan shift, block views, flat timing,
+       reset assertion, four-state run
+     - all pass
+     - ``make signoff``
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+Everything that release 1.0 leaves out, and in addition:
+
+- The flag's register is a spare scan flip-flop left off the chains, so scan leaves the flag, its
+  set and clear gates, the five buffers and the flag input of the read multiplexer untested
+  (`Integration notes`, section Release 1.1 change).
+- An event on the clearing edge of a ``SATURATED`` clear: the port allows either outcome, so the
+  bench would pass a design in which the clear wins.
+- The frozen check names no tie net and no fill cell, so the tie nets that the spare inputs left and
+  the fill cells at the new cells are listed in the run record, not in the check.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Not metal-only: the base layers change at the output stage, and the chip's fill must be redone
+  over the block.
+- The top's spare groups are too far from the output stage for a path that ends on the output
+  register's edge. A later change there will meet the same limit.
+
 Release 1.0
 -----------
 

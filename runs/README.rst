@@ -219,3 +219,23 @@ of the last recorded sign-off run, which its record check compares against.
      - not run
      - not run
      - (none)
+   * - `Release 1.1 change, metal-only attempts 1 to 3 <eco-saturation.rst>`_
+     - top
+     - working copy before 96b5dee
+     - change on the routed top, flow timing
+     - -0.592, -0.437, -0.489
+     - -1.741, -1.270, -1.511
+     - +0.050
+     - 0
+     - 0
+     - (none)
+   * - `Release 1.1 change <eco-saturation.rst>`_, sign-off of the changed top
+     - top
+     - 3d17999
+     - GDS, SIGNOFF OPEN (4 cells added)
+     - +0.514
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 215,540 (own cells)

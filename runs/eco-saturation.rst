@@ -103,7 +103,9 @@ The change was meant to be metal-only, with the mark made by spare group 8 and i
 group lies at (3537, 914) um, 570 to 880 um from the drivers of the saturation nets beside the
 output stage at x = 3,870 um. Those nets arrive about 8.6 ns after the clock edge at slow, and the
 mark register must capture them by 9.27 ns, so the wire to group 8 alone used up the margin. Three
-attempts, each a full run of the script with ``ECO_MARK=spares``:
+attempts, each a full run of the script in the working copy before commit 96b5dee, with the mark in
+spare group 8. The committed script still holds that mapping, and ``ECO_MARK=spares`` selects it
+with attempt 2's choice of nets (rerun at commit 813b455: -0.437 and -1.270 ns again):
 
 .. list-table:: Metal-only attempts, flow timing after the change at slow
    :header-rows: 1
@@ -217,3 +219,38 @@ added cell stands in ``signoff/pending``:
    SIGNOFF OPEN scene_convolver_saturation (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
 
 The same holds for the release bars, which fail an open item.
+
+Own checks on the changed top
+-----------------------------
+
+``make signoff`` runs the release's own checks on the changed top too, each in folders of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the changed top
+   * - Floorplan and scan targets (``make eco-saturation-floorplan-check``)
+     - 32 of 32; chains of 417, 417, 418 and 413 flip-flops
+   * - Scan shift (``make eco-saturation-scan-sim``)
+     - 4 chains, 14,823 flip-flops, every bit intact
+   * - Block views against extracted timing (``make eco-saturation-model-check``)
+     - 636 of 636 arcs at each corner and condition
+   * - Reset assertion (``make eco-saturation-reset-timing``)
+     - 10 of 10 at slow and at fast
+   * - Four-state run of the patched bench (``make eco-saturation-xprop``)
+     - passed
+   * - Flat timing (``make eco-saturation-flat-timing``)
+     - slow 11 of 11, fast 10 of 11: missed, listed in ``signoff/pending``
+
+Flat and model-based timing agree on every path at both corners. The miss is the comparison with
+the change's own timing run at fast: setup 1.040 ns flat against 0.967 ns in the run, 73 ps apart
+against a limit of 50 ps. Both worst paths end at ``scan_out[0]``, whose functional budget counts
+from the register nearest the mean clock arrival. The hand-off constraints, which the flat run
+reads, resolve that register in a session with the slow corner alone, and the change's run in one
+with all three corners. With the mark's register added, the slow-only choice moved from
+``u_control.u_loader.pchain_data[14]/CLK`` to ``u_output.m_axis_tdata[8]/CLK``, whose clock comes
+63 ps later at fast, while the three-corner choice stayed. In release 1.0 both sessions chose the
+same register and agreed within 10 ps. Resolving the hand-off constraints with all three corners
+would change release 1.0's hand-off constraints as well (it picks ``u_feeder_2.x0_read[13]`` there),
+so it was not done in this release.
