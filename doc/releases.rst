@@ -40,7 +40,7 @@ Signed off
 
 The tile's sign-off stands for both tops. The changed top passes every check of the sign-off
 command but the goal of no added cell, so its verdict is SIGNOFF OPEN, and its release bars fail on
-that open item alone. The figures come from the sign-off run of the changed top recorded in
+that open item alone. Release 1.1 is therefore not signed off. The figures come from the sign-off run of the changed top recorded in
 ``runs/signoff.csv`` (commit 813b455) and from the own checks of ``make signoff``.
 
 .. list-table::
@@ -75,7 +75,8 @@ that open item alone. The figures come from the sign-off run of the changed top 
      - ``changed_masks.txt``
    * - Own checks on the changed top: floorplan and scan, scan shift, block views, flat timing,
        reset assertion, four-state run
-     - all pass
+     - all pass but flat timing's comparison with the change's own run at fast, 73 ps apart
+       against 50 (``signoff/pending``); flat and model-based timing agree exactly
      - ``make signoff``
 
 What is not checked

@@ -271,6 +271,10 @@ at slow), read from the top's SPEF at run time. All 986 arcs pass there too, the
 column moved passes at 10 fF and fails at the block's loads
 (``make scatter_tile-model-check-loads-fault``).
 
+``make signoff`` runs the same checks on the release 1.1 top (targets ``eco-saturation-*``), with
+its patched bench in the four-state run; the run record Release 1.1 change: the SATURATED flag has
+their results.
+
 ``make flat-timing`` times the whole block flat, the top's netlist and parasitics with each tile's
 read under its instance, at slow and fast, and compares it with the same run on the tile views and
 with the top's own last stage. On the paths that both time, flat and model-based WNS agree within

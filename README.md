@@ -15,8 +15,10 @@ leg, the five SRAMs in the arm.
 
 ## Targets and results
 
-Both levels pass the whole sign-off (SIGNOFF PASS), with its release bars. Every figure comes from
-one build, that of release 1.0 (commit 16119ac) on a clean clone. "Sign-off" in the last column is
+Release 1.0: both levels pass the whole sign-off (SIGNOFF PASS), with its release bars. Every figure
+of the table comes from one build, that of release 1.0 (commit 16119ac) on a clean clone, unless the
+row names another run. Release 1.1, which adds the `SATURATED` flag as a change on release 1.0's
+routed top, is not signed off; its figures are under Status. "Sign-off" in the last column is
 the release run of each level (`make release`), whose report excerpts are in
 [runs/signoff/](runs/signoff). The other runs named there are steps of `make signoff`, benches
 of the sign-off run, or stage logs of the same build.
@@ -38,14 +40,32 @@ of the sign-off run, or stage logs of the same build.
 | Sample input, sample output, control port budgets | 2.9, 3.2, 7.1 ns | met (sdc and slack checks) | top sign-off |
 | Reset assertion through the clear arcs, slow and fast | 0 ns | +0.123 ns worst (top, slow) | `make reset-timing`, [runs](runs/reset-assertion-timing.rst) |
 | Tile and block views against extracted timing | 50 ps or 3% | 986 of 986 arcs (worst 17.8 ps), 636 of 636 (8.7 ps) | `make LEVEL-model-check`, [runs](runs/block-model-check.rst) |
+| Tile views at the loads the block gives them (up to 103.5 fF) | 50 ps or 3% | 986 of 986 arcs at each corner (worst 2.3 ps) | `make scatter_tile-model-check`, build of commit 2239e48, [runs](runs/tile-model-loads.rst) |
 | Flat timing against model-based timing | agrees | within 1 ps on the paths both time, slow and fast | `make flat-timing`, [runs](runs/flat-timing.rst) |
 | Static IR drop | 1.5% tile, 1.5% top | 0.27% (3.2 mV), 0.126% (1.5 mV) | sign-off of each level |
-| Cells: tile about 18,000, top about 11,000, all about 119,000 | 1.5 x the locked plan | 17,535 (tile, synthesized), 8,277 (top), 109,945 over all levels | sign-off of each level |
-| Spare cells, about 1% of each level, counted apart from the above | | 192 and 48 tie cells in each tile, 128 and 32 at the top | stage logs, [runs](runs/spare-cells.rst) |
+| Placed cells: tile about 18,000, top about 11,000, all about 119,000 | 1.5 x the locked plan | 20,069 (tile), 12,728 (top), 133,142 over all levels, standard cells without fill | `make cell-count`, [runs](runs/placed-cells.rst) |
+| Of those: logic from synthesis (and rebuilt by repair), repair buffers and inverters, clock tree, reset and scan enable trees, lockup latches, tie, antenna diodes, spare with their ties | | tile 16,655 (256), 2,467, 427, 0, 4, 4, 16, 240; top 7,941 (62), 2,079, 637, 260, 12, 1,201, 376, 160 | `make cell-count`, [runs](runs/placed-cells.rst) |
+| Fill cells, counted apart; taps | | 21,236 a tile, 47,898 at the top; the kit has no tap cell | `make cell-count` |
+| Synthesized cells, and sign-off's logic cells | | 17,535 and 16,972 (tile), 8,277 and 8,113 (top), 109,945 over all levels by sign-off's count | synthesis, sign-off of each level |
 | Coverage of lines and branches | 90% | 100%, 100% | sign-off of each level |
 | Mutants caught, all and control | 85%, 70% | tile 86.7%, 80%; top 96.7%, 85% | sign-off of each level |
 
 ## Status
+
+Release 1.1 adds the sticky `SATURATED` flag (bit 4 of `EVENTS`) as a change on release 1.0's
+routed top level, with the tile unchanged. It is not signed off. The sign-off of the changed top
+(`signoff/scene_convolver_saturation.toml`) passes 30 checks, with DRC, LVS, timing (setup +0.514
+ns, hold +0.067 ns), equivalence with the patched RTL and the bench's new `test=saturation`, but
+gives SIGNOFF OPEN: the change was to be metal-only, and it adds four cells beside the output
+stage, because the nearest spare group is 600 um away and three metal-only attempts missed setup
+by 0.44 to 0.59 ns. Of the own checks on the changed top, flat timing misses its comparison with
+the change's own timing run at fast by 23 ps over its limit, a difference in the constraints'
+reference register, not in timing. Both misses stand in [signoff/pending](signoff/pending), and
+`make release` fails on the changed top's open item. These figures come from the build of commit
+813b455; the run record is [runs/eco-saturation.rst](runs/eco-saturation.rst), and the release
+record [Releases](doc/releases.rst). The patches of release 1.1 (RTL, bench, interface and
+specification) are in [eco/saturation](eco/saturation); `make eco-saturation-src` applies them to a
+copy of the sources in `build/eco/saturation/src`.
 
 Release 1.0 is commit 16119ac, and both levels are signed off on its build. `make signoff` on a
 clean clone of that commit rebuilt both levels from the RTL and passed all eleven steps in 17.3
@@ -53,23 +73,21 @@ minutes: SIGNOFF PASS for `scatter_tile` (29 checks) and `scene_convolver` (31 c
 nine own checks (excerpt in [runs/own_checks.txt](runs/own_checks.txt)). `make release` on the same
 build then passed the release bars at both levels with nothing open, in 10.7 minutes. The run is
 recorded in [runs/release-1.0.rst](runs/release-1.0.rst), and the release, what it leaves
-unchecked and its known limitations in [Releases](doc/releases.rst). The landing check passed on a
-clean clone of 64b4d5b, which differs from the release only in documents, with an empty HOME in 8.2
-minutes (17 of 17 steps).
+unchecked and its known limitations in [Releases](doc/releases.rst). Later commits leave its RTL
+and layout as they are (the bench gained checks): `make` still builds its GDS byte for byte, and
+the release record gives their SHA-256.
 
-The RTL is frozen at commit 023e2f1, and nothing is left open. What is not checked is listed in
+The RTL is frozen at commit 023e2f1. Since release 1.0 the bench checks three outcomes of the
+interface that it did not (address bits 1:0 ignored, `CORE_STATUS` while a commit waits for the
+quiet time, `EVENTS` through `cfg_rst_n`), the tile's views are checked at the loads that the block
+gives them, and a script counts the placed cells by class. What is not checked is listed in
 [Verification](doc/verification.rst), section What is not checked, and the runs' records say what
 each run left out.
 
-Since the layout of 555e366, the closure work added an ECO stage between routing and fill, spare
-cells, the scan order on the legal placement, scan hop budgets of the tile from the half period,
-and reset trees of the top's own with a 1.0 ns reset budget, after a new check of the reset
-assertion found the top up to 3.8 ns short. Each has a record in [runs](runs/README.rst).
-
 ## Building and testing
 
-The landing check is `bash .ci/run`. It runs the benches, coverage and mutants of both levels
-under the sign-off command, the four-state run, the tile's flow through placement with its
+The landing check is `bash .ci/run`. It runs the benches, coverage and mutants of both levels and
+of the release 1.1 top under the sign-off command, the four-state run, the tile's flow through placement with its
 guards and equivalence check, the tile's scan shift simulation, early sign-off of both levels,
 the top's placement and the floorplan checks, and ends with a count of passed and failed steps.
 
@@ -77,9 +95,10 @@ the top's placement and the floorplan checks, and ends with a count of passed an
 | --- | --- |
 | `make tile-place`, `make top-place` | synthesis to detailed placement of a level |
 | `make views` | both levels to GDS, with LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC under `build/LEVEL/views` and `build/LEVEL/handoff` |
-| `make handoff` | one folder a level, `build/handoff/LEVEL`, with GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF at three corners, self-contained SDC of both modes (each read alone by the timer first) and a manifest of checksums and the commit |
-| `make signoff` | `make views handoff`, then the sign-off of the tile and the top and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of both levels' views, flat timing, reset assertion timing, four-state run |
-| `make release` | the release bars of the sign-off command (`--release`), the tile and then the top, on the build that `make signoff` made |
+| `make handoff` | one folder a level, `build/handoff/LEVEL` (and `build/handoff/scene_convolver_saturation` for release 1.1), with GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF at three corners, self-contained SDC of both modes (each read alone by the timer first) and a manifest of checksums and the commit |
+| `make signoff` | `make views handoff`, then the sign-off of the tile, the top and the release 1.1 top, and the own checks on each: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the block's loads), flat timing, reset assertion timing, four-state run, placed cell count |
+| `make release` | the release bars of the sign-off command (`--release`), the tile, the top and the release 1.1 top, on the build that `make signoff` made |
+| `make eco-saturation-handoff` | release 1.1: patched sources, synthesis of the patched RTL, the change on release 1.0's routed top, its GDS, views and hand-off folder `build/handoff/scene_convolver_saturation` with the changed masks |
 | `make LEVEL-eco` | the ECO stage on the routed database of a level (it runs in every build) |
 | `make scatter_tile-floorplan-check` | the placed tile against its floorplan and scan targets |
 
