@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 adds the sticky ``SATURATED`` flag as bit 4 of ``EVENTS``, set on the ``clk`` edge
+Release 1.1 is commit 0085bcd. It adds the sticky ``SATURATED`` flag as bit 4 of ``EVENTS``, set on the ``clk`` edge
 after an output sample whose I or Q the output stage saturated. It is a change on release 1.0's
 routed and filled top level. The tile, the RTL in ``rtl/``, the bench in ``tb/`` and every
 script of release 1.0 stay as they were, and ``make`` still builds release 1.0 byte for byte. The
@@ -35,13 +35,16 @@ release`` runs the release bars on all three. The changed top's hand-off folder 
    * - ``scene_convolver.gds`` of release 1.1
      - ``b0c7fe7f362e0e484d558dd656b15191cbf142acc1be8a36af5a474b88055397``
 
-Signed off
-~~~~~~~~~~
+Sign-off
+~~~~~~~~
 
 The tile's sign-off stands for both tops. The changed top passes every check of the sign-off
 command but the goal of no added cell, so its verdict is SIGNOFF OPEN, and its release bars fail on
-that open item alone. Release 1.1 is therefore not signed off. The figures come from the sign-off run of the changed top recorded in
-``runs/signoff.csv`` (commit 813b455) and from the own checks of ``make signoff``.
+that open item alone. Release 1.1 is therefore not signed off. We ran ``make signoff`` and ``make
+release`` on a clean clone of commit 0085bcd, in 40.6 and 25.2 minutes (run record `Release 1.1
+from a clean clone`): 18 of 19 steps of ``make signoff`` passed, and the release bars passed on the
+tile and the top and failed on the changed top's open goal. The figures below come from that
+build and equal those of the sign-off run recorded in ``runs/signoff.csv`` (commit 813b455).
 
 .. list-table::
    :header-rows: 1

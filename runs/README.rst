@@ -239,3 +239,13 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 215,540 (own cells)
+   * - `Release 1.1 from a clean clone <release-1.1.rst>`_, `report excerpt <signoff/scene_convolver_saturation.txt>`__
+     - top (release 1.1)
+     - 0085bcd
+     - GDS, SIGNOFF OPEN; release bars fail (4 cells added)
+     - +0.514
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 215,540 (own cells)

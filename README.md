@@ -60,10 +60,14 @@ gives SIGNOFF OPEN: the change was to be metal-only, and it adds four cells besi
 stage, because the nearest spare group is 600 um away and three metal-only attempts missed setup
 by 0.44 to 0.59 ns. Of the own checks on the changed top, flat timing misses its comparison with
 the change's own timing run at fast by 23 ps over its limit, a difference in the constraints'
-reference register, not in timing. Both misses stand in [signoff/pending](signoff/pending), and
-`make release` fails on the changed top's open item. These figures come from the build of commit
-813b455; the run record is [runs/eco-saturation.rst](runs/eco-saturation.rst), and the release
-record [Releases](doc/releases.rst). The patches of release 1.1 (RTL, bench, interface and
+reference register, not in timing. Both misses stand in [signoff/pending](signoff/pending). Release 1.1 is
+commit 0085bcd. On a clean clone of it `make signoff` passed 18 of its 19 steps in 40.6 minutes
+(SIGNOFF PASS for both release 1.0 levels, SIGNOFF OPEN for the changed top, the flat timing step
+failed), and `make release` passed the release bars on the tile and the top and failed the changed
+top on its open goal, in 25.2 minutes ([runs/release-1.1.rst](runs/release-1.1.rst)). The figures
+here come from that build. The change's run record is
+[runs/eco-saturation.rst](runs/eco-saturation.rst), and the release record
+[Releases](doc/releases.rst). The patches of release 1.1 (RTL, bench, interface and
 specification) are in [eco/saturation](eco/saturation); `make eco-saturation-src` applies them to a
 copy of the sources in `build/eco/saturation/src`.
 
