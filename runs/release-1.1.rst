@@ -43,3 +43,7 @@ the GDS of the changed top equals that of the build of commit 3d17999, SHA-256
 ``b0c7fe7f362e0e484d558dd656b15191cbf142acc1be8a36af5a474b88055397``. The figures of the changed
 top's release run equal those recorded in ``runs/signoff.csv`` (its record check passed, 18 of 18
 items).
+
+The landing check (``.ci/run``) passed on a clean clone of 0085bcd with an empty HOME, 18 of 18
+steps in 15.0 minutes. Its new step, the bench, coverage and mutants of the changed top's
+configuration, accounts for most of the seven minutes it grew by.

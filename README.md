@@ -65,7 +65,8 @@ commit 0085bcd. On a clean clone of it `make signoff` passed 18 of its 19 steps 
 (SIGNOFF PASS for both release 1.0 levels, SIGNOFF OPEN for the changed top, the flat timing step
 failed), and `make release` passed the release bars on the tile and the top and failed the changed
 top on its open goal, in 25.2 minutes ([runs/release-1.1.rst](runs/release-1.1.rst)). The figures
-here come from that build. The change's run record is
+here come from that build. The landing check passed on a clean clone of the same commit with an
+empty HOME, 18 of 18 steps in 15.0 minutes. The change's run record is
 [runs/eco-saturation.rst](runs/eco-saturation.rst), and the release record
 [Releases](doc/releases.rst). The patches of release 1.1 (RTL, bench, interface and
 specification) are in [eco/saturation](eco/saturation); `make eco-saturation-src` applies them to a
