@@ -106,7 +106,8 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # The change starts from release 1.0's final layout. The nets that it adds or whose pins it moves
-# are routed again on Metal1 to Metal5, so only the top metal layers stay as they were. The cells,
+# are routed again on Metal1 to Metal5, so only the top metal layers stay as they were. The base
+# layers are not kept, since the saturation mark adds four cells. The cells,
 # their connections, the pins, outline and clock tree stay, apart from the entries below. The
 # check names no tie net and no fill cell as a change, so the tie nets that the spare inputs leave
 # and the seven fill cells under the new cells are not listed (run record of the change).
