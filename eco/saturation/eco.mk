@@ -82,10 +82,14 @@ $(foreach corner,slow typical fast,$(ECO_SATURATION_DIR)/views/scene_convolver_$
 $(ECO_SATURATION_DIR)/views/scene_convolver.lef: $(ECO_SATURATION_DIR)/views/scene_convolver_slow.lib
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
+# The change's constraints refer the port budgets to the register that its own timing run takes,
+# the one nearest the mean arrival at slow and fast together. Release 1.0's hand-off chose at
+# slow alone, and with the saturation mark's register added that choice moved to a register
+# 63 ps off the mean at fast (run record of the change).
 $(ECO_SATURATION_DIR)/handoff/scene_convolver_%.sdc: $(call stamp,$(ECO_SATURATION_DIR)/final.odb \
 		flow/common/handoff.tcl flow/common/parasitics.tcl $(COMMON_SCRIPTS) $(scene_convolver_LEVEL_FILES))
 	@echo "$(ECO_SATURATION): $* hand-off"
-	@env $(ECO_SATURATION_ENV) HANDOFF_MODE=$* $(LAYOUT) flow/common/handoff.tcl > $(ECO_SATURATION_DIR)/logs/handoff_$*.log 2>&1 \
+	@env $(ECO_SATURATION_ENV) HANDOFF_MODE=$* HANDOFF_REFERENCE=layout $(LAYOUT) flow/common/handoff.tcl > $(ECO_SATURATION_DIR)/logs/handoff_$*.log 2>&1 \
 		|| { tail -n 30 $(ECO_SATURATION_DIR)/logs/handoff_$*.log; exit 1; }
 	@grep -h "^handoff:" $(ECO_SATURATION_DIR)/logs/handoff_$*.log
 $(addprefix $(ECO_SATURATION_DIR)/handoff/,scene_convolver.v scene_convolver_supplies.v \
