@@ -138,7 +138,7 @@ $(ECO_SATURATION_HANDOFF)/scene_convolver_%.sdc: $(ECO_SATURATION_DIR)/handoff/s
 	@grep -h "^handoff:" $(HANDOFF_LOGS)/$(ECO_SATURATION)_$*.log
 	@cp $< $@
 $(ECO_SATURATION_HANDOFF)/manifest.txt: $(ECO_SATURATION_HANDOFF_FILES) flow/common/manifest.tcl FORCE
-	@tclsh flow/common/manifest.tcl scene_convolver $(ECO_SATURATION_HANDOFF)
+	@tclsh flow/common/manifest.tcl scene_convolver $(ECO_SATURATION_HANDOFF) "release 1.1 change (EVENTS.SATURATED)"
 eco-saturation-views: $(ECO_SATURATION_DIR)/views/scene_convolver.lef \
 	$(foreach corner,slow typical fast,$(ECO_SATURATION_DIR)/views/scene_convolver_$(corner).lib)
 eco-saturation-handoff: eco-saturation-gds eco-saturation-views \

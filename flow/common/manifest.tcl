@@ -1,6 +1,7 @@
-# Writes FOLDER/manifest.txt of LEVEL's hand-off: each file's content, size and SHA-256, and the commit
+# Writes FOLDER/manifest.txt of LEVEL's hand-off (of the RELEASE named, if any): each file's content,
+# size and SHA-256, and the commit
 
-lassign $argv level folder
+lassign $argv level folder release
 set manifest $folder/manifest.txt
 
 # Contents, by the file's name
@@ -41,7 +42,7 @@ foreach line [split [exec sha256sum {*}$files] \n] {
 }
 
 set channel [open $manifest.new w]
-puts $channel "Hand-off of $level"
+puts $channel [expr {$release eq "" ? "Hand-off of $level" : "Hand-off of $level, $release"}]
 if {[llength $changed]} {
     puts $channel "Built from commit $commit with uncommitted changes to:"
     foreach path $changed {
