@@ -148,3 +148,16 @@ eco-saturation-handoff: eco-saturation-gds eco-saturation-views \
 
 # make handoff writes the changed top's folder beside release 1.0's
 handoff: eco-saturation-handoff
+
+# The fourth approach, judged without a layout: the output register's slack at slow with a long
+# branch on each ungated saturation term (run record of the change)
+.PHONY: eco-saturation-tap-load
+ECO_SATURATION_TAPS := _06975_ _06905_ _06966_ _06967_ _06968_ _06934_ _07096_ _07090_
+eco-saturation-tap-load: $(BUILD)/scene_convolver/handoff/scene_convolver_func.sdc
+	@mkdir -p $(ECO_SATURATION_DIR)/logs
+	@for net in $(ECO_SATURATION_TAPS); do \
+		env LEVEL_SETTINGS=$(scene_convolver_SETTINGS) BUILD_DIR=$(BUILD)/scene_convolver \
+			TAP_HANDOFF=$(BUILD)/scene_convolver/handoff TAP_NET=$$net $(TIMER) eco/saturation/tap_load.tcl \
+			> $(ECO_SATURATION_DIR)/logs/tap_load_$$net.log 2>&1 || { tail -n 10 $(ECO_SATURATION_DIR)/logs/tap_load_$$net.log; exit 1; }; \
+		grep -h "^tap load:" $(ECO_SATURATION_DIR)/logs/tap_load_$$net.log || exit 1; \
+	done

@@ -229,6 +229,12 @@ def main():
             continue
         print(f"find_nets: {name}: {' '.join(nets)}")
         lines.append(f"dict set eco_found {name} {{{' '.join(nets)}}}")
+    # The ungated saturation terms, which a flag set at E20 from the held pair sum would need.
+    # Synthesis folds word_valid[18] into the comparators, so none is expected (run record).
+    for component in "iq":
+        for side, function in zip(("above", "below"), saturation[component]):
+            nets = sorted(signatures.get(function, []) + signatures.get(invert(function), []))
+            print(f"find_nets: ungated {side}_{component} or its inverse: {' '.join(nets) if nets else 'no net'}")
     if failed:
         sys.exit(1)
     with open(out, "w") as channel:
