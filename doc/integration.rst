@@ -488,6 +488,13 @@ in because the nearest spare group was too far for the saturation path to meet s
 `Release 1.1 change: the SATURATED flag`). TopVia1 and TopMetal1 are the same, so the chip's grid
 connection stays, but its fill must be redone over the block.
 
+The changed top's constraints refer the port budgets to other registers than release 1.0's. Each
+budget counts from the register nearest the mean clock arrival, and release 1.1 chooses it at the
+slow and fast corners together, so that one file serves every corner: ``u_feeder_2.x0_read[13]``
+for ``clk`` and ``u_control.u_port.address[6]`` for ``cfg_clk``. Release 1.0's files chose at slow
+alone and are unchanged. The budgets themselves are the same, so the chip's own constraints on
+the block do not change.
+
 The saturation mark's register (``u_output.saturated``) is a new scan flip-flop on chain 2,
 between ``u_output.odd_i[9]`` and ``u_output.even_i[9]``, so that chain holds 418 flip-flops in
 release 1.1. The flag is spare group 15's scan flip-flop, whose scan enable and scan input stay

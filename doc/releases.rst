@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is commit 0085bcd. It adds the sticky ``SATURATED`` flag as bit 4 of ``EVENTS``, set on the ``clk`` edge
+Release 1.1 is commit e19376a. It adds the sticky ``SATURATED`` flag as bit 4 of ``EVENTS``, set on the ``clk`` edge
 after an output sample whose I or Q the output stage saturated. It is a change on release 1.0's
 routed and filled top level. The tile, the RTL in ``rtl/``, the bench in ``tb/`` and every
 script of release 1.0 stay as they were, and ``make`` still builds release 1.0 byte for byte. The
@@ -16,7 +16,9 @@ change: the SATURATED flag`.
 
 The change was meant to be metal-only, from the spare cells. The saturation mark has to be
 captured on the same edge as the output register, and the nearest spare group lies 600 um from the
-output stage, so three metal-only attempts missed setup by 0.44 to 0.59 ns. The mark's register and
+output stage, so three metal-only attempts missed setup by 0.44 to 0.59 ns. A fourth approach, the
+flag set one edge later straight from the held pair sum, would have loaded the output register's
+inner nets past their slack (down to -1.81 ns) and was not built. The mark's register and
 three gates are therefore new cells beside the output stage, in room taken from seven fill cells,
 and the rest (five buffers along the band and up the arm, the flag and its set and clear, the read
 path) is made from 15 spare cells of groups 2, 4, 6, 8, 12, 14 and 15. The configuration's goal
@@ -26,6 +28,13 @@ of no added cell is missed and stands in ``signoff/pending``.
 ``scene_convolver`` and ``scene_convolver_saturation`` and the own checks on both tops. ``make
 release`` runs the release bars on all three. The changed top's hand-off folder is
 ``build/handoff/scene_convolver_saturation``, with the list of changed masks and the change log.
+Its constraints refer the port budgets to the register nearest the mean clock arrival at slow and
+fast together, while release 1.0's chose at slow alone. The budgets are the same.
+
+A first cut of release 1.1, commit 0085bcd, had the same layout and GDS, but its hand-off
+constraints chose the reference register at slow alone. With the mark's register added that
+choice fell on a register 63 ps off the mean at fast, and flat timing of the changed top missed
+its comparison with the change's own run there by 23 ps over the limit. Commit e19376a replaces it.
 
 .. list-table:: Release 1.1 GDS (``scatter_tile.gds`` is release 1.0's)
    :header-rows: 1
@@ -41,10 +50,11 @@ Sign-off
 The tile's sign-off stands for both tops. The changed top passes every check of the sign-off
 command but the goal of no added cell, so its verdict is SIGNOFF OPEN, and its release bars fail on
 that open item alone. Release 1.1 is therefore not signed off. We ran ``make signoff`` and ``make
-release`` on a clean clone of commit 0085bcd, in 40.6 and 25.2 minutes (run record `Release 1.1
-from a clean clone`): 18 of 19 steps of ``make signoff`` passed, and the release bars passed on the
-tile and the top and failed on the changed top's open goal. The figures below come from that
-build and equal those of the sign-off run recorded in ``runs/signoff.csv`` (commit 813b455).
+release`` on a clean clone of commit e19376a, in 38 and 25.0 minutes (run record
+`Release 1.1 from a clean clone`): all 19 steps of ``make signoff`` passed, and the release bars
+passed on the tile and the top and failed on the changed top's open goal. The figures below come
+from that build and equal those of the sign-off run recorded in ``runs/signoff.csv`` (commit
+813b455).
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +88,8 @@ build and equal those of the sign-off run recorded in ``runs/signoff.csv`` (comm
      - ``changed_masks.txt``
    * - Own checks on the changed top: floorplan and scan, scan shift, block views, flat timing,
        reset assertion, four-state run
-     - all pass but flat timing's comparison with the change's own run at fast, 73 ps apart
-       against 50 (``signoff/pending``); flat and model-based timing agree exactly
+     - all pass; flat, model-based and the change's own timing agree exactly (fast setup
+       0.967 ns)
      - ``make signoff``
 
 What is not checked
@@ -102,6 +112,8 @@ Known limitations
   over the block.
 - The top's spare groups are too far from the output stage for a path that ends on the output
   register's edge. A later change there will meet the same limit.
+- The hand-off constraints of release 1.1 name other reference registers than release 1.0's, so
+  the chip must take them with the changed top's netlist and parasitics, not keep release 1.0's.
 
 Release 1.0
 -----------

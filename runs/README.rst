@@ -239,9 +239,29 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 215,540 (own cells)
-   * - `Release 1.1 from a clean clone <release-1.1.rst>`_, `report excerpt <signoff/scene_convolver_saturation.txt>`__
+   * - `Release 1.1 change, fourth approach <eco-saturation.rst>`_ (output register with 100 fF on each tap)
+     - top
+     - e19376a (build)
+     - timing of release 1.0's netlist and slow parasitics
+     - -1.810 (worst of 8 taps, 7 fail)
+     - (none)
+     - (none)
+     - not run
+     - not run
+     - (none)
+   * - `Release 1.1 first cut from a clean clone <release-1.1.rst>`_ (flat timing missed at fast)
      - top (release 1.1)
      - 0085bcd
+     - GDS, SIGNOFF OPEN; release bars fail (4 cells added)
+     - +0.514
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 215,540 (own cells)
+   * - `Release 1.1 from a clean clone <release-1.1.rst>`_, `report excerpt <signoff/scene_convolver_saturation.txt>`__
+     - top (release 1.1)
+     - e19376a
      - GDS, SIGNOFF OPEN; release bars fail (4 cells added)
      - +0.514
      - 0

@@ -136,6 +136,27 @@ with attempt 2's choice of nets (rerun at commit 813b455: -0.437 and -1.270 ns a
      - 0
      - the mark path itself
 
+A fourth approach was judged on release 1.0's netlist without a layout run. The pair sum and the
+shift hold from E18 to E20, so the flag could be set at E20 straight from the saturation of the
+held sum, qualified by ``m_axis_tvalid``, over a two-cycle path to spare group 15, with no mark
+register at all. That needs the saturation terms without ``word_valid[18]``, which is low at E20.
+The net search finds no such net for I or Q (``find_nets: ungated above_i or its inverse: no
+net``), because synthesis folded the valid term into the comparators' last gates. The inputs of
+those gates carry the ungated terms, but they are driven by single-strength gates with 0.48 to
+0.64 ns of slack to the output register. ``make eco-saturation-tap-load`` times the output
+register at slow with 100 fF more on each of them, about what a 500 um branch to spare group 8 and
+a spare's input add, each in a session of its own (build of commit e19376a):
+
+.. code-block:: text
+
+   tap load: _06975_ from _13538_/X (sg13g2_and2_1), slack 0.572 ns, with 100 fF more -0.117 ns, fails
+   tap load: _06905_ from _13468_/Y (sg13g2_nor2_1), slack 0.576 ns, with 100 fF more -0.744 ns, fails
+   tap load: _06967_ from _13530_/Y (sg13g2_nor4_1), slack 0.568 ns, with 100 fF more -1.810 ns, fails
+   tap load: _06934_ from _13497_/Y (sg13g2_inv_1), slack 0.637 ns, with 100 fF more 0.089 ns
+
+Seven of the eight taps break the output register's setup, and a buffer at the tap would be a new
+cell. The approach therefore adds cells as well, and it was not built.
+
 The final run adds four cells, so the target of a metal-only change is missed and stands in
 ``signoff/pending``. They go into room made by taking out the fill cells within 24 um, after
 which the fill cells that they do not overlap go back as they were: seven fill cells are gone, two
@@ -241,16 +262,29 @@ Own checks on the changed top
    * - Four-state run of the patched bench (``make eco-saturation-xprop``)
      - passed
    * - Flat timing (``make eco-saturation-flat-timing``)
-     - slow 11 of 11, fast 10 of 11: missed, listed in ``signoff/pending``
+     - slow 11 of 11, fast 11 of 11
 
-Flat and model-based timing agree on every path at both corners. The miss is the comparison with
-the change's own timing run at fast: setup 1.040 ns flat against 0.967 ns in the run, 73 ps apart
-against a limit of 50 ps. Both worst paths end at ``scan_out[0]``, whose functional budget counts
-from the register nearest the mean clock arrival. The hand-off constraints, which the flat run
-reads, resolve that register in a session with the slow corner alone, and the change's run in one
-with all three corners. With the mark's register added, the slow-only choice moved from
-``u_control.u_loader.pchain_data[14]/CLK`` to ``u_output.m_axis_tdata[8]/CLK``, whose clock comes
-63 ps later at fast, while the three-corner choice stayed. In release 1.0 both sessions chose the
-same register and agreed within 10 ps. Resolving the hand-off constraints with all three corners
-would change release 1.0's hand-off constraints as well (it picks ``u_feeder_2.x0_read[13]`` there),
-so it was not done in this release.
+Flat and model-based timing agree on every path at both corners, and both agree with the change's
+own timing run (fast setup 0.967 ns in all three). These figures come from the clean clone of
+commit e19376a (`Release 1.1 from a clean clone`).
+
+The first cut of release 1.1 (commit 0085bcd) missed the comparison with the change's own run at
+fast: setup 1.040 ns flat against 0.967 ns in the run, 73 ps apart against a limit of 50 ps. Both
+worst paths end at ``scan_out[0]``, whose functional budget counts from the register nearest the
+mean clock arrival. The hand-off constraints, which the flat run reads, resolved that register in
+a session with the slow corner alone, and the change's run in one with slow and fast together,
+which takes the register nearest the mean at both. With the mark's register added, the slow-only
+choice moved from ``u_control.u_loader.pchain_data[14]/CLK`` to ``u_output.m_axis_tdata[8]/CLK``,
+whose clock comes 63 ps later at fast. In release 1.0 both sessions chose registers that agreed
+within 10 ps.
+
+The fix is in the change's hand-off alone: ``make`` writes its constraints with
+``HANDOFF_REFERENCE=layout``, so they are resolved at slow and fast together, as the layout's own
+runs are. The functional constraints now refer the ``clk`` budgets to
+``u_feeder_2.x0_read[13]/CLK`` and the ``cfg_clk`` budgets to ``u_control.u_port.address[6]/CLK``.
+Release 1.0's hand-off is still resolved at slow alone, and its files are the same byte for byte,
+so that a rebuild of release 1.0 gives the constraints that were handed over. With several corners
+loaded the timer writes the slow library's name on each driving cell, which a timer at another
+corner cannot find (the first trial failed the fast flat run and the reset check on it), so the
+hand-off takes the name out. Its own check reads both hand-off files cleanly at slow, typical and
+fast.

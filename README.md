@@ -54,23 +54,23 @@ of the sign-off run, or stage logs of the same build.
 
 Release 1.1 adds the sticky `SATURATED` flag (bit 4 of `EVENTS`) as a change on release 1.0's
 routed top level, with the tile unchanged. It is not signed off. The sign-off of the changed top
-(`signoff/scene_convolver_saturation.toml`) passes 30 checks, with DRC, LVS, timing (setup +0.514
+(`signoff/scene_convolver_saturation.toml`) passes 31 checks, with DRC, LVS, timing (setup +0.514
 ns, hold +0.067 ns), equivalence with the patched RTL and the bench's new `test=saturation`, but
 gives SIGNOFF OPEN: the change was to be metal-only, and it adds four cells beside the output
-stage, because the nearest spare group is 600 um away and three metal-only attempts missed setup
-by 0.44 to 0.59 ns. Of the own checks on the changed top, flat timing misses its comparison with
-the change's own timing run at fast by 23 ps over its limit, a difference in the constraints'
-reference register, not in timing. Both misses stand in [signoff/pending](signoff/pending). Release 1.1 is
-commit 0085bcd. On a clean clone of it `make signoff` passed 18 of its 19 steps in 40.6 minutes
-(SIGNOFF PASS for both release 1.0 levels, SIGNOFF OPEN for the changed top, the flat timing step
-failed), and `make release` passed the release bars on the tile and the top and failed the changed
-top on its open goal, in 25.2 minutes ([runs/release-1.1.rst](runs/release-1.1.rst)). The figures
-here come from that build. The landing check passed on a clean clone of the same commit with an
-empty HOME, 18 of 18 steps in 15.0 minutes. The change's run record is
-[runs/eco-saturation.rst](runs/eco-saturation.rst), and the release record
-[Releases](doc/releases.rst). The patches of release 1.1 (RTL, bench, interface and
-specification) are in [eco/saturation](eco/saturation); `make eco-saturation-src` applies them to a
-copy of the sources in `build/eco/saturation/src`.
+stage, because the nearest spare group is 600 um away. Three metal-only attempts missed setup by
+0.44 to 0.59 ns, and a fourth approach would have overloaded the output register's inner nets. The
+miss stands in [signoff/pending](signoff/pending). Every own check passes on the changed top.
+Release 1.1 is commit e19376a, which replaces a first cut (0085bcd) whose hand-off constraints
+made flat timing disagree with the change's own run at fast. On a clean clone of e19376a `make
+signoff` passed all 19 steps in 38 minutes (SIGNOFF PASS for both release 1.0 levels, SIGNOFF OPEN
+for the changed top), and `make release` passed the release bars on the tile and the top and
+failed the changed top on its open goal, in 25.0 minutes
+([runs/release-1.1.rst](runs/release-1.1.rst)). The figures here come from that build. The
+landing check passed on a clean clone of the same commit with an empty HOME, 18 of 18 steps in
+16.9 minutes (beside the `make signoff` run). The change's run record is [runs/eco-saturation.rst](runs/eco-saturation.rst), and
+the release record [Releases](doc/releases.rst). The patches of release 1.1 (RTL, bench, interface
+and specification) are in [eco/saturation](eco/saturation); `make eco-saturation-src` applies them
+to a copy of the sources in `build/eco/saturation/src`.
 
 Release 1.0 is commit 16119ac, and both levels are signed off on its build. `make signoff` on a
 clean clone of that commit rebuilt both levels from the RTL and passed all eleven steps in 17.3
