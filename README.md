@@ -104,6 +104,7 @@ the top's placement and the floorplan checks, and ends with a count of passed an
 | `make signoff` | `make views handoff`, then the sign-off of the tile, the top and the release 1.1 top, and the own checks on each: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the block's loads), flat timing, reset assertion timing, four-state run, placed cell count |
 | `make release` | the release bars of the sign-off command (`--release`), the tile, the top and the release 1.1 top, on the build that `make signoff` made |
 | `make eco-saturation-handoff` | release 1.1: patched sources, synthesis of the patched RTL, the change on release 1.0's routed top, its GDS, views and hand-off folder `build/handoff/scene_convolver_saturation` with the changed masks |
+| `make eco-saturation-tap-load` | release 1.1's fourth approach, judged on release 1.0's netlist: the output register's slack at slow with 100 fF more on each inner comparator net that it would tap (not part of `make signoff`) |
 | `make LEVEL-eco` | the ECO stage on the routed database of a level (it runs in every build) |
 | `make scatter_tile-floorplan-check` | the placed tile against its floorplan and scan targets |
 
