@@ -149,7 +149,7 @@ eco-saturation-handoff: eco-saturation-gds eco-saturation-views \
 # make handoff writes the changed top's folder beside release 1.0's
 handoff: eco-saturation-handoff
 
-# The fourth approach, judged without a layout: the output register's slack at slow with a long
+# The fifth approach, judged without a layout: the output register's slack at slow with a long
 # branch on each ungated saturation term (run record of the change)
 .PHONY: eco-saturation-tap-load
 ECO_SATURATION_TAPS := _06975_ _06905_ _06966_ _06967_ _06968_ _06934_ _07096_ _07090_

@@ -3,7 +3,7 @@
 # The saturation mark is captured beside the output stage, carried along the band and up the arm
 # by the spare groups' buffers to the flag in spare group 15, next to the control port, and spare
 # group 14 puts the flag on the read data. The mark needs four new cells: made from spare group 8,
-# 600 um away, it missed setup by 0.44 ns or more in each of three attempts (see the run record).
+# 600 um away, it missed setup by 0.29 ns or more in each of four attempts (see the run record).
 # Apart from them no cell is added, removed, moved or resized: spare inputs leave their tie nets,
 # one register's D pin moves to a new net, and only the nets whose pins changed are routed again.
 source flow/common/lib.tcl
@@ -31,6 +31,11 @@ set mark_spares {
     spare_08_nand2_2_1   {A eco_high_n B eco_low_n Y eco_saturated_d}
     spare_08_sdfrbpq_1_0 {D eco_saturated_d RESET_B <rst_n> Q eco_saturated}
 }
+set mark_select {
+    spare_08_nand2_2_0   {A <high_i_n> B <high_q_n> Y eco_high}
+    spare_08_nor2_2_0    {A <low_i_n> B <low_q_n> Y eco_not_low}
+    spare_08_sdfrbpq_1_0 {D <valid> SCE eco_not_low SCD eco_high RESET_B <rst_n> Q eco_saturated}
+}
 set mark_cells {
     eco_saturation_low              sg13g2_nor2_1   {A <low_i_n> B <low_q_n> Y eco_not_low}
     eco_saturation_high             sg13g2_and2_1   {A <high_i_n> B <high_q_n> X eco_not_high}
@@ -55,10 +60,15 @@ set gates {
     spare_14_mux2_2_0    {S eco_events_read_n A0 eco_flag A1 <read_data_4_d> X eco_read_data_4_d}
 }
 
-# The metal-only attempt makes the mark from spare group 8 (ECO_MARK=spares)
+# The metal-only attempts make the mark from spare group 8: with four gates (ECO_MARK=spares), or
+# with two and the flip-flop's scan multiplexer as the last (ECO_MARK=select)
 set mark_from_spares [expr {[info exists ::env(ECO_MARK)] && $::env(ECO_MARK) eq "spares"}]
 if {$mark_from_spares} {
     set gates [concat $mark_spares $gates]
+    set mark_cells {}
+}
+if {[info exists ::env(ECO_MARK)] && $::env(ECO_MARK) eq "select"} {
+    set gates [concat $mark_select $gates]
     set mark_cells {}
 }
 
@@ -456,9 +466,11 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 report_stage_timing eco_saturation
-report_checks -through [get_nets eco_saturated_d] -format full_clock_expanded -digits 3
-report_checks -through [get_nets eco_flag_d] -format full_clock_expanded -digits 3
-report_checks -through [get_nets eco_read_data_4_d] -format full_clock_expanded -digits 3
+foreach name {eco_saturated_d eco_high eco_not_low eco_flag_d eco_read_data_4_d} {
+    if {[llength [get_nets -quiet $name]]} {
+        report_checks -through [get_nets $name] -format full_clock_expanded -digits 3
+    }
+}
 report_checks -through [get_nets eco_flag_d] -path_delay min -format full_clock_expanded -digits 3
 puts [format "eco: %d pins connected, %d new nets, %d nets routed again, %d more moved by the router" \
     [llength $mapping] [llength $new_nets] [dict size $touched_nets] [llength $moved_wires]]
