@@ -16,7 +16,7 @@ change: the SATURATED flag`.
 
 The change was meant to be metal-only, from the spare cells. The saturation mark has to be
 captured on the same edge as the output register, and the nearest spare group lies 600 um from the
-output stage, so three metal-only attempts missed setup by 0.44 to 0.59 ns. A fourth approach, the
+output stage, so four metal-only attempts missed setup by 0.29 to 0.59 ns. A fifth approach, the
 flag set one edge later straight from the held pair sum, would have loaded the output register's
 inner nets past their slack (down to -1.81 ns) and was not built. The mark's register and
 three gates are therefore new cells beside the output stage, in room taken from seven fill cells,

@@ -239,7 +239,17 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 215,540 (own cells)
-   * - `Release 1.1 change, fourth approach <eco-saturation.rst>`_ (output register with 100 fF on each tap)
+   * - `Release 1.1 change, metal-only attempt 4 <eco-saturation.rst>`_ (the spare flip-flop's scan multiplexer as the last gate)
+     - top
+     - e19376a (build)
+     - change on the routed top, flow timing
+     - -0.289
+     - -1.097
+     - +0.050
+     - 0
+     - 0
+     - (none)
+   * - `Release 1.1 change, fifth approach <eco-saturation.rst>`_ (output register with 100 fF on each tap)
      - top
      - e19376a (build)
      - timing of release 1.0's netlist and slow parasitics

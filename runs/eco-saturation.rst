@@ -105,7 +105,18 @@ output stage at x = 3,870 um. Those nets arrive about 8.6 ns after the clock edg
 mark register must capture them by 9.27 ns, so the wire to group 8 alone used up the margin. Three
 attempts, each a full run of the script in the working copy before commit 96b5dee, with the mark in
 spare group 8. The committed script still holds that mapping, and ``ECO_MARK=spares`` selects it
-with attempt 2's choice of nets (rerun at commit 813b455: -0.437 and -1.270 ns again):
+with attempt 2's choice of nets (rerun at commit 813b455: -0.437 and -1.270 ns again).
+
+Attempt 4 takes the gates out of the mark path that the flip-flop can do itself. The spare
+flip-flop has a scan multiplexer in front of it (Q takes SCD when SCE is high, else D), and it is on
+no chain, so its scan pins are free. Spare group 8's nor2 of ``low_i_n`` and ``low_q_n`` drives SCE,
+its nand2 of ``high_i_n`` and ``high_q_n`` drives SCD, and ``valid`` goes to D: when neither
+component is below range the flip-flop takes the high side, and otherwise ``valid``. That leaves
+one gate between each found net and the register, where attempts 1 to 3 had three or four.
+``ECO_MARK=select`` selects it (run on the build of commit e19376a). The low side then met setup
+(+0.129 ns through SCE). The high side did not, since ``high_q_n`` has only inverters of strength 1
+as drivers and its 600 um branch takes 0.69 ns, and that branch's load also broke the output
+register's own path (``m_axis_tdata[14]``, -0.187 ns):
 
 .. list-table:: Metal-only attempts, flow timing after the change at slow
    :header-rows: 1
@@ -130,13 +141,18 @@ with attempt 2's choice of nets (rerun at commit 813b455: -0.437 and -1.270 ns a
      - -0.489
      - -1.511
      - the same, and 78 other nets moved by the router
+   * - 4
+     - as 2, with the flip-flop's scan multiplexer as the last gate
+     - -0.289
+     - -1.097
+     - ``high_q_n`` by an inv_1, 0.69 ns, into the nand2 and SCD
    * - Final
      - the mark's register (a scan flip-flop) and three gates as new cells beside the output stage
      - +0.252
      - 0
      - the mark path itself
 
-A fourth approach was judged on release 1.0's netlist without a layout run. The pair sum and the
+A fifth approach was judged on release 1.0's netlist without a layout run. The pair sum and the
 shift hold from E18 to E20, so the flag could be set at E20 straight from the saturation of the
 held sum, qualified by ``m_axis_tvalid``, over a two-cycle path to spare group 15, with no mark
 register at all. That needs the saturation terms without ``word_valid[18]``, which is low at E20.

@@ -45,6 +45,11 @@ SHA-256 ``b0c7fe7f362e0e484d558dd656b15191cbf142acc1be8a36af5a474b88055397``. Th
 changed top's release run equal those recorded in ``runs/signoff.csv`` (its record check passed,
 18 of 18 items).
 
+Later commits add a trial mapping to the change's script (metal-only attempt 4, selected by
+``ECO_MARK=select``) and change records and comments. The default build is unchanged: on the build
+of the later script the changed top's DEF is the same as the clean clone's and its GDS has the same
+SHA-256.
+
 The landing check (``.ci/run``) passed on a clean clone of e19376a with an empty HOME, 18 of 18
 steps in 16.9 minutes, beside the ``make signoff`` run.
 

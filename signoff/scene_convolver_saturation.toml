@@ -117,7 +117,7 @@ keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 except = [
     # the saturation mark's register and gates, new cells beside the output stage: made from spare
-    # group 8, 600 um away, the mark missed setup in three attempts (run record of the change)
+    # group 8, 600 um away, the mark missed setup in four attempts (run record of the change)
     "u_output.saturated$_DFF_PN0_",
     "eco_saturation_low",
     "eco_saturation_high",

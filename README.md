@@ -57,8 +57,8 @@ routed top level, with the tile unchanged. It is not signed off. The sign-off of
 (`signoff/scene_convolver_saturation.toml`) passes 31 checks, with DRC, LVS, timing (setup +0.514
 ns, hold +0.067 ns), equivalence with the patched RTL and the bench's new `test=saturation`, but
 gives SIGNOFF OPEN: the change was to be metal-only, and it adds four cells beside the output
-stage, because the nearest spare group is 600 um away. Three metal-only attempts missed setup by
-0.44 to 0.59 ns, and a fourth approach would have overloaded the output register's inner nets. The
+stage, because the nearest spare group is 600 um away. Four metal-only attempts missed setup by
+0.29 to 0.59 ns, and a fifth approach would have overloaded the output register's inner nets. The
 miss stands in [signoff/pending](signoff/pending). Every own check passes on the changed top.
 Release 1.1 is commit e19376a, which replaces a first cut (0085bcd) whose hand-off constraints
 made flat timing disagree with the change's own run at fast. On a clean clone of e19376a `make
@@ -104,7 +104,7 @@ the top's placement and the floorplan checks, and ends with a count of passed an
 | `make signoff` | `make views handoff`, then the sign-off of the tile, the top and the release 1.1 top, and the own checks on each: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the block's loads), flat timing, reset assertion timing, four-state run, placed cell count |
 | `make release` | the release bars of the sign-off command (`--release`), the tile, the top and the release 1.1 top, on the build that `make signoff` made |
 | `make eco-saturation-handoff` | release 1.1: patched sources, synthesis of the patched RTL, the change on release 1.0's routed top, its GDS, views and hand-off folder `build/handoff/scene_convolver_saturation` with the changed masks |
-| `make eco-saturation-tap-load` | release 1.1's fourth approach, judged on release 1.0's netlist: the output register's slack at slow with 100 fF more on each inner comparator net that it would tap (not part of `make signoff`) |
+| `make eco-saturation-tap-load` | release 1.1's fifth approach, judged on release 1.0's netlist: the output register's slack at slow with 100 fF more on each inner comparator net that it would tap (not part of `make signoff`) |
 | `make LEVEL-eco` | the ECO stage on the routed database of a level (it runs in every build) |
 | `make scatter_tile-floorplan-check` | the placed tile against its floorplan and scan targets |
 
