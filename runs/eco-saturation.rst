@@ -116,7 +116,10 @@ one gate between each found net and the register, where attempts 1 to 3 had thre
 ``ECO_MARK=select`` selects it (run on the build of commit e19376a). The low side then met setup
 (+0.129 ns through SCE). The high side did not, since ``high_q_n`` has only inverters of strength 1
 as drivers and its 600 um branch takes 0.69 ns, and that branch's load also broke the output
-register's own path (``m_axis_tdata[14]``, -0.187 ns):
+register's own path (``m_axis_tdata[14]``, -0.187 ns). That second miss holds for any mapping of
+the mark at group 8: the Q side's high saturation reaches the spares only through ``high_q_n`` or
+its inverse, whose drivers are two strength-1 inverters with 0.48 and 0.56 ns of slack to the
+output register, and a 600 um branch costs either of them more than that:
 
 .. list-table:: Metal-only attempts, flow timing after the change at slow
    :header-rows: 1
