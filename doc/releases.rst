@@ -6,8 +6,10 @@ Release 1.1
 
 Release 1.1 is commit e19376a. It adds the sticky ``SATURATED`` flag as bit 4 of ``EVENTS``, set on the ``clk`` edge
 after an output sample whose I or Q the output stage saturated. It is a change on release 1.0's
-routed and filled top level. The tile, the RTL in ``rtl/``, the bench in ``tb/`` and every
-script of release 1.0 stay as they were, and ``make`` still builds release 1.0 byte for byte. The
+routed and filled top level. The tile, the RTL in ``rtl/``, the bench in ``tb/`` and the
+scripts of release 1.0 stay as they were, and ``make`` still builds release 1.0 byte for byte. Two
+hand-off scripts gained an option that only the change uses (the corners at which the constraints
+are resolved, and the manifest's title), and release 1.0's hand-off files are unchanged. The
 change's RTL, bench and document edits are the patches in ``eco/saturation/``, which ``make
 eco-saturation-src`` applies to a copy in ``build/eco/saturation/src``, and the layout change is
 ``eco/saturation/layout.tcl`` on release 1.0's ``final.odb``. The interface and specification of
