@@ -90,6 +90,10 @@ $(1)-model-check-fault: $$($(1)_MODEL_CHECK_INPUTS)
 endef
 $(foreach level,scatter_tile scene_convolver,$(eval $(call model_check_rules,$(level))))
 
+# The changed top of release 2.1 under the same conditions
+ECO_SYMMETRIC_TIMING_OUT := $(TIMING_OUT)/eco_symmetric
+$(eval $(call model_check_target,eco-symmetric-model-check,$(ECO_SYMMETRIC),scene_convolver,$(ECO_SYMMETRIC_DIR),$(ECO_SYMMETRIC_TIMING_OUT)/model_check))
+
 # The planted fault of the loads: the column at 180 fF of the first rising delay table of
 # psum_out_i[18], the output with the largest load in the top (103.5 fF at slow), moved by 300 ps
 # in a copy of the slow view. The 10 fF load lies below that column, so the views condition must
@@ -162,6 +166,18 @@ flat-timing: $(FLAT_TIMING_INPUTS)
 	@failed=0; \
 	for corner in $(FLAT_TIMING_CORNERS); do \
 		$(call flat_timing_corner,$(FLAT_TIMING_OUT),$$corner); \
+	done; exit $$failed
+
+# The changed top of release 2.1 with the same tiles. Its last stage is the change itself, which
+# times the block in its own log.
+ECO_SYMMETRIC_FLAT_OUT := $(ECO_SYMMETRIC_TIMING_OUT)/flat_timing
+ECO_SYMMETRIC_FLAT_STAGE := FLAT_STAGE="eco_symmetric $(ECO_SYMMETRIC_DIR)/logs/eco.log"
+.PHONY: eco-symmetric-flat-timing
+eco-symmetric-flat-timing: $(ECO_SYMMETRIC_DIR)/handoff/scene_convolver_func.sdc $(filter-out $(FLAT_TIMING_SDC),$(FLAT_TIMING_INPUTS))
+	@mkdir -p $(ECO_SYMMETRIC_FLAT_OUT)
+	@failed=0; \
+	for corner in $(FLAT_TIMING_CORNERS); do \
+		$(call flat_timing_corner,$(ECO_SYMMETRIC_FLAT_OUT),$$corner,$(ECO_SYMMETRIC_FLAT_STAGE),$(ECO_SYMMETRIC_DIR)); \
 	done; exit $$failed
 
 # The check is seen to fail on the top's constraints with clk at 6.0 ns

@@ -1,6 +1,7 @@
-# Writes FOLDER/manifest.txt of LEVEL's hand-off: each file's content, size and SHA-256, and the commit
+# Writes FOLDER/manifest.txt of LEVEL's hand-off (of the RELEASE named, if any): each file's content,
+# size and SHA-256, and the commit
 
-lassign $argv level folder
+lassign $argv level folder release
 set manifest $folder/manifest.txt
 
 # Contents, by the file's name
@@ -13,6 +14,8 @@ proc content {level name} {
         "^${level}_supplies\\.v\$"         { return "netlist with supply pins" } \
         "^${level}_(\\w+)\\.spef\$"        { return "parasitics, [lindex $match 1] corner" } \
         "^${level}_(\\w+)\\.sdc\$"         { return "constraints, [lindex $match 1] mode" } \
+        "^changed_masks\\.txt\$"          { return "layers changed from the layout that the change started from" } \
+        "^eco_changes\\.txt\$"            { return "change log of the ECO" } \
     ]
     error "manifest: $name in $::folder is no hand-off file of $level"
 }
@@ -39,7 +42,7 @@ foreach line [split [exec sha256sum {*}$files] \n] {
 }
 
 set channel [open $manifest.new w]
-puts $channel "Hand-off of $level"
+puts $channel [expr {$release eq "" ? "Hand-off of $level" : "Hand-off of $level, $release"}]
 if {[llength $changed]} {
     puts $channel "Built from commit $commit with uncommitted changes to:"
     foreach path $changed {
