@@ -10,6 +10,10 @@ SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL := laypnr
 LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(NUM_THREADS)
 
+# laypnr times the inputs of a gate that switch together as one event, which the timers that
+# read a view do not, so the top's views are written with each input timed alone
+VIEW_SINGLE_INPUTS := tools/single_inputs.tcl
+
 # Pictures: laypnr draws none, so openroad renders the DEF off screen
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 
