@@ -100,10 +100,10 @@ $(BUILD)/$(1)/final.gds: $$(call stamp,$(BUILD)/$(1)/final.def flow/common/gds.p
 
 # Abstract views of the routed level, one session a corner
 # A static pattern, so that a stamp of a view (the top's) can chain to it
-$(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1)_%.lib: $$(call stamp,$(BUILD)/$(1)/final.odb flow/common/views.tcl flow/common/parasitics.tcl $(COMMON_SCRIPTS) $$($(1)_LEVEL_FILES))
+$(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1)_%.lib: $$(call stamp,$(BUILD)/$(1)/final.odb flow/common/views.tcl flow/common/parasitics.tcl $(COMMON_SCRIPTS) $$($(1)_LEVEL_FILES) $$($(1)_VIEW_INPUTS))
 	@echo "$(1): $$* view"
 	@mkdir -p $(BUILD)/$(1)/logs
-	@env $$($(1)_ENV) VIEW_CORNER=$$* $(LAYOUT) flow/common/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 \
+	@env $$($(1)_ENV) VIEW_CORNER=$$* $$($(1)_VIEW_SETTINGS) $(LAYOUT) flow/common/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
 	@grep -h "^views:" $(BUILD)/$(1)/logs/views_$$*.log
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib

@@ -38,6 +38,30 @@ eco-symmetric-scan-sim: $(ECO_SYMMETRIC_DIR)/scan/netlist.v $(wordlist 2,999,$(c
 eco-symmetric-xprop: $(ECO_SYMMETRIC_SRC)/scene_convolver.json
 	@$(MAKE) --no-print-directory xprop XPROP_JSON=$< XPROP_OUT=$(SIM_OUT)/xprop_eco_symmetric
 
+# The changed top's hand-off against release 2.0's: LEF outline and pins, Liberty pin lists
+.PHONY: eco-symmetric-pins eco-symmetric-pins-fault
+eco-symmetric-pins: scene_convolver-handoff-folder eco-symmetric-handoff
+	@python3 checks/view_pins.py $(HANDOFF_OUT)/scene_convolver $(ECO_SYMMETRIC_HANDOFF) scene_convolver
+
+# The comparison is seen to fail on a copy of the changed top's views in which the first pin's
+# shape is 0.1 um wider and the first input of the slow view is an output
+ECO_SYMMETRIC_PINS_FAULT := $(CI_OUT)/eco_symmetric/pins_fault
+eco-symmetric-pins-fault: scene_convolver-handoff-folder eco-symmetric-handoff
+	@rm -rf $(ECO_SYMMETRIC_PINS_FAULT)
+	@mkdir -p $(ECO_SYMMETRIC_PINS_FAULT)
+	@cp $(ECO_SYMMETRIC_HANDOFF)/scene_convolver*.lib $(ECO_SYMMETRIC_PINS_FAULT)/
+	@awk '!done && /^ *RECT / {$$4 = sprintf("%.1f", $$4 + 0.1); done = 1} {print}' \
+		$(ECO_SYMMETRIC_HANDOFF)/scene_convolver.lef > $(ECO_SYMMETRIC_PINS_FAULT)/scene_convolver.lef
+	@sed -i '0,/direction : input;/s//direction : output;/' $(ECO_SYMMETRIC_PINS_FAULT)/scene_convolver_slow.lib
+	@if python3 checks/view_pins.py $(HANDOFF_OUT)/scene_convolver $(ECO_SYMMETRIC_PINS_FAULT) scene_convolver \
+		> $(ECO_SYMMETRIC_PINS_FAULT)/check.log 2>&1; then \
+		echo "pins fault: the comparison passed changed views"; exit 1; fi
+	@grep -h "^FAIL" $(ECO_SYMMETRIC_PINS_FAULT)/check.log
+	@grep -q "^FAIL  lef pins: 1 pins differ" $(ECO_SYMMETRIC_PINS_FAULT)/check.log \
+		&& grep -q "^FAIL  liberty slow: 1 pins differ" $(ECO_SYMMETRIC_PINS_FAULT)/check.log \
+		|| { echo "pins fault: the comparison failed without naming both changes"; exit 1; }
+	@echo "pins fault: both changes caught"
+
 # The floorplan check is seen to fail on a placed tile with one pin moved and one chain broken,
 # and on the placed top with the output stage's spare groups moved away
 floorplan-check-faults: $(BUILD)/scatter_tile/9_place.odb $(BUILD)/scene_convolver/9_place.odb
@@ -135,7 +159,8 @@ SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-
 	cell-count flat-timing reset-timing xprop \
 	signoff-scene_convolver_symmetric eco-symmetric-floorplan-check eco-symmetric-scan-sim \
 	eco-symmetric-model-check eco-symmetric-flat-timing eco-symmetric-reset-timing eco-symmetric-xprop \
-	eco-symmetric-cell-count
+	eco-symmetric-cell-count eco-symmetric-pins eco-symmetric-pins-fault \
+	scene_convolver-clock-phase eco-symmetric-clock-phase
 
 # The changed top's run reads its layout and hand-off, the patched sources and their synthesis
 ECO_SYMMETRIC_SIGNOFF_INPUTS := eco-symmetric-handoff $(ECO_SYMMETRIC_DIR)/synth.v

@@ -90,6 +90,21 @@ $(1)-model-check-fault: $$($(1)_MODEL_CHECK_INPUTS)
 endef
 $(foreach level,scatter_tile scene_convolver,$(eval $(call model_check_rules,$(level))))
 
+# Phase margins between clk and cfg_clk on a final layout, measured as for the integration notes:
+# one session with every corner, the layout's wires extracted, the functional constraints
+PHASE_OUT := $(TIMING_OUT)/clock_phase
+clock_phase = env LEVEL_SETTINGS=$(scene_convolver_SETTINGS) BUILD_DIR=$(BUILD)/scene_convolver/phase \
+	PHASE_SOURCE=layout PHASE_LEVEL=$(1) PHASE_CORNERS="slow typical fast" PHASE_OUT=$(2) \
+	$(LAYOUT) checks/clock_phase.tcl > $(2).log 2>&1 || { tail -n 5 $(2).log; exit 1; }; \
+	grep -h "^clock phase:" $(2).log
+.PHONY: scene_convolver-clock-phase eco-symmetric-clock-phase
+scene_convolver-clock-phase: $(BUILD)/scene_convolver/final.odb
+	@mkdir -p $(PHASE_OUT)
+	@$(call clock_phase,$(BUILD)/scene_convolver,$(PHASE_OUT)/scene_convolver)
+eco-symmetric-clock-phase: $(ECO_SYMMETRIC_DIR)/final.odb
+	@mkdir -p $(PHASE_OUT)
+	@$(call clock_phase,$(ECO_SYMMETRIC_DIR),$(PHASE_OUT)/eco_symmetric)
+
 # The changed top of release 2.1 under the same conditions
 ECO_SYMMETRIC_TIMING_OUT := $(TIMING_OUT)/eco_symmetric
 $(eval $(call model_check_target,eco-symmetric-model-check,$(ECO_SYMMETRIC),scene_convolver,$(ECO_SYMMETRIC_DIR),$(ECO_SYMMETRIC_TIMING_OUT)/model_check))

@@ -260,3 +260,66 @@ fault was found.
      - The groups are placed before the reset trees are built, so each spare clear is a leaf of
        its tree.
      - ``make reset-timing`` on the top
+
+Review of release 2.1
+---------------------
+
+Release 2.1 gives the output a symmetric range by a metal-only change on release 2.0's routed top
+(specification, section Symmetric output range). The change, its gates, where they sit and its
+frozen table were reviewed before the layout work by one reader who had only the requirements and
+the changed plan. The reader checked every gate against its pins and every code of each half, and
+found no high fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8
+     - In groups 128 and 130 every load of tie cell 0 moves to the new gates. Left unconnected,
+       those tie cells change in the netlist like the listed cells, and the frozen table did not
+       name them.
+     - medium
+     - The two tie cells keep their nets, so they stay in the netlist as they were. The frozen
+       table keeps the netlist and names every other changed cell.
+     - Sign-off's frozen check and its goal of no removed cell on the changed top
+   * - R9
+     - The plan came with no bench change. A rounded -2048 gives 0x800 and no flag in release
+       2.0's model, so the bench either fails on the new output or never makes the case.
+     - medium
+     - A bench patch beside the RTL patch: the model clips to -2047, and ``test=saturation`` has
+       cases at 2048, 2047, -2047, -2048 and beyond, on I alone, Q alone and both. Equivalence
+       compares the changed layout with the patched RTL.
+     - ``test=saturation`` and the random runs on the patched RTL
+       (``make bench-scene_convolver_symmetric``), sign-off's ``equiv`` and ``rtl`` checks
+   * - R10
+     - The gate table left three constant inputs unnamed (``B1`` of the NOR-wired o21ai in groups
+       128 and 130, and the 1 of I's multiplexer in group 128). On a tie, I code 0x802 would leave
+       as 0x803 and set the flag. "That OR" in group 128 could be read as Q's.
+     - low
+     - The table names the source of each 1 and of I's ``b[9] | b[10]``.
+     - Sign-off's ``equiv`` and ``rtl`` checks
+   * - R11
+     - The plan said both halves are five or six gates deep. I is six and Q four, and the flag's
+       input is nine and seven.
+     - low
+     - Corrected.
+     - Sign-off's timing of the changed top
+   * - R12
+     - Arithmetic still said that with shift 0 the output saturates once the sum leaves 12 bits,
+       but -2048 fits and is now clipped.
+     - low
+     - Reworded to the range -2047 to 2047.
+     - None. A text fix.
+   * - R13
+     - Reset assertion now reaches bits 0 and 12 of the ports through up to six more gates, which
+       the port budget may not hold.
+     - low (not shown)
+     - None that a metal-only change can make. The ports of bit 0 are driven by spare buffers in
+       place of their delay cells, which took 0.53 ns off, but the reset still reaches them up to
+       0.605 ns late. The miss is listed as open.
+     - ``make eco-symmetric-reset-timing`` (fails, listed in ``signoff/pending``)

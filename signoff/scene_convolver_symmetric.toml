@@ -107,9 +107,9 @@ to_ns = "workload_end_ns"
 
 # The change starts from release 2.0's final layout and keeps its base layers: every cell, fill
 # included, with its master and place. The netlist is kept too, so that each changed connection
-# must be listed: spare inputs leave their tie nets for new ones, and the three cells that the bit
-# 0 registers and the saturated mark drove take their inputs from the new gates (specification,
-# section Symmetric output range).
+# must be listed: spare inputs leave their tie nets for new ones, two spare buffers drive the
+# ports of bit 0 in place of their delay cells, and the first cell of the mark's path takes its
+# input from the new OR (specification, section Symmetric output range).
 [frozen]
 start = "$build/scene_convolver/final.def"
 keep = ["base_layers", "netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
@@ -152,13 +152,16 @@ except = [
     # the flag's input, on the mark's path to EVENTS
     "spare_127_nand2_2_0",
     "spare_127_mux2_2_0",
-    # cells whose input moves to the new gates: the delay cell before m_axis_tdata[0], the buffer
-    # before m_axis_tdata[12]'s delay cell, and the first inverter of the mark's path
+    # the ports of bit 0 of I and Q, driven by spare buffers of the nearest groups
+    "spare_125_buf_4_0",
+    "spare_123_buf_4_0",
+    # the delay cells that drove those ports, left with their outputs open, and the first inverter
+    # of the mark's path, whose input moves to the new OR
     "output5482",
-    "hold5871",
+    "output5485",
     "rebuffer1256",
 ]
-reason = "the spares that the symmetric range uses and the three cells whose inputs move to them, each group with its reason above"
+reason = "the spares that the symmetric range uses and the cells whose connections move to them, each group with its reason above"
 
 # Targets of the change: a metal-only change adds, removes, moves and resizes no cell
 [[goal]]

@@ -47,7 +47,7 @@ $(ECO_SYMMETRIC_DIR)/final.odb: $(BUILD)/scene_convolver/final.odb \
 	@env $(ECO_SYMMETRIC_ENV) ECO_START=$< \
 		$(LAYOUT) eco/symmetric/layout.tcl > $(ECO_SYMMETRIC_DIR)/logs/eco.log 2>&1 \
 		|| { tail -n 30 $(ECO_SYMMETRIC_DIR)/logs/eco.log; exit 1; }
-	@grep -h "^eco:\|^timing:" $(ECO_SYMMETRIC_DIR)/logs/eco.log
+	@grep -a -h "^eco:\|^timing:" $(ECO_SYMMETRIC_DIR)/logs/eco.log
 $(ECO_SYMMETRIC_DIR)/final.def: $(ECO_SYMMETRIC_DIR)/final.odb
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 eco-symmetric: $(ECO_SYMMETRIC_DIR)/final.def
@@ -62,19 +62,23 @@ eco-symmetric-gds: $(ECO_SYMMETRIC_DIR)/final.gds
 # Views and hand-off constraints of the changed top, one session a corner or mode
 $(foreach corner,slow typical fast,$(ECO_SYMMETRIC_DIR)/views/scene_convolver_$(corner).lib): \
 		$(ECO_SYMMETRIC_DIR)/views/scene_convolver_%.lib: $(call stamp,$(ECO_SYMMETRIC_DIR)/final.odb \
-		flow/common/views.tcl flow/common/parasitics.tcl $(COMMON_SCRIPTS) $(scene_convolver_LEVEL_FILES))
+		flow/common/views.tcl flow/common/parasitics.tcl $(COMMON_SCRIPTS) $(scene_convolver_LEVEL_FILES) $(scene_convolver_VIEW_INPUTS))
 	@echo "$(ECO_SYMMETRIC): $* view"
-	@env $(ECO_SYMMETRIC_ENV) VIEW_CORNER=$* $(LAYOUT) flow/common/views.tcl > $(ECO_SYMMETRIC_DIR)/logs/views_$*.log 2>&1 \
+	@env $(ECO_SYMMETRIC_ENV) VIEW_CORNER=$* $(scene_convolver_VIEW_SETTINGS) $(LAYOUT) flow/common/views.tcl > $(ECO_SYMMETRIC_DIR)/logs/views_$*.log 2>&1 \
 		|| { tail -n 30 $(ECO_SYMMETRIC_DIR)/logs/views_$*.log; exit 1; }
 	@grep -h "^views:" $(ECO_SYMMETRIC_DIR)/logs/views_$*.log
 $(ECO_SYMMETRIC_DIR)/views/scene_convolver.lef: $(ECO_SYMMETRIC_DIR)/views/scene_convolver_slow.lib
 	@test -f $@ || { echo "$@ was not written"; exit 1; }
 
-# Constraints, netlists and parasitics of the changed top, as for release 2.0's
+# The change's constraints refer the port budgets to the register that its own timing run takes,
+# the one nearest the mean arrival at slow and fast together, which is release 2.0's. Chosen at
+# slow alone, as release 2.0's hand-off does, the choice moved to another register with the
+# change's wires, and flat timing then read 58 ps more setup slack than the change's own run (run
+# record of the change).
 $(ECO_SYMMETRIC_DIR)/handoff/scene_convolver_%.sdc: $(call stamp,$(ECO_SYMMETRIC_DIR)/final.odb \
 		flow/common/handoff.tcl flow/common/parasitics.tcl $(COMMON_SCRIPTS) $(scene_convolver_LEVEL_FILES))
 	@echo "$(ECO_SYMMETRIC): $* hand-off"
-	@env $(ECO_SYMMETRIC_ENV) HANDOFF_MODE=$* $(LAYOUT) flow/common/handoff.tcl > $(ECO_SYMMETRIC_DIR)/logs/handoff_$*.log 2>&1 \
+	@env $(ECO_SYMMETRIC_ENV) HANDOFF_MODE=$* HANDOFF_REFERENCE=layout $(LAYOUT) flow/common/handoff.tcl > $(ECO_SYMMETRIC_DIR)/logs/handoff_$*.log 2>&1 \
 		|| { tail -n 30 $(ECO_SYMMETRIC_DIR)/logs/handoff_$*.log; exit 1; }
 	@grep -h "^handoff:" $(ECO_SYMMETRIC_DIR)/logs/handoff_$*.log
 $(addprefix $(ECO_SYMMETRIC_DIR)/handoff/,scene_convolver.v scene_convolver_supplies.v \

@@ -54,8 +54,6 @@ set gates {
     spare_127_mux2_2_0  {S <mark> A1 <mark> A0 symmetric_minimum X symmetric_clipped}
 }
 
-# Inputs that move to a new net: the first cell after each bit 0 register on the way to its port,
-# and the first cell of the mark's path to EVENTS
 proc register_q {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} {
@@ -87,10 +85,16 @@ proc path_load {net} {
     }
     return [lindex $loads 0]
 }
-set moved_pins [list \
-    [path_load [dict get $roles i0]] symmetric_i_port_b0 \
-    [path_load [dict get $roles q0]] symmetric_q_port_b0 \
-    [path_load [dict get $roles mark]] symmetric_clipped]
+set moved_pins [list [path_load [dict get $roles mark]] symmetric_clipped]
+
+# Port drivers of bit 0 of I and Q. Hold repair had put a delay cell before each port, which the
+# change's gates now make up for. Left in the path, it made the reset's assertion reach the port
+# late (run record of the change), so a spare buffer of the nearest group drives the port
+# instead, and the delay cell's output is left open.
+set port_drivers {
+    m_axis_tdata[0]  spare_125_buf_4_0 symmetric_i_port_b0
+    m_axis_tdata[12] spare_123_buf_4_0 symmetric_q_port_b0
+}
 
 proc inst_centre {inst} {
     set box [$inst getBBox]
@@ -168,6 +172,41 @@ foreach {iterm target} $moved_pins {
     dict set touched_nets $target 1
     lappend mapping [list [$inst getName] $pin $target]
     puts "eco: [$inst getName]/$pin ([[$inst getMaster] getName]) moves from [$old getName] to $target"
+}
+
+foreach {port buffer source} $port_drivers {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+        error "eco: no port $port"
+    }
+    set net [$bterm getNet]
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $drivers] != 1} {
+        error "eco: port $port has [llength $drivers] drivers"
+    }
+    set old [lindex $drivers 0]
+    set inst [$old getInst]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $old disconnect
+    $inst setDoNotTouch $touch
+    set spare [$block findInst $buffer]
+    $spare setDoNotTouch 0
+    set input [$spare findITerm A]
+    set tie [$input getNet]
+    if {$tie eq "NULL" || ![string match spare_*_low_* [$tie getName]]} {
+        error "eco: $buffer/A is not on a tie net"
+    }
+    $input disconnect
+    $input connect [$block findNet $source]
+    [$spare findITerm X] connect $net
+    $spare setDoNotTouch 1
+    foreach name [list [$tie getName] $source [$net getName]] {
+        dict set touched_nets $name 1
+    }
+    lappend mapping [list $buffer A $source] [list $buffer X [$net getName]] [list [$inst getName] [[$old getMTerm] getName] open]
+    puts "eco: $port driven by $buffer from $source; [$inst getName] ([[$inst getMaster] getName]) left with its output open"
 }
 
 # A tie cell whose loads all left keeps its net, so that it stays in the netlist as it was
@@ -272,37 +311,55 @@ if {[info exists final_def_script]} {
     source $final_def_script
 }
 
-# Distance of each tapped register from the spare that taps it, and the routed length of each
-# changed net (run record of the change)
+# Distance of each tapped register from the group and from the spare that tap it, and the routed
+# length of each changed net before and after (run record of the change)
 set channel [open $reports/eco_symmetric.spares.txt w]
-puts $channel "# spare pin, tapped register bit, Manhattan distance from the register to the spare's group centre (um)"
+puts $channel "# spare pin, tapped register, distance from the register to the group's centre and to the spare (um, Manhattan), routed length of its net before and after (um)"
 set group_centres [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
     if {[string match *_tie_* [$inst getName]]} continue
-    lassign [inst_centre $inst] x y
-    dict lappend group_centres $group [list $x $y]
+    dict lappend group_centres $group [inst_centre $inst]
 }
-foreach entry $tapped {
-    lassign $entry name pin role
-    regexp {^spare_(\d+)_} $name -> group
+proc group_centre {group} {
     set xs 0
     set ys 0
-    foreach point [dict get $group_centres $group] {
+    foreach point [dict get $::group_centres $group] {
         incr xs [lindex $point 0]
         incr ys [lindex $point 1]
     }
-    set count [llength [dict get $group_centres $group]]
-    set register [[lindex [lmap iterm [[dict get $roles [string trim $role <>]] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
-    lassign [inst_centre $register] x y
-    set distance [expr {(abs($x - $xs / double($count)) + abs($y - $ys / double($count))) / $dbu}]
-    puts $channel [format "%s/%s %s %s %.1f" $name $pin $role [$register getName] $distance]
+    set count [llength [dict get $::group_centres $group]]
+    return [list [expr {$xs / double($count)}] [expr {$ys / double($count)}]]
 }
-puts $channel "# net, routed length (um)"
+proc um_distance {a b} {
+    expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / $::dbu}
+}
+proc routed_length {name wires} {
+    if {![dict exists $wires $name]} {
+        return 0.0
+    }
+    expr {[lindex [dict get $wires $name] 0] / double($::dbu)}
+}
+set wires_after [net_wires]
+foreach entry $tapped {
+    lassign $entry name pin role
+    regexp {^spare_(\d+)_} $name -> group
+    set net [dict get $roles [string trim $role <>]]
+    set register [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+    set place [inst_centre $register]
+    puts $channel [format "%s/%s %s %.1f %.1f %.1f %.1f" $name $pin [$register getName] \
+        [um_distance $place [group_centre $group]] [um_distance $place [inst_centre [$block findInst $name]]] \
+        [routed_length [$net getName] $wires_before] [routed_length [$net getName] $wires_after]]
+}
+puts $channel "# port, spare buffer driving it, distance from the buffer to the port's pin (um)"
+foreach {port buffer source} $port_drivers {
+    set box [[$block findBTerm $port] getBBox]
+    set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    puts $channel [format "%s %s %.1f" $port $buffer [um_distance $pin [inst_centre [$block findInst $buffer]]]]
+}
+puts $channel "# net, routed length before and after (um)"
 foreach name [lsort [dict keys $touched_nets]] {
-    set wire [[$block findNet $name] getWire]
-    set length [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($dbu)}]
-    puts $channel [format "%s %.1f" $name $length]
+    puts $channel [format "%s %.1f %.1f" $name [routed_length $name $wires_before] [routed_length $name $wires_after]]
 }
 close $channel
 
@@ -311,6 +368,19 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 report_stage_timing eco_symmetric
+# Setup slack at each used spare's output, worst of the session's corners
+set channel [open $reports/eco_symmetric.slack.txt w]
+puts $channel "# spare, output pin's net, setup slack (ns)"
+foreach {name pins} $gates {
+    foreach {pin target} $pins {
+        if {$pin ni {Y X}} continue
+        puts $channel [format "%s %s %.3f" $name $target [get_property [get_pins $name/$pin] slack_max]]
+    }
+}
+foreach {port buffer source} $port_drivers {
+    puts $channel [format "%s %s %.3f" $buffer $port [get_property [get_pins $buffer/X] slack_max]]
+}
+close $channel
 foreach net {symmetric_i_port_b0 symmetric_q_port_b0 symmetric_clipped} {
     report_checks -through [get_nets $net] -format full_clock_expanded -fields {cap slew} -digits 3
     report_checks -through [get_nets $net] -path_delay min -digits 3

@@ -18,6 +18,11 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 
+# Each input of a gate timed alone, as the timers that read the view take them
+if {[info exists ::env(VIEW_SINGLE_INPUTS)]} {
+    source $::env(VIEW_SINGLE_INPUTS)
+}
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 puts "views: wrote $views/${design}_$corner.lib"
 if {$corner ne "slow"} {

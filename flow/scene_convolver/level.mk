@@ -10,6 +10,10 @@ scene_convolver_TILE_VIEWS := $(BUILD)/scatter_tile/views/scatter_tile.lef \
 	$(foreach corner,slow typical fast,$(BUILD)/scatter_tile/views/scatter_tile_$(corner).lib)
 $(BUILD)/scene_convolver/2_floorplan.odb: $(scene_convolver_TILE_VIEWS)
 
+# The top's views time each input of a gate alone (tools/README.rst)
+scene_convolver_VIEW_INPUTS := $(VIEW_SINGLE_INPUTS)
+scene_convolver_VIEW_SETTINGS := VIEW_SINGLE_INPUTS=$(VIEW_SINGLE_INPUTS)
+
 # The GDS merge takes in the tile's own layout
 $(BUILD)/scene_convolver/final.gds: $(BUILD)/scatter_tile/final.gds
 
