@@ -201,12 +201,13 @@ divider serves. The block times every transfer between the two clocks as a synch
 control port and the scene tables.
 
 The two clock pins must be driven in phase. The margin is the worst hold slack between the two
-clocks' registers, at the fast corner in the timer session: 0.165 ns from ``clk`` to ``cfg_clk``
-and 0.184 ns from ``cfg_clk`` to ``clk``. So ``cfg_clk`` may reach its pin at most 0.16 ns after
-``clk`` and at most 0.18 ns before it, beyond the 0.05 ns hold uncertainty that the constraints
-already hold. Setup between the clocks leaves at least 1.69 ns and does not bind. These margins
-were measured on release 1.0's top and not again on release 2.0's, whose ``cfg_clk`` registers
-sit 0.09 ns later than the mean of ``clk`` instead of 0.03 ns.
+clocks' registers at the fast corner, in one session with every corner on the final layout with
+its extracted wires (``make scene_convolver-clock-phase``): 0.130 ns from ``clk`` to ``cfg_clk``
+and 0.242 ns from ``cfg_clk`` to ``clk`` in release 2.0 and release 2.1 alike. So ``cfg_clk`` may
+reach its pin at most 0.13 ns after ``clk`` and at most 0.24 ns before it, beyond the 0.05 ns hold
+uncertainty that the constraints already hold. Setup between the clocks leaves at least 2.72 ns
+and does not bind. Release 1.0 allowed 0.16 ns after and 0.18 ns before, since its ``cfg_clk``
+registers sat 0.03 ns before the mean of ``clk`` at slow, where release 2.0's sit 0.09 ns after it.
 
 The chip balances its tree against the block's insertion delay, from each clock pin to the
 registers. The range counts the tiles' registers through the tile's timing model, and the means
@@ -265,7 +266,7 @@ the same reset does not hold in clear, must meet setup and hold in the cycle in 
 asserts. A reset asserted at any other time, or later than its budget, could clear a register of
 one clock inside the capture window of the other, which no timing report would show.
 
-.. list-table:: Reset assertion, worst slack of the judged endpoints in ns (reset timing check)
+.. list-table:: Reset assertion, worst slack of the judged endpoints in ns (reset timing check, release 2.0 build)
    :header-rows: 1
 
    * - Level
@@ -282,26 +283,35 @@ one clock inside the capture window of the other, which no timing report would s
      - +0.608
    * - ``scene_convolver`` top
      - ``rst_n``
-     - +0.123
-     - +1.109
-     - +1.021
-     - +0.438
+     - 0.000 (latch)
+     - +1.065
+     - +0.979
+     - +0.366
    * - ``scene_convolver`` top
      - ``cfg_rst_n``
-     - +0.756
-     - +3.898
-     - +0.633
-     - +0.244
+     - +1.247
+     - +4.042
+     - +0.624
+     - +0.239
 
 The tile's ``rst_n`` holds all its flip-flops, so only its four lockup latches are judged, and 0.000
 is how the timer shows a latch that borrows time (``scan_lockup_2`` borrows 2.244 of the 3.430 ns it
-may, at slow). The top's worst setup endpoint is the write enable of delay-line SRAM 0 (``A_WEN``).
-The lockup latch ahead of the tiles on chain 0 also reads 0.000 at slow, because it borrows
-0.144 ns. The 112 outputs of each tile that ``rst_n`` reaches feed only receivers that the same
-reset holds, which the check confirms for all six tiles. The check was not run at the typical corner
-or in the shift mode. Minimum low times are 4 ``clk`` cycles for ``rst_n`` and 2 ``cfg_clk`` cycles
-for ``cfg_rst_n``. The effect of each reset alone is in `Scene convolver interface`, section Effects
+may, at slow). At the top, the lockup latch ahead of the tiles on chain 1 (``scan_lockup_1_1``)
+reads 0.000 at slow for the same reason: the clear of the last transport flip-flop reaches its D
+0.341 ns after it opens, and 2.854 ns remain to its closing edge. At fast nothing is borrowed
+(run record of the release 2.1 change, section Reset assertion at the lockup latches). The 112
+outputs of each tile that ``rst_n`` reaches feed only receivers that the same reset holds, which
+the check confirms for all six tiles. The check was not run at the typical corner or in the shift
+mode. Minimum low times are 4 ``clk`` cycles for ``rst_n`` and 2 ``cfg_clk`` cycles for
+``cfg_rst_n``. The effect of each reset alone is in `Scene convolver interface`, section Effects
 of each reset alone.
+
+Release 2.1 misses the assertion at two ports. In the cycle where ``rst_n`` asserts, bits 0 and 12
+of ``m_axis_tdata`` pass the symmetric range's gates after the output register and may settle up
+to 0.605 ns (bit 0) and 0.470 ns (bit 12) after the 3.2 ns output budget at slow, while
+``m_axis_tvalid`` falls in time. A receiver that samples ``m_axis_tdata`` only with
+``m_axis_tvalid`` high, as AXI4-Stream allows, does not see it. Every other endpoint of release 2.1
+keeps release 2.0's figures within 20 ps.
 
 The host should not start the sample stream until ``CORE_STATUS.LOADED`` shows that a scene is
 waiting, or until it has decided to run with a zero output.

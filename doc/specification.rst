@@ -488,6 +488,17 @@ placement moves both the registers and the group's cells after the groups are pl
 adds no group after detailed placement, so a placement that breaks either limit fails the check
 and is fixed in the placement settings.
 
+Release 2.1's change measured the plan on release 2.0's routed top. It tapped 24 output register
+bits from five groups of the output stage, every register within 88.3 um of its group's centre,
+and the tapped nets grew by 1.6 to 88.5 um, within the 123 um. The cost of a tap followed the
+length less closely than the derivation assumes: from nothing to 4.7 times the predicted 23 ps
+plus 1.11 ps per um (median 1.4 times), and 163 ps at most, for a 10 um branch, against the 160 ps
+allowed. The router routes a tapped net again as a whole, and a new route can load the driver more
+than the added branch alone. Those nets had 2 ns of slack. On a net with the 0.48 ns of the
+derivation, the worst tap would have left 0.32 ns, so we keep the limits but take the third of the
+slack as a planning figure, not a bound (run record of the release 2.1 change, section The spare
+plan measured).
+
 Groups by unit at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

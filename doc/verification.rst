@@ -287,8 +287,12 @@ In release 2.0 the top's 138 spare flip-flops are on the chains, and the harness
 flip-flop whose scan data pin is on a chain rather than on its group's tie net. The shift above
 is that of release 2.0's placed top (build of commit b2f7e27). The same build's model check of the
 top passed all 636 arcs at each corner, the worst 39.3 ps off against a limit of 58.6 ps
-(``s_axil_wvalid`` hold at slow, with the buffers), and flat and model-based timing agreed
-exactly on the paths that both time (setup +0.344 ns at slow, hold +0.074 ns at fast).
+(``s_axil_wvalid`` hold at slow, ideal inputs), and flat and model-based timing agreed
+exactly on the paths that both time (setup +0.344 ns at slow, hold +0.074 ns at fast). That arc
+came from the views, which the layout tool wrote with the inputs of a gate that carry one signal
+timed as switching together. The top's views are now written with each input timed alone, and
+its worst arc is 5.2 ps at slow (6.5 ps with the buffers) on the same layout (run record of the
+release 2.1 change, section The top's model check).
 
 ``make flat-timing`` times the whole block flat, the top's netlist and parasitics with each tile's
 read under its instance, at slow and fast, and compares it with the same run on the tile views and

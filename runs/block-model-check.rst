@@ -77,6 +77,19 @@ From the check's summary lines and slow report on the layout of 6a74684:
    model check: slow drivers, 636 passed, 0 failed
    PASS  s_axil_wvalid hold to cfg_clk, input fall            extracted  2.0908  view  2.0995  difference +0.0087  limit 0.0627
 
+Inputs that switch together
+---------------------------
+
+The account above of the 39.5 to 8.7 ps change does not hold. The reference pins do not enter
+the view: a view of release 2.0's top written with other reference registers was byte for byte
+the same. The arc comes from the layout tool, which writes the views and times the inputs of a
+gate that carry one signal (here a write enable and its inverse on an ``sg13g2_a22oi_1``) as
+switching together, 33 ps faster than the timers that read the view. Release 1.0's layout had the
+same error, but another path stood 8.5 ps behind and set the arc. Release 2.0's top showed it in
+full, 39.3 ps at slow. From release 2.1 the top's views are written with each input timed alone,
+and the worst arc of release 2.0's top is 5.2 ps at slow (run record of the release 2.1 change,
+section The top's model check). The tile's views, release 1.0's hand-off, are written as before.
+
 Planted faults
 --------------
 

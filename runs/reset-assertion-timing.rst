@@ -203,6 +203,22 @@ path through the clear pin, so the target passes:
     FAIL  scatter_tile rst_n setup slow: worst -1.814 ns at scan_lockup_2/D, through u_param_chain.out_data[22]$_DFF_PN0_/RESET_B, 4 of 4 endpoints failing
     reset timing fault: caught at rst_n setup through a clear pin
 
+Releases 2.0 and 2.1
+--------------------
+
+On release 2.0's top the worst ``rst_n`` setup endpoint at slow reads 0.000 ns at the lockup latch
+``scan_lockup_1_1``: the clear of ``u_transport.g_transport[5].stage[16]`` reaches its D 0.341 ns
+after the latch opens, the timer borrows that time, and 2.854 ns remain to the closing edge. At
+fast the path arrives 1.345 ns before the latch opens and borrows nothing. Release 2.1's change
+puts gates between the output register and bits 0 and 12 of ``m_axis_tdata``, and the check fails
+there (run record of the release 2.1 change, sections Attempts and Reset assertion at the lockup
+latches):
+
+::
+
+    FAIL  scene_convolver rst_n setup slow: worst -0.605 ns at m_axis_tdata[0], through u_output.m_axis_tdata[3]$_DFF_PN0_/RESET_B, 2 of 223 endpoints failing
+    failing   setup   -0.470  m_axis_tdata[12]  (through u_output.m_axis_tdata[20]$_DFF_PN0_/RESET_B)
+
 What is not covered
 -------------------
 

@@ -58,7 +58,7 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  
  .. list-table:: Schedule inside a tile (V is the edge that captures ``feed_valid``)
     :header-rows: 1
-@@ -588,6 +590,63 @@
+@@ -599,6 +601,63 @@
  registers to the centre of the nearest group of its own on the placed design, and fails above
  90 um, or where a group's input pin lies more than 30 um from its centre.
  
@@ -122,3 +122,4 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  Tie cells
  ---------
  
+Only in b/doc: specification.rst.orig
