@@ -20,8 +20,8 @@ flag's input is the OR of release 2.0's saturated mark with the two new terms, s
 rises on the edge after the sample. The RTL patch (``eco/symmetric/rtl.patch``) describes the same
 structure at the top level, so that equivalence pairs every register with release 2.0's.
 
-``eco/symmetric/layout.tcl`` works on release 2.0's final database. It takes 34 spare cells of
-six output-stage groups (126, 130, 128, 123 and 125 around the output registers, 127 on the
+``eco/symmetric/layout.tcl`` works on release 2.0's final database. It takes 36 spare cells (34
+gates and two buffers) of six output-stage groups (126, 130, 128, 123 and 125 around the output registers, 127 on the
 mark's existing path north to ``EVENTS``), moves their inputs from the tie nets to the register
 bits and to 34 new nets, lets two spare buffers drive the ports of bit 0, moves the input of the
 mark's first inverter to the new OR, and routes the 73 nets whose pins changed. The router moved
@@ -69,6 +69,9 @@ in time.
 What failed on the way
 ----------------------
 
+- The frozen check names a port net whose driver changed by the port (``m_axis_tdata[0] (was
+  output5482.X, is spare_125_buf_4_0.X)``), not by the delay cell, so ``except`` names the two
+  port nets.
 - The first frozen table did not keep the netlist, and the frozen check then refused every entry
   of ``except`` as matching no change, and counted the two tie cells whose loads had all moved
   (and which had been disconnected, as in release 1.1) as removed cells (``cells_removed: 2``).
@@ -321,7 +324,9 @@ Frozen layers and masks
 -----------------------
 
 Sign-off's frozen check passes with release 2.0's final DEF as its start: base layers (every cell,
-fill included, in its place with its master), netlist but for the 37 listed cells, placement,
+fill included, in its place with its master), netlist but for the 37 listed changes (34 spare
+cells, the two port nets whose driver is now a spare buffer, and the mark's first inverter),
+placement,
 clock tree, ports, pins, pin order and outline, with ``cells_added``, ``cells_removed``,
 ``cells_moved`` and ``cells_resized`` all 0. ``eco/symmetric/masks.py`` compares the two GDS
 layer by layer: Metal1 to Metal5 and Via1 to Via4 changed, 27 other layers (Activ, GatPoly, Cont,

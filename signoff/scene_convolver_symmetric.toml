@@ -155,10 +155,11 @@ except = [
     # the ports of bit 0 of I and Q, driven by spare buffers of the nearest groups
     "spare_125_buf_4_0",
     "spare_123_buf_4_0",
-    # the delay cells that drove those ports, left with their outputs open, and the first inverter
-    # of the mark's path, whose input moves to the new OR
-    "output5482",
-    "output5485",
+    # the two port nets, whose driver is now that buffer (the check names the net; the delay cells
+    # output5482 and output5485 that drove them keep their inputs, with their outputs left open)
+    "m_axis_tdata[0]",
+    "m_axis_tdata[12]",
+    # the first inverter of the mark's path, whose input moves to the new OR
     "rebuffer1256",
 ]
 reason = "the spares that the symmetric range uses and the cells whose connections move to them, each group with its reason above"

@@ -58,7 +58,7 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  
  .. list-table:: Schedule inside a tile (V is the edge that captures ``feed_valid``)
     :header-rows: 1
-@@ -599,6 +601,63 @@
+@@ -599,6 +601,70 @@
  registers to the centre of the nearest group of its own on the placed design, and fails above
  90 um, or where a group's input pin lies more than 30 um from its centre.
  
@@ -108,16 +108,23 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
 +     - ``minimum_I | minimum_Q`` (NAND of the two ``~minimum``), and its OR with the mark
 +
 +From the register to the port, I passes six gates and Q four, and the port budget left 2.1 ns of
-+their paths unused at slow in release 2.0. The flag's input is nine gates from I's register and
++their paths unused at slow in release 2.0 (1.25 ns is left with the gates). The flag's input is nine gates from I's register and
 +seven from Q's, on a path that had 4.0 ns to spare. Every tapped register lies within 90 um of
 +the centre of the group that taps it. The mark lies 295 um from group 127, but its net already
 +ran past that group to the inverter.
 +
-+The change uses 34 spare cells and no spare flip-flop. It moves the inputs of the three cells that
-+the bit 0 registers and the mark drove (the buffer or delay cell before each of the two ports, and
-+the first inverter of the mark's path to ``EVENTS``) to the new gates. Every other cell, fill
-+included, keeps its master and its place. The tie cells of groups 128 and 130 whose loads all
-+move keep their nets, so they stay in the netlist as they were.
++The change uses 36 spare cells and no spare flip-flop. Two of them are the buffers of groups 125
++and 123, which drive the ports of bit 0 of I and Q. Hold repair had put a delay cell before each
++of those ports, and the new gates now give that delay, so the delay cells keep their inputs with
++their outputs left open. The mark's first inverter on its path to ``EVENTS`` takes its input from
++the new OR. Every other cell, fill included, keeps its master, its place and its connections. The
++tie cells of groups 128 and 130 whose loads all move keep their nets, so they stay in the netlist
++as they were.
++
++When ``rst_n`` asserts, the register's bits clear 1.9 ns after the pin, and their new gates then
++reach bits 0 and 12 of the port up to 0.605 ns after the 3.2 ns output budget at slow. No
++metal-only change meets that, since the gates need more time than the reset leaves (run record of
++the release 2.1 change). ``m_axis_tvalid`` falls in time.
 +
  Tie cells
  ---------
