@@ -130,3 +130,80 @@ diff -ru a/doc/specification.rst b/doc/specification.rst
  ---------
  
 Only in b/doc: specification.rst.orig
+diff -ru a/doc/verification.rst b/doc/verification.rst
+--- a/doc/verification.rst
++++ b/doc/verification.rst
+@@ -21,8 +21,8 @@
+ ----
+ 
+ The runs are named by their plusargs. The bench check of sign-off, which builds the testbench
+-first and runs all eleven, took 105 s at three threads in the last run, since ``test=control`` grew
+-to 14,603 edges with the checks of the three outcomes below.
++first and runs all eleven, took 92 s at eight threads in the last run, with ``test=control`` at
++14,603 edges and ``test=saturation`` at 11,815.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -39,7 +39,8 @@
+    * - ``test=limits``
+      - Delays 0, 1, 254 and 255, fractions 0, 1, 32 and 63, taps 0 and 15, gain 255, the extreme
+        increments and offsets, samples at -512 and 511, shifts 0, 1, 3 and 15. The run fails unless
+-       it has reached saturation high and low, an interpolation tie and an output tie.
++       it has reached saturation high and low (above 2047 and below -2047), an interpolation tie
++       and an output tie.
+    * - ``test=input``
+      - The input cases of `Scene convolver interface` (section Sample input): an odd gap, a back-to-back pair,
+        transfers in the second and third cycle of a period, underruns, a chirp-start mark kept from
+@@ -83,16 +84,22 @@
+        At least three swaps must happen. The clears take values 0 to 31, and the
+        run fails unless it reads ``SATURATED`` both set and clear.
+    * - ``test=saturation``
+-     - ``EVENTS.SATURATED`` with one scatterer at delay 0 and a constant input. I and Q of both
+-       signs just inside and just outside 12 bits after rounding, at shift 5 (2047.5 rounds to
+-       2048 and sets the flag, -2048.5 rounds to -2048 and does not) and at shift 0 (exactly 2047,
+-       2048, -2048 and -2049), and far out of range. The flag held through 200 clean samples,
+-       cleared by a write of 1 and left by writes of 0, with the byte strobe low or to other bits.
+-       A clear swept against the event from 4 edges before its acceptance to 8 after, which must
+-       change the outcome exactly once. ``EVENTS`` reads swept across the flag edge, which must be
+-       the edge after the saturated output. ``rst_n`` alone in saturating traffic clears the flag,
+-       ``cfg_rst_n`` alone keeps it, and an ``EVENTS`` read in the first cycle after each reset
+-       ends answers OKAY with the right value.
++     - ``EVENTS.SATURATED`` and the output codes with one scatterer at delay 0 and a constant input.
++       The range is -2047 to 2047, so a rounded -2048 leaves as -2047 and sets the flag. I and Q of
++       both signs just inside and just outside it after rounding, at shift 5 (2047.5 rounds to 2048,
++       and -2047.5 and -2048.5 to -2048, which leave as 2047 and -2047 and set the flag; -2046.5
++       rounds to -2046 and -2047.47 to -2047, which set nothing) and at shift 0 (exactly 2047, 2048,
++       -2047, -2048 and -2049), and far out of range. Then I and Q together, each group in a scene
++       of its own: both at 2047, -2047, 2048 and -2048 and beyond at shift 0, both rounded to 2047,
++       -2047, 2048 and -2048 at shift 5, and a clipped -2048 beside an exact 2047 or -2047, which
++       shows the limit codes and sets the flag. Each case must show its code on the port and set the
++       flag exactly when a part was clipped. The flag held through 200 clean samples, cleared by a
++       write of 1 and left by writes of 0, with the byte strobe low or to other bits. A clear swept
++       against the event from 4 edges before its acceptance to 8 after, which must change the
++       outcome exactly once. ``EVENTS`` reads swept across the flag edge, which must be the edge
++       after the saturated output. ``rst_n`` alone in saturating traffic clears the flag,
++       ``cfg_rst_n`` alone keeps it, and an ``EVENTS`` read in the first cycle after each reset ends
++       answers OKAY with the right value.
+ 
+ The sweep across the end of a load works because the outputs are the same whether a chirp start
+ in the open window applies the loaded scene or misses it, when that scene equals the running
+@@ -112,8 +119,8 @@
+      - Mutants, all draws
+      - Mutants, control draws
+    * - ``scene_convolver``
+-     - 100% (823 of 823)
+-     - 100% (456 of 456)
++     - 100% (837 of 837)
++     - 100% (458 of 458)
+      - 29 of 30 caught (bar 26), 4 proved equivalent, 3 set aside
+      - 17 of 20 caught (bar 14), 2 proved equivalent, 1 set aside
+    * - ``scatter_tile``
+@@ -137,7 +144,7 @@
+    * - Level, no.
+      - Mutant
+      - Why no test shows it
+-   * - top 10, 101; tile 23, 25, 90, 94, 100, 101
++   * - top 11, 101; tile 23, 25, 90, 94, 100, 101
+      - Never reset: ``out_valid`` of a tile's parameter chain, the loader's ``pchain_valid``,
+        ``sum_q`` and ``phase`` of a lane, ``apply_phase``, ``odd_phase_step`` and
+        ``even_phase_step`` of a tile
