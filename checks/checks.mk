@@ -159,7 +159,7 @@ SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-
 	cell-count flat-timing reset-timing xprop \
 	signoff-scene_convolver_symmetric eco-symmetric-floorplan-check eco-symmetric-scan-sim \
 	eco-symmetric-model-check eco-symmetric-flat-timing eco-symmetric-reset-timing eco-symmetric-xprop \
-	eco-symmetric-cell-count eco-symmetric-pins eco-symmetric-pins-fault \
+	eco-symmetric-tile-loads eco-symmetric-cell-count eco-symmetric-pins eco-symmetric-pins-fault \
 	scene_convolver-clock-phase eco-symmetric-clock-phase
 
 # The changed top's run reads its layout and hand-off, the patched sources and their synthesis

@@ -26,8 +26,9 @@ scene_convolver_MODEL_CHECK_FAULT_ARC := s_axil_awvalid setup to cfg_clk, input 
 model_check = env LEVEL_SETTINGS=$($(1)_SETTINGS) BUILD_DIR=$(or $(7),$(BUILD)/$(1)) CHECK_OUT=$(2) \
 	MODEL_CHECK_CORNER=$(3) MODEL_CHECK_CONDITION=$(4) MODEL_CHECK_SIDE=$(5) $(6) $(TIMER) checks/model_check.tcl
 
-# One session of a level's output loads in the level above: level, loads file, corner
-block_loads = env LEVEL_SETTINGS=$($($(1)_LOADS_LEVEL)_SETTINGS) BUILD_DIR=$(BUILD)/$($(1)_LOADS_LEVEL) \
+# One session of a level's output loads in the level above: level, loads file, corner and, for a
+# changed level above, its build folder
+block_loads = env LEVEL_SETTINGS=$($($(1)_LOADS_LEVEL)_SETTINGS) BUILD_DIR=$(or $(4),$(BUILD)/$($(1)_LOADS_LEVEL)) \
 	LOADS_BLOCK=$(1) LOADS_INSTANCES="$($(1)_LOADS_INSTANCES)" LOADS_CORNER=$(3) LOADS_FILE=$(2) \
 	$(TIMER) checks/block_loads.tcl
 
@@ -108,6 +109,32 @@ eco-symmetric-clock-phase: $(ECO_SYMMETRIC_DIR)/final.odb
 # The changed top of release 2.1 under the same conditions
 ECO_SYMMETRIC_TIMING_OUT := $(TIMING_OUT)/eco_symmetric
 $(eval $(call model_check_target,eco-symmetric-model-check,$(ECO_SYMMETRIC),scene_convolver,$(ECO_SYMMETRIC_DIR),$(ECO_SYMMETRIC_TIMING_OUT)/model_check))
+
+# The tile's views at the loads of the changed top, whose wires at the tiles' outputs the change
+# left as they were. Only the loads condition runs; views and drivers do not depend on the top.
+ECO_SYMMETRIC_TILE_LOADS_OUT := $(ECO_SYMMETRIC_TIMING_OUT)/tile_loads
+.PHONY: eco-symmetric-tile-loads
+eco-symmetric-tile-loads: $(ECO_SYMMETRIC_DIR)/handoff/scene_convolver_func.sdc $(scatter_tile_MODEL_CHECK_INPUTS)
+	@mkdir -p $(ECO_SYMMETRIC_TILE_LOADS_OUT)
+	@failed=0; \
+	for corner in $(MODEL_CHECK_CORNERS); do \
+		log=$(ECO_SYMMETRIC_TILE_LOADS_OUT)/$$corner-loads; \
+		loads=$(ECO_SYMMETRIC_TILE_LOADS_OUT)/scatter_tile_$$corner.loads; \
+		rm -f $$loads $(ECO_SYMMETRIC_TILE_LOADS_OUT)/scatter_tile_$${corner}_loads.arcs; \
+		if ! $(call block_loads,scatter_tile,$$loads,$$corner,$(ECO_SYMMETRIC_DIR)) > $$log-read.log 2>&1; then \
+			tail -n 5 $$log-read.log; echo "model check: $$corner loads, the changed top's loads were not read"; \
+			failed=1; continue; \
+		fi; \
+		grep -h "^block loads: $$corner," $$log-read.log; \
+		if ! $(call model_check,scatter_tile,$(ECO_SYMMETRIC_TILE_LOADS_OUT),$$corner,loads,extracted,MODEL_CHECK_LOADS=$$loads) \
+			> $$log-extracted.log 2>&1; then \
+			tail -n 5 $$log-extracted.log; echo "model check: $$corner loads, the extracted tile was not timed"; \
+			failed=1; continue; \
+		fi; \
+		$(call model_check,scatter_tile,$(ECO_SYMMETRIC_TILE_LOADS_OUT),$$corner,loads,liberty,MODEL_CHECK_LOADS=$$loads) \
+			> $$log.log 2>&1 || failed=1; \
+		grep -h "^PASS\|^FAIL\|^model check:" $$log.log || { tail -n 5 $$log.log; failed=1; }; \
+	done; exit $$failed
 
 # The planted fault of the loads: the column at 180 fF of the first rising delay table of
 # psum_out_i[18], the output with the largest load in the top (103.5 fF at slow), moved by 300 ps

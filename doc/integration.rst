@@ -501,6 +501,34 @@ after reset, a scene that saturates the output (for example output shift 0 and a
 at full gain) and a read of ``EVENTS`` that returns bit 4 set, then a write of 1 and a read that
 returns it clear. Release 1.1, the same flag as a change on release 1.0's layout, is superseded.
 
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 changes the top in metal alone (`Scene convolver specification`, section Symmetric
+output range). Every cell of release 2.0, fill included, keeps its master and its place, and only
+Metal1 to Metal5 and Via1 to Via4 changed. Activ, GatPoly, the contacts, the implants and TopMetal1
+are release 2.0's, so a chip that has taken release 2.0's base masks needs new masks for those
+nine layers only, and its fill must be redone where they changed, around the output stage at the
+east end. The tile is release 2.0's (and 1.0's). The outline, pins, pin order, clock structure
+and port budgets are unchanged, and the LEF pins and Liberty pin lists are the same as release
+2.0's (``make eco-symmetric-pins``).
+
+On the port, ``m_axis_tdata`` now carries -2047 to 2047 in each half, and 0x800 never appears. A
+value that release 2.0 gave as -2048 now leaves as -2047 and sets ``EVENTS.SATURATED``. Bits 0 and
+12 come through gates after the output register, so their clock-to-output delay is about 0.9 ns
+longer than the other bits', within the output budget (1.25 ns left at slow). In the cycle where
+``rst_n`` asserts, those two bits may settle up to 0.605 ns late (section Resets). A functional
+test of the change after reset: a scene with output shift 0 whose output lies below -2047 (for
+example one scatterer with gain 255, tap 0, increment 0 and offset 180 degrees on a constant
+input sample of (100, 0), which gives about -50,800 before clipping) must read -2047 (0x801) in
+the I half of the port and set ``EVENTS`` bit 4.
+
+The hand-off folder of the changed top is ``build/handoff/scene_convolver_symmetric``. It holds
+the same files as release 2.0's, under the module's name ``scene_convolver``, and two more:
+``changed_masks.txt``, the GDS layers that differ from release 2.0's, and ``eco_changes.txt``, the
+change log of the layout script (every spare pin and moved input with its new net, the nets
+routed again and those that the router moved).
+
 Hand-off views
 --------------
 

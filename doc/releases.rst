@@ -1,6 +1,109 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 gives the output a symmetric range, -2047 to 2047 in each half of ``m_axis_tdata``:
+a value below -2047 now leaves as -2047 and sets ``EVENTS.SATURATED`` (`Scene convolver
+interface`, section Registers). It is a metal-only change on release 2.0's routed top, made by
+``eco/symmetric/layout.tcl`` from 36 spare cells of the output stage's groups, with no cell added,
+removed, moved or resized. Metal1 to Metal5 and Via1 to Via4 changed, and every base layer is
+release 2.0's. The RTL, bench and document changes are the patches in ``eco/symmetric``, which make
+applies to a copy of the sources, so main still builds release 2.0's layout. The tile is release
+1.0's. The run record is `Release 2.1 change: the symmetric output range`, and the review of the
+change is in `Design review`, section Review of release 2.1.
+
+Release 2.1 is commit RELEASE_COMMIT. Its sign-off configuration is
+``signoff/scene_convolver_symmetric.toml``, which includes the top's locked limits, freezes
+release 2.0's final top but for the listed spare cells and connections, and has goals of no cell
+added, removed, moved or resized. The hand-off set of the changed top is
+``build/handoff/scene_convolver_symmetric``.
+
+.. list-table:: Release 2.1 GDS
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``scatter_tile.gds`` (release 1.0's)
+     - ``ae5c4778b8268aa650cb5e22923c877a26050512a60c9191dffc8ce87b31a6a2``
+   * - ``scene_convolver.gds`` of release 2.1
+     - ``SYMMETRIC_GDS``
+   * - ``scene_convolver.gds`` of release 2.0, which main still builds
+     - ``0202606d65ccc49f405e25f876fb2a942980fd09004baf942b52cf925e19c8e7``
+
+Signed off
+~~~~~~~~~~
+
+The changed top gives SIGNOFF PASS with ``--release`` (31 checks), as do the tile (29) and
+release 2.0's top (31). We ran ``make signoff`` and ``make release`` on a clean clone of commit
+RELEASE_COMMIT (run record `Release 2.1 from a clean clone`): CLEAN_SIGNOFF. One own check fails
+on the changed top, reset assertion timing, which stands open in ``signoff/pending``: in the cycle
+where ``rst_n`` asserts, bits 0 and 12 of ``m_axis_tdata`` settle 0.605 and 0.470 ns after their
+3.2 ns output budget at slow. A metal-only change cannot meet it (run record, section Attempts).
+Figures of the changed top from that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 top
+     - Run
+   * - Setup slack at slow, hold slack at fast
+     - +0.547, +0.088 ns (the change's own paths +1.253 ns and more)
+     - ``make release``
+   * - Frozen against release 2.0's final top
+     - base layers, netlist but for 37 listed changes, placement, clock tree, ports, pins, pin
+       order, outline; 0 cells added, removed, moved or resized
+     - ``make release``
+   * - Power at full load, static IR drop
+     - 189.46 mW, 0.126%
+     - ``make release``
+   * - DRC, LVS, antennas, routing, equivalence with the patched RTL
+     - clean, proved
+     - ``make release``
+   * - Latency, throughput, coverage, mutants (all, control)
+     - 19 cycles, 2,000, 100% and 100%, 96.7% and 85%
+     - ``make release`` (patched bench)
+   * - Views against extracted timing
+     - 636 of 636 arcs at each corner, worst 6.5 ps
+     - ``make eco-symmetric-model-check``
+   * - LEF pins and Liberty pin lists against release 2.0's
+     - the same 169 pins and 167 signal pins
+     - ``make eco-symmetric-pins``
+   * - Flat timing against timing by the tile views
+     - agree on every path both time, slow and fast
+     - ``make eco-symmetric-flat-timing``
+   * - Reset assertion through the clear arcs
+     - missed at ``m_axis_tdata[0]`` and ``[12]`` (-0.605 and -0.470 ns at slow), met elsewhere
+     - ``make eco-symmetric-reset-timing`` (open)
+   * - Scan shift, floorplan and scan targets, four-state run, cell count
+     - 14,962 flip-flops; 49 of 49; passed; 13,362 placed cells, 36 of the spares in use
+     - ``make eco-symmetric-scan-sim``, ``-floorplan-check``, ``-xprop``, ``-cell-count``
+   * - Clock pin phase margins (hold at fast)
+     - 0.130 ns ``clk`` to ``cfg_clk``, 0.242 ns back
+     - ``make eco-symmetric-clock-phase``
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+Everything that release 2.0 leaves out, and in addition:
+
+- The reset assertion miss above stands open.
+- The new gates' glitches at the port between edges are not judged. Static timing covers the
+  settled value.
+- The spare cost figures of the record come from one change, on nets with 2 ns of slack.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Those of release 2.0.
+- Bits 0 and 12 of ``m_axis_tdata`` leave about 0.9 ns later than the other bits (1.25 ns of
+  the output budget left), and late in the cycle where ``rst_n`` asserts.
+- The delay cells that drove those two ports stay in place with their outputs open.
+- The output register still saturates to -2048. A later base-layer revision would put the
+  symmetric range into the output stage's arithmetic, as the patched RTL does not.
+
 Release 2.0
 -----------
 
@@ -127,10 +230,13 @@ Known limitations
 - The spare groups add 1,518 cells to the top (11% of its placed cells), most of them tie-held
   gates that draw only leakage.
 
-Rebuilding releases 1.0 and 1.1
--------------------------------
+Rebuilding releases 1.0, 1.1 and 2.0
+------------------------------------
 
-Main builds release 2.0. Releases 1.0 and 1.1 are rebuilt from their own commits, whose RTL,
+Main builds release 2.0's tile and top and the release 2.1 change on that top. Its release 2.0 GDS
+is release 2.0's byte for byte, but the top's Liberty views now time each gate input alone, so
+release 2.0's hand-off set as it was released is rebuilt from commit c473133 in the same way as
+the earlier releases. Releases 1.0 and 1.1 are rebuilt from their own commits, whose RTL,
 scripts and sign-off configurations are those of the release:
 
 .. code-block:: text

@@ -329,3 +329,33 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 231,728 (own cells)
+   * - `Release 2.1 change <release-2.1-change.rst>`_, first layout (delay cells before the ports)
+     - changed top (release 2.1)
+     - b28e060
+     - metal-only change, routed; reset assertion at two ports -1.135 ns, flat timing 58 ps apart
+     - +0.348 (change's own run)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 231,728 (own cells)
+   * - `Release 2.1 change <release-2.1-change.rst>`_, spare buffers at the ports
+     - changed top (release 2.1)
+     - 71a192a
+     - metal-only change, routed; reset assertion at two ports -0.605 ns (open)
+     - +0.344 (change's own run)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 231,728 (own cells)
+   * - `Release 2.1 change <release-2.1-change.rst>`_, first whole sign-off of the changed top
+     - changed top (release 2.1)
+     - c61524c
+     - GDS, SIGNOFF PASS (31 checks), recorded with ``--record``
+     - +0.547
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 231,728 (own cells)
