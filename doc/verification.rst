@@ -309,6 +309,21 @@ flip-flops, judges only its lockup latches. A copy of the tile's constraints wit
 late fails (``make reset-timing-fault``). The run record Reset assertion through the clear arcs
 has the first run, which failed by up to 3.8 ns, and the fix.
 
+Release 2.1
+-----------
+
+Release 2.1's RTL and bench changes are patches on a copy of the sources (``eco/symmetric``), and
+the verification document of that copy describes its runs. The patched bench was written from the
+changed specification and interface by another author than the RTL patch. Its model clips to
+-2047 and 2047, and ``test=saturation`` checks the port code of every case, I and Q alone and
+together, at 2047, -2047, 2048, -2048 and beyond. ``make bench-scene_convolver_symmetric`` runs
+all eleven runs on the patched RTL under the sign-off command, with coverage (100% of lines and
+branches) and mutants (29 of 30 and 17 of 20 caught, the survivors of release 2.0). Each of these
+copies of the RTL fails ``test=saturation`` with a message that names the case: release 2.0's RTL,
+one whose port still gives -2048 (the flag changed), one whose flag misses an exact -2048 (the port
+changed), one in which 2047 sets the flag, and one with only the I half made symmetric. The two
+flag faults pass ``test=limits`` and the random runs, so only ``test=saturation`` catches them.
+
 What is not checked
 -------------------
 
@@ -330,10 +345,10 @@ What is not checked
 - Reset assertion paths that leave a tile: the tile's view has no arc from ``rst_n`` to an
   output, so the top's reset check only confirms that every receiver of those outputs is held by
   the same reset. Reset assertion at the typical corner and in the shift mode.
-- Spare cells: that each can serve a metal-only change. No change was built on release 2.0's
-  spares. The floorplan check holds their distance to every register of their unit, and the
-  reach of a branch at that distance is argued from the release 1.1 run record (specification,
-  section Spare distance at the top).
+- Spare cells: that each can serve a metal-only change. Release 2.1's change used 36 of the
+  output stage's spares, and its record measured their reach there (run record of the release 2.1
+  change, section The spare plan measured). The other units' spares are held by their distance
+  to every register of their unit only (specification, section Spare distance at the top).
 - The model check loads each tile output with 10 fF and with its largest load in the block, as a
   lumped capacitance. The smallest load of an output is covered by the 10 fF run only, the
   resistance of the longest chain wires is left out, and only the functional mode is checked
