@@ -317,8 +317,9 @@ found no high fault.
      - None. A text fix.
    * - R13
      - Reset assertion now reaches bits 0 and 12 of the ports through up to six more gates, which
-       the port budget may not hold.
-     - low (not shown)
+       the port budget may not hold. The review raised it as open, and the check on the first
+       layout showed it failing by 1.135 ns.
+     - medium
      - None that a metal-only change can make. The ports of bit 0 are driven by spare buffers in
        place of their delay cells, which took 0.53 ns off, but the reset still reaches them up to
        0.605 ns late. The miss is listed as open.

@@ -14,7 +14,7 @@ applies to a copy of the sources, so main still builds release 2.0's layout. The
 1.0's. The run record is `Release 2.1 change: the symmetric output range`, and the review of the
 change is in `Design review`, section Review of release 2.1.
 
-Release 2.1 is commit RELEASE_COMMIT. Its sign-off configuration is
+Release 2.1 is commit 92f18c9. Its sign-off configuration is
 ``signoff/scene_convolver_symmetric.toml``, which includes the top's locked limits, freezes
 release 2.0's final top but for the listed spare cells and connections, and has goals of no cell
 added, removed, moved or resized. The hand-off set of the changed top is
@@ -28,7 +28,7 @@ added, removed, moved or resized. The hand-off set of the changed top is
    * - ``scatter_tile.gds`` (release 1.0's)
      - ``ae5c4778b8268aa650cb5e22923c877a26050512a60c9191dffc8ce87b31a6a2``
    * - ``scene_convolver.gds`` of release 2.1
-     - ``SYMMETRIC_GDS``
+     - ``ec1e9c2e898895193bbb8ea597d39783e634c3952f552ac9b5e20d01d04bb650``
    * - ``scene_convolver.gds`` of release 2.0, which main still builds
      - ``0202606d65ccc49f405e25f876fb2a942980fd09004baf942b52cf925e19c8e7``
 
@@ -37,7 +37,8 @@ Signed off
 
 The changed top gives SIGNOFF PASS with ``--release`` (31 checks), as do the tile (29) and
 release 2.0's top (31). We ran ``make signoff`` and ``make release`` on a clean clone of commit
-RELEASE_COMMIT (run record `Release 2.1 from a clean clone`): CLEAN_SIGNOFF. One own check fails
+92f18c9 (run record `Release 2.1 from a clean clone`): ``make signoff`` passed 24 of its 25 steps in 43.9 minutes, with SIGNOFF PASS for all three
+levels, and ``make release`` gave SIGNOFF PASS with ``--release`` for all three in 26.7 minutes. One own check fails
 on the changed top, reset assertion timing, which stands open in ``signoff/pending``: in the cycle
 where ``rst_n`` asserts, bits 0 and 12 of ``m_axis_tdata`` settle 0.605 and 0.470 ns after their
 3.2 ns output budget at slow. A metal-only change cannot meet it (run record, section Attempts).

@@ -359,3 +359,13 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 231,728 (own cells)
+   * - `Release 2.1 from a clean clone <release-2.1.rst>`_, `report excerpts <signoff/scene_convolver_symmetric.txt>`__
+     - all three (release 2.1)
+     - 92f18c9
+     - GDS, SIGNOFF PASS at all three levels with ``--release``; own reset timing of the changed top open
+     - +0.547
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 231,728 (own cells)

@@ -5,8 +5,9 @@ Release 2.1 clips both signs of the output at 2047, as a DAC with a symmetric co
 value below -2047 now leaves as -2047 (0x801) and sets ``EVENTS.SATURATED``, where release 2.0
 gave -2048. The change is made in metal alone on release 2.0's routed top, from the spare groups
 that release 2.0 placed by unit, and signed off with the base layers frozen (specification,
-section Symmetric output range). The tile is not changed. The figures below come from the build of
-commit FIGURES_COMMIT unless a row names another run. The clean-clone runs of the release commit are
+section Symmetric output range). The tile is not changed. The figures below come from the working
+build of the change's second layout (commit 71a192a), whose GDS the clean-clone build of the release
+commit gave again byte for byte, unless a row names another run. The clean-clone runs of the release commit are
 in `Release 2.1 from a clean clone`.
 
 Where the change sits
@@ -332,7 +333,24 @@ clock tree, ports, pins, pin order and outline, with ``cells_added``, ``cells_re
 layer by layer: Metal1 to Metal5 and Via1 to Via4 changed, 27 other layers (Activ, GatPoly, Cont,
 the implants, TopMetal1 and the rest) did not.
 
-FROZEN_EXCERPT
+From the sign-off of the changed top in the clean-clone build:
+
+::
+
+    PASS  frozen       9 of 9 items passed, 61 s
+            note: netlist: frozen.except allows 37 changes
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS scene_convolver_symmetric: 32 passed; not applicable: rebuilt, faults
+
+and from ``changed_masks.txt`` of its hand-off folder:
+
+::
+
+    1/0  Activ.drawing  same
+    5/0  GatPoly.drawing  same
+    6/0  Cont.drawing  same
+    8/0  Metal1.drawing  changed  scene_convolver (VIA_Via1_XY placed) scene_convolver (VIA_Via1_YY placed)
+    19/0  Via1.drawing  changed  scene_convolver (VIA_Via1_XY placed) scene_convolver (VIA_Via1_YY placed)
 
 Findings from the reading of release 2.0
 ----------------------------------------

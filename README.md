@@ -11,14 +11,15 @@ the delay line, the six feeders, the scene tables, the control port and the outp
 
 The routed block (3.91 x 1.90 mm bounding box, L-shaped, notch at the north-east), drawn from the
 layout of release 2.0 (commit c473133). The six tiles sit in the lower leg, the five SRAMs in
-the arm.
+the arm. Release 2.1 changes only metal around the output stage at the east end, which the picture
+does not show at this scale.
 
 ## Targets and results
 
 Release 2.1: the tile, release 2.0's top and the changed top of release 2.1 pass the whole
 sign-off (SIGNOFF PASS) with its release bars. One own check fails on the changed top and stands
 open (reset assertion at two output ports, below). Every figure of the table comes from one build,
-that of release 2.1 (commit RELEASE_COMMIT) on a clean clone, unless the row names another run. The
+that of release 2.1 (commit 92f18c9) on a clean clone, unless the row names another run. The
 tile is release 1.0's, byte for byte, and release 2.0's top is built byte for byte as released, so
 their figures are those releases' as well. Where the changed top differs, the row says so.
 "Sign-off" in the last column is the release run of each level (`make release`), whose report
@@ -59,12 +60,12 @@ Release 2.1 gives the output a symmetric range, -2047 to 2047, by a metal-only c
 2.0's routed top: 36 spare cells of the output stage's groups, no cell added, removed, moved or
 resized, and the base layers of release 2.0 (specification, section Symmetric output range). Its
 RTL, bench and document changes are patches in `eco/symmetric`, which make applies to a copy, so
-main builds release 2.0 and then the change. Release 2.1 is commit RELEASE_COMMIT. On a clean clone
-of it CLEAN_SUMMARY The one failing step is the changed top's reset assertion timing: in the cycle
+main builds release 2.0 and then the change. Release 2.1 is commit 92f18c9. On a clean clone
+of it `make signoff` passed 24 of its 25 steps in 43.9 minutes, with SIGNOFF PASS for `scatter_tile` (29 checks), release 2.0's `scene_convolver` (31) and the changed top `scene_convolver_symmetric` (32), and `make release` passed the release bars at all three levels in 26.7 minutes ([runs/release-2.1.rst](runs/release-2.1.rst)). The one failing step is the changed top's reset assertion timing: in the cycle
 where `rst_n` asserts, bits 0 and 12 of `m_axis_tdata` settle up to 0.605 ns after their output
 budget, since the gates after the output register need more time than the reset leaves, and a
 metal-only change cannot give it. It stands in `signoff/pending`. Later commits change documents
-only. LANDING The change's run record is [runs/release-2.1-change.rst](runs/release-2.1-change.rst),
+only. The landing check passed on a clean clone of commit 525f53b with an empty HOME, 18 of 18 steps in 17.9 minutes; it differs from 92f18c9 in one own check of `make signoff` and in documents. The change's run record is [runs/release-2.1-change.rst](runs/release-2.1-change.rst),
 with the findings on release 2.0 (clock pin margins, the model check's 39 ps, the lockup latches),
 and the release, what it leaves unchecked and its known limitations are in [Releases](doc/releases.rst).
 The change was reviewed before the layout ([Design review](doc/design_review.rst), section Review
