@@ -35,11 +35,11 @@ added, removed, moved or resized. The hand-off set of the changed top is
 Signed off
 ~~~~~~~~~~
 
-The changed top gives SIGNOFF PASS with ``--release`` (31 checks), as do the tile (29) and
+The changed top gives SIGNOFF PASS with ``--release`` (32 checks), as do the tile (29) and
 release 2.0's top (31). We ran ``make signoff`` and ``make release`` on a clean clone of commit
-92f18c9 (run record `Release 2.1 from a clean clone`): ``make signoff`` passed 24 of its 25 steps in 43.9 minutes, with SIGNOFF PASS for all three
-levels, and ``make release`` gave SIGNOFF PASS with ``--release`` for all three in 26.7 minutes. One own check fails
-on the changed top, reset assertion timing, which stands open in ``signoff/pending``: in the cycle
+92f18c9 (run record `Release 2.1 from a clean clone`). ``make signoff`` passed 24 of its 25 steps
+in 43.9 minutes, with SIGNOFF PASS for all three levels, and ``make release`` gave SIGNOFF PASS
+with ``--release`` for all three in 26.7 minutes. One own check fails on the changed top, reset assertion timing, which stands open in ``signoff/pending``: in the cycle
 where ``rst_n`` asserts, bits 0 and 12 of ``m_axis_tdata`` settle 0.605 and 0.470 ns after their
 3.2 ns output budget at slow. A metal-only change cannot meet it (run record, section Attempts).
 Figures of the changed top from that build:
@@ -216,7 +216,8 @@ What is not checked
 Everything that release 1.0 leaves out (below), and in addition:
 
 - No metal-only change was built on the new spares, so their reach is argued from the distances
-  and one release 1.1 measurement, not shown on a layout.
+  and one release 1.1 measurement, not shown on a layout. Release 2.1 has since built one and
+  measured it.
 - The comparison of the top's LEF pins and Liberty pin list with release 1.0's was a script run
   by hand (run record, section Pins and views against release 1.0). They agree.
 - An event on the clearing edge of an ``EVENTS`` clear, and a write in progress when

@@ -1,5 +1,5 @@
 Release 2.1 change: the symmetric output range
-=============================================
+==============================================
 
 Release 2.1 clips both signs of the output at 2047, as a DAC with a symmetric code range needs: a
 value below -2047 now leaves as -2047 (0x801) and sets ``EVENTS.SATURATED``, where release 2.0
