@@ -66,4 +66,6 @@ The landing check (``.ci/run``) passed on a clean clone of commit 525f53b with a
 18 steps in 17.9 minutes, beside this ``make signoff`` run. Commit 525f53b differs from 92f18c9 by
 the own check of the tile's views at the changed top's loads and by documents, none of which the
 landing check runs. The landing check now also runs the lock, design, bench, coverage and mutant
-checks of the changed top's configuration on the patched copy.
+checks of the changed top's configuration on the patched copy. It passed again on a clean clone
+of commit 038b3c9, which differs from 92f18c9 in documents only, 18 of 18 steps in 18.3 minutes
+with nothing else running.

@@ -65,7 +65,7 @@ of it `make signoff` passed 24 of its 25 steps in 43.9 minutes, with SIGNOFF PAS
 where `rst_n` asserts, bits 0 and 12 of `m_axis_tdata` settle up to 0.605 ns after their output
 budget, since the gates after the output register need more time than the reset leaves, and a
 metal-only change cannot give it. It stands in `signoff/pending`. Later commits change documents
-only. The landing check passed on a clean clone of commit 525f53b with an empty HOME, 18 of 18 steps in 17.9 minutes; it differs from 92f18c9 in one own check of `make signoff` and in documents. The change's run record is [runs/release-2.1-change.rst](runs/release-2.1-change.rst),
+only. The landing check passed on a clean clone of commit 038b3c9 (the release's sources with document edits) with an empty HOME, 18 of 18 steps in 18.3 minutes. The change's run record is [runs/release-2.1-change.rst](runs/release-2.1-change.rst),
 with the findings on release 2.0 (clock pin margins, the model check's 39 ps, the lockup latches),
 and the release, what it leaves unchecked and its known limitations are in [Releases](doc/releases.rst).
 The change was reviewed before the layout ([Design review](doc/design_review.rst), section Review
