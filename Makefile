@@ -158,9 +158,5 @@ include tools/equiv.mk
 # Hand-off folders of both levels
 include flow/handoff.mk
 
-# Release 2.1: the symmetric output range as a metal-only change on release 2.0's routed top
-include eco/symmetric/eco.mk
-
-# Own checks, early sign-off and the benches. They come last, because they also run on the
-# changed top and name its files.
+# Own checks, early sign-off and the benches
 include checks/checks.mk

@@ -3,7 +3,7 @@
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 
-.PHONY: floorplan-check-faults bench-scatter_tile bench-scene_convolver bench-scene_convolver_symmetric
+.PHONY: floorplan-check-faults bench-scatter_tile bench-scene_convolver
 .PHONY: early-scatter_tile early-scene_convolver
 
 # Floorplan and scan targets of a level: target prefix, name, level, database, build folder and
@@ -18,49 +18,6 @@ $(1)-floorplan-check: $(4)
 		status=$$$$?; grep -h "^PASS\|^FAIL\|passed," $(6)/$(1)-floorplan-check.log; exit $$$$status
 endef
 $(foreach level,$(filter $(LEVELS),scatter_tile scene_convolver),$(eval $(call floorplan_check,$(level),$(level),$(level),$(BUILD)/$(level)/9_place.odb,$(BUILD)/$(level),$(CI_OUT))))
-
-# The changed top of release 2.1 exists only as a final database. The check reads the placement,
-# pins, grid, chains and spare groups alike on it.
-ECO_SYMMETRIC_CHECKS := $(CI_OUT)/eco_symmetric
-$(eval $(call floorplan_check,eco-symmetric,$(ECO_SYMMETRIC),scene_convolver,$(ECO_SYMMETRIC_DIR)/final.odb,$(ECO_SYMMETRIC_DIR),$(ECO_SYMMETRIC_CHECKS)))
-
-# Scan shift through the changed top's final netlist, with the tile's placed netlist as for
-# release 2.0
-$(ECO_SYMMETRIC_DIR)/scan/netlist.v: $(ECO_SYMMETRIC_DIR)/final.odb flow/common/netlist.tcl
-	$(call scan_netlist,$(ECO_SYMMETRIC),$(ECO_SYMMETRIC_ENV),final)
-
-.PHONY: eco-symmetric-scan-sim
-eco-symmetric-scan-sim: $(ECO_SYMMETRIC_DIR)/scan/netlist.v $(wordlist 2,999,$(call scan_netlists,scene_convolver))
-	$(call scan_shift,$(ECO_SYMMETRIC),scene_convolver,$<,$(ECO_SYMMETRIC_DIR)/scan,final)
-
-# Four-state run of the patched bench on the patched RTL
-.PHONY: eco-symmetric-xprop
-eco-symmetric-xprop: $(ECO_SYMMETRIC_SRC)/scene_convolver.json
-	@$(MAKE) --no-print-directory xprop XPROP_JSON=$< XPROP_OUT=$(SIM_OUT)/xprop_eco_symmetric
-
-# The changed top's hand-off against release 2.0's: LEF outline and pins, Liberty pin lists
-.PHONY: eco-symmetric-pins eco-symmetric-pins-fault
-eco-symmetric-pins: scene_convolver-handoff-folder eco-symmetric-handoff
-	@python3 checks/view_pins.py $(HANDOFF_OUT)/scene_convolver $(ECO_SYMMETRIC_HANDOFF) scene_convolver
-
-# The comparison is seen to fail on a copy of the changed top's views in which the first pin's
-# shape is 0.1 um wider and the first input of the slow view is an output
-ECO_SYMMETRIC_PINS_FAULT := $(CI_OUT)/eco_symmetric/pins_fault
-eco-symmetric-pins-fault: scene_convolver-handoff-folder eco-symmetric-handoff
-	@rm -rf $(ECO_SYMMETRIC_PINS_FAULT)
-	@mkdir -p $(ECO_SYMMETRIC_PINS_FAULT)
-	@cp $(ECO_SYMMETRIC_HANDOFF)/scene_convolver*.lib $(ECO_SYMMETRIC_PINS_FAULT)/
-	@awk '!done && /^ *RECT / {$$4 = sprintf("%.1f", $$4 + 0.1); done = 1} {print}' \
-		$(ECO_SYMMETRIC_HANDOFF)/scene_convolver.lef > $(ECO_SYMMETRIC_PINS_FAULT)/scene_convolver.lef
-	@sed -i '0,/direction : input;/s//direction : output;/' $(ECO_SYMMETRIC_PINS_FAULT)/scene_convolver_slow.lib
-	@if python3 checks/view_pins.py $(HANDOFF_OUT)/scene_convolver $(ECO_SYMMETRIC_PINS_FAULT) scene_convolver \
-		> $(ECO_SYMMETRIC_PINS_FAULT)/check.log 2>&1; then \
-		echo "pins fault: the comparison passed changed views"; exit 1; fi
-	@grep -h "^FAIL" $(ECO_SYMMETRIC_PINS_FAULT)/check.log
-	@grep -q "^FAIL  lef pins: 1 pins differ" $(ECO_SYMMETRIC_PINS_FAULT)/check.log \
-		&& grep -q "^FAIL  liberty slow: 1 pins differ" $(ECO_SYMMETRIC_PINS_FAULT)/check.log \
-		|| { echo "pins fault: the comparison failed without naming both changes"; exit 1; }
-	@echo "pins fault: both changes caught"
 
 # The floorplan check is seen to fail on a placed tile with one pin moved and one chain broken,
 # and on the placed top with the output stage's spare groups moved away
@@ -86,8 +43,7 @@ floorplan-check-faults: $(BUILD)/scatter_tile/9_place.odb $(BUILD)/scene_convolv
 # Benches, coverage and mutants of each level
 # A run whose mutant runner started a script while it was still being written (the kernel's
 # "Text file busy") ran no check at all; it is run once more, and that run alone decides
-bench-scene_convolver_symmetric: $(ECO_SYMMETRIC_SRC)/scene_convolver.json
-bench-scatter_tile bench-scene_convolver bench-scene_convolver_symmetric: bench-%:
+bench-scatter_tile bench-scene_convolver: bench-%:
 	@mkdir -p $(CI_OUT)
 	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/$*-bench \
 		> $(CI_OUT)/$*-bench.log 2>&1; status=$$?; cat $(CI_OUT)/$*-bench.log; \
@@ -116,17 +72,6 @@ CELL_COUNT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdc
 cell-count: $(CELL_COUNT_INPUTS)
 	@tclsh checks/cell_count.tcl $(BUILD) $(CELL_COUNT_OUT) $(CELL_COUNT_LEFS)
 
-# The changed top's cells, with the tile's, counted by the same rules from its final DEF. Its
-# cells keep release 2.0's names, so release 2.0's synthesis names the logic cells.
-ECO_SYMMETRIC_COUNT := $(CELL_COUNT_OUT)/eco_symmetric
-.PHONY: eco-symmetric-cell-count
-eco-symmetric-cell-count: $(CELL_COUNT_INPUTS) $(ECO_SYMMETRIC_DIR)/final.def
-	@mkdir -p $(ECO_SYMMETRIC_COUNT)/build/scatter_tile $(ECO_SYMMETRIC_COUNT)/build/scene_convolver
-	@for file in scatter_tile/synth.v scatter_tile/final.def scene_convolver/synth.v; do \
-		ln -sf $(abspath $(BUILD))/$$file $(ECO_SYMMETRIC_COUNT)/build/$$file; done
-	@ln -sf $(abspath $(ECO_SYMMETRIC_DIR))/final.def $(ECO_SYMMETRIC_COUNT)/build/scene_convolver/final.def
-	@tclsh checks/cell_count.tcl $(ECO_SYMMETRIC_COUNT)/build $(ECO_SYMMETRIC_COUNT) $(CELL_COUNT_LEFS)
-
 # The count is seen to fail on a copy of the tile's DEF in which one synthesized cell has a name
 # that no rule knows and one clock tree buffer has a NAND master
 CELL_COUNT_FAULT := $(CELL_COUNT_OUT)/fault
@@ -147,30 +92,47 @@ cell-count-fault: $(CELL_COUNT_INPUTS)
 		|| { echo "cell count fault: the count failed without naming both cells"; exit 1; }
 	@echo "cell count fault: both planted cells named"
 
+# The top's hand-off views against release 2.0's pins: LEF outline, pins and shapes, and the
+# Liberty pin lists. checks/scene_convolver.pins was written from release 2.0's hand-off by the
+# same script.
+.PHONY: scene_convolver-pins scene_convolver-pins-fault
+scene_convolver-pins: scene_convolver-handoff-folder
+	@python3 checks/view_pins.py compare checks/scene_convolver.pins $(HANDOFF_OUT)/scene_convolver scene_convolver
+
+# The comparison is seen to fail on a copy of the views in which the first pin's shape is 0.1 um
+# wider and the first input of the slow view is an output
+PINS_FAULT := $(CI_OUT)/pins_fault
+scene_convolver-pins-fault: scene_convolver-handoff-folder
+	@rm -rf $(PINS_FAULT)
+	@mkdir -p $(PINS_FAULT)
+	@cp $(HANDOFF_OUT)/scene_convolver/scene_convolver*.lib $(PINS_FAULT)/
+	@awk '!done && /^ *RECT / {$$4 = sprintf("%.1f", $$4 + 0.1); done = 1} {print}' \
+		$(HANDOFF_OUT)/scene_convolver/scene_convolver.lef > $(PINS_FAULT)/scene_convolver.lef
+	@sed -i '0,/direction : input;/s//direction : output;/' $(PINS_FAULT)/scene_convolver_slow.lib
+	@if python3 checks/view_pins.py compare checks/scene_convolver.pins $(PINS_FAULT) scene_convolver \
+		> $(PINS_FAULT)/check.log 2>&1; then \
+		echo "pins fault: the comparison passed changed views"; exit 1; fi
+	@grep -h "^FAIL" $(PINS_FAULT)/check.log
+	@grep -q "^FAIL  lef pins: 1 pins differ" $(PINS_FAULT)/check.log \
+		&& grep -q "^FAIL  liberty slow: 1 pins differ" $(PINS_FAULT)/check.log \
+		|| { echo "pins fault: the comparison failed without naming both changes"; exit 1; }
+	@echo "pins fault: both changes caught"
+
 # Views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
 .PHONY: views signoff release
 views: tile-handoff top-handoff
 
 # Sign-off of every level, the tile first since the top's check of its levels reads the tile's
-# run, and the own checks that the command does not make; then the changed top of release 2.1
-# with the same checks. Every step runs; any failure fails.
+# run, and the own checks that the command does not make. Every step runs; any failure fails.
 SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-scan-sim scatter_tile-model-check \
 	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim scene_convolver-model-check \
-	cell-count flat-timing reset-timing xprop \
-	signoff-scene_convolver_symmetric eco-symmetric-floorplan-check eco-symmetric-scan-sim \
-	eco-symmetric-model-check eco-symmetric-flat-timing eco-symmetric-reset-timing eco-symmetric-xprop \
-	eco-symmetric-tile-loads eco-symmetric-cell-count eco-symmetric-pins eco-symmetric-pins-fault \
-	scene_convolver-clock-phase eco-symmetric-clock-phase
+	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scene_convolver-pins scene_convolver-pins-fault
 
-# The changed top's run reads its layout and hand-off, the patched sources and their synthesis
-ECO_SYMMETRIC_SIGNOFF_INPUTS := eco-symmetric-handoff $(ECO_SYMMETRIC_DIR)/synth.v
-
-.PHONY: signoff-scatter_tile signoff-scene_convolver signoff-scene_convolver_symmetric
-signoff-scene_convolver_symmetric: $(ECO_SYMMETRIC_SIGNOFF_INPUTS)
-signoff-scatter_tile signoff-scene_convolver signoff-scene_convolver_symmetric: signoff-%:
+.PHONY: signoff-scatter_tile signoff-scene_convolver
+signoff-scatter_tile signoff-scene_convolver: signoff-%:
 	@$(SIGNOFF) run signoff/$*.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/$*
 
-signoff: views handoff eco-symmetric-handoff
+signoff: views handoff
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "=== $$step"; \
@@ -180,14 +142,11 @@ signoff: views handoff eco-symmetric-handoff
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release bars of both levels, the tile first, and of the changed top, each run in a folder of its
-# own
-.PHONY: release-scatter_tile release-scene_convolver release-scene_convolver_symmetric
-release-scene_convolver_symmetric: $(ECO_SYMMETRIC_SIGNOFF_INPUTS)
-release-scatter_tile release-scene_convolver release-scene_convolver_symmetric: release-%:
+# Release bars of both levels, the tile first, each run in a folder of its own
+.PHONY: release-scatter_tile release-scene_convolver
+release-scatter_tile release-scene_convolver: release-%:
 	@$(SIGNOFF) run signoff/$*.toml --release -j $(NUM_THREADS) --out $(BUILD)/signoff/release_$*
 
 release: views handoff
 	@$(MAKE) --no-print-directory release-scatter_tile
 	@$(MAKE) --no-print-directory release-scene_convolver
-	@$(MAKE) --no-print-directory release-scene_convolver_symmetric

@@ -36,17 +36,6 @@ reset-timing: $(RESET_TIMING_INPUTS)
 	$(foreach corner,$(RESET_TIMING_CORNERS),$(foreach level,scatter_tile scene_convolver,$(call reset_timing_session,$(level),$(RESET_TIMING_OUT),$(corner)))) \
 	exit $$failed
 
-# The changed top of release 2.1 with the same tile. The tile's sessions run again into this
-# folder, so that the top reads the boundary of its own run.
-ECO_SYMMETRIC_RESET_OUT := $(BUILD)/timing_checks/eco_symmetric/reset_timing
-.PHONY: eco-symmetric-reset-timing
-eco-symmetric-reset-timing: $(ECO_SYMMETRIC_DIR)/handoff/scene_convolver_func.sdc \
-		$(filter-out $(BUILD)/scene_convolver/%,$(RESET_TIMING_INPUTS))
-	@mkdir -p $(ECO_SYMMETRIC_RESET_OUT)
-	@failed=0; \
-	$(foreach corner,$(RESET_TIMING_CORNERS),$(call reset_timing_session,scatter_tile,$(ECO_SYMMETRIC_RESET_OUT),$(corner))$(call reset_timing_session,scene_convolver,$(ECO_SYMMETRIC_RESET_OUT),$(corner),$(ECO_SYMMETRIC_DIR))) \
-	exit $$failed
-
 # The check is seen to fail on the tile's constraints with rst_n arriving 6.0 ns after the
 # clock edge instead of 3.0 ns
 RESET_TIMING_FAULT_OUT := $(RESET_TIMING_OUT)/fault

@@ -98,44 +98,10 @@ clock_phase = env LEVEL_SETTINGS=$(scene_convolver_SETTINGS) BUILD_DIR=$(BUILD)/
 	PHASE_SOURCE=layout PHASE_LEVEL=$(1) PHASE_CORNERS="slow typical fast" PHASE_OUT=$(2) \
 	$(LAYOUT) checks/clock_phase.tcl > $(2).log 2>&1 || { tail -n 5 $(2).log; exit 1; }; \
 	grep -h "^clock phase:" $(2).log
-.PHONY: scene_convolver-clock-phase eco-symmetric-clock-phase
+.PHONY: scene_convolver-clock-phase
 scene_convolver-clock-phase: $(BUILD)/scene_convolver/final.odb
 	@mkdir -p $(PHASE_OUT)
 	@$(call clock_phase,$(BUILD)/scene_convolver,$(PHASE_OUT)/scene_convolver)
-eco-symmetric-clock-phase: $(ECO_SYMMETRIC_DIR)/final.odb
-	@mkdir -p $(PHASE_OUT)
-	@$(call clock_phase,$(ECO_SYMMETRIC_DIR),$(PHASE_OUT)/eco_symmetric)
-
-# The changed top of release 2.1 under the same conditions
-ECO_SYMMETRIC_TIMING_OUT := $(TIMING_OUT)/eco_symmetric
-$(eval $(call model_check_target,eco-symmetric-model-check,$(ECO_SYMMETRIC),scene_convolver,$(ECO_SYMMETRIC_DIR),$(ECO_SYMMETRIC_TIMING_OUT)/model_check))
-
-# The tile's views at the loads of the changed top, whose wires at the tiles' outputs the change
-# left as they were. Only the loads condition runs; views and drivers do not depend on the top.
-ECO_SYMMETRIC_TILE_LOADS_OUT := $(ECO_SYMMETRIC_TIMING_OUT)/tile_loads
-.PHONY: eco-symmetric-tile-loads
-eco-symmetric-tile-loads: $(ECO_SYMMETRIC_DIR)/handoff/scene_convolver_func.sdc $(scatter_tile_MODEL_CHECK_INPUTS)
-	@mkdir -p $(ECO_SYMMETRIC_TILE_LOADS_OUT)
-	@failed=0; \
-	for corner in $(MODEL_CHECK_CORNERS); do \
-		log=$(ECO_SYMMETRIC_TILE_LOADS_OUT)/$$corner-loads; \
-		loads=$(ECO_SYMMETRIC_TILE_LOADS_OUT)/scatter_tile_$$corner.loads; \
-		rm -f $$loads $(ECO_SYMMETRIC_TILE_LOADS_OUT)/scatter_tile_$${corner}_loads.arcs; \
-		if ! $(call block_loads,scatter_tile,$$loads,$$corner,$(ECO_SYMMETRIC_DIR)) > $$log-read.log 2>&1; then \
-			tail -n 5 $$log-read.log; echo "model check: $$corner loads, the changed top's loads were not read"; \
-			failed=1; continue; \
-		fi; \
-		grep -h "^block loads: $$corner," $$log-read.log; \
-		if ! $(call model_check,scatter_tile,$(ECO_SYMMETRIC_TILE_LOADS_OUT),$$corner,loads,extracted,MODEL_CHECK_LOADS=$$loads) \
-			> $$log-extracted.log 2>&1; then \
-			tail -n 5 $$log-extracted.log; echo "model check: $$corner loads, the extracted tile was not timed"; \
-			failed=1; continue; \
-		fi; \
-		$(call model_check,scatter_tile,$(ECO_SYMMETRIC_TILE_LOADS_OUT),$$corner,loads,liberty,MODEL_CHECK_LOADS=$$loads) \
-			> $$log.log 2>&1 || failed=1; \
-		grep -h "^PASS\|^FAIL\|^model check:" $$log.log || { tail -n 5 $$log.log; failed=1; }; \
-	done; exit $$failed
-
 # The planted fault of the loads: the column at 180 fF of the first rising delay table of
 # psum_out_i[18], the output with the largest load in the top (103.5 fF at slow), moved by 300 ps
 # in a copy of the slow view. The 10 fF load lies below that column, so the views condition must
@@ -208,18 +174,6 @@ flat-timing: $(FLAT_TIMING_INPUTS)
 	@failed=0; \
 	for corner in $(FLAT_TIMING_CORNERS); do \
 		$(call flat_timing_corner,$(FLAT_TIMING_OUT),$$corner); \
-	done; exit $$failed
-
-# The changed top of release 2.1 with the same tiles. Its last stage is the change itself, which
-# times the block in its own log.
-ECO_SYMMETRIC_FLAT_OUT := $(ECO_SYMMETRIC_TIMING_OUT)/flat_timing
-ECO_SYMMETRIC_FLAT_STAGE := FLAT_STAGE="eco_symmetric $(ECO_SYMMETRIC_DIR)/logs/eco.log"
-.PHONY: eco-symmetric-flat-timing
-eco-symmetric-flat-timing: $(ECO_SYMMETRIC_DIR)/handoff/scene_convolver_func.sdc $(filter-out $(FLAT_TIMING_SDC),$(FLAT_TIMING_INPUTS))
-	@mkdir -p $(ECO_SYMMETRIC_FLAT_OUT)
-	@failed=0; \
-	for corner in $(FLAT_TIMING_CORNERS); do \
-		$(call flat_timing_corner,$(ECO_SYMMETRIC_FLAT_OUT),$$corner,$(ECO_SYMMETRIC_FLAT_STAGE),$(ECO_SYMMETRIC_DIR)); \
 	done; exit $$failed
 
 # The check is seen to fail on the top's constraints with clk at 6.0 ns

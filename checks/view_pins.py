@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
-"""Pins of a changed level's hand-off against those of the level it was changed from.
+"""Pins of a level's hand-off views against a reference list of an earlier release.
 
-Usage: view_pins.py BEFORE_FOLDER AFTER_FOLDER LEVEL
+Usage: view_pins.py write REFERENCE FOLDER LEVEL "NOTE"
+       view_pins.py compare REFERENCE FOLDER LEVEL
 
 The LEF must give the same outline and the same pins in the same order, each with its direction,
 use and shapes, and each Liberty corner the same signal pins in the same order with their
-directions. Antenna figures may differ, since a metal change moves them.
+directions. Antenna figures and timing may differ.
 """
 import re
 import sys
+
+CORNERS = ("slow", "typical", "fast")
 
 
 def lef_pins(path):
@@ -60,14 +63,68 @@ def compare(label, before, after):
     return 1
 
 
+def read_views(folder, level):
+    size, pins = lef_pins(f"{folder}/{level}.lef")
+    liberty = {corner: liberty_pins(f"{folder}/{level}_{corner}.lib") for corner in CORNERS}
+    return size, pins, liberty
+
+
+# Reference list: one line a LEF pin or shape and a Liberty pin
+def write_reference(path, views, note):
+    size, pins, liberty = views
+    with open(path, "w") as out:
+        out.write(f"# {note}\n")
+        out.write("# Written by checks/view_pins.py write; compared by checks/view_pins.py compare\n")
+        out.write(f"size {size[0]} {size[1]}\n")
+        for name, direction, use, shapes in pins:
+            out.write(f"pin {name} {direction} {use}\n")
+            for layer, rect in shapes:
+                out.write(f"shape {name} {layer} {' '.join(repr(value) for value in rect)}\n")
+        for corner in CORNERS:
+            for name, direction in liberty[corner]:
+                out.write(f"liberty {corner} {name} {direction}\n")
+
+
+def read_reference(path):
+    size = None
+    pins = []
+    liberty = {corner: [] for corner in CORNERS}
+    shapes = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "size" and len(fields) == 3:
+            size = (fields[1], fields[2])
+        elif fields[0] == "pin" and len(fields) == 4:
+            direction, use = (None if value == "None" else value for value in fields[2:4])
+            pins.append([fields[1], direction, use])
+            shapes[fields[1]] = []
+        elif fields[0] == "shape" and len(fields) == 7 and fields[1] in shapes:
+            shapes[fields[1]].append((fields[2], tuple(float(value) for value in fields[3:7])))
+        elif fields[0] == "liberty" and len(fields) == 4 and fields[1] in liberty:
+            liberty[fields[1]].append((fields[2], fields[3]))
+        else:
+            raise SystemExit(f"FAIL  {path}:{number}: unparsed line")
+    if size is None or not pins or not all(liberty.values()):
+        raise SystemExit(f"FAIL  {path}: no size, LEF pin or Liberty pin of some corner")
+    pins = [(name, direction, use, tuple(shapes[name])) for name, direction, use in pins]
+    return size, pins, liberty
+
+
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) == 6 and sys.argv[1] == "write":
+        reference, folder, level, note = sys.argv[2:]
+        write_reference(reference, read_views(folder, level), note)
+        print(f"view pins: wrote {reference}")
+        return
+    if len(sys.argv) != 5 or sys.argv[1] != "compare":
         raise SystemExit(__doc__)
-    before, after, level = sys.argv[1:]
+    reference, folder, level = sys.argv[2:]
+    size_before, pins_before, liberty_before = read_reference(reference)
+    size_after, pins_after, liberty_after = read_views(folder, level)
     failed = 0
 
-    size_before, pins_before = lef_pins(f"{before}/{level}.lef")
-    size_after, pins_after = lef_pins(f"{after}/{level}.lef")
     if size_before != size_after:
         print(f"FAIL  lef size: {size_after[0]} x {size_after[1]}, before {size_before[0]} x {size_before[1]}")
         failed += 1
@@ -75,13 +132,11 @@ def main():
     if not failed:
         print(f"PASS  lef: {size_after[0]} x {size_after[1]} um, {len(pins_after)} pins with the same direction, use and shapes, in the same order")
 
-    for corner in ("slow", "typical", "fast"):
-        lib_before = liberty_pins(f"{before}/{level}_{corner}.lib")
-        lib_after = liberty_pins(f"{after}/{level}_{corner}.lib")
-        if compare(f"liberty {corner}", lib_before, lib_after):
+    for corner in CORNERS:
+        if compare(f"liberty {corner}", liberty_before[corner], liberty_after[corner]):
             failed += 1
         else:
-            print(f"PASS  liberty {corner}: {len(lib_after)} signal pins with the same direction, in the same order")
+            print(f"PASS  liberty {corner}: {len(liberty_after[corner])} signal pins with the same direction, in the same order")
 
     print(f"view pins: {level}, {failed} failed")
     sys.exit(1 if failed else 0)

@@ -1,4 +1,4 @@
-// Output stage: pair sum, shift with rounding to even, saturation to 12 bits
+// Output stage: pair sum, shift with rounding to even, saturation to -2047 and 2047
 //
 // Tile 5's partial-sum valid marks the even word of a period, which is taken at E16, and the odd
 // word follows at E17. The pair sum (E18) is shifted right with round half to even and saturated
@@ -46,9 +46,9 @@ module output_stage
   logic [3:0]                    pending_shift;
   logic [3:0]                    shift;
 
-  // rhe(value, amount) saturated to 12 bits
+  // rhe(value, amount) saturated to -2047 and 2047
   // Adding 2^(amount-1) - 1 and the lowest kept bit before the arithmetic shift rounds a tie to the
-  // even neighbour.
+  // even neighbour. The range is symmetric, so a rounded -2048 leaves as -2047.
   function automatic logic [11:0] scale(
     input logic [PSUM_W-1:0] value,
     input logic [3:0]        amount
@@ -64,13 +64,13 @@ module output_stage
     if (scaled > 2047) begin
       return 12'h7ff;
     end
-    if (scaled < -2048) begin
-      return 12'h800;
+    if (scaled < -2047) begin
+      return 12'h801;
     end
     return scaled[11:0];
   endfunction
 
-  // rhe(value, amount) lies outside the 12-bit range, so scale() saturates it
+  // rhe(value, amount) lies outside -2047 to 2047, so scale() saturates it
   function automatic logic out_of_range(
     input logic [PSUM_W-1:0] value,
     input logic [3:0]        amount
@@ -83,7 +83,7 @@ module output_stage
     odd_kept   = (amount != 4'd0) & value[{1'b0, amount}];
     biased     = {value[PSUM_W-1], value} + {{(PSUM_W-14){1'b0}}, below_half} + {{PSUM_W{1'b0}}, odd_kept};
     scaled     = $signed(biased) >>> amount;
-    return (scaled > 2047) | (scaled < -2048);
+    return (scaled > 2047) | (scaled < -2047);
   endfunction
 
   // marks E10 to E18, words E16 to E18
