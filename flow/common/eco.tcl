@@ -237,10 +237,7 @@ if {$antennas} {
     error "eco: $antennas antenna violations left, see $reports/13_eco.antenna.txt"
 }
 check_scan_chains
-set faults [check_wiring]
-if {$faults} {
-    error "eco: check_wiring found $faults faults"
-}
+check_wiring_faults eco
 
 # Other nets that the router moved to make way
 set moved_wires {}

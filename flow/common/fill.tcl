@@ -11,10 +11,7 @@ global_connect
 check_placement
 check_supplies
 check_scan_chains
-set faults [check_wiring]
-if {$faults} {
-    error "fill: check_wiring found $faults faults"
-}
+check_wiring_faults fill
 report_design_area
 
 save_stage 14_fill

@@ -216,6 +216,30 @@ proc report_stage_timing {stage} {
     return $figures
 }
 
+# Wiring faults of a routed stage
+# A ring, where a net's wire closes on itself, joins nothing new and opens nothing, so it is listed
+# and let stand. The router drew one on a tie net, through two neighbouring pins of an SRAM that
+# it reached both from below and by a strap between them, and drew it again on a second route
+# and after the ring was opened. Every other fault stops the stage.
+proc check_wiring_faults {stage} {
+    set file $::reports/$stage.wiring.txt
+    set faults [tee -quiet -file $file {check_wiring -verbose}]
+    set rings {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Loop (\S+) (\S+) \((.*)\)$} $line -> name layer place]} {
+            lappend rings "$name ($layer at $place)"
+        }
+    }
+    close $channel
+    if {[llength $rings]} {
+        puts "$stage: [llength $rings] rings left as they are: [join $rings {, }]"
+    }
+    if {$faults != [llength $rings]} {
+        error "$stage: check_wiring found $faults faults, [llength $rings] of them rings, see $file"
+    }
+}
+
 # Scan data pins, lockup latch inputs and scan inputs of hardened blocks that a net reaches
 # directly or through buffers and inverters, each with the number of inverters on the way
 # (repair can put an inverter pair on a flip-flop's output)

@@ -21,10 +21,8 @@ if {$antennas} {
     error "route: $antennas antenna violations left, see $reports/12_route.antenna.txt"
 }
 check_scan_chains
-set faults [check_wiring]
-if {$faults} {
-    error "route: check_wiring found $faults faults"
-}
+
+check_wiring_faults route
 
 save_stage 12_route
 

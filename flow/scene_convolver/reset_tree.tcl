@@ -172,3 +172,27 @@ foreach buffer $tree_buffers {
 foreach net $tree_nets {
   $net setDoNotTouch 1
 }
+
+# Spare flip-flops' scan enable
+# The spares are made on the port's own net, which otherwise drives only the port buffer, so
+# repair left their 131 enables on one wire across the die (3.4 ns of slew once routed). They
+# move behind the port buffer, where repair buffers them with the other scan enables.
+set port_net [[$block findBTerm $scan_enable_port] getNet]
+set spares {}
+set others {}
+foreach iterm [$port_net getITerms] {
+  if {[string match spare_* [[$iterm getInst] getName]]} {
+    lappend spares $iterm
+  } else {
+    lappend others $iterm
+  }
+}
+if {[llength $others] != 1 || ![string match scan_enable_port* [[[lindex $others 0] getInst] getName]]} {
+  error "spares: the scan enable port drives [llength $others] cells besides the spares, not its one buffer"
+}
+set enable_net [[[[lindex $others 0] getInst] findITerm X] getNet]
+foreach iterm $spares {
+  $iterm disconnect
+  $iterm connect $enable_net
+}
+puts "spares: [llength $spares] scan enables moved behind the port buffer"
