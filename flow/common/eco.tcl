@@ -109,9 +109,16 @@ set counts_before [eco_violations]
 report_violations before $counts_before
 set changes_file $reports/13_eco.changes.txt
 
+# The level's own repair of paths that the stock repair does not time
+set level_failures 0
+if {[info exists eco_script]} {
+    source $eco_script
+    set level_failures [eco_level_failures]
+}
+
 # A clean layout goes on as it is. The file copy keeps the routed database's time, so the copy
 # is given the current one, or make would run the stage again.
-if {![tcl::mathop::+ {*}[dict values $counts_before]]
+if {![tcl::mathop::+ {*}[dict values $counts_before]] && !$level_failures
     && [sta::max_slew_check_slack_limit] >= $eco_slew_margin / 100.0
     && [sta::max_capacitance_check_slack_limit] >= $eco_cap_margin / 100.0} {
     file copy -force $build/12_route.odb $build/13_eco.odb
@@ -161,6 +168,9 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+if {$level_failures} {
+    eco_level_repair
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin [expr {$eco_hold_margin - 0.001}]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
@@ -287,6 +297,9 @@ read_extracted_parasitics $build/parasitics/13_eco
 report_clock_tree 13_eco
 report_stage_timing 13_eco
 report_violations after [eco_violations]
+if {[info exists eco_script]} {
+    eco_level_failures
+}
 puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets routed again, %d more moved by the router, see %s" \
     [llength $added] [llength $resized] [llength $moved_cells] [llength $removed] [dict size $rerouted] [llength $moved_wires] $changes_file]
 puts "eco: repair, routing and checks took [expr {[clock seconds] - $started}] s"

@@ -170,6 +170,7 @@ set route_hold_margin 0.08
 # ECO
 # Repair on the routed layout targets what sign-off judges: no negative slack, and slew and
 # capacitance within their limits.
+set eco_script flow/scene_convolver/reset_repair.tcl
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0
 set eco_slew_margin 0

@@ -1,0 +1,177 @@
+# Reset assertion paths, repaired on the routed layout
+# When a reset asserts, its clears change registers in mid-cycle, and every register, SRAM pin
+# and port that the reset does not hold must still meet setup at the next edge. Stock repair
+# times no clear arc, so it leaves these paths alone. Here the timer turns the arcs on, and the
+# gates between a clear and such an endpoint are made stronger, a size at a time, until the
+# paths meet a margin. Registers that the same reset holds are left out, since their inputs
+# do not matter while it is asserted.
+
+set reset_repair_ports {rst_n cfg_rst_n}
+# The margin covers the change of the wires once the resized cells are routed again (20 ps seen)
+set reset_repair_margin 0.10
+set reset_repair_rounds 8
+set reset_latches [dict create]
+foreach latch [all_registers -cells -level_sensitive] {
+    dict set reset_latches [get_full_name $latch] 1
+}
+set reset_registers [dict create]
+foreach register [all_registers -cells] {
+    dict set reset_registers [get_full_name $register] 1
+}
+
+if {![info exists ::sta_preset_clear_arcs_enabled]} {
+    error "eco: the timer has no variable sta_preset_clear_arcs_enabled"
+}
+
+# Registers of each reset that it holds in clear
+proc reset_held_registers {} {
+    set held [dict create]
+    set clears {}
+    foreach register [all_registers -cells] {
+        lappend clears {*}[get_pins -quiet -of_objects $register -filter "lib_pin_name == RESET_B"]
+    }
+    foreach reset $::reset_repair_ports {
+        set_case_analysis 0 [get_ports $reset]
+        foreach pin $clears {
+            if {[sta::pin_sim_logic_value $pin] eq "0"} {
+                dict set held $reset [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+        unset_case_analysis [get_ports $reset]
+        if {![dict exists $held $reset]} {
+            error "eco: $reset held low clears no register"
+        }
+    }
+    set ::reset_clear_pins $clears
+    return $held
+}
+
+# An endpoint that the reset leaves free: a port, an SRAM pin, a register of another reset, or a
+# clock gate that clocks any such register. A lockup latch is left to the check, which follows
+# the time that it borrows, and the tiles' pins to rst_n, which holds every register of a tile.
+proc reset_free_endpoint {held reset pin} {
+    if {[get_property $pin is_port]} {
+        return 1
+    }
+    set cell [get_cells -of_objects $pin]
+    set instance [get_full_name $cell]
+    if {[dict exists $held $reset $instance] || [dict exists $::reset_latches $instance]} {
+        return 0
+    }
+    if {[get_property $cell ref_name] in $::synth_blackboxes} {
+        return [expr {$reset ne "rst_n"}]
+    }
+    if {[dict exists $::reset_registers $instance]} {
+        return 1
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set clocked [get_fanout -from $outputs -flat -endpoints_only]
+    foreach load $clocked {
+        if {[get_property $load is_port] || ![get_property $load is_register_clock]
+                || ![dict exists $held $reset [get_full_name [get_cells -of_objects $load]]]} {
+            return 1
+        }
+    }
+    return [expr {![llength $clocked]}]
+}
+
+# Failing paths: slack, endpoint and the cells from the clear's register to the endpoint
+proc reset_failing_paths {held} {
+    set clears $::reset_clear_pins
+    set found {}
+    foreach reset $::reset_repair_ports {
+        foreach path_end [find_timing_paths -from [get_ports $reset] -through $clears -path_delay max \
+                -group_path_count 100000 -endpoint_path_count 1 -slack_max $::reset_repair_margin] {
+            set endpoint [get_property $path_end endpoint]
+            if {![reset_free_endpoint $held $reset $endpoint]} continue
+            set cells {}
+            set after_clear 0
+            foreach point [get_property $path_end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set name [get_full_name $pin]
+                if {[string match */RESET_B $name]} {
+                    set after_clear 1
+                    continue
+                }
+                if {$after_clear && [get_property $pin direction] eq "output"} {
+                    lappend cells [list [get_full_name [get_cells -of_objects $pin]] [get_property $point arrival]]
+                }
+            }
+            lappend found [list [get_property $path_end slack] [get_full_name $endpoint] $cells]
+        }
+    }
+    return [lsort -real -index 0 $found]
+}
+
+# The next stronger master of the same function: the drive number after the last underscore
+proc reset_stronger_master {master} {
+    if {![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+        return ""
+    }
+    set sizes [lsort -integer [lmap cell [get_lib_cells -quiet */${stem}*] {
+        set name [get_name $cell]
+        expr {[regexp "^[string map {. \\.} $stem](\\d+)\$" $name -> size] && $size > $drive
+            && [lsearch -exact $::layout_dont_use $name] < 0 ? $size : [continue]}
+    }]]
+    return [expr {[llength $sizes] ? "$stem[lindex $sizes 0]" : ""}]
+}
+
+# One cell of each failing path a round: the one with the longest stage, made one size stronger
+proc eco_level_repair {} {
+    set held [reset_held_registers]
+    set ::sta_preset_clear_arcs_enabled 1
+    set resized 0
+    set failing [reset_failing_paths $held]
+    if {[llength $failing]} {
+        puts [format "eco: %d reset assertion paths under %.2f ns, worst %.3f ns at %s" [llength $failing] \
+            $::reset_repair_margin [lindex $failing 0 0] [lindex $failing 0 1]]
+    }
+    for {set round 1} {$round <= $::reset_repair_rounds && [llength $failing]} {incr round} {
+        set changed 0
+        foreach row $failing {
+            lassign $row slack endpoint cells
+            set best ""
+            set best_delay 0.0
+            set previous ""
+            foreach cell $cells {
+                lassign $cell name arrival
+                set delay [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
+                set previous $arrival
+                set inst [[ord::get_db_block] findInst $name]
+                if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+                if {[reset_stronger_master [[$inst getMaster] getName]] eq ""} continue
+                if {$best eq "" || $delay > $best_delay} {
+                    set best $name
+                    set best_delay $delay
+                }
+            }
+            if {$best eq ""} continue
+            set inst [[ord::get_db_block] findInst $best]
+            set master [[$inst getMaster] getName]
+            set stronger [reset_stronger_master $master]
+            replace_cell $best $stronger
+            puts [format "eco: reset assertion to %s (%.3f ns): %s %s to %s" $endpoint $slack $best $master $stronger]
+            incr changed
+        }
+        if {!$changed} break
+        incr resized $changed
+        set failing [reset_failing_paths $held]
+    }
+    if {[llength $failing]} {
+        puts [format "eco: %d reset assertion paths still under %.2f ns, worst %.3f ns at %s" [llength $failing] \
+            $::reset_repair_margin [lindex $failing 0 0] [lindex $failing 0 1]]
+    }
+    set ::sta_preset_clear_arcs_enabled 0
+    return $resized
+}
+
+# Count for the stage's decision to repair, and after it
+proc eco_level_failures {} {
+    set held [reset_held_registers]
+    set ::sta_preset_clear_arcs_enabled 1
+    set count [llength [reset_failing_paths $held]]
+    set ::sta_preset_clear_arcs_enabled 0
+    puts "eco: $count reset assertion paths under $::reset_repair_margin ns"
+    return $count
+}
