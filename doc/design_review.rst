@@ -324,3 +324,69 @@ found no high fault.
        place of their delay cells, which took 0.53 ns off, but the reset still reaches them up to
        0.605 ns late. The miss is listed as open.
      - ``make eco-symmetric-reset-timing`` (fails, listed in ``signoff/pending``)
+
+Release 3.0
+-----------
+
+Release 3.0 takes release 2.1's function into the output stage's arithmetic and lays out the top
+again from synthesis (specification, section Symmetric output range). The changed plan was
+reviewed before the layout work by one reader who had only the requirements and the plan. The
+reader modelled the stage's rounding and clipping bit for bit on about 987,000 sums, every shift
+from 0 to 15 around the limits among them, found them as specified, and found no high fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The plan gave the throughput as 2,000 outputs per 1,000 samples. The port gives one
+       output per period, so 1,000 accepted samples give 1,000 outputs in 2,000 ``clk`` cycles.
+     - medium
+     - Corrected: 2,000 ``clk`` cycles per 1,000 samples, one output per sample, as the bench
+       measures it.
+     - The sustained workload run (``bench_cycles_per_kilosample``)
+   * - R15
+     - If the floorplan sized its regions from the new synthesis, a region one row or site
+       larger would move the outline and the pins, and nothing would see it before the hand-off.
+     - medium
+     - None needed. The outline, regions and pins follow from the tile's and SRAMs' sizes and
+       fixed channel widths in the floorplan script, not from the synthesized area, and the
+       first floorplan gave release 2.0's 3,913.44 x 1,897.56 um with the notch at (980.16,
+       929.88).
+     - ``make scene_convolver-pins`` against release 2.0's pin list, in ``make signoff``
+   * - R16
+     - Release 2.0's +0.131 ns at ``m_axis_tdata[20]`` does not carry over to a new reset tree.
+       Of the 2.742 ns between the reset's 1.0 ns budget and the port's 3.2 ns, release 2.0
+       used 2.611 ns.
+     - medium
+     - The reset assertion check runs on the new layout at every port, SRAM pin and register
+       the reset does not hold, and the layout's ECO stage now repairs these paths.
+     - ``make reset-timing`` in ``make signoff``
+   * - R17
+     - The release 2.1 figures did not add up: 0.57 ns left for gates that need 0.9 ns would
+       miss by 0.33 ns, not 0.605 and 0.470 ns.
+     - low
+     - The 0.9 ns was a lower bound for Q's four gate levels. With their wires the gates took
+       about 1.18 ns for bit 0 (I, six gates) and 1.04 ns for bit 12 (Q), which gives the
+       misses. The release notes say so.
+     - The run record of the release 2.1 change
+   * - R18
+     - Reset assertion at typical and in the shift mode cannot find a late clear that the slow
+       functional run passes. The early side needs the fast corner.
+     - low
+     - The check already times hold at fast. The typical and shift runs are kept because they
+       time what neither slow nor fast covers (the shift mode's scan paths and lockup latches,
+       and the typical views), and their results are stated as such.
+     - ``make reset-timing`` at slow, typical and fast, functional and shift
+   * - R19
+     - A check of reset paths that leave a tile can find no path and still pass, because the
+       tile's view has no arc from its reset to an output.
+     - medium
+     - The paths are timed flat, through the tiles' netlists and parasitics, and the check
+       states how many it found and fails when it finds none.
+     - ``make reset-timing``, and its planted fault in which a receiver is taken as not held

@@ -92,7 +92,8 @@ Sample output (AXI4-Stream, ``clk``)
      - Description
    * - ``m_axis_tdata``
      - 24
-     - I in bits 11:0, Q in bits 23:12, two's complement. Zero while ``m_axis_tvalid`` is low.
+     - I in bits 11:0, Q in bits 23:12, two's complement from -2047 to 2047 (the code 0x800 never
+       appears). Zero while ``m_axis_tvalid`` is low.
    * - ``m_axis_tvalid``
      - 1
      - High for one cycle per period, 19 cycles after the edge that captured the period's transfer
@@ -185,11 +186,12 @@ Bits not listed read 0.
 ``cfg_rst_n``.
 
 ``SATURATED`` is set when an output sample (``m_axis_tvalid`` high) has
-its I or its Q saturated by the output stage, that is when the shifted and rounded value lies
-above 2047 or below -2048 and the port carries 2047 or -2048 in its place. A value of exactly 2047
-or -2048 after rounding is not saturated and sets nothing. The flag is set on the ``clk`` edge
+its I or its Q clipped by the output stage, that is when the shifted and rounded value lies
+above 2047 or below -2047 and the port carries 2047 or -2047 in its place. The range is symmetric,
+so an exact -2048 after rounding is clipped to -2047 and sets the flag, while a value of exactly
+2047 or -2047 is not clipped and sets nothing. The flag is set on the ``clk`` edge
 after the one that puts the saturated sample on ``m_axis``, so it can be read from that edge on.
-For example, a saturated sample whose ``m_axis_tvalid`` rises at edge 100 sets ``SATURATED`` at
+For example, a clipped sample whose ``m_axis_tvalid`` rises at edge 100 sets ``SATURATED`` at
 edge 101. A clear against the event follows the rule for every flag below.
 
 Scene table and records

@@ -23,7 +23,7 @@ along the feeder band to its tile. Inside the tile the sample enters a 16-stage 
 scatterer picks one tap, turns it by its own Doppler phase and scales it by its gain. The tile adds
 its scatterers' products to the partial sums arriving from the tile to the west and passes them
 east. At the east end the output stage adds the two words of a period, shifts, rounds and
-saturates the result to 12 bits and sends it out.
+saturates the result to -2047 and 2047 in 12 bits and sends it out.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -82,14 +82,30 @@ Output ``n``::
     y      = sat12(rhe(S, shift))
 
 ``rhe(v, 0) = v``. For ``shift > 0``, ``rhe`` divides by ``2^shift`` and rounds to the nearest
-integer, ties to the even one. ``sat12`` limits to -2048 and 2047. With ``shift`` = 0 the output
-saturates as soon as the sum leaves 12 bits. The worst-case sum of 48 products is 24,969,216,
+integer, ties to the even one. ``sat12`` limits to -2047 and 2047, a range symmetric about zero
+as a DAC with a symmetric code range needs (section Symmetric output range). With ``shift`` = 0 the output
+is clipped as soon as the sum lies outside -2047 to 2047. The worst-case sum of 48 products is 24,969,216,
 which needs 26 bits, so the 27-bit chain never overflows.
 
 For example, a single scatterer with gain 255, tap 0, increment 0 and offset 0 sees ``theta`` = 0,
 so ``q`` = 0, ``i`` = 0, ``sin`` = ``T[0]`` = 1 and ``cos`` = ``T[255]`` = 255, giving ``cI`` =
 ``rhu(65025, 7)`` = 508 and ``cQ`` = ``rhu(255, 7)`` = 2. An input sample (100, 0) at delay 0 then
 gives the sum (50800, 200), and with shift 5 the output (1588, 6).
+
+Symmetric output range
+~~~~~~~~~~~~~~~~~~~~~~
+
+The DAC takes a code range symmetric about zero, so both signs clip at 2047 and the code 0x800
+never leaves the block. The output stage saturates each of I and Q straight to -2047 and 2047 in
+the same cycle as the shift and rounding (E19), and the ports leave the output register directly.
+A rounded value below -2047, -2048 included, gives 0x801, and the saturated mark beside the
+register is set when the rounded value of I or Q lies above 2047 or below -2047.
+
+The lower limit is one compare more than a limit of -2048, since an exact -2048 fits in 12 bits
+but must still be clipped. It lies on the output register's data side, which had 0.55 ns of setup
+slack at slow in release 2.0. The run record Release 3.0 revision gives the slack with the compare.
+Release 2.1 made the same change in metal after the output register (`Releases`, section
+Release 2.1), where the reset's assertion reached two of the ports too late.
 
 Scene application
 -----------------
@@ -149,8 +165,8 @@ the schedule below holds for every period.
    * - E18
      - Pair sum, 27 bits.
    * - E19
-     - Shift, round, saturate into the output register. Applied output shift takes effect. The
-       saturated mark is captured beside it.
+     - Shift, round, saturate to -2047 and 2047 into the output register. Applied output shift
+       takes effect. The saturated mark is captured beside it.
    * - E20
      - ``EVENTS.SATURATED`` set from the saturated mark.
 

@@ -21,8 +21,8 @@ Runs
 ----
 
 The runs are named by their plusargs. The bench check of sign-off, which builds the testbench
-first and runs all eleven, took 105 s at three threads in the last run, since ``test=control`` grew
-to 14,603 edges with the checks of the three outcomes below.
+first and runs all eleven, took 92 s at eight threads in the last run, with ``test=control`` at
+14,603 edges and ``test=saturation`` at 11,815.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,8 @@ to 14,603 edges with the checks of the three outcomes below.
    * - ``test=limits``
      - Delays 0, 1, 254 and 255, fractions 0, 1, 32 and 63, taps 0 and 15, gain 255, the extreme
        increments and offsets, samples at -512 and 511, shifts 0, 1, 3 and 15. The run fails unless
-       it has reached saturation high and low, an interpolation tie and an output tie.
+       it has reached saturation high and low (above 2047 and below -2047), an interpolation tie
+       and an output tie.
    * - ``test=input``
      - The input cases of `Scene convolver interface` (section Sample input): an odd gap, a back-to-back pair,
        transfers in the second and third cycle of a period, underruns, a chirp-start mark kept from
@@ -83,16 +84,22 @@ to 14,603 edges with the checks of the three outcomes below.
        At least three swaps must happen. The clears take values 0 to 31, and the
        run fails unless it reads ``SATURATED`` both set and clear.
    * - ``test=saturation``
-     - ``EVENTS.SATURATED`` with one scatterer at delay 0 and a constant input. I and Q of both
-       signs just inside and just outside 12 bits after rounding, at shift 5 (2047.5 rounds to
-       2048 and sets the flag, -2048.5 rounds to -2048 and does not) and at shift 0 (exactly 2047,
-       2048, -2048 and -2049), and far out of range. The flag held through 200 clean samples,
-       cleared by a write of 1 and left by writes of 0, with the byte strobe low or to other bits.
-       A clear swept against the event from 4 edges before its acceptance to 8 after, which must
-       change the outcome exactly once. ``EVENTS`` reads swept across the flag edge, which must be
-       the edge after the saturated output. ``rst_n`` alone in saturating traffic clears the flag,
-       ``cfg_rst_n`` alone keeps it, and an ``EVENTS`` read in the first cycle after each reset
-       ends answers OKAY with the right value.
+     - ``EVENTS.SATURATED`` and the output codes with one scatterer at delay 0 and a constant input.
+       The range is -2047 to 2047, so a rounded -2048 leaves as -2047 and sets the flag. I and Q of
+       both signs just inside and just outside it after rounding, at shift 5 (2047.5 rounds to 2048,
+       and -2047.5 and -2048.5 to -2048, which leave as 2047 and -2047 and set the flag; -2046.5
+       rounds to -2046 and -2047.47 to -2047, which set nothing) and at shift 0 (exactly 2047, 2048,
+       -2047, -2048 and -2049), and far out of range. Then I and Q together, each group in a scene
+       of its own: both at 2047, -2047, 2048 and -2048 and beyond at shift 0, both rounded to 2047,
+       -2047, 2048 and -2048 at shift 5, and a clipped -2048 beside an exact 2047 or -2047, which
+       shows the limit codes and sets the flag. Each case must show its code on the port and set the
+       flag exactly when a part was clipped. The flag held through 200 clean samples, cleared by a
+       write of 1 and left by writes of 0, with the byte strobe low or to other bits. A clear swept
+       against the event from 4 edges before its acceptance to 8 after, which must change the
+       outcome exactly once. ``EVENTS`` reads swept across the flag edge, which must be the edge
+       after the saturated output. ``rst_n`` alone in saturating traffic clears the flag,
+       ``cfg_rst_n`` alone keeps it, and an ``EVENTS`` read in the first cycle after each reset ends
+       answers OKAY with the right value.
 
 The sweep across the end of a load works because the outputs are the same whether a chirp start
 in the open window applies the loaded scene or misses it, when that scene equals the running
@@ -112,7 +119,7 @@ Results
      - Mutants, all draws
      - Mutants, control draws
    * - ``scene_convolver``
-     - 100% (823 of 823)
+     - 100% (835 of 835)
      - 100% (456 of 456)
      - 29 of 30 caught (bar 26), 4 proved equivalent, 3 set aside
      - 17 of 20 caught (bar 14), 2 proved equivalent, 1 set aside
@@ -309,20 +316,19 @@ flip-flops, judges only its lockup latches. A copy of the tile's constraints wit
 late fails (``make reset-timing-fault``). The run record Reset assertion through the clear arcs
 has the first run, which failed by up to 3.8 ns, and the fix.
 
-Release 2.1
------------
+Symmetric output range
+----------------------
 
-Release 2.1's RTL and bench changes are patches on a copy of the sources (``eco/symmetric``), and
-the verification document of that copy describes its runs. The patched bench was written from the
-changed specification and interface by another author than the RTL patch. Its model clips to
--2047 and 2047, and ``test=saturation`` checks the port code of every case, I and Q alone and
-together, at 2047, -2047, 2048, -2048 and beyond. ``make bench-scene_convolver_symmetric`` runs
-all eleven runs on the patched RTL under the sign-off command, with coverage (100% of lines and
-branches) and mutants (29 of 30 and 17 of 20 caught, the survivors of release 2.0). Each of these
-copies of the RTL fails ``test=saturation`` with a message that names the case: release 2.0's RTL,
+The model clips to -2047 and 2047, and ``test=saturation`` checks the port code of every case, I
+and Q alone and together, at 2047, -2047, 2048, -2048 and beyond (the bench changes were written
+from the changed specification and interface by another author than the RTL change). Each of these
+copies of the output stage fails the bench with a message that names the case: release 2.0's stage,
 one whose port still gives -2048 (the flag changed), one whose flag misses an exact -2048 (the port
-changed), one in which 2047 sets the flag, and one with only the I half made symmetric. The two
-flag faults pass ``test=limits`` and the random runs, so only ``test=saturation`` catches them.
+changed), one in which 2047 sets the flag, and one whose Q half still gives -2048. The first, the
+second and the last fail all eleven runs. The two flag faults fail ``test=saturation`` alone
+(``EVENTS`` read 0x00 where 0x10 was due, and 0x10 where 0x00 was), so only that run catches them.
+These five copies were run once under the sign-off command's bench check, with the RTL of commit
+b6bc874 changed in ``rtl/output_stage.sv`` only.
 
 What is not checked
 -------------------
