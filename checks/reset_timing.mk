@@ -1,39 +1,63 @@
-# Reset assertion through the registers' clear and preset arcs, both levels at slow and fast
+# Reset assertion through the registers' clear and preset arcs, both levels and the block flat
+# at slow and fast
 
 include tools/timer.mk
 
 RESET_TIMING_OUT := $(BUILD)/timing_checks/reset_timing
 RESET_TIMING_CORNERS := slow fast
-RESET_TIMING_INPUTS := $(foreach level,scatter_tile scene_convolver,$(BUILD)/$(level)/handoff/$(level)_func.sdc) \
+RESET_TIMING_MODES := func
+RESET_TIMING_INPUTS := $(foreach level,scatter_tile scene_convolver,$(foreach mode,$(RESET_TIMING_MODES),$(BUILD)/$(level)/handoff/$(level)_$(mode).sdc)) \
 	$(foreach corner,$(RESET_TIMING_CORNERS),$(BUILD)/scatter_tile/views/scatter_tile_$(corner).lib)
 
-# Resets of each level. The tile hands the outputs that its reset reaches to the top, whose
-# session checks their receivers, so the tile runs first at each corner.
+# Sessions of each corner and mode, in order. The tile hands the outputs that its reset reaches
+# to the top, whose session checks that their receivers are held, so the tile runs first. The
+# flat session times the paths that leave a tile through its outputs.
+RESET_TIMING_SESSIONS := scatter_tile scene_convolver scene_convolver_flat
+scatter_tile_RESET_LEVEL := scatter_tile
+scatter_tile_RESET_NAME := scatter_tile
 scatter_tile_RESETS := rst_n
 scatter_tile_RESET_OUTPUTS := level_above
+scatter_tile_RESET_TIMER = $(TIMER)
+scene_convolver_RESET_LEVEL := scene_convolver
+scene_convolver_RESET_NAME := scene_convolver
 scene_convolver_RESETS := rst_n cfg_rst_n
 scene_convolver_RESET_OUTPUTS := budgets
+scene_convolver_RESET_TIMER = $(TIMER)
+scene_convolver_flat_RESET_LEVEL := scene_convolver
+scene_convolver_flat_RESET_NAME := scene_convolver flat
+scene_convolver_flat_RESETS := rst_n
+scene_convolver_flat_RESET_OUTPUTS := budgets
+scene_convolver_flat_RESET_SETTINGS = RESET_FLAT_BLOCK=scatter_tile RESET_FLAT_BLOCK_DIR=$(BUILD)/scatter_tile \
+	RESET_SINGLE_INPUTS=$(FLAT_SINGLE_INPUTS)
+scene_convolver_flat_RESET_TIMER = $(FLAT_TIMER)
 
-.PHONY: reset-timing reset-timing-fault
+.PHONY: reset-timing reset-timing-fault reset-timing-flat-fault
 
-# One session: level, output folder, corner, further settings and, for a changed level, its build
-# folder
-reset_timing = env LEVEL_SETTINGS=$($(1)_SETTINGS) BUILD_DIR=$(or $(5),$(BUILD)/$(1)) CHECK_OUT=$(2) RESET_CORNER=$(3) \
-	RESET_PORTS="$($(1)_RESETS)" RESET_OUTPUTS=$($(1)_RESET_OUTPUTS) $(4) $(TIMER) checks/reset_timing.tcl
+# Names of a corner and mode in the verdict lines and in file names; the functional mode's keep
+# the corner alone
+reset_label = $(1)$(if $(filter-out func,$(2)), $(2))
+reset_tag = $(1)$(if $(filter-out func,$(2)),_$(2))
 
-# A session with its verdict lines: level, output folder, corner and the level's build folder
+# One session: session, output folder, corner, mode, further settings and, for a changed level,
+# its build folder
+reset_timing = env LEVEL_SETTINGS=$($($(1)_RESET_LEVEL)_SETTINGS) BUILD_DIR=$(or $(6),$(BUILD)/$($(1)_RESET_LEVEL)) \
+	CHECK_OUT=$(2) RESET_CORNER=$(3) RESET_MODE=$(4) RESET_PORTS="$($(1)_RESETS)" RESET_OUTPUTS=$($(1)_RESET_OUTPUTS) \
+	$($(1)_RESET_SETTINGS) $(5) $($(1)_RESET_TIMER) checks/reset_timing.tcl
+
+# A session with its verdict lines: session, output folder, corner and mode
 define reset_timing_session
-rm -f $(2)/$(1)_$(3).boundary; \
-$(call reset_timing,$(1),$(2),$(3),,$(4)) > $(2)/$(1)_$(3).log 2>&1 || failed=1; \
-grep -h "^PASS\|^FAIL\|^failing \|^reset timing: .* reaches \|^reset timing: .* passed, " $(2)/$(1)_$(3).log; \
-grep -q "^reset timing: $(1) $(3), .* passed, " $(2)/$(1)_$(3).log \
-	|| { tail -n 5 $(2)/$(1)_$(3).log; echo "reset timing: $(1) $(3), the session did not end"; failed=1; };
+rm -f $(2)/$(1)_$(call reset_tag,$(3),$(4)).boundary; \
+$(call reset_timing,$(1),$(2),$(3),$(4)) > $(2)/$(1)_$(call reset_tag,$(3),$(4)).log 2>&1 || failed=1; \
+grep -h "^PASS\|^FAIL\|^failing \|^reset timing: .* reaches \|^reset timing: .* passed, " $(2)/$(1)_$(call reset_tag,$(3),$(4)).log; \
+grep -q "^reset timing: $($(1)_RESET_NAME) $(call reset_label,$(3),$(4)), .* passed, " $(2)/$(1)_$(call reset_tag,$(3),$(4)).log \
+	|| { tail -n 5 $(2)/$(1)_$(call reset_tag,$(3),$(4)).log; \
+	echo "reset timing: $($(1)_RESET_NAME) $(call reset_label,$(3),$(4)), the session did not end"; failed=1; };
 endef
 
 reset-timing: $(RESET_TIMING_INPUTS)
 	@mkdir -p $(RESET_TIMING_OUT)
 	@failed=0; \
-	$(foreach corner,$(RESET_TIMING_CORNERS),$(foreach level,scatter_tile scene_convolver,$(call reset_timing_session,$(level),$(RESET_TIMING_OUT),$(corner)))) \
+	$(foreach corner,$(RESET_TIMING_CORNERS),$(foreach mode,$(RESET_TIMING_MODES),$(foreach session,$(RESET_TIMING_SESSIONS),$(call reset_timing_session,$(session),$(RESET_TIMING_OUT),$(corner),$(mode))))) \
 	exit $$failed
 
 # The check is seen to fail on the tile's constraints with rst_n arriving 6.0 ns after the
@@ -46,7 +70,7 @@ reset-timing-fault: $(RESET_TIMING_INPUTS)
 		$(BUILD)/scatter_tile/handoff/scatter_tile_func.sdc > $(RESET_TIMING_FAULT_SDC)
 	@grep -q "^set_input_delay 6.0000 .* -max .*\[get_ports {rst_n}\]$$" $(RESET_TIMING_FAULT_SDC) \
 		|| { echo "reset timing fault: no rst_n input delay to raise"; exit 1; }
-	@if $(call reset_timing,scatter_tile,$(RESET_TIMING_FAULT_OUT),slow,RESET_SDC=$(RESET_TIMING_FAULT_SDC)) \
+	@if $(call reset_timing,scatter_tile,$(RESET_TIMING_FAULT_OUT),slow,func,RESET_SDC=$(RESET_TIMING_FAULT_SDC)) \
 		> $(RESET_TIMING_FAULT_OUT)/scatter_tile_slow.log 2>&1; then \
 		echo "reset timing fault: the check passed rst_n at 6.0 ns"; exit 1; \
 	fi
@@ -55,3 +79,31 @@ reset-timing-fault: $(RESET_TIMING_INPUTS)
 		$(RESET_TIMING_FAULT_OUT)/scatter_tile_slow.log \
 		|| { echo "reset timing fault: the check failed without naming a path through a clear pin"; exit 1; }
 	@echo "reset timing fault: caught at rst_n setup through a clear pin"
+
+# The flat session is seen to time a path that leaves a tile once its receiver is not held. A
+# copy of the top's constraints with rst_n at 3.0 ns instead of 1.0 ns must still pass, since
+# every receiver is held. With the top's receivers of u_tile_5's outputs taken as not held, the
+# same copy must fail at the output stage, through a clear pin of u_tile_5. Those receivers have
+# 1.311 ns of setup slack at slow with rst_n at 1.0 ns, so the setting alone passes.
+RESET_TIMING_FLAT_FAULT_OUT := $(RESET_TIMING_OUT)/flat_fault
+RESET_TIMING_FLAT_FAULT_SDC := $(RESET_TIMING_FLAT_FAULT_OUT)/scene_convolver_late_reset.sdc
+reset-timing-flat-fault: $(RESET_TIMING_INPUTS)
+	@mkdir -p $(RESET_TIMING_FLAT_FAULT_OUT)
+	@sed '/ -max .*\[get_ports {rst_n}\]$$/s/^set_input_delay [0-9.]* /set_input_delay 3.0000 /' \
+		$(BUILD)/scene_convolver/handoff/scene_convolver_func.sdc > $(RESET_TIMING_FLAT_FAULT_SDC)
+	@grep -q "^set_input_delay 3.0000 .* -max .*\[get_ports {rst_n}\]$$" $(RESET_TIMING_FLAT_FAULT_SDC) \
+		|| { echo "reset timing flat fault: no rst_n input delay to raise"; exit 1; }
+	@$(call reset_timing,scene_convolver_flat,$(RESET_TIMING_FLAT_FAULT_OUT)/held,slow,func,RESET_SDC=$(RESET_TIMING_FLAT_FAULT_SDC)) \
+		> $(RESET_TIMING_FLAT_FAULT_OUT)/held.log 2>&1 \
+		|| { grep -h "^FAIL" $(RESET_TIMING_FLAT_FAULT_OUT)/held.log; tail -n 5 $(RESET_TIMING_FLAT_FAULT_OUT)/held.log; \
+		echo "reset timing flat fault: the late reset failed with every receiver held"; exit 1; }
+	@grep -h "^PASS" $(RESET_TIMING_FLAT_FAULT_OUT)/held.log
+	@if $(call reset_timing,scene_convolver_flat,$(RESET_TIMING_FLAT_FAULT_OUT)/not_held,slow,func,RESET_SDC=$(RESET_TIMING_FLAT_FAULT_SDC) \
+		RESET_NOT_HELD=u_tile_5) > $(RESET_TIMING_FLAT_FAULT_OUT)/not_held.log 2>&1; then \
+		echo "reset timing flat fault: the check passed the late reset with u_tile_5's receivers not held"; exit 1; \
+	fi
+	@grep -h "^FAIL" $(RESET_TIMING_FLAT_FAULT_OUT)/not_held.log
+	@grep -q "^FAIL  scene_convolver flat rst_n setup slow: worst -[0-9.]* ns at u_output\.[^ ]*/D, through u_tile_5/[^ ]*/RESET_B, " \
+		$(RESET_TIMING_FLAT_FAULT_OUT)/not_held.log \
+		|| { echo "reset timing flat fault: the check failed without naming a path from u_tile_5's clears to the output stage"; exit 1; }
+	@echo "reset timing flat fault: passed with the receivers held, caught from a clear pin of u_tile_5 to the output stage when not held"

@@ -4,24 +4,65 @@ source $::env(LEVEL_SETTINGS)
 set build $::env(BUILD_DIR)
 set out $::env(CHECK_OUT)
 set corner $::env(RESET_CORNER)
+set mode $::env(RESET_MODE)
 set resets $::env(RESET_PORTS)
 set outputs_to $::env(RESET_OUTPUTS)
 if {$outputs_to ni {budgets level_above}} {
     error "reset timing: unknown RESET_OUTPUTS $outputs_to"
 }
+if {$mode ni {func shift}} {
+    error "reset timing: unknown RESET_MODE $mode"
+}
 file mkdir $out
 
-# Design as sign-off reads it
-foreach lib [dict get $corner_libs $corner] {
+# Names in the verdict lines and files. Those of the functional mode keep the corner alone.
+set label [expr {$mode eq "func" ? $corner : "$corner $mode"}]
+set tag [join $label _]
+
+# Paths that leave a tile are timed flat, with each tile from its netlist and parasitics. The
+# tile's view has no arc from its reset to an output, and only a flat session has the top's
+# reset tree, the tile's own tree and clear, the crossing wire in its three pieces and the
+# receiver's clock in one path.
+set flat_block ""
+if {[info exists ::env(RESET_FLAT_BLOCK)]} {
+    set flat_block $::env(RESET_FLAT_BLOCK)
+    set block_build $::env(RESET_FLAT_BLOCK_DIR)
+}
+set session [expr {$flat_block eq "" ? $design : "$design flat"}]
+set session_file [join $session _]_$tag
+
+# Design as sign-off reads it, or flat as the flat timing check reads it
+set libraries [dict get $corner_libs $corner]
+if {$flat_block ne ""} {
+    set block_view [file normalize $block_build/views/${flat_block}_$corner.lib]
+    if {$block_view ni [lmap lib $libraries { file normalize $lib }]} {
+        error "reset timing: the $corner libraries of $design hold no view $block_view"
+    }
+    set libraries [lmap lib $libraries { expr {[file normalize $lib] eq $block_view ? [continue] : $lib} }]
+}
+foreach lib $libraries {
     read_liberty $lib
 }
 read_verilog $build/handoff/$design.v
+if {$flat_block ne ""} {
+    read_verilog $block_build/handoff/$flat_block.v
+}
 link_design $design
-set sdc $build/handoff/${design}_func.sdc
+set sdc $build/handoff/${design}_$mode.sdc
 if {[info exists ::env(RESET_SDC)]} {
     set sdc $::env(RESET_SDC)
 }
+if {$flat_block ne ""} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc
+if {$flat_block ne ""} {
+    foreach clock [all_clocks] {
+        if {![$clock is_virtual]} {
+            set_propagated_clock $clock
+        }
+    }
+}
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 
@@ -32,6 +73,16 @@ if {![info exists ::sta_preset_clear_arcs_enabled]} {
 }
 set ::sta_preset_clear_arcs_enabled 1
 read_spef $build/handoff/${design}_$corner.spef
+set instances {}
+if {$flat_block ne ""} {
+    set instances [lmap cell [get_cells -filter "ref_name == $flat_block" *] { get_full_name $cell }]
+    if {![llength $instances]} {
+        error "reset timing: $design holds no instance of $flat_block"
+    }
+    foreach instance $instances {
+        read_spef -path $instance $block_build/handoff/${flat_block}_$corner.spef
+    }
+}
 
 # Parasitics: every driver with a load annotated
 proc has_loads {pin} {
@@ -106,27 +157,82 @@ set latches [dict create]
 foreach latch [all_registers -cells -level_sensitive] {
     dict set latches [get_full_name $latch] $latch
 }
-puts "reset timing: $design $corner, [dict size $clears] of $register_count sequential cells with a clear or preset pin"
+puts "reset timing: $session $label, [dict size $clears] of $register_count sequential cells with a clear or preset pin"
+
+# Flat: the tile that holds a pin by name, the tiles' clear pins and latches, and the tiles'
+# outputs by the leaf pin that drives each
+proc block_of {name} {
+    foreach instance $::instances {
+        if {[string match $instance/* $name]} {
+            return $instance
+        }
+    }
+    return ""
+}
+set tile_clears {}
+set tile_latches {}
+set tile_outputs {}
+set exits [dict create]
+set drivers [dict create]
+if {$flat_block ne ""} {
+    set tile_clears [lmap pin $clear_pins { expr {[block_of [get_full_name $pin]] ne "" ? $pin : [continue]} }]
+    set tile_latches [lmap {latch cell} $latches { expr {[block_of $latch] ne "" ? $cell : [continue]} }]
+    foreach instance $instances {
+        foreach pin [get_pins $instance/* -filter "direction == output"] {
+            lappend tile_outputs $pin
+            set net [lindex [get_nets -quiet -of_objects $pin] 0]
+            if {$net eq "" || $net eq "NULL"} continue
+            set pins [$net connected_pin_iterator]
+            while {[$pins has_next]} {
+                set other [$pins next]
+                if {![get_property $other is_hierarchical] && ![get_property $other is_port]
+                        && [get_property $other direction] eq "output"} {
+                    dict set exits [get_full_name $other] [get_full_name $pin]
+                    dict set drivers [get_full_name $pin] $other
+                }
+            }
+            $pins finish
+        }
+    }
+    if {![llength $tile_clears] || ![dict size $exits]} {
+        error "reset timing: $session has [llength $tile_clears] clear pins and [dict size $exits] driven outputs in its tiles"
+    }
+    puts "reset timing: $session $label, [llength $instances] instances of $flat_block, [llength $tile_clears] clear and preset pins in them, [dict size $exits] driven outputs"
+}
+
+# A fault setting: the receivers at the top of these tiles' outputs are taken as not held
+set not_held_blocks {}
+if {[info exists ::env(RESET_NOT_HELD)]} {
+    set not_held_blocks $::env(RESET_NOT_HELD)
+    foreach instance $not_held_blocks {
+        if {$instance ni $instances} {
+            error "reset timing: RESET_NOT_HELD names $instance, which is not a flat tile"
+        }
+    }
+    puts "reset timing: receivers at the top of the outputs of [join $not_held_blocks {, }] taken as not held"
+}
 
 # Views of hardened blocks: their own run hands over which inputs reach only registers that
 # the block's reset holds, and which outputs a reset assertion reaches
 set blocks [dict create]
-foreach block $synth_blackboxes {
-    set file $out/${block}_$corner.boundary
-    set channel [open $file]
-    set boundary [read $channel]
-    close $channel
-    foreach key {resets held_inputs outputs} {
-        if {![dict exists $boundary $key]} {
-            error "reset timing: $file has no $key"
+if {$flat_block eq ""} {
+    foreach block $synth_blackboxes {
+        set file $out/${block}_$tag.boundary
+        set channel [open $file]
+        set boundary [read $channel]
+        close $channel
+        foreach key {resets held_inputs outputs} {
+            if {![dict exists $boundary $key]} {
+                error "reset timing: $file has no $key"
+            }
         }
+        set block_instances [lmap cell [get_cells -filter "ref_name == $block" *] { get_full_name $cell }]
+        if {![llength $block_instances]} {
+            error "reset timing: $design holds no instance of $block"
+        }
+        dict set blocks $block [list $boundary $block_instances]
+        puts "reset timing: $block view, [llength $block_instances] instances, run $file"
     }
-    set instances [lmap cell [get_cells -filter "ref_name == $block" *] { get_full_name $cell }]
-    if {![llength $instances]} {
-        error "reset timing: $design holds no instance of $block"
-    }
-    dict set blocks $block [list $boundary $instances]
-    puts "reset timing: $block view, [llength $instances] instances, run $file"
 }
 
 # Registers that a reset holds, found with the reset asserted as a constant
@@ -195,11 +301,17 @@ proc is_held {pin} {
     return [dict get $::gates $instance]
 }
 
+# Pin names of a path from its start, which the timer gives from the end. They come from the
+# path itself, because the point objects of earlier paths went stale in the flat session after
+# some hundred paths.
+proc path_pins {path_end} {
+    return [lreverse [lmap pin [[$path_end path] pins] { get_full_name $pin }]]
+}
+
 # The clear or preset pin that a path passes, followed by its register's output
 proc clear_arc {path_end} {
     set previous ""
-    foreach point [get_property $path_end points] {
-        set name [get_full_name [get_property $point pin]]
+    foreach name [path_pins $path_end] {
         if {$previous ne "" && [string first [dict get $::clear_names $previous]/ $name] == 0} {
             return $previous
         }
@@ -208,41 +320,106 @@ proc clear_arc {path_end} {
     return ""
 }
 
+# Flat: the tile that a path starts in (at its clear pin or latch) and the tile output by
+# which it leaves, or none for a path that starts outside the tiles
+proc exit_of {path_end from_block} {
+    set previous ""
+    foreach name [path_pins $path_end] {
+        if {$previous ne "" && [block_of $name] ne $from_block} {
+            return [expr {[dict exists $::exits $previous] ? [dict get $::exits $previous] : "?"}]
+        }
+        set previous [expr {[string match $from_block/* $name] ? $name : ""}]
+    }
+    return ""
+}
+
 set passed 0
 set failed 0
 proc judge {ok line} {
     incr ::[expr {$ok ? "passed" : "failed"}]
-    puts "[expr {$ok ? "PASS" : "FAIL"}]  $::design $line"
+    puts "[expr {$ok ? "PASS" : "FAIL"}]  $::session $line"
 }
 
 # Endpoints of some paths by class: timed, held, or an output handed to the level above.
 # A row holds the slack, endpoint name, the pin that the path passes (a clear pin or a
-# latch), the start object and the endpoint.
+# latch), the start object, the endpoint, and in a flat run the tile where the path starts,
+# the tile output that it leaves by and the timing of gate inputs.
 proc classify {path_ends through from} {
+    # Paths first, classes after, so that no other query runs while the paths of a search are read
+    set found {}
     foreach path_end $path_ends {
         if {$through eq ""} {
             set via [clear_arc $path_end]
             if {$via eq ""} continue
             set via_pin [dict get $::clear_objects $via]
+            set from_block [block_of $via]
         } else {
             set via $through
             set via_pin ""
+            set from_block [block_of [lindex $through end]]
         }
-        set endpoint [get_property $path_end endpoint]
+        set exit [expr {$from_block eq "" ? "" : [exit_of $path_end $from_block]}]
+        lappend found [list [get_property $path_end slack] [get_property $path_end endpoint] $via $via_pin \
+            $from_block $exit]
+    }
+    foreach row $found {
+        lassign $row slack endpoint via via_pin from_block exit
         if {[get_property $endpoint is_port] && $::outputs_to eq "level_above"} {
             set class output
+        } elseif {$from_block in $::not_held_blocks && [block_of [get_full_name $endpoint]] eq ""} {
+            set class timed
         } elseif {[is_held $endpoint]} {
             set class held
         } else {
             set class timed
         }
-        dict lappend ::classes $class [list [get_property $path_end slack] [get_full_name $endpoint] $via \
-            $via_pin $from $endpoint]
+        dict lappend ::classes $class [list $slack [get_full_name $endpoint] $via $via_pin $from $endpoint \
+            $from_block $exit]
     }
 }
 
-set boundary [dict create resets $resets held_inputs {} outputs {}]
-set report [open $out/${design}_$corner.report w]
+# Paths from a reset through the clear arcs, by class. In a flat run they are those that leave
+# a tile.
+proc reach {reset check min_max} {
+    set reset_port [get_ports $reset]
+    set ::classes [dict create timed {} held {} output {}]
+    if {$::flat_block eq ""} {
+        classify [find_timing_paths -from $reset_port -through $::clear_pins -path_delay $min_max \
+            -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] "" $reset_port
+    } else {
+        classify [find_timing_paths -from $reset_port -through $::tile_clears -through $::tile_outputs \
+            -path_delay $min_max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] "" $reset_port
+    }
+
+    # A path into an open latch goes on from the latch with the time that it borrowed.
+    # The timer gives that time from the latest input, the reset's included. In a flat run
+    # a tile's own latches count too, and the path from one must leave its tile.
+    if {$check eq "setup"} {
+        set followed [lmap row [dict get $::classes timed] {
+            set instance [get_full_name [get_cells -of_objects [lindex $row 5]]]
+            expr {[dict exists $::latches $instance] ? $instance : [continue]}
+        }]
+        if {[llength $::tile_latches]} {
+            foreach path_end [find_timing_paths -from $reset_port -through $::tile_clears -to $::tile_latches \
+                    -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+                lappend followed [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+            }
+        }
+        foreach latch [lsort -unique $followed] {
+            set cell [dict get $::latches $latch]
+            set through [expr {[block_of $latch] eq "" ? {} : [list -through $::tile_outputs]}]
+            classify [find_timing_paths -from $cell {*}$through -path_delay max -group_path_count 1000000 \
+                -endpoint_path_count 1 -sort_by_slack] "latch $latch" $cell
+        }
+    }
+    foreach class {timed held output} {
+        dict set ::classes $class [lsort -real -index 0 [dict get $::classes $class]]
+    }
+    return $::classes
+}
+
+# Held registers of each reset
+set held_by [dict create]
 foreach reset $resets {
     if {[get_ports -quiet $reset] eq ""} {
         error "reset timing: $design has no port $reset"
@@ -253,63 +430,153 @@ foreach reset $resets {
     }
     puts "reset timing: $reset holds [dict size $held] registers and [llength $asserted_blocks] block resets"
 
-    foreach check {setup hold} min_max {max min} {
-        set classes [dict create timed {} held {} output {}]
-        set reset_port [get_ports $reset]
-        classify [find_timing_paths -from $reset_port -through $clear_pins -path_delay $min_max \
-            -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] "" $reset_port
-
-        # A path into an open latch goes on from the latch with the time that it borrowed.
-        # The timer gives that time from the latest input, the reset's included.
-        if {$check eq "setup"} {
-            foreach latch [lsort -unique [lmap row [dict get $classes timed] {
-                set instance [get_full_name [get_cells -of_objects [lindex $row 5]]]
-                expr {[dict exists $latches $instance] ? $instance : [continue]}
-            }]] {
-                set cell [dict get $latches $latch]
-                classify [find_timing_paths -from $cell -path_delay max -group_path_count 1000000 \
-                    -endpoint_path_count 1 -sort_by_slack] "latch $latch" $cell
+    # Flat: tile outputs driven from a register that the reset clears, and their receivers
+    # outside the tile (diodes left out), which the paths found must cover
+    set reached [dict create]
+    dict for {output driver} $drivers {
+        foreach start [get_fanin -to $driver -flat -startpoints_only] {
+            if {![get_property $start is_port] && [dict exists $held [get_full_name [get_cells -of_objects $start]]]} {
+                dict set reached $output [lmap load [get_fanout -from $driver -flat -endpoints_only] {
+                    if {[string match [block_of $output]/* [get_full_name $load]]
+                        || ![llength [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]} continue
+                    get_full_name $load
+                }]
+                break
             }
         }
+    }
+    if {$flat_block ne ""} {
+        set receivers [lsort -unique [concat {*}[dict values $reached]]]
+        puts "reset timing: $reset reaches [dict size $reached] tile outputs through the clears, with [llength $receivers] receivers outside their tiles"
+    }
+    dict set held_by $reset [list $held $held_block_pins $asserted_blocks $reached]
+}
 
+# Paths of each reset and check. A flat run takes the inputs of a gate as switching together,
+# then alone, as the flat timing check does, and the worse of the two counts at each endpoint.
+set passes [expr {$flat_block eq "" ? {alone} : {together alone}}]
+set searched [dict create]
+foreach inputs $passes {
+    if {$inputs eq "alone" && $flat_block ne ""} {
+        source $::env(RESET_SINGLE_INPUTS)
+    }
+    foreach reset $resets {
+        lassign [dict get $held_by $reset] held held_block_pins asserted_blocks
+        set gates [dict create]
+        foreach check {setup hold} min_max {max min} {
+            set classes [reach $reset $check $min_max]
+            dict set searched $reset $check $inputs $classes
+
+            # The worst path that counts, or else the worst held one, in full
+            set timed [dict get $classes timed]
+            set shown [expr {[llength $timed] ? [lindex $timed 0] : [lindex [dict get $classes held] 0]}]
+            if {[llength $shown]} {
+                lassign $shown slack endpoint_name via via_pin from endpoint
+                puts "reset timing: worst $check path of $reset ([expr {[llength $timed] ? "timed" : "held"}][expr {$flat_block eq "" ? "" : ", inputs $inputs"}])"
+                set through [expr {$via_pin eq "" ? {} : [list -through $via_pin]}]
+                report_checks -from $from {*}$through -to $endpoint -path_delay $min_max -format full \
+                    -fields {input_pins fanout cap slew} -digits 3
+            }
+        }
+    }
+}
+
+set boundary [dict create resets $resets held_inputs {} outputs {}]
+set report [open $out/$session_file.report w]
+foreach reset $resets {
+    lassign [dict get $held_by $reset] held held_block_pins asserted_blocks reached
+    set gates [dict create]
+    foreach check {setup hold} {
+
+        # The worst row of each endpoint, and of each latch that it follows, over the timings of
+        # gate inputs
+        set classes [dict create]
         foreach class {timed held output} {
-            dict set classes $class [lsort -real -index 0 [dict get $classes $class]]
+            set rows [lsort -real -index 0 [concat {*}[lmap inputs $passes {
+                lmap row [dict get $searched $reset $check $inputs $class] { linsert $row end $inputs }
+            }]]]
+            set worst [dict create]
+            foreach row $rows {
+                set key [list [lindex $row 1] [expr {[string match "latch *" [lindex $row 2]] ? [lindex $row 2] : ""}]]
+                if {![dict exists $worst $key]} {
+                    dict set worst $key $row
+                }
+            }
+            dict set classes $class [dict values $worst]
+        }
+        foreach class {timed held output} {
             foreach row [dict get $classes $class] {
-                lassign $row slack name via
-                puts $report [format "%-6s %-9s %-5s %8.3f  %s  (through %s)" $class $reset $check $slack $name $via]
+                lassign $row slack endpoint_name via - - - from_block exit inputs
+                set leaving [expr {$flat_block eq "" ? "" : ", from $from_block by $exit, inputs $inputs"}]
+                puts $report [format "%-6s %-9s %-5s %8.3f  %s  (through %s%s)" $class $reset $check $slack \
+                    $endpoint_name $via $leaving]
             }
         }
         set counts [lmap class {timed held output} { llength [dict get $classes $class] }]
-        puts "reset timing: $reset $check, [tcl::mathop::+ {*}$counts] endpoints reached: [join [lmap class {timed held output} count $counts { string cat "$count $class" }] {, }]"
+        set total [tcl::mathop::+ {*}$counts]
+        puts "reset timing: $reset $check, $total endpoints reached: [join [lmap class {timed held output} count $counts { string cat "$count $class" }] {, }]"
         foreach class {held output} {
             set rows [dict get $classes $class]
             if {[llength $rows]} {
-                lassign [lindex $rows 0] slack name
-                puts [format "reset timing: %s %s worst %s endpoint %.3f ns at %s" $reset $check $class $slack $name]
+                lassign [lindex $rows 0] slack endpoint_name
+                puts [format "reset timing: %s %s worst %s endpoint %.3f ns at %s" $reset $check $class $slack $endpoint_name]
+            }
+        }
+
+        # Flat: paths by the tile where they start, and receivers of the tile outputs that no
+        # path reached
+        set rows [concat {*}[dict values $classes]]
+        set receiver_count [llength [lsort -unique [lmap row $rows { lindex $row 1 }]]]
+        foreach instance $instances {
+            set started [lmap row $rows { expr {[lindex $row 6] eq $instance ? $row : [continue]} }]
+            set held_count [llength [lmap row $started { expr {$row in [dict get $classes held] ? 1 : [continue]} }]]
+            set outputs [llength [lmap output [dict keys $reached] { expr {[string match $instance/* $output] ? 1 : [continue]} }]]
+            puts "reset timing: $reset $check out of $instance by $outputs outputs, [llength $started] paths, $held_count to held receivers"
+        }
+        set missed {}
+        if {$flat_block ne ""} {
+            set ends [dict create]
+            foreach row $rows {
+                dict set ends [lindex $row 1] 1
+            }
+            dict for {output loads} $reached {
+                foreach load $loads {
+                    if {![dict exists $ends $load]} {
+                        lappend missed "$output to $load"
+                    }
+                }
             }
         }
 
         # Outputs of a block go to the level above, which checks their receivers
         foreach row [dict get $classes output] {
-            lassign $row slack name
-            if {![dict exists $boundary outputs $reset $name $check]} {
-                dict set boundary outputs $reset $name $check $slack
+            lassign $row slack endpoint_name
+            if {![dict exists $boundary outputs $reset $endpoint_name $check]} {
+                dict set boundary outputs $reset $endpoint_name $check $slack
             }
         }
 
         set timed [dict get $classes timed]
-        if {![tcl::mathop::+ {*}$counts]} {
-            judge 0 "$reset $check $corner: no path through a clear or preset arc"
+        if {!$total} {
+            judge 0 [expr {$flat_block eq "" ? "$reset $check $label: no path through a clear or preset arc"
+                : "$reset $check $label: no path leaves a tile through a clear or preset arc"}]
+        } elseif {[llength $missed]} {
+            judge 0 "$reset $check $label: [llength $missed] receivers of tile outputs without a path ([join [lrange $missed 0 2] {, }])"
+        } elseif {![llength $timed] && $flat_block ne ""} {
+            judge 1 "$reset $check $label: $total paths out of the tiles by [dict size $reached] tile outputs to $receiver_count receivers, every one held by $reset"
         } elseif {![llength $timed]} {
-            judge 1 "$reset $check $corner: every endpoint is a register that $reset holds, or an output"
+            judge 1 "$reset $check $label: every endpoint is a register that $reset holds, or an output"
         } else {
-            lassign [lindex $timed 0] slack name via
+            lassign [lindex $timed 0] slack endpoint_name via
             set failing [llength [lmap row $timed { expr {[lindex $row 0] < 0 ? 1 : [continue]} }]]
             judge [expr {$slack >= 0}] [format "%s %s %s: worst %.3f ns at %s, through %s, %d of %d endpoints failing" \
-                $reset $check $corner $slack $name $via $failing [llength $timed]]
+                $reset $check $label $slack $endpoint_name $via $failing [llength $timed]]
+            if {$flat_block ne ""} {
+                puts "reset timing: $reset $check $label, $total paths out of the tiles by [dict size $reached] tile outputs to $receiver_count receivers, [llength $timed] timed"
+            }
             foreach row [lrange $timed 1 [expr {min($failing, 10) - 1}]] {
-                lassign $row slack name via
-                puts [format "failing   %-5s %8.3f  %s  (through %s)" $check $slack $name $via]
+                lassign $row slack endpoint_name via
+                puts [format "failing   %-5s %8.3f  %s  (through %s)" $check $slack $endpoint_name $via]
             }
             set kinds [dict create]
             foreach row $timed {
@@ -321,16 +588,6 @@ foreach reset $resets {
             if {[dict size $kinds]} {
                 puts "failing   $check by kind: [join [lmap {kind count} $kinds { string cat "$count $kind" }] {, }]"
             }
-        }
-
-        # The worst path that counts, or else the worst held one, in full
-        set shown [expr {[llength $timed] ? [lindex $timed 0] : [lindex [dict get $classes held] 0]}]
-        if {[llength $shown]} {
-            lassign $shown slack name via via_pin from endpoint
-            puts "reset timing: worst $check path of $reset ([expr {[llength $timed] ? "timed" : "held"}])"
-            set through [expr {$via_pin eq "" ? {} : [list -through $via_pin]}]
-            report_checks -from $from {*}$through -to $endpoint -path_delay $min_max -format full \
-                -fields {input_pins fanout cap slew} -digits 3
         }
     }
 
@@ -358,7 +615,8 @@ foreach reset $resets {
     }
 
     # A block's outputs that this reset's assertion reaches inside it: the view has no arc
-    # for them, so this level can't time them, and every receiver must be held
+    # for them, so this level can't time them, and every receiver must be held. The flat run
+    # times them.
     foreach asserted $asserted_blocks {
         lassign $asserted block instance block_reset
         set block_outputs [dict get [lindex [dict get $blocks $block] 0] outputs]
@@ -374,14 +632,14 @@ foreach reset $resets {
             }
         }
         judge [expr {![llength $open]}] [format "%s %s through %d outputs of %s: %d receivers, %d not held%s" \
-            $reset $corner [dict size [dict get $block_outputs $block_reset]] $instance $receivers [llength $open] \
+            $reset $label [dict size [dict get $block_outputs $block_reset]] $instance $receivers [llength $open] \
             [expr {[llength $open] ? " ([join [lrange $open 0 2] {, }])" : ""}]]
     }
 }
 close $report
 
 if {$outputs_to eq "level_above"} {
-    set channel [open $out/${design}_$corner.boundary w]
+    set channel [open $out/${design}_$tag.boundary w]
     puts $channel $boundary
     close $channel
     dict for {reset ports} [dict get $boundary outputs] {
@@ -391,5 +649,5 @@ if {$outputs_to eq "level_above"} {
             $design $reset [dict size $ports] [lindex $worst 1] [lindex $worst 0]]
     }
 }
-puts "reset timing: $design $corner, $passed passed, $failed failed (all endpoints in $out/${design}_$corner.report)"
+puts "reset timing: $session $label, $passed passed, $failed failed (all endpoints in $out/$session_file.report)"
 exit [expr {$failed ? 1 : 0}]
