@@ -1,11 +1,11 @@
-# Reset assertion through the registers' clear and preset arcs, both levels and the block flat
-# at slow and fast
+# Reset assertion through the registers' clear and preset arcs, both levels and the block flat,
+# at every corner and in both modes
 
 include tools/timer.mk
 
 RESET_TIMING_OUT := $(BUILD)/timing_checks/reset_timing
-RESET_TIMING_CORNERS := slow fast
-RESET_TIMING_MODES := func
+RESET_TIMING_CORNERS := slow typical fast
+RESET_TIMING_MODES := func shift
 RESET_TIMING_INPUTS := $(foreach level,scatter_tile scene_convolver,$(foreach mode,$(RESET_TIMING_MODES),$(BUILD)/$(level)/handoff/$(level)_$(mode).sdc)) \
 	$(foreach corner,$(RESET_TIMING_CORNERS),$(BUILD)/scatter_tile/views/scatter_tile_$(corner).lib)
 
@@ -60,25 +60,30 @@ reset-timing: $(RESET_TIMING_INPUTS)
 	$(foreach corner,$(RESET_TIMING_CORNERS),$(foreach mode,$(RESET_TIMING_MODES),$(foreach session,$(RESET_TIMING_SESSIONS),$(call reset_timing_session,$(session),$(RESET_TIMING_OUT),$(corner),$(mode))))) \
 	exit $$failed
 
-# The check is seen to fail on the tile's constraints with rst_n arriving 6.0 ns after the
-# clock edge instead of 3.0 ns
+# The check is seen to fail on copies of the tile's constraints with rst_n late: 6.0 ns after
+# the clock edge instead of 3.0 ns in the functional mode, at slow and at typical, and 38.0 ns in
+# the shift mode, so that the clears reach the lockup latches after they close at 40 ns
 RESET_TIMING_FAULT_OUT := $(RESET_TIMING_OUT)/fault
-RESET_TIMING_FAULT_SDC := $(RESET_TIMING_FAULT_OUT)/scatter_tile_late_reset.sdc
+RESET_TIMING_FAULTS := func:slow:6.0000 func:typical:6.0000 shift:slow:38.0000
 reset-timing-fault: $(RESET_TIMING_INPUTS)
 	@mkdir -p $(RESET_TIMING_FAULT_OUT)
-	@sed '/ -max .*\[get_ports {rst_n}\]$$/s/^set_input_delay [0-9.]* /set_input_delay 6.0000 /' \
-		$(BUILD)/scatter_tile/handoff/scatter_tile_func.sdc > $(RESET_TIMING_FAULT_SDC)
-	@grep -q "^set_input_delay 6.0000 .* -max .*\[get_ports {rst_n}\]$$" $(RESET_TIMING_FAULT_SDC) \
-		|| { echo "reset timing fault: no rst_n input delay to raise"; exit 1; }
-	@if $(call reset_timing,scatter_tile,$(RESET_TIMING_FAULT_OUT),slow,func,RESET_SDC=$(RESET_TIMING_FAULT_SDC)) \
-		> $(RESET_TIMING_FAULT_OUT)/scatter_tile_slow.log 2>&1; then \
-		echo "reset timing fault: the check passed rst_n at 6.0 ns"; exit 1; \
-	fi
-	@grep -h "^FAIL" $(RESET_TIMING_FAULT_OUT)/scatter_tile_slow.log
-	@grep -q "^FAIL  scatter_tile rst_n setup slow: worst -[0-9.]* ns at .*, through .*/RESET_B, " \
-		$(RESET_TIMING_FAULT_OUT)/scatter_tile_slow.log \
-		|| { echo "reset timing fault: the check failed without naming a path through a clear pin"; exit 1; }
-	@echo "reset timing fault: caught at rst_n setup through a clear pin"
+	@for fault in $(RESET_TIMING_FAULTS); do \
+		mode=$${fault%%:*}; corner=$${fault#*:}; delay=$${corner#*:}; corner=$${corner%%:*}; \
+		label=$$corner; tag=$$corner; \
+		if [ $$mode != func ]; then label="$$corner $$mode"; tag=$${corner}_$$mode; fi; \
+		sdc=$(RESET_TIMING_FAULT_OUT)/scatter_tile_$${mode}_late_reset.sdc; log=$(RESET_TIMING_FAULT_OUT)/scatter_tile_$$tag.log; \
+		sed "/ -max .*\[get_ports {rst_n}\]\$$/s/^set_input_delay [0-9.]* /set_input_delay $$delay /" \
+			$(BUILD)/scatter_tile/handoff/scatter_tile_$$mode.sdc > $$sdc; \
+		grep -q "^set_input_delay $$delay .* -max .*\[get_ports {rst_n}\]\$$" $$sdc \
+			|| { echo "reset timing fault: no rst_n input delay to raise in the $$mode constraints"; exit 1; }; \
+		if $(call reset_timing,scatter_tile,$(RESET_TIMING_FAULT_OUT),$$corner,$$mode,RESET_SDC=$$sdc) > $$log 2>&1; then \
+			echo "reset timing fault: the check passed rst_n at $$delay ns ($$label)"; exit 1; \
+		fi; \
+		grep -h "^FAIL" $$log; \
+		grep -q "^FAIL  scatter_tile rst_n setup $$label: worst -[0-9.]* ns at .*, through .*/RESET_B, " $$log \
+			|| { echo "reset timing fault: the check failed without naming a path through a clear pin ($$label)"; exit 1; }; \
+		echo "reset timing fault: caught at rst_n setup through a clear pin ($$label)"; \
+	done
 
 # The flat session is seen to time a path that leaves a tile once its receiver is not held. A
 # copy of the top's constraints with rst_n at 3.0 ns instead of 1.0 ns must still pass, since
