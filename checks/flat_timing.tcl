@@ -5,10 +5,18 @@ set build $::env(BUILD_DIR)
 set out $::env(CHECK_OUT)
 set side $::env(FLAT_SIDE)
 set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
 set block $::env(FLAT_BLOCK)
 set block_build $::env(FLAT_BLOCK_DIR)
 set block_view [file normalize $block_build/views/${block}_$corner.lib]
+if {$mode ni {func shift}} {
+    error "flat timing: unknown mode $mode"
+}
 file mkdir $out
+
+# Names in the verdict lines and files. Those of the functional mode keep the corner alone.
+set label [expr {$mode eq "func" ? $corner : "$corner $mode"}]
+set tag [join $label _]
 
 # Flat and model-based timing differ by the tiles' views alone. A path that crosses from one
 # tile into the next meets two view arcs (clock to output, then setup or hold), and the model
@@ -37,7 +45,7 @@ link_design $design
 
 # The hand-off SDC holds the reference pins that the top's layout chose, so both runs time the
 # ports against the same register. Parasitics come after the constraints, as in sign-off.
-set sdc $build/handoff/${design}_func.sdc
+set sdc $build/handoff/${design}_$mode.sdc
 if {[info exists ::env(FLAT_SDC)]} {
     set sdc $::env(FLAT_SDC)
 }
@@ -103,7 +111,7 @@ if {$unloaded + [llength $faults] != $unannotated} {
     error "flat timing: unparsed annotation report: $text"
 }
 set annotation [list $unloaded $faults $partial]
-puts "flat timing: $side $corner, [llength $instances] instances of $block, [llength $faults] drivers with loads unannotated, $partial partially annotated, $unloaded without loads"
+puts "flat timing: $side $label, [llength $instances] instances of $block, [llength $faults] drivers with loads unannotated, $partial partially annotated, $unloaded without loads"
 
 # Leaf pins that load a pin's net on the far side of it (inside the tile for an input, outside
 # for an output), and its driver
@@ -177,7 +185,7 @@ foreach instance $instances {
         } else {
             set category top
         }
-        dict set crossing_pins [get_full_name $pin] [list $pin $category]
+        dict set crossing_pins [get_full_name $pin] [list $pin $category $from_block]
     }
 }
 
@@ -198,7 +206,21 @@ proc measure {} {
     }
     set summary [list setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \
         hold_wns [worst_slack -min] hold_tns [total_negative_slack -min]]
-    return [list summary $summary groups $groups pins $pins]
+
+    # Flat: every latch, by the worst path into it, through it or out of it
+    set latches [dict create]
+    if {$::side eq "flat"} {
+        foreach cell [all_registers -cells -level_sensitive] {
+            set worst {Inf Inf}
+            foreach pin [get_pins -of_objects $cell] {
+                if {[sta::is_clock $pin]} continue
+                set worst [list [expr {min([lindex $worst 0], [through_slack $pin max])}] \
+                    [expr {min([lindex $worst 1], [through_slack $pin min])}]]
+            }
+            dict set latches [get_full_name $cell] $worst
+        }
+    }
+    return [list summary $summary groups $groups pins $pins latches $latches]
 }
 
 # The router's timer lets inputs of a gate that switch together speed it up on hold paths,
@@ -211,14 +233,14 @@ if {$side eq "flat"} {
 source $::env(FLAT_SINGLE_INPUTS)
 set timing [measure]
 dict set timing annotation $annotation
-set channel [open $out/${design}_${corner}_$side.timing w]
+set channel [open $out/${design}_${tag}_$side.timing w]
 puts $channel $timing
 close $channel
 set summary [dict get $timing summary]
 set groups [dict get $timing groups]
 set pins [dict get $timing pins]
 puts [format "flat timing: %s %s, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns, %d tile pins timed" \
-    $side $corner {*}[dict values $summary] [dict size $pins]]
+    $side $label {*}[dict values $summary] [dict size $pins]]
 if {$side eq "model"} {
     exit 0
 }
@@ -229,7 +251,7 @@ report_checks -through [get_pins [lindex $crossings 0 0]] -path_delay max -digit
 report_checks -through [get_pins [lindex [lsort -real -index 2 $crossings] 0 0]] -path_delay min -digits 3
 
 # Comparison with the model-based run
-set channel [open $out/${design}_${corner}_model.timing]
+set channel [open $out/${design}_${tag}_model.timing]
 set model [read $channel]
 close $channel
 set passed 0
@@ -241,7 +263,7 @@ proc judge {ok line} {
 foreach run {flat model-based} parasitics [list $annotation [dict get $model annotation]] {
     lassign $parasitics unloaded faults partial
     judge [expr {![llength $faults] && !$partial}] [format "%s %s parasitics: %d drivers with loads unannotated%s, %d partially" \
-        $corner $run [llength $faults] [expr {[llength $faults] ? " ([join [lrange $faults 0 3] {, }])" : ""}] $partial]
+        $label $run [llength $faults] [expr {[llength $faults] ? " ([join [lrange $faults 0 3] {, }])" : ""}] $partial]
 }
 set flat_summary $summary
 set joint_summary [dict get $joint summary]
@@ -250,7 +272,7 @@ foreach check {setup hold} index {0 1} {
     foreach inputs {together alone} run_summary [list $joint_summary $flat_summary] {
         set flat_wns [dict get $run_summary ${check}_wns]
         judge [expr {$flat_wns >= 0}] [format "%s %s flat WNS %.3f ns, TNS %.3f ns, inputs %s (model-based %.3f ns, %.3f ns)" \
-            $corner $check $flat_wns [dict get $run_summary ${check}_tns] $inputs \
+            $label $check $flat_wns [dict get $run_summary ${check}_tns] $inputs \
             [dict get $model_summary ${check}_wns] [dict get $model_summary ${check}_tns]]
     }
 
@@ -264,30 +286,64 @@ foreach check {setup hold} index {0 1} {
     set model_wns [dict get $model_summary ${check}_wns]
     judge [expr {abs($shared - $model_wns) <= $agreement}] [format \
         "%s %s WNS of the paths that both runs time: flat %.3f ns, model-based %.3f ns, difference %+.3f ns (endpoints inside the tiles %.3f ns)" \
-        $corner $check $shared $model_wns [expr {$shared - $model_wns}] [lindex [dict get $groups tiles] $index]]
+        $label $check $shared $model_wns [expr {$shared - $model_wns}] [lindex [dict get $groups tiles] $index]]
 }
 
 # The top's own run, whose last stage times the block with the views at both corners in one
 # session. Like the model-based run it sees no path inside a tile, so it is held against the
 # same flat paths. A top changed after its fill stage names its last stage and log in
-# FLAT_STAGE.
-set stage 14_fill
-set stage_log $build/logs/14_fill.log
-if {[info exists ::env(FLAT_STAGE)]} {
-    lassign $::env(FLAT_STAGE) stage stage_log
+# FLAT_STAGE. The layout times the functional mode alone, at its own corners.
+if {$mode eq "func" && $corner in $layout_corners} {
+    set stage 14_fill
+    set stage_log $build/logs/14_fill.log
+    if {[info exists ::env(FLAT_STAGE)]} {
+        lassign $::env(FLAT_STAGE) stage stage_log
+    }
+    set channel [open $stage_log]
+    set log [read $channel]
+    close $channel
+    if {![regexp -line "^timing: $stage $corner setup WNS (\\S+) ns, TNS (\\S+) ns, hold WNS (\\S+) ns\$" $log \
+            -> own_setup own_tns own_hold]} {
+        error "flat timing: $stage_log has no $stage $corner timing line"
+    }
+    foreach check {setup hold} own [list $own_setup $own_hold] {
+        set flat_wns [dict get $shared_wns $check]
+        judge [expr {abs($flat_wns - $own) <= $agreement}] [format \
+            "%s %s WNS of the paths that both time, flat %.3f ns, the top's own run %.3f ns, difference %+.3f ns" \
+            $label $check $flat_wns $own [expr {$flat_wns - $own}]]
+    }
+} else {
+    puts "flat timing: $label, not compared with the top's own run, which times the functional mode at [join $layout_corners { and }] only"
 }
-set channel [open $stage_log]
-set log [read $channel]
-close $channel
-if {![regexp -line "^timing: $stage $corner setup WNS (\\S+) ns, TNS (\\S+) ns, hold WNS (\\S+) ns\$" $log \
-        -> own_setup own_tns own_hold]} {
-    error "flat timing: $stage_log has no $stage $corner timing line"
-}
-foreach check {setup hold} own [list $own_setup $own_hold] {
-    set flat_wns [dict get $shared_wns $check]
-    judge [expr {abs($flat_wns - $own) <= $agreement}] [format \
-        "%s %s WNS of the paths that both time, flat %.3f ns, the top's own run %.3f ns, difference %+.3f ns" \
-        $corner $check $flat_wns $own [expr {$flat_wns - $own}]]
+
+# Scan hops from tile to tile, and the lockup latches of the tiles and the top, judged on the
+# flat run alone. The views give a tile's lockup latch as a flip-flop on the falling edge, so
+# the model-based run sees neither time borrowed there nor a path inside a tile.
+set hops [lmap {name row} $crossing_pins { expr {[lindex $row 1] eq "scan" && [lindex $row 2] ? $name : [continue]} }]
+set latch_names [dict keys [dict get $timing latches]]
+foreach kind {hops latches} count [list [llength $hops] [llength $latch_names]] {
+    if {!$count} {
+        judge 0 "$label no [expr {$kind eq "hops" ? "scan hop between tiles" : "lockup latch"}] found"
+        continue
+    }
+    set worst {}
+    foreach check {setup hold} index {0 1} {
+        set found {Inf ""}
+        foreach run [list $joint $timing] {
+            foreach name [expr {$kind eq "hops" ? $hops : $latch_names}] {
+                set slack [expr {$kind eq "hops" ? [lindex [dict get $run pins $name] [expr {$index + 1}]]
+                    : [lindex [dict get $run latches $name] $index]}]
+                if {$slack < [lindex $found 0]} {
+                    set found [list $slack $name]
+                }
+            }
+        }
+        lappend worst {*}$found
+    }
+    lassign $worst setup setup_at hold hold_at
+    judge [expr {$setup >= 0 && $hold >= 0 && $setup != Inf && $hold != Inf}] [format \
+        "%s %d %s: setup worst %.3f ns at %s, hold worst %.3f ns at %s, inputs together and alone" $label $count \
+        [expr {$kind eq "hops" ? "scan hops between tiles" : "lockup latches"}] $setup $setup_at $hold $hold_at]
 }
 
 # Every crossing of a tile boundary, and the worst of each kind
@@ -296,13 +352,13 @@ set rows {}
 dict for {name row} $pins {
     lassign $row category setup hold
     if {![dict exists $model_pins $name]} {
-        judge 0 "$corner $name is timed flat only"
+        judge 0 "$label $name is timed flat only"
         continue
     }
     lassign [dict get $model_pins $name] - model_setup model_hold
     foreach check {setup hold} value [list $setup $hold] reference [list $model_setup $model_hold] {
         if {($value == Inf) != ($reference == Inf)} {
-            judge 0 "$corner $check through $name is timed in one run only (flat $value, model-based $reference)"
+            judge 0 "$label $check through $name is timed in one run only (flat $value, model-based $reference)"
         } elseif {$value != Inf} {
             lappend rows [list $category $check $name $value $reference [expr {$value - $reference}]]
         }
@@ -310,12 +366,12 @@ dict for {name row} $pins {
 }
 dict for {name row} $model_pins {
     if {![dict exists $pins $name]} {
-        judge 0 "$corner $name is timed in the model-based run only"
+        judge 0 "$label $name is timed in the model-based run only"
     }
 }
 set misses [lmap row $rows { expr {abs([lindex $row 5]) > $agreement ? $row : [continue]} }]
 judge [expr {![llength $misses]}] [format "%s %d crossings of tile pins within %.0f ps of the model-based run, %d beyond" \
-    $corner [expr {[llength $rows] - [llength $misses]}] [expr {$agreement * 1000}] [llength $misses]]
+    $label [expr {[llength $rows] - [llength $misses]}] [expr {$agreement * 1000}] [llength $misses]]
 foreach ranked [lrange [lsort -real -decreasing -index 0 [lmap row $misses { list [expr {abs([lindex $row 5])}] $row }]] 0 9] {
     lassign [lindex $ranked 1] category check name value reference difference
     puts [format "beyond    %-6s %-5s %-36s %7.3f %7.3f %+7.3f" $category $check $name $value $reference $difference]
@@ -329,9 +385,9 @@ set effects [lmap {name row} $pins {
 foreach effect [lrange [lsort -real -index 0 $effects] 0 2] {
     lassign $effect change category name joint_hold hold
     puts [format "flat timing: %s inputs together change hold through %s (%s) by %+.3f ns, to %.3f ns" \
-        $corner $name $category $change $joint_hold]
+        $label $name $category $change $joint_hold]
 }
-puts "flat timing: $corner worst crossings by kind, inputs alone (slack in ns: flat, model-based, difference)"
+puts "flat timing: $label worst crossings by kind, inputs alone (slack in ns: flat, model-based, difference)"
 foreach category {hop feeder reset top scan} {
     foreach check {setup hold} {
         set kind [lmap row $rows { expr {[lindex $row 0] eq $category && [lindex $row 1] eq $check ? $row : [continue]} }]
@@ -341,5 +397,5 @@ foreach category {hop feeder reset top scan} {
         }
     }
 }
-puts "flat timing: $corner $passed passed, $failed failed"
+puts "flat timing: $label $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

@@ -139,51 +139,73 @@ scatter_tile-model-check-loads-fault: $(scatter_tile_MODEL_CHECK_INPUTS)
 		|| { echo "model check loads fault: the check failed without naming the moved arc"; exit 1; }
 	@echo "model check loads fault: passed at 10 fF, caught at $(scatter_tile_MODEL_CHECK_LOADS_FAULT_ARC) under the top's loads"
 
-# Flat timing of the block at slow and fast: the model-based run first, then the flat one,
-# which compares
+# Flat timing of the block at every corner and in both modes: the model-based run first, then
+# the flat one, which compares
 FLAT_TIMING_OUT := $(TIMING_OUT)/flat_timing
-FLAT_TIMING_CORNERS := slow fast
+FLAT_TIMING_CORNERS := slow typical fast
+FLAT_TIMING_MODES := func shift
 FLAT_TIMING_SDC := $(BUILD)/scene_convolver/handoff/scene_convolver_func.sdc
-FLAT_TIMING_INPUTS := $(FLAT_TIMING_SDC) \
-	$(BUILD)/scatter_tile/handoff/scatter_tile_func.sdc \
+FLAT_TIMING_SHIFT_SDC := $(BUILD)/scene_convolver/handoff/scene_convolver_shift.sdc
+FLAT_TIMING_INPUTS := $(FLAT_TIMING_SDC) $(FLAT_TIMING_SHIFT_SDC) \
+	$(foreach mode,$(FLAT_TIMING_MODES),$(BUILD)/scatter_tile/handoff/scatter_tile_$(mode).sdc) \
 	$(foreach corner,$(FLAT_TIMING_CORNERS),$(BUILD)/scatter_tile/views/scatter_tile_$(corner).lib)
 
 .PHONY: flat-timing flat-timing-fault
 
-# One session of flat timing: output folder, corner, side, further settings and, for a changed
-# top, its build folder
-flat_timing = env LEVEL_SETTINGS=$(scene_convolver_SETTINGS) BUILD_DIR=$(or $(5),$(BUILD)/scene_convolver) CHECK_OUT=$(1) \
-	FLAT_BLOCK=scatter_tile FLAT_BLOCK_DIR=$(BUILD)/scatter_tile FLAT_CORNER=$(2) FLAT_SIDE=$(3) \
-	FLAT_SINGLE_INPUTS=$(FLAT_SINGLE_INPUTS) $(4) \
+# One session of flat timing: output folder, corner, mode, side, further settings and, for a
+# changed top, its build folder
+flat_timing = env LEVEL_SETTINGS=$(scene_convolver_SETTINGS) BUILD_DIR=$(or $(6),$(BUILD)/scene_convolver) CHECK_OUT=$(1) \
+	FLAT_BLOCK=scatter_tile FLAT_BLOCK_DIR=$(BUILD)/scatter_tile FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_SIDE=$(4) \
+	FLAT_SINGLE_INPUTS=$(FLAT_SINGLE_INPUTS) $(5) \
 	$(FLAT_TIMER) checks/flat_timing.tcl
 
-# A corner's pair of sessions: output folder, corner, further settings and the top's build folder
+# A corner's and mode's pair of sessions: output folder, corner, mode, further settings and the
+# top's build folder. The logs and the model-based run's file are named by the corner, and the
+# mode when it is not the functional one.
 define flat_timing_corner
-rm -f $(1)/scene_convolver_$(2)_model.timing; \
-if ! $(call flat_timing,$(1),$(2),model,$(3),$(4)) > $(1)/$(2)-model.log 2>&1; then \
-	tail -n 5 $(1)/$(2)-model.log; echo "flat timing: $(2), the model-based run did not end"; failed=1; \
+tag=$(2); if [ $(3) != func ]; then tag=$(2)_$(3); fi; \
+rm -f $(1)/scene_convolver_$${tag}_model.timing; \
+if ! $(call flat_timing,$(1),$(2),$(3),model,$(4),$(5)) > $(1)/$$tag-model.log 2>&1; then \
+	tail -n 5 $(1)/$$tag-model.log; echo "flat timing: $(2) $(3), the model-based run did not end"; failed=1; \
 else \
-	grep -h "^flat timing:" $(1)/$(2)-model.log; \
-	$(call flat_timing,$(1),$(2),flat,$(3),$(4)) > $(1)/$(2)-flat.log 2>&1 || failed=1; \
-	grep -h "^PASS\|^FAIL\|^flat timing:\|^crossing \|^beyond " $(1)/$(2)-flat.log || { tail -n 5 $(1)/$(2)-flat.log; failed=1; }; \
+	grep -h "^flat timing:" $(1)/$$tag-model.log; \
+	$(call flat_timing,$(1),$(2),$(3),flat,$(4),$(5)) > $(1)/$$tag-flat.log 2>&1 || failed=1; \
+	grep -h "^PASS\|^FAIL\|^flat timing:\|^crossing \|^beyond " $(1)/$$tag-flat.log || { tail -n 5 $(1)/$$tag-flat.log; failed=1; }; \
+	grep -q "^flat timing: [a-z ]*[0-9]* passed, [0-9]* failed$$" $(1)/$$tag-flat.log \
+		|| { echo "flat timing: $(2) $(3), the flat run did not end"; failed=1; }; \
 fi
 endef
 
 flat-timing: $(FLAT_TIMING_INPUTS)
 	@mkdir -p $(FLAT_TIMING_OUT)
 	@failed=0; \
-	for corner in $(FLAT_TIMING_CORNERS); do \
-		$(call flat_timing_corner,$(FLAT_TIMING_OUT),$$corner); \
-	done; exit $$failed
+	for corner in $(FLAT_TIMING_CORNERS); do for mode in $(FLAT_TIMING_MODES); do \
+		$(call flat_timing_corner,$(FLAT_TIMING_OUT),$$corner,$$mode); \
+	done; done; exit $$failed
 
-# The check is seen to fail on the top's constraints with clk at 6.0 ns
+# The check is seen to fail on copies of the top's constraints: with clk at 6.0 ns in the
+# functional mode, at slow and at typical, and in the shift mode with clk falling at 39 ns of
+# its 40 ns, which leaves the tiles' lockup latches 1 ns to reach the next tile
+FLAT_TIMING_FAULT_OUT := $(FLAT_TIMING_OUT)/fault
 flat-timing-fault: $(FLAT_TIMING_INPUTS)
-	@mkdir -p $(FLAT_TIMING_OUT)/fault
-	@sed 's/^\(create_clock -name clk -period\) [0-9.]*/\1 6.0000/' $(FLAT_TIMING_SDC) > $(FLAT_TIMING_OUT)/fault/short_period.sdc
-	@grep -q "^create_clock -name clk -period 6.0000 " $(FLAT_TIMING_OUT)/fault/short_period.sdc \
+	@mkdir -p $(FLAT_TIMING_FAULT_OUT)
+	@sed 's/^\(create_clock -name clk -period\) [0-9.]*/\1 6.0000/' $(FLAT_TIMING_SDC) > $(FLAT_TIMING_FAULT_OUT)/short_period.sdc
+	@grep -q "^create_clock -name clk -period 6.0000 " $(FLAT_TIMING_FAULT_OUT)/short_period.sdc \
 		|| { echo "flat timing fault: no clk period to shorten in $(FLAT_TIMING_SDC)"; exit 1; }
-	@failed=0; $(call flat_timing_corner,$(FLAT_TIMING_OUT)/fault,slow,FLAT_SDC=$(FLAT_TIMING_OUT)/fault/short_period.sdc); \
-		if [ $$failed = 0 ]; then echo "flat timing fault: the check passed clk at 6.0 ns"; exit 1; fi
-	@grep -q "^FAIL  slow setup flat WNS -" $(FLAT_TIMING_OUT)/fault/slow-flat.log \
-		|| { echo "flat timing fault: the check failed without a negative flat setup WNS"; exit 1; }
-	@echo "flat timing fault: caught by the negative flat setup WNS"
+	@for corner in slow typical; do \
+		failed=0; $(call flat_timing_corner,$(FLAT_TIMING_FAULT_OUT),$$corner,func,FLAT_SDC=$(FLAT_TIMING_FAULT_OUT)/short_period.sdc); \
+		if [ $$failed = 0 ]; then echo "flat timing fault: the check passed clk at 6.0 ns at $$corner"; exit 1; fi; \
+		grep -q "^FAIL  $$corner setup flat WNS -" $(FLAT_TIMING_FAULT_OUT)/$$corner-flat.log \
+			|| { echo "flat timing fault: the check failed without a negative flat setup WNS at $$corner"; exit 1; }; \
+		echo "flat timing fault: caught by the negative flat setup WNS at $$corner"; \
+	done
+	@sed 's/^\(create_clock -name clk -period 40.0000\) \[/\1 -waveform {0 39.0000} [/' $(FLAT_TIMING_SHIFT_SDC) \
+		> $(FLAT_TIMING_FAULT_OUT)/late_fall.sdc
+	@grep -q "^create_clock -name clk -period 40.0000 -waveform {0 39.0000} " $(FLAT_TIMING_FAULT_OUT)/late_fall.sdc \
+		|| { echo "flat timing fault: no 40 ns clk to change in $(FLAT_TIMING_SHIFT_SDC)"; exit 1; }
+	@failed=0; $(call flat_timing_corner,$(FLAT_TIMING_FAULT_OUT),slow,shift,FLAT_SDC=$(FLAT_TIMING_FAULT_OUT)/late_fall.sdc); \
+		if [ $$failed = 0 ]; then echo "flat timing fault: the check passed clk falling at 39 ns in the shift mode"; exit 1; fi
+	@grep -q "^FAIL  slow shift 20 scan hops between tiles: setup worst -[0-9.]* ns at u_tile_[1-5]/scan_in\[[0-3]\], " \
+		$(FLAT_TIMING_FAULT_OUT)/slow_shift-flat.log \
+		|| { echo "flat timing fault: the check failed without naming a scan hop between tiles"; exit 1; }
+	@echo "flat timing fault: caught at a scan hop between tiles in the shift mode"
