@@ -302,19 +302,55 @@ its worst arc is 5.2 ps at slow (6.5 ps with the buffers) on the same layout (ru
 release 2.1 change, section The top's model check).
 
 ``make flat-timing`` times the whole block flat, the top's netlist and parasitics with each tile's
-read under its instance, at slow and fast, and compares it with the same run on the tile views and
-with the top's own last stage. On the paths that both time, flat and model-based WNS agree within
-1 ps (setup +0.424 ns at slow, hold +0.050 ns at fast), and the worst path through each of the
-835 tile pins within 50 ps. Flat, the paths inside the tiles read +0.270 ns at slow, which no
-model-based run sees. A copy of the constraints at 6.0 ns fails it.
+read under its instance, at slow, typical and fast, in the functional mode and in the shift mode
+(the hand-off's shift SDC, with both clocks at 40 ns and ``scan_en`` held at 1). Each flat run is
+compared with the same run on the tile views, and at slow and fast in the functional mode also
+with the top's own last stage, since the layout times no other corner or mode. On the paths that
+both time, flat and model-based WNS agree within 1 ps (setup +0.424 ns at slow, hold +0.050 ns
+at fast), and the worst path through each of the 835 tile pins within 50 ps. Flat, the paths
+inside the tiles read +0.270 ns at slow, which no model-based run sees. The flat run alone also
+judges the 20 scan hops between tiles and the 36 lockup latches of the tiles and the top, by the
+worst path into, through or out of each, with the inputs of a gate timed together and alone.
+A copy of the constraints with ``clk`` at 6.0 ns fails at slow and at typical
+(``make flat-timing-fault``).
 
-``make reset-timing`` times each reset's assertion through the registers' clear arcs at slow and
-fast on both levels. Every register, SRAM pin and port that a reset reaches through a clear pin
-must meet setup and hold in that cycle, unless the same reset holds it in clear. The top passes
-with +0.123 ns at slow (delay-line SRAM 0's ``A_WEN``) and the tile, whose reset holds all its
-flip-flops, judges only its lockup latches. A copy of the tile's constraints with the reset 6.0 ns
-late fails (``make reset-timing-fault``). The run record Reset assertion through the clear arcs
-has the first run, which failed by up to 3.8 ns, and the fix.
+The tile's views are written from the functional constraints, but they still carry the scan
+ports' arcs (setup and hold of ``scan_in``, and ``scan_out`` from the falling ``clk`` edge, where
+the tile's lockup latch opens). So in the shift mode the model-based run times every tile pin as
+the flat run does, and on the build of commit 92f18c9's layout all 1,670 crossings agree within
+13 ps at each corner, as in the functional mode. What the model-based side can't compare there is
+the time that a tile's lockup latch borrows (the view gives it a fixed falling edge) and the paths
+inside the tiles, and there is no run of the top's own to compare with. The flat run therefore
+judges the whole block in the shift mode against zero, and the scan hops and lockup latches
+above: on that build the hops have at least +18.054 ns of setup and +20.122 ns of hold. A copy
+of the shift constraints in which ``clk`` falls at 39 ns of its 40 ns leaves the lockup latches
+1 ns to reach the next tile, and fails at ``u_tile_1/scan_in[2]`` (-0.946 ns at slow).
+
+``make reset-timing`` times each reset's assertion through the registers' clear arcs at slow,
+typical and fast, in the functional and the shift mode, on both levels and on the block flat.
+Every register, SRAM pin and port that a reset reaches through a clear pin must meet setup and
+hold in that cycle, unless the same reset holds it in clear. The top passes with +0.123 ns at
+slow (delay-line SRAM 0's ``A_WEN``) and the tile, whose reset holds all its flip-flops, judges
+only its lockup latches. A copy of the tile's constraints with the reset 6.0 ns late fails at slow
+and at typical, and one of its shift constraints with the reset at 38.0 ns fails in the shift
+mode (``make reset-timing-fault``). The run record Reset assertion through the clear arcs has the
+first run, which failed by up to 3.8 ns, and the fix.
+
+The tile's view has no arc from ``rst_n`` to an output, so the top's own session can only confirm
+that every receiver of the 112 tile outputs that ``rst_n`` reaches is held by it. The flat
+session times those paths. It reads the block as the flat timing check does and takes every path
+from ``rst_n`` through a clear pin inside a tile and out through one of the tile's outputs, to a
+receiver at the top or in another tile. Receivers that ``rst_n`` holds are listed, the rest must
+meet setup and hold, and every receiver of a tile output that a cleared register drives must have
+such a path. A tile's four scan outputs come from its lockup latches, which the reset doesn't
+clear, so they are followed from the latches for setup. On the build of commit 92f18c9's layout
+it finds 679 setup and 655 hold paths by 648 tile outputs, and all their receivers are held, at
+each corner and in both modes. ``make reset-timing-flat-fault`` takes the top's receivers of
+``u_tile_5``'s outputs as not held. Those paths pass on their own (+1.311 ns at slow), so the
+target also moves ``rst_n`` to 3.0 ns in a copy of the top's constraints. That copy passes with
+the receivers held and fails without, at ``u_output.even_i[3]`` through a clear pin of
+``u_tile_5`` (-0.689 ns). The run record Reset assertion and flat timing at every corner and mode
+has these runs.
 
 Symmetric output range
 ----------------------
@@ -348,9 +384,10 @@ What is not checked
   within the 6 edges between reads. The run takes a load's start as its first table read, and the
   end of the quiet time as 16 or 17 edges after the edge that captured the chirp start.
 - The surviving mutants above.
-- Reset assertion paths that leave a tile: the tile's view has no arc from ``rst_n`` to an
-  output, so the top's reset check only confirms that every receiver of those outputs is held by
-  the same reset. Reset assertion at the typical corner and in the shift mode.
+- Reset assertion endpoints that the same reset holds are listed with their slack but not
+  judged, at both levels and in the flat session, because no value can upset them while the
+  reset is asserted. Paths through a latch are followed for setup only and one latch deep, with
+  the time that the latch's latest input borrows, which may not be the reset's.
 - Spare cells: that each can serve a metal-only change. Release 2.1's change used 36 of the
   output stage's spares, and its record measured their reach there (run record of the release 2.1
   change, section The spare plan measured). The other units' spares are held by their distance
@@ -359,7 +396,10 @@ What is not checked
   lumped capacitance. The smallest load of an output is covered by the 10 fF run only, the
   resistance of the longest chain wires is left out, and only the functional mode is checked
   (run record Model check of the tile at the top's loads).
-- Flat timing at the typical corner and in the shift mode.
+- Flat timing at typical and in the shift mode is compared with the tile views only, since the
+  top's own run times the functional mode at slow and fast alone. In the shift mode the views
+  give a tile's lockup latch a fixed falling edge, so time borrowed there is seen in the flat run
+  alone.
 
 Figures
 -------
