@@ -369,3 +369,13 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 231,728 (own cells)
+   * - `Reset assertion and flat timing at every corner and mode <reset-flat-extensions.rst>`_
+     - both, and the block flat
+     - layout of 92f18c9
+     - reset timing, flat timing
+     - +0.270 (flat, slow)
+     - 0
+     - +0.050
+     - not run
+     - not run
+     - (none)
