@@ -48,6 +48,25 @@ def liberty_pins(path):
     return pins
 
 
+# Clock to output of each bit of an output bus at the slow corner: the larger of the first entries
+# (least input slew and load) of its rise and fall tables
+def output_delays(path, bus):
+    text = open(path).read()
+    starts = [(m.start(), m.group(1)) for m in re.finditer(r'pin\("(%s\[\d+\])"\)' % re.escape(bus), text)]
+    delays = {}
+    for index, (position, name) in enumerate(starts):
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+        body = text[position:end]
+        values = [float(match.group(1).split(",")[0]) for match in
+                  re.finditer(r'cell_(?:rise|fall)\s*\(\s*\w+\s*\)\s*\{.*?values\s*\(\s*"([^"]*)"', body, re.S)]
+        if not values:
+            raise SystemExit(f"FAIL  {path}: {name} has no delay table")
+        delays[name] = max(values)
+    if not delays:
+        raise SystemExit(f"FAIL  {path}: no bit of {bus}")
+    return delays
+
+
 def compare(label, before, after):
     if before == after:
         return 0
@@ -138,6 +157,10 @@ def main():
         else:
             print(f"PASS  liberty {corner}: {len(liberty_after[corner])} signal pins with the same direction, in the same order")
 
+    delays = output_delays(f"{folder}/{level}_slow.lib", "m_axis_tdata")
+    ordered = sorted(delays.items(), key=lambda item: item[1])
+    print(f"view pins: m_axis_tdata clock to output at slow, {ordered[0][1]:.3f} ns ({ordered[0][0]}) to "
+          f"{ordered[-1][1]:.3f} ns ({ordered[-1][0]}); bit 0 {delays['m_axis_tdata[0]']:.3f}, bit 12 {delays['m_axis_tdata[12]']:.3f}")
     print(f"view pins: {level}, {failed} failed")
     sys.exit(1 if failed else 0)
 

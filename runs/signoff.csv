@@ -31,35 +31,3 @@ scene_convolver,setup_slack_ns,0.547284
 scene_convolver,synth_cells,8398
 scene_convolver,timed_endpoints,13114
 scene_convolver,wire_length_um,1.05231e+06
-scene_convolver_saturation,bench_cycles_per_kilosample,2000
-scene_convolver_saturation,bench_latency_cycles,19
-scene_convolver_saturation,bench_workload_end_ns,23924
-scene_convolver_saturation,bench_workload_start_ns,7363
-scene_convolver_saturation,cell_area_um2,215540
-scene_convolver_saturation,core_area_um2,7.3379e+06
-scene_convolver_saturation,die_area_um2,7.42599e+06
-scene_convolver_saturation,excepted_endpoints,0
-scene_convolver_saturation,exceptions,2
-scene_convolver_saturation,hold_slack_ns,0.067237
-scene_convolver_saturation,period_ns,7.142
-scene_convolver_saturation,power_mw,188.107
-scene_convolver_saturation,setup_slack_ns,0.514462
-scene_convolver_saturation,synth_cells,8398
-scene_convolver_saturation,timed_endpoints,12560
-scene_convolver_saturation,wire_length_um,1.02406e+06
-scene_convolver_symmetric,bench_cycles_per_kilosample,2000
-scene_convolver_symmetric,bench_latency_cycles,19
-scene_convolver_symmetric,bench_workload_end_ns,23924
-scene_convolver_symmetric,bench_workload_start_ns,7363
-scene_convolver_symmetric,cell_area_um2,231728
-scene_convolver_symmetric,core_area_um2,7.3379e+06
-scene_convolver_symmetric,die_area_um2,7.42599e+06
-scene_convolver_symmetric,excepted_endpoints,0
-scene_convolver_symmetric,exceptions,2
-scene_convolver_symmetric,hold_slack_ns,0.08755
-scene_convolver_symmetric,period_ns,7.142
-scene_convolver_symmetric,power_mw,189.461
-scene_convolver_symmetric,setup_slack_ns,0.547284
-scene_convolver_symmetric,synth_cells,8339
-scene_convolver_symmetric,timed_endpoints,13114
-scene_convolver_symmetric,wire_length_um,1.05615e+06
