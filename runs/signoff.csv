@@ -19,15 +19,15 @@ scene_convolver,bench_cycles_per_kilosample,2000
 scene_convolver,bench_latency_cycles,19
 scene_convolver,bench_workload_end_ns,23924
 scene_convolver,bench_workload_start_ns,7363
-scene_convolver,cell_area_um2,231728
+scene_convolver,cell_area_um2,229249
 scene_convolver,core_area_um2,7.3379e+06
 scene_convolver,die_area_um2,7.42599e+06
 scene_convolver,excepted_endpoints,0
 scene_convolver,exceptions,2
-scene_convolver,hold_slack_ns,0.08755
+scene_convolver,hold_slack_ns,0.10075
 scene_convolver,period_ns,7.142
-scene_convolver,power_mw,189.393
-scene_convolver,setup_slack_ns,0.547284
-scene_convolver,synth_cells,8398
-scene_convolver,timed_endpoints,13114
-scene_convolver,wire_length_um,1.05231e+06
+scene_convolver,power_mw,189.216
+scene_convolver,setup_slack_ns,0.468342
+scene_convolver,synth_cells,8352
+scene_convolver,timed_endpoints,13086
+scene_convolver,wire_length_um,1.0556e+06

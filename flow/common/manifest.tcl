@@ -14,8 +14,6 @@ proc content {level name} {
         "^${level}_supplies\\.v\$"         { return "netlist with supply pins" } \
         "^${level}_(\\w+)\\.spef\$"        { return "parasitics, [lindex $match 1] corner" } \
         "^${level}_(\\w+)\\.sdc\$"         { return "constraints, [lindex $match 1] mode" } \
-        "^changed_masks\\.txt\$"          { return "layers changed from the layout that the change started from" } \
-        "^eco_changes\\.txt\$"            { return "change log of the ECO" } \
     ]
     error "manifest: $name in $::folder is no hand-off file of $level"
 }
