@@ -202,18 +202,20 @@ control port and the scene tables.
 
 The two clock pins must be driven in phase. The margin is the worst hold slack between the two
 clocks' registers at the fast corner, in one session with every corner on the final layout with
-its extracted wires (``make scene_convolver-clock-phase``): 0.130 ns from ``clk`` to ``cfg_clk``
-and 0.242 ns from ``cfg_clk`` to ``clk`` in release 2.0 and release 2.1 alike. So ``cfg_clk`` may
-reach its pin at most 0.13 ns after ``clk`` and at most 0.24 ns before it, beyond the 0.05 ns hold
-uncertainty that the constraints already hold. Setup between the clocks leaves at least 2.72 ns
-and does not bind. Release 1.0 allowed 0.16 ns after and 0.18 ns before, since its ``cfg_clk``
-registers sat 0.03 ns before the mean of ``clk`` at slow, where release 2.0's sit 0.09 ns after it.
+its extracted wires (``make scene_convolver-clock-phase``): 0.193 ns from ``clk`` to ``cfg_clk``
+and 0.193 ns from ``cfg_clk`` to ``clk`` in release 3.0. So ``cfg_clk`` may reach its pin at most
+0.19 ns after ``clk`` and at most 0.19 ns before it, beyond the 0.05 ns hold uncertainty that the
+constraints already hold. Setup between the clocks leaves at least 2.44 ns and does not bind.
+Release 1.0 allowed 0.16 ns after and 0.18 ns before, and releases 2.0 and 2.1 0.13 ns after and
+0.24 ns before.
 
 The chip balances its tree against the block's insertion delay, from each clock pin to the
 registers. The range counts the tiles' registers through the tile's timing model, and the means
-are over the top's own flip-flops (its 138 spare flip-flops among them). Inside the block
-``cfg_clk`` is balanced to within 0.1 ns of the mean of ``clk``. The figures are release 2.0's
-(build of commit b2f7e27).
+are over the top's own flip-flops (its 131 spare flip-flops among them). Inside the block the
+``cfg_clk`` registers are clocked 0.32 ns before the mean of the top's ``clk`` registers at slow
+and 0.09 ns before it at fast (release 2.0: 0.09 ns after at slow). The top's ``clk`` registers sit
+0.06 to 0.23 ns after the tiles' registers at slow. The figures are release 3.0's (build of commit
+b6bc874).
 
 .. list-table:: Insertion delay from the clock pins (ns)
    :header-rows: 1
@@ -225,22 +227,22 @@ are over the top's own flip-flops (its 138 spare flip-flops among them). Inside 
      - Sign-off means, ``clk`` and ``cfg_clk``
      - Run
    * - Slow, 1.08 V, 125 C
-     - 2.424 to 2.656
-     - 2.553
-     - 2.644 to 2.648 (2.646)
-     - 2.599, 2.659
+     - 2.734 to 2.962
+     - 2.896
+     - 2.576 to 2.580 (2.578)
+     - 2.927, 2.599
      - fill stage
    * - Typical, 1.20 V, 25 C
      - (not run)
      - (not run)
      - (not run)
-     - 1.642, 1.666
+     - 1.824, 1.634
      - sign-off
    * - Fast, 1.32 V, -40 C
-     - 1.005 to 1.101
-     - 1.058
-     - 1.099 to 1.101 (1.100)
-     - 1.109, 1.128
+     - 1.111 to 1.201
+     - 1.171
+     - 1.079 to 1.082 (1.081)
+     - 1.213, 1.113
      - fill stage
 
 The sign-off means come from top sign-off's own timing run and read up to 0.05 ns later.
@@ -266,52 +268,56 @@ the same reset does not hold in clear, must meet setup and hold in the cycle in 
 asserts. A reset asserted at any other time, or later than its budget, could clear a register of
 one clock inside the capture window of the other, which no timing report would show.
 
-.. list-table:: Reset assertion, worst slack of the judged endpoints in ns (reset timing check, release 2.0 build)
+.. list-table:: Reset assertion, worst slack of the judged endpoints in ns (reset timing check, functional mode, release 3.0 build)
    :header-rows: 1
 
    * - Level
      - Reset
      - Setup, slow
+     - Setup, typical
      - Setup, fast
      - Hold, slow
+     - Hold, typical
      - Hold, fast
    * - ``scatter_tile``
      - ``rst_n``
      - 0.000 (latch)
      - 0.000 (latch)
+     - 0.000 (latch)
      - +1.612
+     - +0.969
      - +0.608
    * - ``scene_convolver`` top
      - ``rst_n``
      - 0.000 (latch)
-     - +1.065
-     - +0.979
-     - +0.366
+     - +0.912
+     - +1.117
+     - +0.867
+     - +0.507
+     - +0.306
    * - ``scene_convolver`` top
      - ``cfg_rst_n``
-     - +1.247
-     - +4.042
+     - +0.836
+     - +2.826
+     - +3.853
      - +0.624
-     - +0.239
+     - +0.383
+     - +0.240
 
 The tile's ``rst_n`` holds all its flip-flops, so only its four lockup latches are judged, and 0.000
 is how the timer shows a latch that borrows time (``scan_lockup_2`` borrows 2.244 of the 3.430 ns it
-may, at slow). At the top, the lockup latch ahead of the tiles on chain 1 (``scan_lockup_1_1``)
-reads 0.000 at slow for the same reason: the clear of the last transport flip-flop reaches its D
-0.341 ns after it opens, and 2.854 ns remain to its closing edge. At fast nothing is borrowed
-(run record of the release 2.1 change, section Reset assertion at the lockup latches). The 112
-outputs of each tile that ``rst_n`` reaches feed only receivers that the same reset holds, which
-the check confirms for all six tiles. The check was not run at the typical corner or in the shift
-mode. Minimum low times are 4 ``clk`` cycles for ``rst_n`` and 2 ``cfg_clk`` cycles for
-``cfg_rst_n``. The effect of each reset alone is in `Scene convolver interface`, section Effects
-of each reset alone.
+may, at slow). At the top, the lockup latch ahead of the tiles on chain 0 (``scan_lockup_0_1``)
+reads 0.000 at slow for the same reason: the clear of a transport flip-flop reaches its D 0.098 ns
+after it opens, and 3.194 ns remain to its closing edge. The ports have at least +0.522 ns at slow
+(``m_axis_tdata[0]``), since they leave the output registers directly. In the shift mode every
+setup slack is above 9 ns and the hold slacks equal the functional mode's.
 
-Release 2.1 misses the assertion at two ports. In the cycle where ``rst_n`` asserts, bits 0 and 12
-of ``m_axis_tdata`` pass the symmetric range's gates after the output register and may settle up
-to 0.605 ns (bit 0) and 0.470 ns (bit 12) after the 3.2 ns output budget at slow, while
-``m_axis_tvalid`` falls in time. A receiver that samples ``m_axis_tdata`` only with
-``m_axis_tvalid`` high, as AXI4-Stream allows, does not see it. Every other endpoint of release 2.1
-keeps release 2.0's figures within 20 ps.
+The 112 outputs of each tile that ``rst_n`` reaches feed only receivers that the same reset holds.
+The check times these paths in a flat session with the tiles' netlists and parasitics, finds 679
+of them (655 for hold) to 679 receivers, and confirms that the reset holds every one, at every
+corner and in both modes. Minimum low times are 4 ``clk`` cycles for ``rst_n`` and 2 ``cfg_clk``
+cycles for ``cfg_rst_n``. The effect of each reset alone is in `Scene convolver interface`,
+section Effects of each reset alone.
 
 The host should not start the sample stream until ``CORE_STATUS.LOADED`` shows that a scene is
 waiting, or until it has decided to run with a zero output.
@@ -335,23 +341,23 @@ lockup latch of its own), the output strip and a last lockup latch.
      - Total
      - Lockup latches
    * - 0, 1, 2
-     - 25
+     - 24
      - 376
      - 549
-     - 51
-     - 3,746
+     - 50
+     - 3,744
      - 9
    * - 3
-     - 22
-     - 375
+     - 24
+     - 376
      - 546
-     - 51
-     - 3,724
+     - 47
+     - 3,723
      - 9
 
-The chains hold 14,962 flip-flops and 36 lockup latches, 12 in the top and 4 in each tile (top and
+The chains hold 14,955 flip-flops (release 3.0 build) and 36 lockup latches, 12 in the top and 4 in each tile (top and
 tile sign-off, listed latches). Detailed placement orders each chain again on the legal placement,
-and the counts above are those of the final layout. The top's 138 spare flip-flops are on the
+and the counts above are those of the final layout. The top's 131 spare flip-flops are on the
 chains, among the flip-flops of their clock. The tile's spare flip-flops are on no chain. The
 shift simulation of the placed netlist passed on all four chains (`Verification`, section Scan
 shift).
@@ -452,9 +458,9 @@ touch. The outputs of the gates are left open.
      - 48
      - even grid over the core, about 144 um apart
    * - ``scene_convolver`` top
-     - 138
-     - 1,242
-     - 276
+     - 131
+     - 1,179
+     - 262
      - by unit, every register within 90 um of a group of its unit
 
 The tile keeps release 1.0's groups of eight: two inverters (``sg13g2_inv_2``), two NAND gates
@@ -469,7 +475,7 @@ the feeder transport, scene tables, loader, event flags, control port and output
 floorplan and scan check reports the distance for each unit. The top's spare flip-flop has its
 ``D`` tied low, its clock and ``RESET_B`` on its unit's clock and reset tree (``cfg_clk`` and
 ``cfg_rst_n`` in the control port, ``clk`` and ``rst_n`` elsewhere), and ``SCE`` and ``SCD`` on
-the scan enable and a chain. A change that uses it moves only ``D``, and the top stays full scan.
+the scan enable tree and a chain. A change that uses it moves only ``D``, and the top stays full scan.
 The gate inputs are tied low, eight to a tie cell.
 
 A metal-only change picks a group of the unit it changes, with the kind of cell it needs. Each
@@ -479,13 +485,53 @@ own routing layers (Metal2 to Metal5 in the top, Metal2 to Metal4 in the tile), 
 base layers stay as they are. Unused inputs stay on their tie net. The level is then extracted,
 timed and signed off again, and the GDS and views are released anew. The flow's ECO stage
 (``13_eco``) is a timing repair, not a metal-only change. It may resize or add cells, and it holds
-every spare cell as it is. In the release 2.0 build it repaired nothing at the top.
+every spare cell as it is. At the top it also repairs reset assertion paths, which stock repair
+does not time. In the release 3.0 build it resized two cells and added three buffers at the top
+(``13_eco.changes.txt``).
 
 Every instance of the tile holds the same 24 groups at the same places, since the tile is one
 master. A change in the tile changes that master, so all six instances get it and use the same
 spare cells, and the top's GDS is merged and signed off again with it. The outline, the pins and
 the TopMetal1 straps do not move, so the chip's floorplan and TopMetal2 grid stay. The chip's fill
 must be redone where the block's metal changed.
+
+Release 3.0 against release 2.0
+-------------------------------
+
+Release 3.0 rebuilds the top from its RTL, in which the output stage now saturates to -2047 and
+2047 itself (`Scene convolver specification`, section Symmetric output range). The function at
+the ports is release 2.1's: ``m_axis_tdata`` carries -2047 to 2047 in each half, 0x800 never
+appears, and a value below -2047 leaves as -2047 and sets ``EVENTS.SATURATED``. Every bit of
+``m_axis_tdata`` leaves its register directly again, so bits 0 and 12 have the clock-to-output
+delay of the other bits (3.728 and 3.616 ns at slow, the other bits 3.526 to 3.891 ns), and the
+reset's assertion reaches every port in time (section Resets).
+
+The tile is release 1.0's, byte for byte, so its views stay as they were. The top keeps release
+2.0's outline, pins, pin order, TopMetal1 straps, clock structure and port budgets, and its LEF
+pins with their shapes and its Liberty pin lists at each corner are release 2.0's
+(``make scene_convolver-pins``). All of its layers changed, so the chip takes the whole hand-off
+set of the top anew and redoes its fill over the block. The insertion delays moved (section
+Clocks): the top's ``clk`` registers are clocked about 0.34 ns later at slow than in release
+2.0, and ``cfg_clk`` may now differ from ``clk`` by 0.19 ns either way at the pins. The spare
+groups were placed again on the new placement (131 groups), so a change prepared for release 2.0's
+groups does not apply. Releases 2.0 and 2.1 are superseded.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 (commit 92f18c9, superseded by release 3.0) changed release 2.0's top in metal alone,
+from spare cells around the output stage: Metal1 to Metal5 and Via1 to Via4 changed, and every
+base layer stayed. It gave the ports release 3.0's function, but bits 0 and 12 of
+``m_axis_tdata`` came through gates after the output register, about 0.9 ns later than the other
+bits, and in the cycle where ``rst_n`` asserted they could settle up to 0.605 ns after the output
+budget. Its hand-off folder, ``build/handoff/scene_convolver_symmetric`` at that commit, added the
+list of changed masks and the change log.
+
+A functional test of the symmetric range, for release 2.1 and 3.0 alike, after reset: a scene
+with output shift 0 whose output lies below -2047 (for example one scatterer with gain 255, tap
+0, increment 0 and offset 180 degrees on a constant input sample of (100, 0), which gives about
+-50,800 before clipping) must read -2047 (0x801) in the I half of the port and set ``EVENTS``
+bit 4.
 
 Release 2.0 against release 1.0
 -------------------------------
@@ -500,34 +546,6 @@ block. The top's tie cells are shared (1,201 in release 1.0, 183 now), at most e
 after reset, a scene that saturates the output (for example output shift 0 and a full-scale input
 at full gain) and a read of ``EVENTS`` that returns bit 4 set, then a write of 1 and a read that
 returns it clear. Release 1.1, the same flag as a change on release 1.0's layout, is superseded.
-
-Release 2.1 against release 2.0
--------------------------------
-
-Release 2.1 changes the top in metal alone (`Scene convolver specification`, section Symmetric
-output range). Every cell of release 2.0, fill included, keeps its master and its place, and only
-Metal1 to Metal5 and Via1 to Via4 changed. Activ, GatPoly, the contacts, the implants and TopMetal1
-are release 2.0's, so a chip that has taken release 2.0's base masks needs new masks for those
-nine layers only, and its fill must be redone where they changed, around the output stage at the
-east end. The tile is release 2.0's (and 1.0's). The outline, pins, pin order, clock structure
-and port budgets are unchanged, and the LEF pins and Liberty pin lists are the same as release
-2.0's (``make eco-symmetric-pins``).
-
-On the port, ``m_axis_tdata`` now carries -2047 to 2047 in each half, and 0x800 never appears. A
-value that release 2.0 gave as -2048 now leaves as -2047 and sets ``EVENTS.SATURATED``. Bits 0 and
-12 come through gates after the output register, so their clock-to-output delay is about 0.9 ns
-longer than the other bits', within the output budget (1.25 ns left at slow). In the cycle where
-``rst_n`` asserts, those two bits may settle up to 0.605 ns late (section Resets). A functional
-test of the change after reset: a scene with output shift 0 whose output lies below -2047 (for
-example one scatterer with gain 255, tap 0, increment 0 and offset 180 degrees on a constant
-input sample of (100, 0), which gives about -50,800 before clipping) must read -2047 (0x801) in
-the I half of the port and set ``EVENTS`` bit 4.
-
-The hand-off folder of the changed top is ``build/handoff/scene_convolver_symmetric``. It holds
-the same files as release 2.0's, under the module's name ``scene_convolver``, and two more:
-``changed_masks.txt``, the GDS layers that differ from release 2.0's, and ``eco_changes.txt``, the
-change log of the layout script (every spare pin and moved input with its new net, the nets
-routed again and those that the router moved).
 
 Hand-off views
 --------------

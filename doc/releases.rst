@@ -1,8 +1,131 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 is a base-layer revision of the top level ``scene_convolver``. It keeps release 2.1's
+function, -2047 to 2047 in each half of ``m_axis_tdata`` with a value below -2047 leaving as
+-2047 and setting ``EVENTS.SATURATED`` (`Scene convolver interface`, section Registers), but the
+output stage now saturates to that range itself, so every port leaves its register directly, as
+in release 2.0. The top is rebuilt from synthesis with release 2.0's scripts and settings: its
+outline, pins and pin order, clock structure, port budgets and spare plan are release 2.0's, and
+its LEF pins and Liberty pin lists are the same. The tile ``scatter_tile`` is release 1.0's, byte
+for byte. The run record is `Release 3.0: the symmetric range in the output stage`, and the review
+of the changed plan is in `Design review`, section Release 3.0.
+
+Release 3.0 is commit 9c88189. Three flow changes came with it, each found on the first
+build: the top's spare flip-flops take their scan enable from the port buffer's tree, a ring in a
+routed wire is listed and let stand, and the top's ECO stage repairs reset assertion paths.
+
+.. list-table:: Release 3.0 GDS
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``scatter_tile.gds`` (release 1.0's)
+     - ``ae5c4778b8268aa650cb5e22923c877a26050512a60c9191dffc8ce87b31a6a2``
+   * - ``scene_convolver.gds``
+     - ``277a6ef786a9f1ab807b1fc94ee8b637d77c37cdc1eb88d39c2a64ae4965e718``
+
+Signed off
+~~~~~~~~~~
+
+Both levels give SIGNOFF PASS with ``--release``, with nothing open (29 checks passed on the tile,
+31 on the top), and ``signoff/pending`` is empty. We ran ``make signoff`` and ``make release`` on
+a clean clone of commit 9c88189, in 24.9 and 15.4 minutes (run record
+`Release 3.0 from a clean clone`): all 15 steps of ``make signoff`` passed, every own check among
+them. Every figure below comes from that build. The tile's figures are release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scene_convolver``
+     - Run
+   * - Setup slack at slow, hold slack at fast
+     - +0.468, +0.101 ns
+     - ``make release``
+   * - Clock insertion delay at slow and skew, all registers
+     - 2.58 to 2.96 ns, 0.39 ns
+     - fill stage
+   * - Logic cells, and cells over all levels
+     - 8,116, and 109,948 over all levels
+     - ``make release``
+   * - Placed standard cells without fill (spare and tie cells among them)
+     - 13,111 (1,441 spare with their ties, 184 tie)
+     - ``make cell-count``
+   * - Power at full load, typical corner
+     - 189.22 mW, tiles and SRAMs included
+     - ``make release``
+   * - Static IR drop
+     - 0.162% (1.9 mV)
+     - ``make release``
+   * - DRC, LVS, antennas, routing
+     - clean
+     - ``make release``
+   * - Latency at zero delay, throughput
+     - 19 cycles, 2,000 cycles per 1,000 samples
+     - ``make release`` (bench ``test=workload``)
+   * - Coverage of lines and branches, mutants caught (all, control)
+     - 100%, 100%, 96.7%, 85%
+     - ``make release``
+   * - Views against extracted timing, 50 ps or 3%
+     - 636 of 636 arcs at each corner (the tile's 986 also at the top's loads)
+     - ``make LEVEL-model-check``
+   * - LEF pins and Liberty pin lists against release 2.0's
+     - the same 169 pins and 167 signal pins
+     - ``make scene_convolver-pins``
+   * - Flat timing against timing by the tile views, slow, typical and fast, both modes
+     - agree on every path both time
+     - ``make flat-timing``
+   * - Reset assertion through the clear arcs, slow, typical and fast, both modes
+     - met at every register, SRAM pin and port (worst port +0.522 ns); 679 paths out of the
+       tiles, every receiver held
+     - ``make reset-timing``
+   * - Scan shift through every chain
+     - 4 chains, 14,955 flip-flops (131 spare flip-flops among them)
+     - ``make scene_convolver-scan-sim``
+   * - Floorplan and scan targets, spare distance by unit
+     - 49 of 49
+     - ``make scene_convolver-floorplan-check``
+   * - No control output unknown after reset, four-state
+     - passed
+     - ``make xprop``
+   * - Clock pin phase margins (hold at fast)
+     - 0.193 ns ``clk`` to ``cfg_clk``, 0.193 ns back
+     - ``make scene_convolver-clock-phase``
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command leaves out what it left out for release 2.0 (below), with 111 of 7,375
+compare points of the top resting on 20,000 random cycles. A stricter copy of the kit's antenna deck, run by hand on the top's GDS of
+the release build, found no marker. Our own checks now
+cover reset assertion paths that leave a tile, and reset assertion and flat timing at the typical
+corner and in the shift mode. What they still leave out is in `Verification`, section What is
+not checked: endpoints that a reset holds are listed but not judged, paths through a latch are
+followed one latch deep for setup, and flat timing at typical and in the shift mode is compared
+with the tile views only. The output registers' slack before and after the change was read in a
+session run by hand (run record, section The output stage's slack).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- Those of release 2.0, except the port timing of release 2.1.
+- The router left a ring in the wire of one tie net (``net4475``) at two neighbouring pins of
+  delay-line SRAM 0. It joins nothing new and opens nothing, and sign-off's routing and LVS
+  checks pass it.
+- The ``cfg_clk`` registers are clocked 0.32 ns before the mean of the top's ``clk`` registers at
+  slow, where release 2.0's were 0.09 ns after (`Integration notes`, section Clocks). The phase
+  margin between the two clock pins is 0.19 ns each way.
+- The spare groups were placed again, so no change prepared on release 2.0's groups applies.
+
 Release 2.1
 -----------
+
+This section describes release 2.1 as it stands at its own commit, where the files and targets
+that it names are. Release 3.0 supersedes it.
 
 Release 2.1 gives the output a symmetric range, -2047 to 2047 in each half of ``m_axis_tdata``:
 a value below -2047 now leaves as -2047 and sets ``EVENTS.SATURATED`` (`Scene convolver
@@ -107,6 +230,8 @@ Known limitations
 
 Release 2.0
 -----------
+
+This section describes release 2.0 as it stands at its own commit. Release 3.0 supersedes it.
 
 Release 2.0 is a base-layer revision of the top level ``scene_convolver``. The ``SATURATED``
 flag of ``EVENTS``, which release 1.1 added as a change on release 1.0's layout, is now part of
@@ -232,34 +357,48 @@ Known limitations
 - The spare groups add 1,518 cells to the top (11% of its placed cells), most of them tie-held
   gates that draw only leakage.
 
-Rebuilding releases 1.0, 1.1 and 2.0
-------------------------------------
+Rebuilding releases 1.0 to 2.1
+------------------------------
 
-Main builds release 2.0's tile and top and the release 2.1 change on that top. Its release 2.0 GDS
-is release 2.0's byte for byte, but the top's Liberty views now time each gate input alone, so
-release 2.0's hand-off set as it was released is rebuilt from commit c473133 in the same way as
-the earlier releases. Releases 1.0 and 1.1 are rebuilt from their own commits, whose RTL,
+Main builds release 3.0 only. Each earlier release is rebuilt from its own commit, whose RTL,
 scripts and sign-off configurations are those of the release:
 
 .. code-block:: text
 
-   git clone REPOSITORY scene_convolver_1_1
-   cd scene_convolver_1_1
-   git checkout e19376a
+   git clone REPOSITORY scene_convolver_2_1
+   cd scene_convolver_2_1
+   git checkout 92f18c9
    make signoff NUM_THREADS=8
    make release NUM_THREADS=8
 
-Commit e19376a builds release 1.0's tile and top and the release 1.1 change on that top, and
-signs off all three (run record `Release 1.1 from a clean clone`: 38 and 25.0 minutes on 15
-cores). Commit 16119ac builds release 1.0 alone (run record `Release 1.0 from a clean clone`:
-17.3 and 10.7 minutes). The release 1.1 patches, its change script and its sign-off
-configuration (``eco/saturation``, ``signoff/scene_convolver_saturation.toml``) are at e19376a
-only. The thread count is part of the recipe, since the layout tools repeat a run exactly only at
-a fixed count. Each build's GDS must match the SHA-256 below. During the release 2.0 work a
-clean clone of e19376a was rebuilt this way: ``make signoff`` passed 19 of 19 steps in 34
-minutes, with SIGNOFF PASS for release 1.0's tile and top and SIGNOFF OPEN for the release 1.1
-top (its open goal of no added cell), and all three GDS matched the table (run record `Release
-2.0 from a clean clone`, section Releases 1.0 and 1.1 rebuilt).
+.. list-table:: Commits that rebuild each release
+   :header-rows: 1
+
+   * - Commit
+     - Builds
+     - Clean-clone record
+   * - 92f18c9
+     - release 2.0's tile and top, and the release 2.1 change on that top (``eco/symmetric``,
+       ``signoff/scene_convolver_symmetric.toml``)
+     - `Release 2.1 from a clean clone`: 43.9 and 26.7 minutes
+   * - c473133
+     - release 2.0, with its hand-off set as released (92f18c9 builds the same GDS, but its top's
+       Liberty views time each gate input alone)
+     - `Release 2.0 from a clean clone`: 24 and 13.3 minutes
+   * - e19376a
+     - release 1.0's tile and top, and the release 1.1 change on that top (``eco/saturation``,
+       ``signoff/scene_convolver_saturation.toml``)
+     - `Release 1.1 from a clean clone`: 38 and 25.0 minutes
+   * - 16119ac
+     - release 1.0
+     - `Release 1.0 from a clean clone`: 17.3 and 10.7 minutes
+
+The minutes are those of ``make signoff`` and ``make release`` on 15 cores. The thread count is
+part of the recipe, since the layout tools repeat a run exactly only at a fixed count. Each
+build's GDS must match the SHA-256 below. The clean-clone build of 92f18c9 is the record for
+releases 2.0 and 2.1, and during the release 2.0 work a clean clone of e19376a was rebuilt this
+way and matched releases 1.0 and 1.1 (run record `Release 2.0 from a clean clone`, section
+Releases 1.0 and 1.1 rebuilt).
 
 .. list-table:: GDS of the earlier releases
    :header-rows: 1
@@ -268,7 +407,7 @@ top (its open goal of no added cell), and all three GDS matched the table (run r
      - Release
      - SHA-256
    * - ``scatter_tile.gds``
-     - 1.0, 1.1 and 2.0
+     - 1.0 to 2.1 (and 3.0)
      - ``ae5c4778b8268aa650cb5e22923c877a26050512a60c9191dffc8ce87b31a6a2``
    * - ``scene_convolver.gds``
      - 1.0
@@ -276,6 +415,12 @@ top (its open goal of no added cell), and all three GDS matched the table (run r
    * - ``scene_convolver.gds``
      - 1.1
      - ``b0c7fe7f362e0e484d558dd656b15191cbf142acc1be8a36af5a474b88055397``
+   * - ``scene_convolver.gds``
+     - 2.0
+     - ``0202606d65ccc49f405e25f876fb2a942980fd09004baf942b52cf925e19c8e7``
+   * - ``scene_convolver.gds``
+     - 2.1
+     - ``ec1e9c2e898895193bbb8ea597d39783e634c3952f552ac9b5e20d01d04bb650``
 
 Release 1.1
 -----------

@@ -241,7 +241,7 @@ top's netlist with the tile's placed netlist in each instance, so every chain ru
 ``scan_in`` through the top's ``cfg_clk`` and ``clk`` segments, the tiles and the output strip to
 ``scan_out``.
 
-.. list-table:: Scan shift of the placed block
+.. list-table:: Scan shift of the placed block (release 3.0 build)
    :header-rows: 1
 
    * - Chain
@@ -249,23 +249,23 @@ top's netlist with the tile's placed netlist in each instance, so every chain ru
      - Bits compared
      - Result
    * - 0
-     - 3,746
-     - 11,472
+     - 3,744
+     - 11,467
      - intact
    * - 1
-     - 3,746
-     - 11,472
+     - 3,744
+     - 11,467
      - intact
    * - 2
-     - 3,746
-     - 11,472
+     - 3,744
+     - 11,467
      - intact
    * - 3
-     - 3,724
-     - 11,494
+     - 3,723
+     - 11,488
      - intact
    * - Total
-     - 14,962 of 14,962
+     - 14,955 of 14,955
      -
      - pass
 
@@ -274,7 +274,8 @@ Timing checks of our own
 
 Sign-off times each level alone, the top against the tile's Liberty views. Three scripts of our
 own cover the rest, and ``make signoff`` runs all of them. The figures below come from these checks
-in the clean-clone ``make signoff`` of release 1.0 (commit 16119ac).
+in the clean-clone ``make signoff`` of release 1.0 (commit 16119ac), unless a paragraph names
+another build.
 
 ``make scatter_tile-model-check`` and ``make scene_convolver-model-check`` time each routed level
 at slow, typical and fast, once from its netlist and extracted parasitics and once from its view
@@ -290,25 +291,21 @@ at slow), read from the top's SPEF at run time. All 986 arcs pass there too, the
 column moved passes at 10 fF and fails at the block's loads
 (``make scatter_tile-model-check-loads-fault``).
 
-In release 2.0 the top's 138 spare flip-flops are on the chains, and the harness counts a spare
-flip-flop whose scan data pin is on a chain rather than on its group's tie net. The shift above
-is that of release 2.0's placed top (build of commit b2f7e27). The same build's model check of the
-top passed all 636 arcs at each corner, the worst 39.3 ps off against a limit of 58.6 ps
-(``s_axil_wvalid`` hold at slow, ideal inputs), and flat and model-based timing agreed
-exactly on the paths that both time (setup +0.344 ns at slow, hold +0.074 ns at fast). That arc
-came from the views, which the layout tool wrote with the inputs of a gate that carry one signal
-timed as switching together. The top's views are now written with each input timed alone, and
-its worst arc is 5.2 ps at slow (6.5 ps with the buffers) on the same layout (run record of the
-release 2.1 change, section The top's model check).
+The top's 131 spare flip-flops are on the chains, and the harness counts a spare flip-flop whose
+scan data pin is on a chain rather than on its group's tie net. The shift above is that of
+release 3.0's placed top (build of commit b6bc874). The same build's model check of the top passed
+all 636 arcs at each corner, the worst 4.3 ps off (``s_axil_wvalid`` setup at slow). Release 2.0's
+layout gave 39.3 ps there before the top's views were written with each input of a gate timed
+alone (run record of the release 2.1 change, section The top's model check).
 
 ``make flat-timing`` times the whole block flat, the top's netlist and parasitics with each tile's
 read under its instance, at slow, typical and fast, in the functional mode and in the shift mode
 (the hand-off's shift SDC, with both clocks at 40 ns and ``scan_en`` held at 1). Each flat run is
 compared with the same run on the tile views, and at slow and fast in the functional mode also
 with the top's own last stage, since the layout times no other corner or mode. On the paths that
-both time, flat and model-based WNS agree within 1 ps (setup +0.424 ns at slow, hold +0.050 ns
-at fast), and the worst path through each of the 835 tile pins within 50 ps. Flat, the paths
-inside the tiles read +0.270 ns at slow, which no model-based run sees. The flat run alone also
+both time, flat and model-based WNS agree within 1 ps (setup +0.383 ns at slow, hold +0.069 ns
+at fast, release 3.0 build), and the worst path through each of the 835 tile pins within 50 ps.
+Flat, the paths inside the tiles read +0.270 ns at slow, which no model-based run sees. The flat run alone also
 judges the 20 scan hops between tiles and the 36 lockup latches of the tiles and the top, by the
 worst path into, through or out of each, with the inputs of a gate timed together and alone.
 A copy of the constraints with ``clk`` at 6.0 ns fails at slow and at typical
@@ -317,21 +314,24 @@ A copy of the constraints with ``clk`` at 6.0 ns fails at slow and at typical
 The tile's views are written from the functional constraints, but they still carry the scan
 ports' arcs (setup and hold of ``scan_in``, and ``scan_out`` from the falling ``clk`` edge, where
 the tile's lockup latch opens). So in the shift mode the model-based run times every tile pin as
-the flat run does, and on the build of commit 92f18c9's layout all 1,670 crossings agree within
-13 ps at each corner, as in the functional mode. What the model-based side can't compare there is
+the flat run does, and all 1,670 crossings agree within 50 ps at each corner, as in the
+functional mode (within 13 ps on release 2.0's layout). What the model-based side can't compare there is
 the time that a tile's lockup latch borrows (the view gives it a fixed falling edge) and the paths
 inside the tiles, and there is no run of the top's own to compare with. The flat run therefore
 judges the whole block in the shift mode against zero, and the scan hops and lockup latches
-above: on that build the hops have at least +18.054 ns of setup and +20.122 ns of hold. A copy
+above: on the release 3.0 build the hops have at least +18.147 ns of setup and +20.108 ns of
+hold. A copy
 of the shift constraints in which ``clk`` falls at 39 ns of its 40 ns leaves the lockup latches
 1 ns to reach the next tile, and fails at ``u_tile_1/scan_in[2]`` (-0.946 ns at slow).
 
 ``make reset-timing`` times each reset's assertion through the registers' clear arcs at slow,
 typical and fast, in the functional and the shift mode, on both levels and on the block flat.
 Every register, SRAM pin and port that a reset reaches through a clear pin must meet setup and
-hold in that cycle, unless the same reset holds it in clear. The top passes with +0.123 ns at
-slow (delay-line SRAM 0's ``A_WEN``) and the tile, whose reset holds all its flip-flops, judges
-only its lockup latches. A copy of the tile's constraints with the reset 6.0 ns late fails at slow
+hold in that cycle, unless the same reset holds it in clear. In the release 3.0 build the top
+passes with +0.200 ns at slow at delay-line SRAM 0's ``A_WEN``, after the layout's ECO stage made
+one inverter on that path stronger (it read -0.126 ns before, run record Release 3.0: the
+symmetric range in the output stage), and with +0.522 ns at the worst port. The tile, whose reset
+holds all its flip-flops, judges only its lockup latches. A copy of the tile's constraints with the reset 6.0 ns late fails at slow
 and at typical, and one of its shift constraints with the reset at 38.0 ns fails in the shift
 mode (``make reset-timing-fault``). The run record Reset assertion through the clear arcs has the
 first run, which failed by up to 3.8 ns, and the fix.
@@ -343,13 +343,14 @@ from ``rst_n`` through a clear pin inside a tile and out through one of the tile
 receiver at the top or in another tile. Receivers that ``rst_n`` holds are listed, the rest must
 meet setup and hold, and every receiver of a tile output that a cleared register drives must have
 such a path. A tile's four scan outputs come from its lockup latches, which the reset doesn't
-clear, so they are followed from the latches for setup. On the build of commit 92f18c9's layout
-it finds 679 setup and 655 hold paths by 648 tile outputs, and all their receivers are held, at
-each corner and in both modes. ``make reset-timing-flat-fault`` takes the top's receivers of
-``u_tile_5``'s outputs as not held. Those paths pass on their own (+1.311 ns at slow), so the
-target also moves ``rst_n`` to 3.0 ns in a copy of the top's constraints. That copy passes with
-the receivers held and fails without, at ``u_output.even_i[3]`` through a clear pin of
-``u_tile_5`` (-0.689 ns). The run record Reset assertion and flat timing at every corner and mode
+clear, so they are followed from the latches for setup. On the release 3.0 build it finds 679
+setup and 655 hold paths by 648 tile outputs, and all their receivers are held, at each corner
+and in both modes, as on release 2.0's layout. ``make reset-timing-flat-fault`` takes the top's
+receivers of ``u_tile_5``'s outputs as not held. Those paths pass on their own, so the target
+also moves ``rst_n`` to 3.0 ns in a copy of the top's constraints. That copy passes with the
+receivers held and fails without, at the output stage through a clear pin of ``u_tile_5``
+(release 3.0: -0.769 ns at the even word's clock gate enable; release 2.0: -0.689 ns at
+``u_output.even_i[3]``). The run record Reset assertion and flat timing at every corner and mode
 has these runs.
 
 Symmetric output range
@@ -388,10 +389,11 @@ What is not checked
   judged, at both levels and in the flat session, because no value can upset them while the
   reset is asserted. Paths through a latch are followed for setup only and one latch deep, with
   the time that the latch's latest input borrows, which may not be the reset's.
-- Spare cells: that each can serve a metal-only change. Release 2.1's change used 36 of the
-  output stage's spares, and its record measured their reach there (run record of the release 2.1
-  change, section The spare plan measured). The other units' spares are held by their distance
-  to every register of their unit only (specification, section Spare distance at the top).
+- Spare cells: that each can serve a metal-only change. Release 2.1's change used 36 of release
+  2.0's output-stage spares, and its record measured their reach there (run record of the
+  release 2.1 change, section The spare plan measured). Release 3.0's groups were placed again by
+  the same rules and none is in use, so they are held by their distance to every register of
+  their unit only (specification, section Spare distance at the top).
 - The model check loads each tile output with 10 fF and with its largest load in the block, as a
   lumped capacitance. The smallest load of an output is covered by the 10 fF run only, the
   resistance of the longest chain wires is left out, and only the functional mode is checked

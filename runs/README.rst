@@ -4,7 +4,10 @@ Runs
 One row for each run that decided something. Slack is the worst at the slow corner for setup and
 at the fast corner for hold, in ns, with 5% derates and 0.2 ns setup uncertainty. Placed figures
 use ideal clocks. Area is standard-cell area without fill. ``runs/signoff.csv`` holds the figures
-of the last recorded sign-off run, which its record check compares against.
+of the last recorded sign-off run, which its record check compares against, for the two levels
+that main builds. The changed tops of releases 1.1 and 2.1 are configurations that are no longer
+in main, so their rows say so; they rebuild from their release commits (`Releases`, section
+Rebuilding releases 1.0 to 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +223,7 @@ of the last recorded sign-off run, which its record check compares against.
      - not run
      - (none)
    * - `Release 1.1 change, metal-only attempts 1 to 3 <eco-saturation.rst>`_
-     - top
+     - changed top (release 1.1, a configuration no longer in main)
      - working copy before 96b5dee
      - change on the routed top, flow timing
      - -0.592, -0.437, -0.489
@@ -230,7 +233,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - (none)
    * - `Release 1.1 change <eco-saturation.rst>`_, sign-off of the changed top
-     - top
+     - changed top (release 1.1, a configuration no longer in main)
      - 3d17999
      - GDS, SIGNOFF OPEN (4 cells added)
      - +0.514
@@ -240,7 +243,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 215,540 (own cells)
    * - `Release 1.1 change, metal-only attempt 4 <eco-saturation.rst>`_ (the spare flip-flop's scan multiplexer as the last gate)
-     - top
+     - changed top (release 1.1, a configuration no longer in main)
      - e19376a (build)
      - change on the routed top, flow timing
      - -0.289
@@ -250,7 +253,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - (none)
    * - `Release 1.1 change, fifth approach <eco-saturation.rst>`_ (output register with 100 fF on each tap)
-     - top
+     - changed top (release 1.1, a configuration no longer in main)
      - e19376a (build)
      - timing of release 1.0's netlist and slow parasitics
      - -1.810 (worst of 8 taps, 7 fail)
@@ -260,7 +263,7 @@ of the last recorded sign-off run, which its record check compares against.
      - not run
      - (none)
    * - `Release 1.1 first cut from a clean clone <release-1.1.rst>`_ (flat timing missed at fast)
-     - top (release 1.1)
+     - top (release 1.1, a configuration no longer in main)
      - 0085bcd
      - GDS, SIGNOFF OPEN; release bars fail (4 cells added)
      - +0.514
@@ -270,7 +273,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 215,540 (own cells)
    * - `Release 1.1 from a clean clone <release-1.1.rst>`_, `report excerpt <signoff/scene_convolver_saturation.txt>`__
-     - top (release 1.1)
+     - top (release 1.1, a configuration no longer in main)
      - e19376a
      - GDS, SIGNOFF OPEN; release bars fail (4 cells added)
      - +0.514
@@ -319,7 +322,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 0
      - 231,728 (own cells)
-   * - `Release 2.0 from a clean clone <release-2.0.rst>`_, `report excerpts <signoff/scene_convolver.txt>`__
+   * - `Release 2.0 from a clean clone <release-2.0.rst>`_, `report excerpts <signoff/scene_convolver-2.0.txt>`__
      - both (release 2.0)
      - c473133
      - GDS, SIGNOFF PASS at both levels with ``--release``
@@ -330,7 +333,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 231,728 (own cells)
    * - `Release 2.1 change <release-2.1-change.rst>`_, first layout (delay cells before the ports)
-     - changed top (release 2.1)
+     - changed top (release 2.1, a configuration no longer in main)
      - b28e060
      - metal-only change, routed; reset assertion at two ports -1.135 ns, flat timing 58 ps apart
      - +0.348 (change's own run)
@@ -340,7 +343,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 231,728 (own cells)
    * - `Release 2.1 change <release-2.1-change.rst>`_, spare buffers at the ports
-     - changed top (release 2.1)
+     - changed top (release 2.1, a configuration no longer in main)
      - 71a192a
      - metal-only change, routed; reset assertion at two ports -0.605 ns (open)
      - +0.344 (change's own run)
@@ -350,7 +353,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 231,728 (own cells)
    * - `Release 2.1 change <release-2.1-change.rst>`_, first whole sign-off of the changed top
-     - changed top (release 2.1)
+     - changed top (release 2.1, a configuration no longer in main)
      - c61524c
      - GDS, SIGNOFF PASS (31 checks), recorded with ``--record``
      - +0.547
@@ -360,7 +363,7 @@ of the last recorded sign-off run, which its record check compares against.
      - 0
      - 231,728 (own cells)
    * - `Release 2.1 from a clean clone <release-2.1.rst>`_, `report excerpts <signoff/scene_convolver_symmetric.txt>`__
-     - all three (release 2.1)
+     - all three (release 2.1, whose changed top is a configuration no longer in main)
      - 92f18c9
      - GDS, SIGNOFF PASS at all three levels with ``--release``; own reset timing of the changed top open
      - +0.547
@@ -379,3 +382,43 @@ of the last recorded sign-off run, which its record check compares against.
      - not run
      - not run
      - (none)
+   * - `Release 3.0 revision <release-3.0-revision.rst>`_, first build (ECO stage stopped on the spares' scan enable slew)
+     - top (release 3.0)
+     - de0a92f
+     - placement, +0.830 at the output registers; routed, ECO stopped (133 slew violations)
+     - +0.353 (routed)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - (none)
+   * - `Release 3.0 revision <release-3.0-revision.rst>`_, reset assertion failing
+     - top (release 3.0)
+     - c5063ad
+     - GDS; reset assertion -0.126 ns at delay-line SRAM 0's ``A_WEN``
+     - +0.383 (fill stage)
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - (none)
+   * - `Release 3.0 revision <release-3.0-revision.rst>`_, `make signoff`
+     - both (release 3.0)
+     - b6bc874
+     - GDS, SIGNOFF PASS at both levels, 15 of 15 steps; recorded with ``--record``
+     - +0.468
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 229,249 (own cells)
+   * - `Release 3.0 from a clean clone <release-3.0.rst>`_, `report excerpts <signoff/scene_convolver.txt>`__
+     - both (release 3.0)
+     - 9c88189
+     - GDS, SIGNOFF PASS at both levels with ``--release``, every own check passed
+     - +0.468
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 229,249 (own cells)

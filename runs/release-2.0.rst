@@ -27,9 +27,9 @@ The verdict lines of ``make release``::
     SIGNOFF PASS scatter_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS scene_convolver: 31 passed; not applicable: frozen, rebuilt, faults
 
-The check lines and notes of both release runs are in `signoff/scatter_tile.txt
-<signoff/scatter_tile.txt>`__ and `signoff/scene_convolver.txt <signoff/scene_convolver.txt>`__,
-and the own checks' summary lines of ``make signoff`` in `own_checks.txt <own_checks.txt>`__: both
+The check lines and notes of both release runs are in `signoff/scatter_tile-2.0.txt
+<signoff/scatter_tile-2.0.txt>`__ and `signoff/scene_convolver-2.0.txt <signoff/scene_convolver-2.0.txt>`__,
+and the own checks' summary lines of ``make signoff`` in `own_checks-2.0.txt <own_checks-2.0.txt>`__: both
 floorplan checks (27 and 49 items, the spare distance of every unit among them), both scan shifts
 (2,193 and 14,962 flip-flops), both model checks, the cell count, flat timing (11 and 11 items at
 slow and fast), reset timing and the four-state run. The top's record check passed (18 of 18

@@ -30,10 +30,10 @@ The verdict lines of ``make release``::
     SIGNOFF PASS scene_convolver: 31 passed; not applicable: frozen, rebuilt, faults
     SIGNOFF PASS scene_convolver_symmetric: 32 passed; not applicable: rebuilt, faults
 
-The check lines and notes of the three release runs are in `signoff/scatter_tile.txt
-<signoff/scatter_tile.txt>`__, `signoff/scene_convolver.txt <signoff/scene_convolver.txt>`__ and
+The check lines and notes of the three release runs are in `signoff/scatter_tile-2.1.txt
+<signoff/scatter_tile-2.1.txt>`__, `signoff/scene_convolver-2.1.txt <signoff/scene_convolver-2.1.txt>`__ and
 `signoff/scene_convolver_symmetric.txt <signoff/scene_convolver_symmetric.txt>`__, and the own
-checks' summary lines of ``make signoff`` in `own_checks.txt <own_checks.txt>`__ (release 2.0's in
+checks' summary lines of ``make signoff`` in `own_checks-2.1.txt <own_checks-2.1.txt>`__ (release 2.0's in
 `own_checks-2.0.txt <own_checks-2.0.txt>`__). On the changed top: floorplan and scan targets 49 of
 49, scan shift through 14,962 flip-flops, views 636 of 636 arcs at each corner, the tile's views
 at its loads 986 of 986, flat timing 11 and 11 items, the four-state run on the patched RTL and

@@ -10,76 +10,73 @@ the delay line, the six feeders, the scene tables, the control port and the outp
 <img src="doc/images/scene_convolver.png" width="480" alt="Routed scene_convolver">
 
 The routed block (3.91 x 1.90 mm bounding box, L-shaped, notch at the north-east), drawn from the
-layout of release 2.0 (commit c473133). The six tiles sit in the lower leg, the five SRAMs in
-the arm. Release 2.1 changes only metal around the output stage at the east end, which the picture
-does not show at this scale.
+layout of release 3.0 (commit 9c88189). The six tiles sit in the lower leg, the five SRAMs
+in the arm.
 
 ## Targets and results
 
-Release 2.1: the tile, release 2.0's top and the changed top of release 2.1 pass the whole
-sign-off (SIGNOFF PASS) with its release bars. One own check fails on the changed top and stands
-open (reset assertion at two output ports, below). Every figure of the table comes from one build,
-that of release 2.1 (commit 92f18c9) on a clean clone, unless the row names another run. The
-tile is release 1.0's, byte for byte, and release 2.0's top is built byte for byte as released, so
-their figures are those releases' as well. Where the changed top differs, the row says so.
-"Sign-off" in the last column is the release run of each level (`make release`), whose report
-excerpts are in [runs/signoff/](runs/signoff). The other runs named there are steps of `make
-signoff`, benches of the sign-off run, or stage logs of the same build.
+Release 3.0: both levels pass the whole sign-off (SIGNOFF PASS) with its release bars, every own
+check passes, and nothing is pending. Every figure of the table comes from one build, that of
+release 3.0 (commit 9c88189) on a clean clone, unless the row names another run. The tile
+is release 1.0's, byte for byte, so its figures are that release's as well. "Sign-off" in the
+last column is the release run of each level (`make release`), whose report excerpts are in
+[runs/signoff/](runs/signoff). The other runs named there are steps of `make signoff`, benches of
+the sign-off run, or stage logs of the same build.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | 7.142 ns | setup slack +0.125 ns (tile), +0.547 ns (top, both releases) | sign-off of each level |
-| Hold at slow and fast | 0 ns | +0.040 ns (tile), +0.088 ns (top, both releases) | sign-off of each level |
+| Core clock at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | 7.142 ns | setup slack +0.125 ns (tile), +0.468 ns (top) | sign-off of each level |
+| Hold at slow and fast | 0 ns | +0.040 ns (tile), +0.101 ns (top) | sign-off of each level |
 | Outline at RTL freeze (die area) | 511,800 um2 tile, 7,426,000 um2 top | 511,733 and 7,425,987 | sign-off goals, [runs](runs/frozen-outline.rst) |
 | Latency at zero delay, every scatterer and tile | 21 cycles | 19 cycles | bench `test=workload` |
 | Throughput | 2,000 cycles per 1,000 samples | 2,000 | bench `test=workload` |
 | Tile clock insertion delay | 2.7 ns | 1.24 ns mean at slow | tile sign-off |
 | Tile clock skew | 0.5 ns | 0.11 ns | tile sign-off |
-| Block clock insertion delay, all registers | 4.6 ns | 2.42 to 2.66 ns at slow | top clock tree report after fill |
-| Block clock skew, all registers | 0.8 ns | 0.23 ns | top clock tree report after fill |
-| Spread of the tile clock pins | 0.15 ns | 0.111 ns | top clock tree report after fill |
+| Block clock insertion delay, all registers | 4.6 ns | 2.58 to 2.96 ns at slow | top clock tree report after fill |
+| Block clock skew, all registers | 0.8 ns | 0.39 ns | top clock tree report after fill |
+| Spread of the tile clock pins | 0.15 ns | 0.033 ns | top clock tree report after fill |
 | Tile starting utilization | 58% | 57.5% | tile floorplan, [runs](runs/tile-floorplan-scan-area.rst) |
 | Channels between tiles | 30 um | 20.16 um | top floorplan check |
-| Sample input, sample output, control port budgets | 2.9, 3.2, 7.1 ns | met (sdc and slack checks); the changed top's bits 0 and 12 keep 1.25 ns | top sign-off |
-| Reset assertion through the clear arcs, slow and fast | 0 ns | met at every register, SRAM pin and port of release 2.0 (two lockup latches borrow time, 2.854 ns left); the changed top misses at `m_axis_tdata[0]` and `[12]`, -0.605 and -0.470 ns at slow, open | `make reset-timing`, `make eco-symmetric-reset-timing`, [runs](runs/reset-assertion-timing.rst) |
-| Tile and block views against extracted timing | 50 ps or 3% | 986 of 986 arcs, 636 of 636 (worst 6.5 ps, both tops), at each corner | `make LEVEL-model-check`, [runs](runs/block-model-check.rst) |
-| Tile views at the loads the block gives them (up to 103.5 fF) | 50 ps or 3% | 986 of 986 arcs at each corner (worst 2.3 ps) | `make scatter_tile-model-check`, build of commit 2239e48, [runs](runs/tile-model-loads.rst) |
-| Flat timing against model-based timing | agrees | exactly on the paths both time, slow and fast, both tops | `make flat-timing`, [runs](runs/flat-timing.rst) |
-| Static IR drop | 1.5% tile, 1.5% top | 0.27% (3.2 mV), 0.126% (1.5 mV) | sign-off of each level |
-| Placed cells: tile about 18,000, top about 11,000, all about 119,000 | 1.5 x the locked plan | 20,069 (tile), 13,362 (top, both releases), 133,776 over all levels, standard cells without fill | `make cell-count`, [runs](runs/placed-cells.rst) |
-| Of those: logic from synthesis (and rebuilt by repair), repair buffers and inverters, clock tree, reset and scan enable trees, lockup latches, tie, antenna diodes, spare with their ties | | tile 16,655 (256), 2,467, 427, 0, 4, 4, 16, 240; top 8,108 (27), 2,130, 728, 280, 12, 183, 376, 1,518 (36 of the spares in use in release 2.1) | `make cell-count`, [runs](runs/placed-cells.rst) |
-| Fill cells, counted apart; taps | | 21,236 a tile, 46,858 at the top; the kit has no tap cell | `make cell-count` |
-| Synthesized cells, and sign-off's logic cells | | 17,535 and 16,972 (tile), 8,409 and 8,192 (top), 110,024 over all levels by sign-off's count | synthesis, sign-off of each level |
-| Coverage of lines and branches | 90% | 100%, 100% (both releases) | sign-off of each level |
-| Mutants caught, all and control | 85%, 70% | tile 86.7%, 80%; top 96.7%, 85% (both releases) | sign-off of each level |
-| Metal-only change: cells added, removed, moved, resized | 0 | 0, 0, 0, 0; Metal1 to Metal5 and Via1 to Via4 changed | changed top's sign-off, [runs](runs/release-2.1-change.rst) |
+| Sample input, sample output, control port budgets | 2.9, 3.2, 7.1 ns | met (sdc and slack checks) | top sign-off |
+| Reset assertion through the clear arcs, slow, typical and fast, both modes, levels and the block flat | 0 ns | met at every register, SRAM pin and port (worst port `m_axis_tdata[0]` +0.522 ns at slow; a lockup latch borrows 0.098 ns and keeps 3.194 ns); 679 paths out of the tiles, every receiver held | `make reset-timing`, [runs](runs/release-3.0-revision.rst) |
+| Tile and block views against extracted timing | 50 ps or 3% | 986 of 986 arcs, 636 of 636 (worst 4.3 ps), at each corner | `make LEVEL-model-check`, [runs](runs/block-model-check.rst) |
+| Tile views at the loads the block gives them (up to 110.2 fF) | 50 ps or 3% | 986 of 986 arcs at each corner (worst 2.6 ps) | `make scatter_tile-model-check`, [runs](runs/tile-model-loads.rst) |
+| Flat timing against model-based timing, slow, typical and fast, both modes | agrees | exactly on the paths both time; scan hops and lockup latches met | `make flat-timing`, [runs](runs/reset-flat-extensions.rst) |
+| Top's LEF pins and Liberty pin lists against release 2.0's | the same | 169 pins with their shapes, 167 signal pins at each corner; bits 0 and 12 of `m_axis_tdata` 3.728 and 3.616 ns clock to output among 3.526 to 3.891 | `make scene_convolver-pins` |
+| Static IR drop | 1.5% tile, 1.5% top | 0.27% (3.2 mV), 0.162% (1.9 mV) | sign-off of each level |
+| Placed cells: tile about 18,000, top about 11,000, all about 119,000 | 1.5 x the locked plan | 20,069 (tile), 13,111 (top), 133,525 over all levels, standard cells without fill | `make cell-count`, [runs](runs/placed-cells.rst) |
+| Of those: logic from synthesis (and rebuilt by repair), repair buffers and inverters, clock tree, reset and scan enable trees, lockup latches, tie, antenna diodes, spare with their ties | | tile 16,655 (256), 2,467, 427, 0, 4, 4, 16, 240; top 8,007 (59), 2,094, 660, 278, 12, 184, 376, 1,441 | `make cell-count`, [runs](runs/placed-cells.rst) |
+| Fill cells, counted apart; taps | | 21,236 a tile, 47,114 at the top; the kit has no tap cell | `make cell-count` |
+| Synthesized cells, and sign-off's logic cells | | 17,535 and 16,972 (tile), 8,363 and 8,116 (top), 109,948 over all levels by sign-off's count | synthesis, sign-off of each level |
+| Coverage of lines and branches | 90% | 100%, 100% | sign-off of each level |
+| Mutants caught, all and control | 85%, 70% | tile 86.7%, 80%; top 96.7%, 85% | sign-off of each level |
 
 ## Status
 
-Release 2.1 gives the output a symmetric range, -2047 to 2047, by a metal-only change on release
-2.0's routed top: 36 spare cells of the output stage's groups, no cell added, removed, moved or
-resized, and the base layers of release 2.0 (specification, section Symmetric output range). Its
-RTL, bench and document changes are patches in `eco/symmetric`, which make applies to a copy, so
-main builds release 2.0 and then the change. Release 2.1 is commit 92f18c9. On a clean clone
-of it `make signoff` passed 24 of its 25 steps in 43.9 minutes, with SIGNOFF PASS for `scatter_tile` (29 checks), release 2.0's `scene_convolver` (31) and the changed top `scene_convolver_symmetric` (32), and `make release` passed the release bars at all three levels in 26.7 minutes ([runs/release-2.1.rst](runs/release-2.1.rst)). The one failing step is the changed top's reset assertion timing: in the cycle
-where `rst_n` asserts, bits 0 and 12 of `m_axis_tdata` settle up to 0.605 ns after their output
-budget, since the gates after the output register need more time than the reset leaves, and a
-metal-only change cannot give it. It stands in `signoff/pending`. Later commits change documents
-only. The landing check passed on a clean clone of commit 038b3c9 (the release's sources with document edits) with an empty HOME, 18 of 18 steps in 18.3 minutes. The change's run record is [runs/release-2.1-change.rst](runs/release-2.1-change.rst),
-with the findings on release 2.0 (clock pin margins, the model check's 39 ps, the lockup latches),
-and the release, what it leaves unchecked and its known limitations are in [Releases](doc/releases.rst).
-The change was reviewed before the layout ([Design review](doc/design_review.rst), section Review
-of release 2.1).
+Release 3.0 puts the symmetric output range of release 2.1, -2047 to 2047 in each half of
+`m_axis_tdata`, into the output stage's arithmetic, so every port leaves its register again
+(specification, section Symmetric output range). The top is laid out again from synthesis with
+release 2.0's outline, pins, pin order, clock structure, port budgets and spare plan, and the
+tile is release 1.0's. Release 2.1's reset assertion miss at bits 0 and 12 is gone: those ports
+keep +0.522 and +0.635 ns at slow. Release 3.0 is commit 9c88189. On a clean clone of it
+`make signoff` passed all 15 steps in 24.9 minutes, with SIGNOFF PASS for
+`scatter_tile` (29 checks) and `scene_convolver` (31), and `make release` passed the release
+bars at both levels in 15.4 minutes ([runs/release-3.0.rst](runs/release-3.0.rst)).
+`signoff/pending` is empty. The landing check passed on a clean clone of 9c88189 with an empty HOME, 17 of 17 steps in
+10.3 minutes. Later commits change documents only. The revision's run record is
+[runs/release-3.0-revision.rst](runs/release-3.0-revision.rst), with the output stage's slack and
+the reset assertion before and after and what stopped on the way, and the release, what it
+leaves unchecked and its known limitations are in [Releases](doc/releases.rst). The changed plan
+was reviewed before the layout ([Design review](doc/design_review.rst), section Release 3.0).
 
-Releases 1.0 (commit 16119ac), 1.1 (commit e19376a) and 2.0 (commit c473133) are rebuilt from
-their own commits, as [Releases](doc/releases.rst) describes, and keep their SHA-256 there. Main
-builds release 2.0's GDS byte for byte, but the top's Liberty views now time each gate input
-alone, which took the top's model check from 39.3 to 5.2 ps at slow.
+Releases 1.0 (commit 16119ac), 1.1 (commit e19376a), 2.0 (commit c473133) and 2.1 (commit
+92f18c9) are rebuilt from their own commits, as [Releases](doc/releases.rst) describes, and keep
+their SHA-256 there.
 
-The RTL was frozen at commit 023e2f1 and changed once since, for the `SATURATED` flag of release
-2.0. Release 2.1's change is a patch on a copy. What is not checked is listed in
-[Verification](doc/verification.rst), section What is not checked, and the runs' records say what
-each run left out.
+The RTL was frozen at commit 023e2f1 and changed twice since, for the `SATURATED` flag of release
+2.0 and the symmetric range of release 3.0. What is not checked is listed in
+[Verification](doc/verification.rst), section What is not checked, and the runs' records say
+what each run left out.
 
 ## Building and testing
 
@@ -93,11 +90,10 @@ the top's placement and the floorplan checks, and ends with a count of passed an
 | `make tile-place`, `make top-place` | synthesis to detailed placement of a level |
 | `make views` | both levels to GDS, with LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC under `build/LEVEL/views` and `build/LEVEL/handoff` |
 | `make handoff` | one folder a level, `build/handoff/LEVEL`, with GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF at three corners, self-contained SDC of both modes (each read alone by the timer first) and a manifest of checksums and the commit |
-| `make signoff` | `make views handoff`, then the sign-off of the tile, the top and the changed top of release 2.1, and the own checks on each: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the block's loads), flat timing, reset assertion timing, four-state run, placed cell count, clock pin phase margins, and the changed top's pins against release 2.0's |
-| `make release` | the release bars of the sign-off command (`--release`), the tile, the top and the changed top, on the build that `make signoff` made |
-| `make LEVEL-eco` | the ECO stage on the routed database of a level (it runs in every build) |
-| `make eco-symmetric`, `make eco-symmetric-handoff` | release 2.1: the patched sources and their synthesis, the metal-only change on release 2.0's final top, its GDS, views and hand-off folder `build/handoff/scene_convolver_symmetric` with the changed masks and the change log |
-| `make eco-symmetric-CHECK` | an own check on the changed top (`floorplan-check`, `scan-sim`, `model-check`, `flat-timing`, `reset-timing`, `xprop`, `cell-count`, `pins`, `clock-phase`) |
+| `make signoff` | `make views handoff`, then the sign-off of the tile and the top, and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the block's loads), flat timing and reset assertion timing at every corner and in both modes, four-state run, placed cell count, clock pin phase margins, and the top's pins against release 2.0's |
+| `make release` | the release bars of the sign-off command (`--release`), the tile and the top, on the build that `make signoff` made |
+| `make LEVEL-eco` | the ECO stage on the routed database of a level (it runs in every build; at the top it also repairs reset assertion paths) |
+| `make reset-timing-fault`, `make reset-timing-flat-fault`, `make flat-timing-fault`, `make scene_convolver-pins-fault` | own checks seen to fail on planted faults |
 | `make LEVEL-floorplan-check` | the placed level against its floorplan and scan targets (at the top also the spare distance of each unit); `make floorplan-check-faults` shows the check failing on planted faults |
 
 `build/` holds every product. The flow's tools, their versions and which one runs each step are in
