@@ -268,7 +268,7 @@ Release 2.1 gives the output a symmetric range by a metal-only change on release
 (specification, section Symmetric output range). The change, its gates, where they sit and its
 frozen table were reviewed before the layout work by one reader who had only the requirements and
 the changed plan. The reader checked every gate against its pins and every code of each half, and
-found no high fault.
+found no high fault. The targets named below are those of commit 92f18c9, where the change lives.
 
 .. list-table::
    :header-rows: 1
