@@ -64,5 +64,8 @@ The planted faults of the extended checks were run on the b6bc874 build, not in 
 deck (the one that counts a driver joined only by a higher metal as no diode) ran by hand on the
 clean-clone top GDS and found no marker.
 
+The landing check also passed alone on a clean clone of ac3472c (the release with document edits)
+with an empty HOME, 17 of 17 steps in 13.0 minutes.
+
 Not run here: the extra DRC rules, which the release bars do not run at this size, and the
 rebuild of the earlier releases, whose record is release 2.1's clean-clone build of 92f18c9.

@@ -63,7 +63,8 @@ keep +0.522 and +0.635 ns at slow. Release 3.0 is commit 9c88189. On a clean clo
 `scatter_tile` (29 checks) and `scene_convolver` (31), and `make release` passed the release
 bars at both levels in 15.4 minutes ([runs/release-3.0.rst](runs/release-3.0.rst)).
 `signoff/pending` is empty. The landing check passed on a clean clone of 9c88189 with an empty HOME, 17 of 17 steps in
-10.3 minutes. Later commits change documents only. The revision's run record is
+10.3 minutes, and alone on a clean clone of ac3472c (document edits) in 13.0 minutes. Later
+commits change documents only. The revision's run record is
 [runs/release-3.0-revision.rst](runs/release-3.0-revision.rst), with the output stage's slack and
 the reset assertion before and after and what stopped on the way, and the release, what it
 leaves unchecked and its known limitations are in [Releases](doc/releases.rst). The changed plan
