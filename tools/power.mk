@@ -1,0 +1,40 @@
+# Workload activity for the power breakdown: the bench's workload run on the final netlists of
+# both levels, with the activity of its window written by the simulator (SAIF)
+POWER_OUT = $(BUILD)/power
+POWER_TEST := workload
+POWER_SEED := 1
+POWER_NETLISTS = $(POWER_OUT)/netlists/scatter_tile.v $(POWER_OUT)/netlists/scene_convolver.v
+POWER_BENCH_FILES := tb/scene_model.sv tb/scene_scoreboard.sv tb/axil_master.sv tb/stream_driver.sv \
+	tb/scene_convolver_tb.sv
+
+# Final netlists without fill cells
+$(POWER_OUT)/netlists/%.v: $(BUILD)/%/final.odb flow/common/netlist.tcl
+	@mkdir -p $(@D)
+	@env $($*_ENV) NETLIST_STAGE=final NETLIST_FILE=$@ $(LAYOUT) flow/common/netlist.tcl \
+		> $(@D)/$*.log 2>&1 || { tail -n 30 $(@D)/$*.log; exit 1; }
+
+# The window comes from the bench's own figures on the RTL, which the netlists repeat
+$(POWER_OUT)/window.txt: $(call stamp,designs/scene_convolver.json $(POWER_BENCH_FILES) $(scene_convolver_RTL) $(scatter_tile_RTL))
+	@echo "power: workload window from the RTL bench"
+	@mkdir -p $(POWER_OUT)
+	@tclsh tools/sim_files.tcl bench designs/scene_convolver.json > $(POWER_OUT)/rtl.f
+	@$(SIM) -f $(POWER_OUT)/rtl.f --top scene_convolver_tb --seed $(POWER_SEED) +test=$(POWER_TEST) \
+		> $(POWER_OUT)/rtl.log 2>&1 || { tail -n 20 $(POWER_OUT)/rtl.log; exit 1; }
+	@tail -n 1 $(POWER_OUT)/rtl.log | grep -q "^BENCH PASS" || { tail -n 20 $(POWER_OUT)/rtl.log; exit 1; }
+	@awk '/^FIGURE workload_start_ns/ {from = $$3} /^FIGURE workload_end_ns/ {to = $$3} \
+		END {if (from == "" || to == "") exit 1; print from, to}' $(POWER_OUT)/rtl.log > $@ \
+		|| { echo "power: the bench gave no workload window"; rm -f $@; exit 1; }
+
+# The run stops at the window's end, so the netlists' bench does not finish
+$(POWER_OUT)/workload.saif: $(POWER_OUT)/window.txt $(POWER_NETLISTS)
+	@echo "power: workload on the final netlists"
+	@{ tclsh tools/sim_files.tcl macros designs/scene_convolver.json && printf '%s\n' $(KIT_CELL_MODELS) \
+		$(POWER_NETLISTS) $(POWER_BENCH_FILES); } > $(POWER_OUT)/netlists.f
+	@read from to < $<; \
+	$(SIM) -nospecify -f $(POWER_OUT)/netlists.f --top scene_convolver_tb --seed $(POWER_SEED) +test=$(POWER_TEST) \
+		--activity $@.part --activity-from $$((from * 1000)) -timeout $$((to * 1000)) > $(POWER_OUT)/netlists.log 2>&1; \
+	grep -q "^FIGURE workload_end_ns $$to$$" $(POWER_OUT)/netlists.log \
+		|| { echo "power: the netlists did not reach the window's end at $$to ns"; tail -n 20 $(POWER_OUT)/netlists.log; exit 1; }; \
+	if grep -q "ERROR\|error:" $(POWER_OUT)/netlists.log; then grep -m 5 "ERROR\|error:" $(POWER_OUT)/netlists.log; exit 1; fi
+	@mv $@.part $@
+	@grep -h "^FIGURE workload" $(POWER_OUT)/netlists.log
