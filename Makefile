@@ -155,6 +155,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include tools/equiv.mk
 
+# Power breakdown on the workload
+include tools/power.mk
+include flow/power.mk
+
 # Hand-off folders of both levels
 include flow/handoff.mk
 
