@@ -1,16 +1,18 @@
-# Workload activity for the power breakdown: the bench's workload run on the final netlists of
-# both levels, with the activity of its window written by the simulator (SAIF)
-POWER_OUT = $(BUILD)/power
+# Workload activity for the power breakdown: the bench's workload run on the netlists of both
+# levels at one layout stage (the final one unless POWER_STAGE names another), with the
+# activity of its window written by the simulator (SAIF)
+POWER_STAGE ?= final
+POWER_OUT = $(BUILD)/power/$(POWER_STAGE)
 POWER_TEST := workload
 POWER_SEED := 1
 POWER_NETLISTS = $(POWER_OUT)/netlists/scatter_tile.v $(POWER_OUT)/netlists/scene_convolver.v
 POWER_BENCH_FILES := tb/scene_model.sv tb/scene_scoreboard.sv tb/axil_master.sv tb/stream_driver.sv \
 	tb/scene_convolver_tb.sv
 
-# Final netlists without fill cells
-$(POWER_OUT)/netlists/%.v: $(BUILD)/%/final.odb flow/common/netlist.tcl
+# Netlists without fill cells, and the stage's DEF for the analysis
+$(POWER_OUT)/netlists/%.v: $(BUILD)/%/$(POWER_STAGE).odb flow/common/netlist.tcl
 	@mkdir -p $(@D)
-	@env $($*_ENV) NETLIST_STAGE=final NETLIST_FILE=$@ $(LAYOUT) flow/common/netlist.tcl \
+	@env $($*_ENV) NETLIST_STAGE=$(POWER_STAGE) NETLIST_FILE=$@ NETLIST_DEF=$(@D)/$*.def $(LAYOUT) flow/common/netlist.tcl \
 		> $(@D)/$*.log 2>&1 || { tail -n 30 $(@D)/$*.log; exit 1; }
 
 # The window comes from the bench's own figures on the RTL, which the netlists repeat
