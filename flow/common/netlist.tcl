@@ -35,4 +35,7 @@ foreach inst [$block getInsts] {
     }
 }
 write_verilog -remove_cells $physical $::env(NETLIST_FILE)
+if {[info exists ::env(NETLIST_DEF)]} {
+    write_def $::env(NETLIST_DEF)
+}
 puts "netlist: $::env(NETLIST_STAGE) written without $used fill and tap cells and [llength $removed] ports"

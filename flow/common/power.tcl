@@ -11,8 +11,13 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [dict get $corner_libs typical] {
     read_liberty $lib
 }
-read_def $build/final.def
-read_spef $build/handoff/${design}_typical.spef
+read_def $::env(POWER_DEF)
+if {$::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+} else {
+    source $rc_script
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
