@@ -1,5 +1,5 @@
 // Hardened tile of the scene convolver: SCATTERERS scatterers in LANES shared multiplier lanes. Each
-// period the tile shifts its sample into the tap line, turns and scales the selected taps of its
+// period the tile writes its sample into the tap line, turns and scales the selected taps of its
 // scatterers and adds them to the partial sums passing from west to east, the even scatterers into
 // the period's first word and the odd ones into the second. Scatterer records arrive on the
 // parameter chain and take effect at a chirp-start sample.
@@ -65,8 +65,9 @@ module scatter_tile
     .out_valid (pchain_out_valid)
   );
 
-  // tap line, shifted with the odd phase step
-  logic [TAPS-1:0][2*SAMPLE_W-1:0] taps;
+  // tap line, written with the odd phase step
+  logic [TAPS-1:0][2*SAMPLE_W-1:0] tap_entries;
+  logic [$clog2(TAPS)-1:0]         tap_newest;
 
   tile_tap_line u_tap_line (
     .clk     (clk),
@@ -74,7 +75,8 @@ module scatter_tile
     .scan_en (scan_en),
     .shift   (odd_phase_step),
     .sample  (feed_data),
-    .taps    (taps)
+    .entries (tap_entries),
+    .newest  (tap_newest)
   );
 
   // multiplier lanes
@@ -93,36 +95,49 @@ module scatter_tile
       .apply_gain      (apply_gain),
       .shadow_even     (shadow[2*lane]),
       .shadow_odd      (shadow[2*lane+1]),
-      .taps            (taps),
+      .tap_entries     (tap_entries),
+      .tap_newest      (tap_newest),
       .sum_i           (lane_sum_i[lane]),
       .sum_q           (lane_sum_q[lane])
     );
   end
 
-  // lane sum and partial sum
-  // psum_in joins last, because it arrives late from the neighbouring tile.
-  logic [PSUM_W-1:0] total_i;
-  logic [PSUM_W-1:0] total_q;
+  // lane sum
+  localparam int LANES_W = LANE_W + $clog2(LANES);
+
+  logic signed [LANES_W-1:0] lanes_i;
+  logic signed [LANES_W-1:0] lanes_q;
+  logic signed [LANES_W-1:0] lanes_total_i;
+  logic signed [LANES_W-1:0] lanes_total_q;
 
   always_comb begin
-    total_i = '0;
-    total_q = '0;
+    lanes_i = '0;
+    lanes_q = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      total_i = total_i + PSUM_W'(lane_sum_i[lane]);
-      total_q = total_q + PSUM_W'(lane_sum_q[lane]);
+      lanes_i = lanes_i + LANES_W'(lane_sum_i[lane]);
+      lanes_q = lanes_q + LANES_W'(lane_sum_q[lane]);
     end
-    total_i = total_i + psum_in_i;
-    total_q = total_q + psum_in_q;
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lanes_total_i <= '0;
+      lanes_total_q <= '0;
+    end else begin
+      lanes_total_i <= lanes_i;
+      lanes_total_q <= lanes_q;
+    end
+  end
+
+  // partial sum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       psum_out_i     <= '0;
       psum_out_q     <= '0;
       psum_out_valid <= 1'b0;
     end else begin
-      psum_out_i     <= total_i;
-      psum_out_q     <= total_q;
+      psum_out_i     <= PSUM_W'(lanes_total_i) + psum_in_i;
+      psum_out_q     <= PSUM_W'(lanes_total_q) + psum_in_q;
       psum_out_valid <= psum_in_valid;
     end
   end

@@ -1,7 +1,8 @@
 // One multiplier lane, shared by an even and an odd scatterer of the tile. Each stage register takes
 // the even scatterer in one cycle and the odd one in the next, so the lane serves both within a
 // sample period. The coefficient stages (phase, quarter-wave table, gain) run one cycle ahead of the
-// tap select, and the two meet at the complex multiply.
+// tap select, and the two meet at the complex multiply, whose products are summed before they are
+// registered.
 module tile_lane
   import scene_pkg::*;
 (
@@ -15,7 +16,8 @@ module tile_lane
   input  logic                            apply_gain,
   input  logic [PCHAIN_W-1:0]             shadow_even,
   input  logic [PCHAIN_W-1:0]             shadow_odd,
-  input  logic [TAPS-1:0][2*SAMPLE_W-1:0] taps,
+  input  logic [TAPS-1:0][2*SAMPLE_W-1:0] tap_entries,
+  input  logic [$clog2(TAPS)-1:0]         tap_newest,
   output logic signed [2*SAMPLE_W-1:0]    sum_i,
   output logic signed [2*SAMPLE_W-1:0]    sum_q
 );
@@ -240,42 +242,34 @@ module tile_lane
 
   // tap select, in step with the gain stage
   logic [TAP_W-1:0]           tap;
+  logic [TAP_W-1:0]           tap_entry;
   logic signed [SAMPLE_W-1:0] sample_i;
   logic signed [SAMPLE_W-1:0] sample_q;
 
-  assign tap = even_gain_step ? tap_even : tap_odd;
+  assign tap       = even_gain_step ? tap_even : tap_odd;
+  assign tap_entry = tap_newest - tap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_i <= '0;
       sample_q <= '0;
     end else begin
-      sample_i <= taps[tap][SAMPLE_W-1:0];
-      sample_q <= taps[tap][2*SAMPLE_W-1:SAMPLE_W];
+      sample_i <= tap_entries[tap_entry][SAMPLE_W-1:0];
+      sample_q <= tap_entries[tap_entry][2*SAMPLE_W-1:SAMPLE_W];
     end
   end
 
-  // complex multiply, products
+  // complex multiply
   logic signed [PRODUCT_W-1:0] product_ii;
   logic signed [PRODUCT_W-1:0] product_qq;
   logic signed [PRODUCT_W-1:0] product_iq;
   logic signed [PRODUCT_W-1:0] product_qi;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_ii <= '0;
-      product_qq <= '0;
-      product_iq <= '0;
-      product_qi <= '0;
-    end else begin
-      product_ii <= coef_i * sample_i;
-      product_qq <= coef_q * sample_q;
-      product_iq <= coef_i * sample_q;
-      product_qi <= coef_q * sample_i;
-    end
-  end
+  assign product_ii = coef_i * sample_i;
+  assign product_qq = coef_q * sample_q;
+  assign product_iq = coef_i * sample_q;
+  assign product_qi = coef_q * sample_i;
 
-  // complex multiply, sums
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_i <= '0;
