@@ -4,14 +4,15 @@
 // and E2, then steps one tile east every cycle, so the register loaded at E3 + t drives tile t's
 // feed_valid and feed_start. Tile 5's token comes back west to the register at E9, which marks tile
 // 0's first partial-sum word and starts the output stage's token. Tile t's interpolated sample
-// passes t + 1 transport registers, the last loaded at E5 + t. Nothing here is gated by the period
-// phase, because a gated stage would hold a value for a whole period and break the one-cycle step
-// between tiles.
+// passes t + 1 transport registers, the last loaded at E5 + t. The samples change once a period,
+// so transport stage k is clocked only at E5 + k, by the token that steps beside it, and still
+// takes each sample one cycle after the stage before it.
 module feed_transport
   import scene_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          sample_valid,
   input  logic                          chirp_start,
   input  logic                          apply,
@@ -82,16 +83,40 @@ module feed_transport
     end
   end
 
+  // stage clocks, E5 + k
+  // The token loaded at E4 + k is high in the cycle before E5 + k. The feeders load their samples
+  // at E4 with the token of E3, so every stage's input has changed exactly when its gate opens.
+  logic [TILES-1:0] stage_token;
+  logic [TILES-1:0] stage_clk;
+
+  assign stage_token = {valid_e9, feed_valid[TILES-1:1]};
+
+  for (genvar k = 0; k < TILES; k++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_token[k]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[k])
+    );
+  end
+
   // sample transport, E5 to E5 + t
   for (genvar tile = 0; tile < TILES; tile++) begin : g_transport
-    logic [tile:0][WORD-1:0] stage;
+    logic [WORD-1:0] stage [tile+1];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stage_clk[0] or negedge rst_n) begin
       if (!rst_n) begin
-        stage <= '0;
+        stage[0] <= '0;
       end else begin
         stage[0] <= feed_sample[tile*WORD +: WORD];
-        for (int k = 1; k <= tile; k++) begin
+      end
+    end
+
+    for (genvar k = 1; k <= tile; k++) begin : g_hop
+      always_ff @(posedge stage_clk[k] or negedge rst_n) begin
+        if (!rst_n) begin
+          stage[k] <= '0;
+        end else begin
           stage[k] <= stage[k-1];
         end
       end

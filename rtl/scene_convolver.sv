@@ -276,6 +276,7 @@ module scene_convolver
   feed_transport u_transport (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .sample_valid (sample_valid),
     .chirp_start  (chirp_start),
     .apply        (apply),
