@@ -117,6 +117,32 @@ proc reset_stronger_master {master} {
     return [expr {[llength $sizes] ? "$stem[lindex $sizes 0]" : ""}]
 }
 
+# A delay cell that hold repair left on the path is first made one step shorter instead, and
+# kept only while the hold of its own endpoints is still met at the fast corner
+set reset_shorter_delays {
+    sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+}
+
+set reset_kept_delays [dict create]
+
+proc reset_next_master {master} {
+    if {[dict exists $::reset_shorter_delays $master]} {
+        return [dict get $::reset_shorter_delays $master]
+    }
+    return [reset_stronger_master $master]
+}
+
+proc reset_hold_slack {name} {
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set worst 1e9
+    foreach path_end [find_timing_paths -through $outputs -path_delay min -corner fast -group_path_count 100 \
+            -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+
 # One cell of each failing path a round: the one with the longest stage, made one size stronger
 proc eco_level_repair {} {
     set held [reset_held_registers]
@@ -139,8 +165,8 @@ proc eco_level_repair {} {
                 set delay [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
                 set previous $arrival
                 set inst [[ord::get_db_block] findInst $name]
-                if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-                if {[reset_stronger_master [[$inst getMaster] getName]] eq ""} continue
+                if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $::reset_kept_delays $name]} continue
+                if {[reset_next_master [[$inst getMaster] getName]] eq ""} continue
                 if {$best eq "" || $delay > $best_delay} {
                     set best $name
                     set best_delay $delay
@@ -149,8 +175,15 @@ proc eco_level_repair {} {
             if {$best eq ""} continue
             set inst [[ord::get_db_block] findInst $best]
             set master [[$inst getMaster] getName]
-            set stronger [reset_stronger_master $master]
+            set stronger [reset_next_master $master]
             replace_cell $best $stronger
+            if {[dict exists $::reset_shorter_delays $master] && [reset_hold_slack $best] < $::eco_hold_margin} {
+                replace_cell $best $master
+                dict set ::reset_kept_delays $best 1
+                puts [format "eco: reset assertion to %s (%.3f ns): %s stays %s for hold" $endpoint $slack $best $master]
+                incr changed
+                continue
+            }
             puts [format "eco: reset assertion to %s (%.3f ns): %s %s to %s" $endpoint $slack $best $master $stronger]
             incr changed
         }
