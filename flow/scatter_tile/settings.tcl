@@ -102,7 +102,9 @@ set cts_max_skew 0.15
 set cts_max_latency 2.7
 set cts_max_register_skew 0.5
 set cts_setup_margin 0.05
-set cts_hold_margin 0.10
+# Hold after the tree aims 50 ps high. At 100 ps the padding on the chain outputs took their
+# setup slack, which their window of 1.05 ns between the two budgets leaves small.
+set cts_hold_margin 0.05
 
 # Routing
 # Metal2 carries most pin access, so it keeps the most room in hand. Metal5 holds only the
@@ -116,8 +118,9 @@ set route_hold_margin 0.08
 
 # ECO
 # Repair on the routed layout targets what sign-off judges: no negative slack, and slew and
-# capacitance within their limits.
-set eco_setup_margin 0.0
+# capacitance within their limits. Setup repair aims 20 ps high, so that it ends at zero slack
+# or above where hold binds it.
+set eco_setup_margin 0.02
 set eco_hold_margin 0.0
 set eco_slew_margin 0
 set eco_cap_margin 0
