@@ -92,12 +92,13 @@ cell-count-fault: $(CELL_COUNT_INPUTS)
 		|| { echo "cell count fault: the count failed without naming both cells"; exit 1; }
 	@echo "cell count fault: both planted cells named"
 
-# The top's hand-off views against release 2.0's pins: LEF outline, pins and shapes, and the
-# Liberty pin lists. checks/scene_convolver.pins was written from release 2.0's hand-off by the
+# Each level's hand-off views against its reference pins: LEF outline, pins and shapes, and the
+# Liberty pin lists. checks/scatter_tile.pins was written from release 1.0's tile views (those
+# of release 3.0's build) and checks/scene_convolver.pins from release 2.0's hand-off, by the
 # same script.
-.PHONY: scene_convolver-pins scene_convolver-pins-fault
-scene_convolver-pins: scene_convolver-handoff-folder
-	@python3 checks/view_pins.py compare checks/scene_convolver.pins $(HANDOFF_OUT)/scene_convolver scene_convolver
+.PHONY: scatter_tile-pins scene_convolver-pins scene_convolver-pins-fault
+scatter_tile-pins scene_convolver-pins: %-pins: %-handoff-folder
+	@python3 checks/view_pins.py compare checks/$*.pins $(HANDOFF_OUT)/$* $*
 
 # The comparison is seen to fail on a copy of the views in which the first pin's shape is 0.1 um
 # wider and the first input of the slow view is an output
@@ -126,7 +127,8 @@ views: tile-handoff top-handoff
 # run, and the own checks that the command does not make. Every step runs; any failure fails.
 SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-scan-sim scatter_tile-model-check \
 	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim scene_convolver-model-check \
-	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scene_convolver-pins scene_convolver-pins-fault
+	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scatter_tile-pins scene_convolver-pins \
+	scene_convolver-pins-fault
 
 .PHONY: signoff-scatter_tile signoff-scene_convolver
 signoff-scatter_tile signoff-scene_convolver: signoff-%:

@@ -157,10 +157,11 @@ def main():
         else:
             print(f"PASS  liberty {corner}: {len(liberty_after[corner])} signal pins with the same direction, in the same order")
 
-    delays = output_delays(f"{folder}/{level}_slow.lib", "m_axis_tdata")
-    ordered = sorted(delays.items(), key=lambda item: item[1])
-    print(f"view pins: m_axis_tdata clock to output at slow, {ordered[0][1]:.3f} ns ({ordered[0][0]}) to "
-          f"{ordered[-1][1]:.3f} ns ({ordered[-1][0]}); bit 0 {delays['m_axis_tdata[0]']:.3f}, bit 12 {delays['m_axis_tdata[12]']:.3f}")
+    if level == "scene_convolver":
+        delays = output_delays(f"{folder}/{level}_slow.lib", "m_axis_tdata")
+        ordered = sorted(delays.items(), key=lambda item: item[1])
+        print(f"view pins: m_axis_tdata clock to output at slow, {ordered[0][1]:.3f} ns ({ordered[0][0]}) to "
+              f"{ordered[-1][1]:.3f} ns ({ordered[-1][0]}); bit 0 {delays['m_axis_tdata[0]']:.3f}, bit 12 {delays['m_axis_tdata[12]']:.3f}")
     print(f"view pins: {level}, {failed} failed")
     sys.exit(1 if failed else 0)
 
