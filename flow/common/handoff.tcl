@@ -7,17 +7,8 @@ set mode $::env(HANDOFF_MODE)
 set handoff $build/handoff
 file mkdir $handoff
 
-# The budgets' reference registers are chosen at slow alone, as in release 1.0, or with
-# HANDOFF_REFERENCE=layout at the corners of the layout's own timing, where the register nearest
-# the mean arrival at every one of them is taken, as the layout's own runs choose it
-set reference_corners [list slow]
-if {[info exists ::env(HANDOFF_REFERENCE)]} {
-    if {$::env(HANDOFF_REFERENCE) ne "layout"} {
-        error "handoff: HANDOFF_REFERENCE is $::env(HANDOFF_REFERENCE), not layout"
-    }
-    set reference_corners $layout_corners
-}
-load_stage $build/final.odb $reference_corners
+# The budgets' reference registers are chosen at slow alone, as in release 1.0
+load_stage $build/final.odb slow
 
 # Constraints, with the budgets referred to the tree's mean arrival on the extracted wires
 read_extracted_parasitics $handoff/${design}_$mode
@@ -26,18 +17,6 @@ read_constraints [set sdc_$mode]
 set_propagated_clock [all_clocks]
 write_sdc -digits 4 $handoff/${design}_$mode.sdc
 
-# With several corners loaded, write_sdc names the first corner's library on each driving cell,
-# which a timer at another corner cannot find, so the name is taken out
-if {[llength $reference_corners] > 1} {
-    set channel [open $handoff/${design}_$mode.sdc]
-    set text [read $channel]
-    close $channel
-    set count [regsub -all {(\nset_driving_cell) -library \S+ } $text {\1 } text]
-    set channel [open $handoff/${design}_$mode.sdc w]
-    puts -nonewline $channel $text
-    close $channel
-    puts "handoff: library name taken from $count driving cells"
-}
 puts "handoff: wrote $handoff/${design}_$mode.sdc"
 if {$mode ne "func"} {
     exit
