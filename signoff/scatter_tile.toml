@@ -86,6 +86,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+# Release 4.0: power at full load at least 10% below release 3.0's 25.70 mW (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 23.1
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

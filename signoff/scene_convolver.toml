@@ -97,6 +97,11 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "the control port decodes word addresses and ignores address bits 1:0 (interface, Registers)"
 
+# Release 4.0: power at full load at least 10% below release 3.0's 189.22 mW (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 170.3
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
