@@ -124,6 +124,8 @@ set eco_setup_margin 0.02
 set eco_hold_margin 0.0
 set eco_slew_margin 0
 set eco_cap_margin 0
+# The scan enable pins, which only the shift mode times, are repaired for hold by their own script
+set eco_script flow/scatter_tile/scan_enable_hold.tcl
 
 # Fill
 # Plain fill cells only: the decap cells break Metal1 spacing (M1.b) beside some cells.
