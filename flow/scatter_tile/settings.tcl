@@ -114,7 +114,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_top_layer Metal4
 set route_setup_margin 0.05
-set route_hold_margin 0.08
+# Hold repair on the routes aims 40 ps high. The tile has no SRAM, and the chain outputs' padding
+# at 80 ps took their setup slack (their window is 1.05 ns between the two budgets).
+set route_hold_margin 0.04
 
 # ECO
 # Repair on the routed layout targets what sign-off judges: no negative slack, and slew and
