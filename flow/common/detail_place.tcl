@@ -8,11 +8,22 @@ read_constraints $sdc_func
 if {[info exists spare_group] && ![info exists spare_units]} {
     source flow/common/spare_cells.tcl
 }
+
 detailed_placement
 
 # Scan order, then the moved lockup latches made legal
 source flow/common/scan_order.tcl
 detailed_placement
+
+# Spare groups placed by unit were held where their plan put them (spare_units.tcl), and are
+# free again for the later stages
+if {[info exists spare_units]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
 optimize_mirroring
 check_placement
 check_supplies

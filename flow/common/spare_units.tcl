@@ -258,6 +258,14 @@ foreach place $places {
 }
 global_connect
 
+# The groups are made legal among the placed cells now and held there until the detailed
+# placement is done. Left free until then, legalization among the repair buffers spread a
+# group's inputs to 31.6 um from its centre.
+detailed_placement
+foreach inst $spares {
+    $inst setPlacementStatus FIRM
+}
+
 # The repairs leave the gates, ties and tie nets as they are. The flip-flops stay free, since the
 # tree builder stops on a register it may not touch.
 foreach inst $spares {
