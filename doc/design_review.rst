@@ -390,3 +390,56 @@ from 0 to 15 around the limits among them, found them as specified, and found no
      - The paths are timed flat, through the tiles' netlists and parasitics, and the check
        states how many it found and fails when it finds none.
      - ``make reset-timing``, and its planted fault in which a receiver is taken as not held
+
+Release 4.0
+-----------
+
+Release 4.0 recovers power at full load without changing the function, the latency, the ports or
+the outlines (specification, section Power). The power plan was reviewed before the layout work by
+one reader who had only the requirements and the plan. The reader traced the tap line across
+reset, swaps, three-cycle and empty periods and scan, the transport gating at each stage against
+the edge schedule, and the widths of the retimed multiply at their extremes, and found them as
+planned. The reader found no high fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The transport gates take their enables from the token registers of the next tile's feed
+       pins, one tile pitch away, and stage 5's from ``valid_e9`` at tile 0's west edge, more than
+       3,000 um from stage 5. The enables are new one-cycle paths into clock-gate checks.
+     - medium
+     - None needed in the function. The enables are timed as clock-gating setup and hold at
+       every corner, and the layout meets them. Giving each stage an enable register of its own
+       would add six flip-flops that synthesis would merge back into the tokens.
+     - Sign-off timing of the top (setup and hold in both modes), the run record of the recovery
+   * - R21
+     - The plan's savings were counted at 7 uW a register bit for the retimed multiply, while
+       only the 4.4 uW at the clock pin is surely saved. With 1.14 mW for it the block would reach
+       only 170.9 to 172.1 mW against its goal of 170.3 mW, and the block goal is the one that
+       limits.
+     - medium
+     - Each change was measured after the clock tree with the workload's activity before the
+       layout went on. The retimed multiply saved 3.05 mW a tile there: 1.26 mW at the lanes'
+       clock pins, 1.07 mW of the lanes' own register and logic power, and 0.69 mW of clock tree
+       leaves that no longer exist.
+     - ``make power POWER_STAGE=10_cts`` on each change, the run record of the recovery
+   * - R22
+     - The plan did not say that ``rst_n`` clears the tap line's pointer and entries. With an
+       unknown pointer every entry's gate would be unknown and the output would stay unknown.
+     - low
+     - Stated in the specification. The RTL clears the pointer and all sixteen entries.
+     - The four-state run (``make xprop``)
+   * - R23
+     - The plan said both retimings keep every register's value, while the complex sums are now
+       registered one edge earlier, and the latency table still named two multiply stages.
+     - low
+     - Reworded: ``psum_out`` and everything after it keep their values, and the latency row
+       names the stages as they are.
+     - ``test=workload`` (latency 19 for every scatterer and tile)

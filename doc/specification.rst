@@ -184,24 +184,24 @@ the schedule below holds for every period.
        the shadow registers when applying)
      -
    * - V + 2
-     - Sine and cosine from the quarter-wave table. Tap line shifts in the sample. Gain and tap take
-       the shadow values when applying
+     - Sine and cosine from the quarter-wave table. Tap line takes in the sample. Gain and tap
+       take the shadow values when applying
      - Phase
    * - V + 3
      - Gain product and rounding. Tap select
      - Table
    * - V + 4
-     - Four 10 x 10 products
+     - Four 10 x 10 products and the complex sums of each lane
      - Gain, tap select
    * - V + 5
-     - Complex sums
-     - Products
+     - Sum of the four lanes
+     - Products and complex sums
    * - V + 6
-     - Lane sum plus ``psum_in`` into ``psum_out``
-     - Complex sums
+     - Lane total plus ``psum_in`` into ``psum_out``
+     - Sum of the four lanes
    * - V + 7
      -
-     - Lane sum plus ``psum_in`` into ``psum_out``
+     - Lane total plus ``psum_in`` into ``psum_out``
 
 The coefficient does not depend on the sample, so its stages run ahead of the sample and add no
 latency. Each field is applied at the stage where the chirp-start sample first uses it. An odd
@@ -217,7 +217,7 @@ before the new one is loaded.
      - 3
    * - Interpolation, first transport register
      - 2
-   * - Tile input, tap select, complex multiply (2), lane sum
+   * - Tile input, tap select, products with complex sums, lane total, chain add
      - 5
    * - Six chain hops (five between tiles, one into the output stage)
      - 6
@@ -230,10 +230,14 @@ The same count holds for every scatterer and tile, because tile ``t``'s sample a
 cycles after tile 0's and its sum joins the chain as the chain passes. The two spare cycles are
 kept for a second interpolation stage or one more transport register.
 
-Feeder transport. The transport registers are a plain one-cycle pipeline that is never gated by
-the period phase. Gating them would add two cycles a stage and break the alignment between tiles.
-Odd tiles therefore run on the opposite phase to even tiles, and each takes its own phase from
-``feed_valid``.
+Feeder transport. The transport registers are a one-cycle pipeline, so odd tiles run on the
+opposite phase to even tiles, and each takes its own phase from ``feed_valid``. A sample changes
+once a period, so transport stage ``k`` (loaded at E5 + k) is clocked only at that edge. Its gate
+opens on the token register loaded at E4 + k, the one driving tile ``k + 1``'s ``feed_valid``
+(``valid_e9`` for stage 5). The feeders load their samples at E4 behind tile 0's token, so every
+stage takes each sample exactly one cycle after the stage before it, as an ungated stage would.
+Gating all stages by one period phase instead would add two cycles a stage and break the
+alignment between tiles.
 
 Delay line. Port A writes on one edge of each period and both ports read on the other, so a read
 never meets a write in the same cycle, and with delay 255 the oldest word is read one cycle before
@@ -289,9 +293,12 @@ Clock gating and scan
 ---------------------
 
 Clock gates are instances of one wrapper around ``sg13g2_slgcp_1`` with its test enable on
-``scan_en``. Registers that change once per period (tap line, accumulators, feeder registers) are
-gated by the period token, shadow registers by the chain strobe, and active parameters by their
-apply strobes. The transport pipeline is not gated.
+``scan_en``. Registers that change once per period (accumulators, feeder registers) are gated by
+the period token, shadow registers by the chain strobe, and active parameters by their apply
+strobes. The tap line holds its sixteen samples in place and writes each new one into the entry
+after the newest, so each entry has a gate of its own and is clocked once in sixteen periods. A
+lane finds tap ``k`` in entry ``newest - k`` (modulo 16). Each transport stage is gated by the
+token beside it (section Pipeline).
 
 Scan is full. Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
 location after the first global placement. Detailed placement moves them again, so each run of
@@ -301,6 +308,82 @@ next tile has half a cycle of hold margin in shift. The block's four chains run 
 through the arm, the six tiles and the output stage to ``scan_out``. Flip-flops of ``clk`` and
 ``cfg_clk`` never share a chain segment without a lockup latch. Scan shift runs at 25 MHz on
 every clock. At the top the spare flip-flops are on the chains too (section Spare cells).
+
+Power
+-----
+
+Power is judged at full load, on the testbench's sustained workload (all 48 scatterers, a
+sample every period), at the typical corner. ``make power`` simulates that workload on the
+netlists of both levels, writes the activity of its window, and reports each level by group and
+by unit in OpenROAD's power analysis, the one that sign-off's power figure uses. The tile's figure
+is the mean of its six instances. Release 3.0 gave the following (``make power`` at commit
+848e361 on release 3.0's layout, sign-off's own figures beside them).
+
+.. list-table:: Release 3.0 at full load
+   :header-rows: 1
+
+   * - Level
+     - ``make power``
+     - Sign-off
+     - Largest terms
+   * - ``scatter_tile``
+     - 25.95 mW
+     - 25.70 mW
+     - clock pins of ungated lane registers 3.96 mW, lane logic, clock tree 3.12 mW, tap line 1.66 mW
+   * - ``scene_convolver``
+     - 190.46 mW
+     - 189.22 mW
+     - tiles 155.68 mW, delay-line SRAMs 16.21 mW, clock tree 5.75 mW, feeders 4.40 mW,
+       transport 3.92 mW
+
+A register bit costs most at its clock pin. At 140 MHz one ungated flip-flop takes about 4.4 uW
+at the clock pin alone, and about 7 uW with its own switching, so the power follows the number of
+register bits that are clocked every cycle. The changes below remove clock edges that the
+function does not use, largest first. The ports, the latency of 19 cycles, the throughput and
+every result stay as they are.
+
+.. list-table:: Changes and their expected savings
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Cause in the breakdown
+     - Expected saving
+   * - The tap line holds its samples in place and writes one entry a period
+     - ``tile_tap_line``, tap select in ``tile_lane``
+     - 320 tap bits clocked every period, 0.77 mW at the clock pins, and the tap multiplexers' 16
+       inputs all changing every period
+     - 1.3 mW a tile
+   * - The complex products are summed before their register, and the four lanes' sums are added
+       once a tile before ``psum_out``
+     - ``tile_lane``, ``scatter_tile``
+     - 464 register bits a tile at full rate (four 19-bit products and two 20-bit sums a lane)
+       where 204 carry the same values at the same edges (two 20-bit sums a lane and two 22-bit
+       lane totals)
+     - 1.8 mW a tile
+   * - Each transport stage is clocked only at the edge that takes its new sample
+     - ``feed_transport``
+     - 420 transport bits clocked every cycle, 2.16 mW at the clock pins, for samples that change
+       every second cycle
+     - 1.1 mW at the top
+
+The retimed multiply registers each lane's complex sums one edge earlier (V + 4) and the lane
+total at V + 5, so ``psum_out`` and everything after it keep their values at every edge, and the
+latency stays 19 cycles. The complex sum is formed from the four 19-bit products exactly as
+before (at most 508 x 512 each, within 19 bits), and the lane total of four 20-bit sums fits 22
+bits, so ``psum_out`` takes the same modulo-2^27 sum. ``rst_n`` clears the tap line's pointer and
+all sixteen entries, so every tap reads zero until a sample is written, as the shifting line
+did. The tile should reach about 22.5 mW and the block
+about 168 mW in ``make power``, against goals of 23.1 mW and 170.3 mW on sign-off's figures (ten
+percent below release 3.0's). Smaller leaf buffers and power recovery in the repair were planned
+as a fourth change and not made, because the tile's timing at the kit's current Liberty had no
+margin to give.
+
+Left as they are: the delay-line SRAMs, which already enable each port only for its access (one
+write and two reads a period; an idle port costs 0.3 pJ an edge against 26 to 33 pJ an access);
+the scene tables and loader (0.5 mW); the control port (0.3 mW); the spare flip-flops, which stay
+on their units' clocks for later changes; and the feeders, whose registers are gated by the
+period token already.
 
 Timing budgets
 --------------
@@ -608,8 +691,10 @@ it connects only its data pin. It is a scan flip-flop on a chain, with its scan 
 ``scan_en``, so a change that uses it keeps the top full scan: scan stitching takes it like any
 other flip-flop of its clock, and the chain checks and the scan shift simulation count it. The
 groups are placed before scan stitching and before the reset trees are built, on the first global
-placement, so each spare clear is a leaf of its reset's tree like any other. Detailed placement
-makes them legal with the rest.
+placement, so each spare clear is a leaf of its reset's tree like any other. The groups are made
+legal among the placed cells as soon as they are placed, and held there until detailed placement
+is done, so that the repair buffers around them make room. Left free until detailed placement,
+release 4.0's first top spread one group's inputs to 31.6 um from its centre.
 
 The floorplan and scan check reports, for each unit, the largest distance from one of its
 registers to the centre of the nearest group of its own on the placed design, and fails above
