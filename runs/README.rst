@@ -7,7 +7,7 @@ use ideal clocks. Area is standard-cell area without fill. ``runs/signoff.csv`` 
 of the last recorded sign-off run, which its record check compares against, for the two levels
 that main builds. The changed tops of releases 1.1 and 2.1 are configurations that are no longer
 in main, so their rows say so; they rebuild from their release commits (`Releases`, section
-Rebuilding releases 1.0 to 2.1).
+Rebuilding releases 1.0 to 3.0).
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +412,7 @@ Rebuilding releases 1.0 to 2.1).
      - 0
      - 0
      - 229,249 (own cells)
-   * - `Release 3.0 from a clean clone <release-3.0.rst>`_, `report excerpts <signoff/scene_convolver.txt>`__
+   * - `Release 3.0 from a clean clone <release-3.0.rst>`_, `report excerpts <signoff/scene_convolver-3.0.txt>`__
      - both (release 3.0)
      - 9c88189
      - GDS, SIGNOFF PASS at both levels with ``--release``, every own check passed
@@ -422,3 +422,93 @@ Rebuilding releases 1.0 to 2.1).
      - 0
      - 0
      - 229,249 (own cells)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, breakdown of release 3.0 (``make power``)
+     - both (release 3.0)
+     - 848e361
+     - power breakdown on release 3.0's layout: tile 25.95 mW, block 190.46 mW
+     - +0.468
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 229,249 (own cells)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, changes after the clock tree (``make power POWER_STAGE=10_cts``)
+     - both
+     - 90edf49 with 8d944ab's RTL in part, 8d944ab, 4eb7211
+     - clock tree: tile 26.23, 25.22, 22.17, 22.13 mW; block 192.33, 186.94, 168.48, 167.53 mW
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, first top (ECO stopped: the repair moved a spare cell)
+     - top
+     - 4eb7211
+     - routed, ECO stopped; reset assertion -0.101 ns at ``m_axis_tdata[19]``
+     - +0.436 (before the ECO)
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - (none)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, tile with release 3.0's margins
+     - tile
+     - 9ff6e4e
+     - GDS; the flow's setup -0.035 ns at the chain outputs
+     - -0.035 (flow)
+     - -0.048
+     - +0.034
+     - 0
+     - 0
+     - (none)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, tile sign-off failing hold in shift
+     - tile
+     - ac44179
+     - sign-off slack failed: -0.0067 ns at ``u_tap_line.entries[240]/SCE``, shift, fast
+     - +0.000 (flow)
+     - 0
+     - -0.0067 (shift)
+     - 0
+     - 0
+     - (none)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, top clock tree over its unshared trunk
+     - top
+     - 3d19971
+     - clock tree stopped: 2.106 ns of unshared trunk (limit 1.9)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, landing check failing the spare extent
+     - both
+     - e724773
+     - top placement; floorplan and scan check failed: a spare group's input 31.6 um from its centre (limit 30)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, sign-off record
+     - both (release 4.0)
+     - ac77026
+     - GDS, SIGNOFF PASS at both levels, power 21.76 and 165.13 mW; recorded with ``--record``
+     - +0.565 (top), +0.089 (tile)
+     - 0
+     - +0.105, +0.044
+     - 0
+     - 0
+     - 234,930 (top's own cells), 301,600 (tile)
+   * - `Release 4.0 from a clean clone <release-4.0.rst>`_, `report excerpts <signoff/scene_convolver.txt>`__
+     - both (release 4.0)
+     - ac77026
+     - GDS, SIGNOFF PASS at both levels with ``--release``, every own check passed
+     - +0.565 (top), +0.089 (tile)
+     - 0
+     - +0.105, +0.044
+     - 0
+     - 0
+     - 234,930 (top's own cells), 301,600 (tile)

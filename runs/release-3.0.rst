@@ -29,9 +29,9 @@ The verdict lines of ``make release``::
     SIGNOFF PASS scatter_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS scene_convolver: 31 passed; not applicable: frozen, rebuilt, faults
 
-The check lines and notes of the two release runs are in `signoff/scatter_tile.txt
-<signoff/scatter_tile.txt>`__ and `signoff/scene_convolver.txt <signoff/scene_convolver.txt>`__,
-and the own checks' summary lines of ``make signoff`` in `own_checks.txt <own_checks.txt>`__
+The check lines and notes of the two release runs are in `signoff/scatter_tile-3.0.txt
+<signoff/scatter_tile-3.0.txt>`__ and `signoff/scene_convolver-3.0.txt <signoff/scene_convolver-3.0.txt>`__,
+and the own checks' summary lines of ``make signoff`` in `own_checks-3.0.txt <own_checks-3.0.txt>`__
 (release 2.1's build in `own_checks-2.1.txt <own_checks-2.1.txt>`__, its sign-off excerpts as
 ``signoff/*-2.1.txt``). Both record checks passed (18 of 18 items each), so the figures equal
 those recorded in ``runs/signoff.csv`` from the build of b6bc874: setup +0.468 ns at slow and hold
