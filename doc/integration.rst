@@ -153,10 +153,11 @@ Sign-off took every strap as an ideal supply, and its drop figures hold only if 
    * - Strap ends
      - a few VSS straps reach 0.41 um further than the values above
 
-At full load the block takes 188.1 mW at the typical corner (1.20 V, 25 C), which is 157 mA on each
-rail (top sign-off, power on the bench's sustained workload with all 48 scatterers). The six tiles
-take 154.2 mW of it (25.70 mW each, from tile sign-off), the five SRAMs 16.2 mW and the top's own
-cells 17.6 mW. This is an estimate: the activity comes from a simulation without cell delays, so
+At full load the block takes 165.1 mW at the typical corner (1.20 V, 25 C), which is 138 mA on
+each rail (top sign-off, power on the bench's sustained workload with all 48 scatterers). The six
+tiles take 130.6 mW of it (21.76 mW each, from tile sign-off), the five SRAMs 16.2 mW and
+the top's own cells 18.3 mW. Release 3.0 took 189.22 mW. ``make power`` breaks both levels down
+by group and by unit (run record `Release 4.0: power recovery at full load`). This is an estimate: the activity comes from a simulation without cell delays, so
 glitch power is left out, the SRAMs count by their Liberty model, and only the typical corner was
 analysed.
 
@@ -202,20 +203,19 @@ control port and the scene tables.
 
 The two clock pins must be driven in phase. The margin is the worst hold slack between the two
 clocks' registers at the fast corner, in one session with every corner on the final layout with
-its extracted wires (``make scene_convolver-clock-phase``): 0.193 ns from ``clk`` to ``cfg_clk``
-and 0.193 ns from ``cfg_clk`` to ``clk`` in release 3.0. So ``cfg_clk`` may reach its pin at most
-0.19 ns after ``clk`` and at most 0.19 ns before it, beyond the 0.05 ns hold uncertainty that the
-constraints already hold. Setup between the clocks leaves at least 2.44 ns and does not bind.
-Release 1.0 allowed 0.16 ns after and 0.18 ns before, and releases 2.0 and 2.1 0.13 ns after and
-0.24 ns before.
+its extracted wires (``make scene_convolver-clock-phase``): 0.256 ns from ``clk`` to ``cfg_clk``
+and 0.265 ns from ``cfg_clk`` to ``clk`` in release 4.0. So ``cfg_clk`` may reach its pin at most
+0.25 ns after ``clk`` and at most 0.26 ns before it, beyond the 0.05 ns hold uncertainty that the
+constraints already hold. Release 3.0 allowed 0.19 ns each way, release 1.0 0.16 ns after and
+0.18 ns before, and releases 2.0 and 2.1 0.13 ns after and 0.24 ns before.
 
 The chip balances its tree against the block's insertion delay, from each clock pin to the
 registers. The range counts the tiles' registers through the tile's timing model, and the means
-are over the top's own flip-flops (its 131 spare flip-flops among them). Inside the block the
-``cfg_clk`` registers are clocked 0.32 ns before the mean of the top's ``clk`` registers at slow
-and 0.09 ns before it at fast (release 2.0: 0.09 ns after at slow). The top's ``clk`` registers sit
-0.06 to 0.23 ns after the tiles' registers at slow. The figures are release 3.0's (build of commit
-b6bc874).
+are over the top's own flip-flops (its 126 spare flip-flops among them). Inside the block the
+``cfg_clk`` registers are clocked 0.45 ns before the mean of the top's ``clk`` registers at slow
+and 0.17 ns before it at fast (release 3.0: 0.32 and 0.09 ns before). The tiles' registers are
+clocked 2.97 to 3.09 ns after the pin at slow, and the top's own ``clk`` registers 3.01 to 3.22 ns.
+The figures are release 4.0's (fill stage of the release build).
 
 .. list-table:: Insertion delay from the clock pins (ns)
    :header-rows: 1
@@ -227,22 +227,22 @@ b6bc874).
      - Sign-off means, ``clk`` and ``cfg_clk``
      - Run
    * - Slow, 1.08 V, 125 C
-     - 2.734 to 2.962
-     - 2.896
-     - 2.576 to 2.580 (2.578)
-     - 2.927, 2.599
+     - 2.970 to 3.220
+     - 3.095
+     - 2.641 to 2.645 (2.643)
+     - 3.130, 2.658
      - fill stage
    * - Typical, 1.20 V, 25 C
      - (not run)
      - (not run)
      - (not run)
-     - 1.824, 1.634
+     - 1.958, 1.666
      - sign-off
    * - Fast, 1.32 V, -40 C
-     - 1.111 to 1.201
-     - 1.171
-     - 1.079 to 1.082 (1.081)
-     - 1.213, 1.113
+     - 1.203 to 1.305
+     - 1.265
+     - 1.096 to 1.098 (1.097)
+     - 1.312, 1.127
      - fill stage
 
 The sign-off means come from top sign-off's own timing run and read up to 0.05 ns later.
@@ -268,7 +268,7 @@ the same reset does not hold in clear, must meet setup and hold in the cycle in 
 asserts. A reset asserted at any other time, or later than its budget, could clear a register of
 one clock inside the capture window of the other, which no timing report would show.
 
-.. list-table:: Reset assertion, worst slack of the judged endpoints in ns (reset timing check, functional mode, release 3.0 build)
+.. list-table:: Reset assertion, worst slack of the judged endpoints in ns (reset timing check, functional mode, release 4.0 build)
    :header-rows: 1
 
    * - Level
@@ -284,32 +284,33 @@ one clock inside the capture window of the other, which no timing report would s
      - 0.000 (latch)
      - 0.000 (latch)
      - 0.000 (latch)
-     - +1.612
-     - +0.969
-     - +0.608
+     - +1.466
+     - +0.867
+     - +0.542
    * - ``scene_convolver`` top
      - ``rst_n``
      - 0.000 (latch)
-     - +0.912
-     - +1.117
-     - +0.867
-     - +0.507
-     - +0.306
+     - +0.869
+     - +1.102
+     - +0.972
+     - +0.625
+     - +0.406
    * - ``scene_convolver`` top
      - ``cfg_rst_n``
-     - +0.836
-     - +2.826
-     - +3.853
-     - +0.624
-     - +0.383
-     - +0.240
+     - +0.260
+     - +2.443
+     - +3.659
+     - +0.678
+     - +0.409
+     - +0.254
 
 The tile's ``rst_n`` holds all its flip-flops, so only its four lockup latches are judged, and 0.000
-is how the timer shows a latch that borrows time (``scan_lockup_2`` borrows 2.244 of the 3.430 ns it
-may, at slow). At the top, the lockup latch ahead of the tiles on chain 0 (``scan_lockup_0_1``)
-reads 0.000 at slow for the same reason: the clear of a transport flip-flop reaches its D 0.098 ns
-after it opens, and 3.194 ns remain to its closing edge. The ports have at least +0.522 ns at slow
-(``m_axis_tdata[0]``), since they leave the output registers directly. In the shift mode every
+is how the timer shows a latch that borrows time (release 3.0's ``scan_lockup_2`` borrowed 2.244 of
+the 3.430 ns it may, at slow). At the top, the lockup latches ahead of the tiles read 0.000 at slow
+for the same reason: the clear of a transport flip-flop reaches their D after they open. The
+ports have at least +0.118 ns at slow (``m_axis_tdata[0]``, release 3.0 +0.522 ns). They leave
+the output registers directly, through port buffers that hold repair sized or padded for the
+ports' hold budget. In the shift mode every
 setup slack is above 9 ns and the hold slacks equal the functional mode's.
 
 The 112 outputs of each tile that ``rst_n`` reaches feed only receivers that the same reset holds.
@@ -330,34 +331,28 @@ edge. Each runs through the control channel's ``cfg_clk`` flip-flops, a lockup l
 flip-flops of the arm and the band, a lockup latch, the six tiles (each tile's part ends in a
 lockup latch of its own), the output strip and a last lockup latch.
 
-.. list-table:: Flip-flops in each chain (chain report after fill, shift simulation)
+.. list-table:: Flip-flops in each chain (floorplan and scan check on the placement, shift simulation)
    :header-rows: 1
 
    * - Chain
-     - Top, ``cfg_clk``
-     - Top, ``clk``
+     - Top (``cfg_clk``, ``clk`` and the output strip)
      - Each tile
-     - Output strip
      - Total
      - Lockup latches
    * - 0, 1, 2
-     - 24
-     - 376
-     - 549
-     - 50
-     - 3,744
+     - 449 (chain 0: 25, 372 and 52)
+     - 485
+     - 3,359
      - 9
    * - 3
-     - 24
-     - 376
-     - 546
-     - 47
-     - 3,723
+     - 445
+     - 482
+     - 3,337
      - 9
 
-The chains hold 14,955 flip-flops (release 3.0 build) and 36 lockup latches, 12 in the top and 4 in each tile (top and
+The chains hold 13,414 flip-flops (release 4.0 build) and 36 lockup latches, 12 in the top and 4 in each tile (top and
 tile sign-off, listed latches). Detailed placement orders each chain again on the legal placement,
-and the counts above are those of the final layout. The top's 131 spare flip-flops are on the
+and the counts above are those of the placed layout. The top's 126 spare flip-flops are on the
 chains, among the flip-flops of their clock. The tile's spare flip-flops are on no chain. The
 shift simulation of the placed netlist passed on all four chains (`Verification`, section Scan
 shift).
@@ -458,9 +453,9 @@ touch. The outputs of the gates are left open.
      - 48
      - even grid over the core, about 144 um apart
    * - ``scene_convolver`` top
-     - 131
-     - 1,179
-     - 262
+     - 126
+     - 1,134
+     - 252
      - by unit, every register within 90 um of a group of its unit
 
 The tile keeps release 1.0's groups of eight: two inverters (``sg13g2_inv_2``), two NAND gates
@@ -486,14 +481,28 @@ base layers stay as they are. Unused inputs stay on their tie net. The level is 
 timed and signed off again, and the GDS and views are released anew. The flow's ECO stage
 (``13_eco``) is a timing repair, not a metal-only change. It may resize or add cells, and it holds
 every spare cell as it is. At the top it also repairs reset assertion paths, which stock repair
-does not time. In the release 3.0 build it resized two cells and added three buffers at the top
-(``13_eco.changes.txt``).
+does not time, and at the tile it pads the scan enable pins for the shift mode's hold. In the
+release 4.0 build it resized 9 cells and added 2 at the top, and resized 20 and added 52 at the
+tile (``13_eco.changes.txt``).
 
 Every instance of the tile holds the same 24 groups at the same places, since the tile is one
 master. A change in the tile changes that master, so all six instances get it and use the same
 spare cells, and the top's GDS is merged and signed off again with it. The outline, the pins and
 the TopMetal1 straps do not move, so the chip's floorplan and TopMetal2 grid stay. The chip's fill
 must be redone where the block's metal changed.
+
+Release 4.0 against release 3.0
+-------------------------------
+
+Release 4.0 keeps the function at the ports, the latency of 19 cycles, the throughput, the
+outlines, the pins and their order, and the port budgets of release 3.0. Both levels were laid out
+again. The tile's LEF pins with their shapes and its Liberty pin lists are release 1.0's
+(``make scatter_tile-pins``), and the top's are release 2.0's (``make scene_convolver-pins``), but
+the timing inside both views changed, so the chip takes both hand-off sets anew and redoes its
+fill over the block. The block takes 165.1 mW at full load against 189.22 mW. The tile's
+clock insertion delay fell from 1.24 to 1.14 ns at slow, and the top's tree moved with it
+(section Clocks). The spare groups were placed again (126 groups), so a change prepared for
+release 3.0's groups does not apply.
 
 Release 3.0 against release 2.0
 -------------------------------

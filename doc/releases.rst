@@ -1,6 +1,110 @@
 Releases
 ========
 
+Release 4.0
+-----------
+
+Release 4.0 recovers power at full load in both levels, with the function, latency, throughput,
+ports, outlines and pins of release 3.0. The tile changes for the first time since release 1.0.
+Its tap line holds its samples in place and writes one entry a period, and each lane sums its
+complex products before their register, with one lane total a tile before ``psum_out``. At the
+top each transport stage is clocked only at the edge that takes its new sample. Both levels were
+laid out again from synthesis with their earlier floorplans, pins, clock structure, spare plan
+and shared ties (specification, section Power). The run record is `Release 4.0: power recovery
+at full load`, and the review of the power plan is in `Design review`, section Release 4.0.
+
+Release 4.0 is commit ac77026. Four flow changes came with it: the reset assertion repair
+shortens a hold repair's delay cell before it upsizes anything, the tile's ECO repairs the hold
+of the scan enable pins in the shift mode, the tile's hold margins after the tree and on the
+routes are lower, and the top's spare groups are held in place until detailed placement is done.
+
+.. list-table:: Release 4.0 GDS
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``scatter_tile.gds``
+     - ``73147dae5fbd99fcbc8aa972b72e79b60d31edac153ed927e253a122caee580d``
+   * - ``scene_convolver.gds``
+     - ``1945e0486edebbd1be91fac26249851b207c45d044a2d74c58247a96f417aa7e``
+
+Signed off
+~~~~~~~~~~
+
+Both levels give SIGNOFF PASS with both power goals met, 29 checks passed on the tile and 31 on the
+top. We ran ``make signoff`` and ``make release`` on a clean clone of commit ac77026, in 28.9
+and 19.4 minutes (run record `Release 4.0 from a clean clone`): all 16 steps of ``make signoff``
+passed, every own check among them, and ``make release`` gave SIGNOFF PASS with ``--release`` at both levels. ``signoff/pending`` holds one row, the tile's
+own timing at the kit's current Liberty (below), so the release's own targets are not all met.
+Every figure below comes from that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scatter_tile``
+     - ``scene_convolver``
+     - Run
+   * - Power at full load, typical corner (goal)
+     - 21.76 mW (at most 23.1; release 3.0 25.70)
+     - 165.13 mW (at most 170.3; release 3.0 189.22), tiles and SRAMs included
+     - ``make release``
+   * - Power by ``make power`` (mean of six tiles)
+     - 22.19 mW (release 3.0 25.95)
+     - 167.51 mW (release 3.0 190.46)
+     - ``make power``
+   * - Setup slack at slow, hold slack at fast
+     - +0.089, +0.044 ns
+     - +0.565, +0.105 ns
+     - ``make release``
+   * - The flow's own setup slack at the kit's current Liberty
+     - -0.005 ns (release 3.0 +0.004), listed in ``signoff/pending``
+     - +0.211 (release 3.0 +0.436) ns
+     - fill stage
+   * - Static IR drop
+     - 0.223% (2.7 mV)
+     - 0.138% (1.7 mV)
+     - ``make release``
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+     - ``make release``
+   * - Latency at zero delay, throughput
+     - 19 cycles, 2,000 cycles per 1,000 samples
+     - 19 cycles, 2,000 cycles per 1,000 samples
+     - ``make release`` (bench ``test=workload``)
+   * - Coverage of lines and branches, mutants caught (all, control)
+     - 100%, 100%, 90%, 90%
+     - 100%, 100%, 93.3%, 80%
+     - ``make release``
+   * - LEF pins and Liberty pin lists
+     - release 1.0's (251 pins, 249 signal pins)
+     - release 2.0's (169 pins, 167 signal pins)
+     - ``make LEVEL-pins``
+   * - Own checks
+     - floorplan and scan 27 of 27, scan shift of 1,937 flip-flops, views 986 of 986 at each corner and at the top's loads, pins
+     - floorplan and scan 49 of 49 (spare groups within 28.2 um), scan shift of 13,414 flip-flops, views 636 of 636, flat timing, reset assertion (worst port +0.118 ns), four-state run, clock phase (0.256 and 0.265 ns), cell count, pins and their planted fault
+     - ``make signoff``
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's list stands (below). In addition, release 4.0's RTL is not compared with release
+3.0's by a sequential proof: the gated transport, the tap line and the retimed multiply are judged
+by the locked bench, the mutants and each netlist's equivalence with its own RTL (`Verification`,
+section What is not checked).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The tile's own timing at the kit's current standard-cell Liberty ends at -0.005 ns on its chain
+  outputs, where release 3.0 kept +0.004 ns. Sign-off's timing, on the platform's Liberty, passes
+  with +0.089 ns. The item stands in ``signoff/pending``.
+- The top's mutant rates are 93.3% and 80%, below release 3.0's 96.7% and 85%, with the bench
+  locked. The two new kinds of survivor are argued in `Verification`, section Results.
+- The tile's views changed, so the chip takes both levels' hand-off sets anew.
+- Those of release 3.0, except the ring in a tie net, which this layout does not have.
+
 Release 3.0
 -----------
 
@@ -357,19 +461,24 @@ Known limitations
 - The spare groups add 1,518 cells to the top (11% of its placed cells), most of them tie-held
   gates that draw only leakage.
 
-Rebuilding releases 1.0 to 2.1
+Rebuilding releases 1.0 to 3.0
 ------------------------------
 
-Main builds release 3.0 only. Each earlier release is rebuilt from its own commit, whose RTL,
+Main builds release 4.0 only. Each earlier release is rebuilt from its own commit, whose RTL,
 scripts and sign-off configurations are those of the release:
 
 .. code-block:: text
 
-   git clone REPOSITORY scene_convolver_2_1
-   cd scene_convolver_2_1
-   git checkout 92f18c9
+   git clone REPOSITORY scene_convolver_3_0
+   cd scene_convolver_3_0
+   git checkout 9c88189
    make signoff NUM_THREADS=8
    make release NUM_THREADS=8
+
+The testbench is locked from release 4.0 on, to release 3.0's ``tb/``, and sign-off's lock check
+compares the checkout's bench files with the locked ones. Release 3.0's commit has those files
+and passes it. A commit older than release 3.0 has an earlier bench, so its sign-off fails the
+lock check on its bench files, while every other check runs as it did for that release.
 
 .. list-table:: Commits that rebuild each release
    :header-rows: 1
@@ -377,6 +486,9 @@ scripts and sign-off configurations are those of the release:
    * - Commit
      - Builds
      - Clean-clone record
+   * - 9c88189
+     - release 3.0 (the tile is release 1.0's)
+     - `Release 3.0 from a clean clone`: 24.9 and 15.4 minutes
    * - 92f18c9
      - release 2.0's tile and top, and the release 2.1 change on that top (``eco/symmetric``,
        ``signoff/scene_convolver_symmetric.toml``)
@@ -407,7 +519,7 @@ Releases 1.0 and 1.1 rebuilt).
      - Release
      - SHA-256
    * - ``scatter_tile.gds``
-     - 1.0 to 2.1 (and 3.0)
+     - 1.0 to 3.0
      - ``ae5c4778b8268aa650cb5e22923c877a26050512a60c9191dffc8ce87b31a6a2``
    * - ``scene_convolver.gds``
      - 1.0
@@ -421,6 +533,9 @@ Releases 1.0 and 1.1 rebuilt).
    * - ``scene_convolver.gds``
      - 2.1
      - ``ec1e9c2e898895193bbb8ea597d39783e634c3952f552ac9b5e20d01d04bb650``
+   * - ``scene_convolver.gds``
+     - 3.0
+     - ``277a6ef786a9f1ab807b1fc94ee8b637d77c37cdc1eb88d39c2a64ae4965e718``
 
 Release 1.1
 -----------

@@ -119,15 +119,21 @@ Results
      - Mutants, all draws
      - Mutants, control draws
    * - ``scene_convolver``
-     - 100% (835 of 835)
-     - 100% (456 of 456)
-     - 29 of 30 caught (bar 26), 4 proved equivalent, 3 set aside
-     - 17 of 20 caught (bar 14), 2 proved equivalent, 1 set aside
+     - 100% (838 of 838)
+     - 100% (460 of 460)
+     - 28 of 30 caught (bar 26), 3 proved equivalent, 3 set aside
+     - 16 of 20 caught (bar 14), 1 proved equivalent, 1 set aside
    * - ``scatter_tile``
      - 100% (396 of 396)
-     - 100% (297 of 297)
-     - 26 of 30 caught (bar 26), 1 proved equivalent
-     - 16 of 20 caught (bar 14), 1 proved equivalent
+     - 100% (299 of 299)
+     - 27 of 30 caught (bar 26), 1 proved equivalent
+     - 18 of 20 caught (bar 14)
+
+These are release 4.0's figures (``make release`` on a clean clone of commit ac77026). Sign-off draws its mutants from the RTL, so a changed RTL gets a new draw. Release
+3.0 caught 29 of 30 and 17 of 20 at the top and 26 of 30 and 16 of 20 at the tile. The tile's
+rates rose to 90% and 90%. The top's fell to 93.3% and 80%, below release 3.0's 96.7% and 85%,
+and the bench is locked from release 4.0 on, so it cannot take a better test. The two new kinds
+of survivor at the top are listed below with the others (top 14 and 94).
 
 The top's draw caught 28 of 30 before the last run of ``test=core_reset`` was added. That run
 catches a mutant that sets ``await_clear`` in the loader after any apply, even one of a reloaded
@@ -144,17 +150,16 @@ it.
    * - Level, no.
      - Mutant
      - Why no test shows it
-   * - top 10, 101; tile 23, 25, 90, 94, 100, 101
+   * - top 9, 102; tile 25, 26, 90, 107
      - Never reset: ``out_valid`` of a tile's parameter chain, the loader's ``pchain_valid``,
-       ``sum_q`` and ``phase`` of a lane, ``apply_phase``, ``odd_phase_step`` and
-       ``even_phase_step`` of a tile
+       ``sum_q`` and ``phase`` of a lane, ``apply_phase`` of a tile
      - Each is clocked by the plain ``clk`` and takes a register that ``rst_n`` clears (the
        previous chain strobe, the read tag, the products, the phase inputs, ``feed_start``,
        ``even_phase_step``, ``feed_valid``). A reset of at least 4 cycles gives it at least 4 edges
        of a cleared input, so it is zero at release. In the first cycle of the reset, before its
        first edge, it can only reach registers that the reset holds cleared.
-   * - tile 16, 28
-     - Never reset: ``tap_even``, ``tap_odd``
+   * - tile 18
+     - Never reset: ``tap_even``
      - Clocked by the apply gate, so they keep their value through ``rst_n``. The tap only selects
        the sample multiplied by the same scatterer's coefficient, and the gain register, which the
        reset clears, loads on the same gated edge from the same record. Until then the gain is zero,
@@ -167,8 +172,20 @@ it.
        sample the register only in the cycle after their own read has loaded it. Beats still in
        flight when a COMMIT restarts a reload take the other table's register, but the new load
        overwrites everything they reach before anything can apply it.
-   * - top 98
-     - Settle count of a load ends at once
+   * - top 14
+     - Never reset: ``feed_start`` of the transport
+     - A 4-cycle ``rst_n`` clears the first four token registers but can leave the last two with
+       their old value, so tiles 4 and 5 may apply once in the first cycles after the reset. They
+       then copy their shadow records into their active ones, and ``rst_n`` has cleared both, so
+       nothing changes.
+   * - top 94
+     - Never reset: ``newest`` of a tile's tap line
+     - The tap line is read relative to ``newest``, so an unknown start only rotates where the
+       samples are kept. ``rst_n`` clears all sixteen entries, so every tap reads zero until a
+       sample is written, wherever ``newest`` starts. The mutant is equivalent at the ports.
+   * - top 99
+     - ``index == 0`` of the loader's settle state stuck at 1, so the settle count of a load ends
+       at once (release 3.0's top 98)
      - ``LOADED`` shows 8 cycles early. Tile 5 copies its shadows at E10 of the chirp-start sample
        (`Scene convolver specification`, section Pipeline), and its last record arrives nine cycles
        after the loader's last read. With the mutant the earliest chirp start that can apply is
@@ -203,69 +220,56 @@ bit at ``scan_out`` gives each chain's length, and from there the pattern must c
 The lengths must add up to the scan flip-flops of the netlist, so that no flip-flop is left out.
 The harness is generated from the netlist and the design file, so the same target runs the top.
 
-.. list-table:: Scan shift of the placed tile
+.. list-table:: Scan shift of the placed tile (release 4.0 build)
    :header-rows: 1
 
    * - Chain
      - Flip-flops
      - Bits compared
      - Result
-   * - 0
-     - 549
-     - 1,900
-     - intact
-   * - 1
-     - 549
-     - 1,900
-     - intact
-   * - 2
-     - 549
-     - 1,900
+   * - 0, 1, 2
+     - 485 each
+     - 1,708 each
      - intact
    * - 3
-     - 546
-     - 1,903
+     - 482
+     - 1,711
      - intact
    * - Total
-     - 2,193 of 2,193
+     - 1,937 of 1,937
      -
      - pass
 
+Release 3.0's tile had 2,193 (chains of 549 and 546); release 4.0's retimed lanes and tap line
+hold 256 fewer.
 The netlist of the routed tile (stage ``final``), run by hand in the same way, gives the same
 lengths and passes. ``make scatter_tile-scan-sim-fault`` ties the first scan data pin of a copy of
-the netlist low. Chain 2 then shows a length of 312 with 1,077 of 2,137 bits wrong, the chains
-account for 1,956 flip-flops, and the target sees the shift fail.
+the netlist low. On release 1.0's tile, chain 2 then showed a length of 312 with 1,077 of 2,137 bits wrong, the chains
+accounted for 1,956 flip-flops, and the target saw the shift fail. The landing check runs the
+target on every landing, and it passed on release 4.0's code (clean clone of 41f13eb).
 
 The top's chains pass through the six tiles. ``make scene_convolver-scan-sim`` shifts the placed
 top's netlist with the tile's placed netlist in each instance, so every chain runs from
 ``scan_in`` through the top's ``cfg_clk`` and ``clk`` segments, the tiles and the output strip to
 ``scan_out``.
 
-.. list-table:: Scan shift of the placed block (release 3.0 build)
+.. list-table:: Scan shift of the placed block (release 4.0 build)
    :header-rows: 1
 
    * - Chain
      - Flip-flops
      - Bits compared
      - Result
-   * - 0
-     - 3,744
-     - 11,467
-     - intact
-   * - 1
-     - 3,744
-     - 11,467
-     - intact
-   * - 2
-     - 3,744
-     - 11,467
+   * - 0, 1, 2
+     - 3,359 each
+     - 10,311 each
      - intact
    * - 3
-     - 3,723
-     - 11,488
+     - 3,337
+     - 10,333
      - intact
    * - Total
-     - 14,955 of 14,955
+     - 13,414 of 13,414
      -
      - pass
 
@@ -291,10 +295,11 @@ at slow), read from the top's SPEF at run time. All 986 arcs pass there too, the
 column moved passes at 10 fF and fails at the block's loads
 (``make scatter_tile-model-check-loads-fault``).
 
-The top's 131 spare flip-flops are on the chains, and the harness counts a spare flip-flop whose
+The top's 126 spare flip-flops are on the chains, and the harness counts a spare flip-flop whose
 scan data pin is on a chain rather than on its group's tie net. The shift above is that of
-release 3.0's placed top (build of commit b6bc874). The same build's model check of the top passed
-all 636 arcs at each corner, the worst 4.3 ps off (``s_axil_wvalid`` setup at slow). Release 2.0's
+release 4.0's placed top (clean-clone build of commit ac77026). The same build's model checks
+passed all 636 arcs of the top and all 986 of the tile at each corner, the tile's also at the
+top's loads. Release 2.0's
 layout gave 39.3 ps there before the top's views were written with each input of a gate timed
 alone (run record of the release 2.1 change, section The top's model check).
 
@@ -327,10 +332,9 @@ of the shift constraints in which ``clk`` falls at 39 ns of its 40 ns leaves the
 ``make reset-timing`` times each reset's assertion through the registers' clear arcs at slow,
 typical and fast, in the functional and the shift mode, on both levels and on the block flat.
 Every register, SRAM pin and port that a reset reaches through a clear pin must meet setup and
-hold in that cycle, unless the same reset holds it in clear. In the release 3.0 build the top
-passes with +0.200 ns at slow at delay-line SRAM 0's ``A_WEN``, after the layout's ECO stage made
-one inverter on that path stronger (it read -0.126 ns before, run record Release 3.0: the
-symmetric range in the output stage), and with +0.522 ns at the worst port. The tile, whose reset
+hold in that cycle, unless the same reset holds it in clear. In the release 4.0 build the top
+passes with +0.118 ns at slow at its worst port, ``m_axis_tdata[0]`` (release 3.0: +0.522 ns, with
++0.200 ns at delay-line SRAM 0's ``A_WEN`` after the ECO stage made one inverter stronger). The tile, whose reset
 holds all its flip-flops, judges only its lockup latches. A copy of the tile's constraints with the reset 6.0 ns late fails at slow
 and at typical, and one of its shift constraints with the reset at 38.0 ns fails in the shift
 mode (``make reset-timing-fault``). The run record Reset assertion through the clear arcs has the
@@ -385,6 +389,12 @@ What is not checked
   within the 6 edges between reads. The run takes a load's start as its first table read, and the
   end of the quiet time as 16 or 17 edges after the edge that captured the chirp start.
 - The surviving mutants above.
+- That release 4.0's RTL equals release 3.0's at every port for every input. The gated transport,
+  the tap line held in place and the retimed multiply are judged by the locked bench, the mutants
+  and the equivalence of each netlist with its own RTL, not by a sequential comparison of the two
+  releases' RTL.
+- Power beyond the workload's window and the typical corner. ``make power`` and sign-off count no
+  glitch, and they simulate different random scenes from the same seed (`Tools`, section Power).
 - Reset assertion endpoints that the same reset holds are listed with their slack but not
   judged, at both levels and in the flat session, because no value can upset them while the
   reset is asserted. Paths through a latch are followed for setup only and one latch deep, with

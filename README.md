@@ -10,74 +10,85 @@ the delay line, the six feeders, the scene tables, the control port and the outp
 <img src="doc/images/scene_convolver.png" width="480" alt="Routed scene_convolver">
 
 The routed block (3.91 x 1.90 mm bounding box, L-shaped, notch at the north-east), drawn from the
-layout of release 3.0 (commit 9c88189). The six tiles sit in the lower leg, the five SRAMs
+layout of release 4.0 (commit ac77026). The six tiles sit in the lower leg, the five SRAMs
 in the arm.
 
 ## Targets and results
 
-Release 3.0: both levels pass the whole sign-off (SIGNOFF PASS) with its release bars, every own
-check passes, and nothing is pending. Every figure of the table comes from one build, that of
-release 3.0 (commit 9c88189) on a clean clone, unless the row names another run. The tile
-is release 1.0's, byte for byte, so its figures are that release's as well. "Sign-off" in the
-last column is the release run of each level (`make release`), whose report excerpts are in
-[runs/signoff/](runs/signoff). The other runs named there are steps of `make signoff`, benches of
-the sign-off run, or stage logs of the same build.
+Release 4.0: both levels pass the whole sign-off (SIGNOFF PASS) with both power goals met, and
+every own check passes. One target of the release is missed and stands in `signoff/pending`: the
+tile's own timing at the kit's current Liberty ends at -0.005 ns (below). Every figure of the
+table comes from one build, that of release 4.0 (commit ac77026) on a clean clone, unless the row
+names another run. "Sign-off" in the last column is the release run of each level (`make
+release`), whose report excerpts are in [runs/signoff/](runs/signoff). The other runs named there
+are steps of `make signoff`, `make power`, benches of the sign-off run, or stage logs of the same
+build.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | 7.142 ns | setup slack +0.125 ns (tile), +0.468 ns (top) | sign-off of each level |
-| Hold at slow and fast | 0 ns | +0.040 ns (tile), +0.101 ns (top) | sign-off of each level |
+| Power at full load, tile (typical corner, the bench's sustained workload) | 23.1 mW (release 3.0's 25.70 less 10%) | 21.76 mW | tile sign-off; `make power` 22.19 mW (mean of six instances) |
+| Power at full load, block with six tiles and five SRAMs | 170.3 mW (release 3.0's 189.22 less 10%) | 165.13 mW | top sign-off; `make power` 167.51 mW |
+| Core clock at slow (1.08 V, 125 C), 5% OCV, 0.2 ns uncertainty | 7.142 ns | setup slack +0.089 ns (tile), +0.565 ns (top) | sign-off of each level |
+| The flow's own setup slack at the kit's current standard-cell Liberty | positive | -0.005 ns (tile, missed; release 3.0 +0.004), +0.211 ns (top) | fill stage of each level, [runs](runs/release-4.0-recovery.rst) |
+| Hold at slow and fast | 0 ns | +0.044 ns (tile), +0.105 ns (top) | sign-off of each level |
 | Outline at RTL freeze (die area) | 511,800 um2 tile, 7,426,000 um2 top | 511,733 and 7,425,987 | sign-off goals, [runs](runs/frozen-outline.rst) |
 | Latency at zero delay, every scatterer and tile | 21 cycles | 19 cycles | bench `test=workload` |
 | Throughput | 2,000 cycles per 1,000 samples | 2,000 | bench `test=workload` |
-| Tile clock insertion delay | 2.7 ns | 1.24 ns mean at slow | tile sign-off |
-| Tile clock skew | 0.5 ns | 0.11 ns | tile sign-off |
-| Block clock insertion delay, all registers | 4.6 ns | 2.58 to 2.96 ns at slow | top clock tree report after fill |
-| Block clock skew, all registers | 0.8 ns | 0.39 ns | top clock tree report after fill |
-| Spread of the tile clock pins | 0.15 ns | 0.033 ns | top clock tree report after fill |
-| Tile starting utilization | 58% | 57.5% | tile floorplan, [runs](runs/tile-floorplan-scan-area.rst) |
+| Tile clock insertion delay | 2.7 ns | 1.14 ns mean at slow | tile sign-off |
+| Tile clock skew | 0.5 ns | 0.13 ns | tile sign-off |
+| Block clock insertion delay, all registers | 4.6 ns | 2.64 to 3.22 ns at slow | top clock tree report after fill |
+| Block clock skew, all registers | 0.8 ns | 0.58 ns | top clock tree report after fill |
+| Spread of the tile clock pins | 0.15 ns | 0.091 ns | top clock tree report after fill |
+| Tile starting utilization | 58% | 54.3% (release 3.0 57.5%) | tile floorplan |
 | Channels between tiles | 30 um | 20.16 um | top floorplan check |
 | Sample input, sample output, control port budgets | 2.9, 3.2, 7.1 ns | met (sdc and slack checks) | top sign-off |
-| Reset assertion through the clear arcs, slow, typical and fast, both modes, levels and the block flat | 0 ns | met at every register, SRAM pin and port (worst port `m_axis_tdata[0]` +0.522 ns at slow; a lockup latch borrows 0.098 ns and keeps 3.194 ns); 679 paths out of the tiles, every receiver held | `make reset-timing`, [runs](runs/release-3.0-revision.rst) |
-| Tile and block views against extracted timing | 50 ps or 3% | 986 of 986 arcs, 636 of 636 (worst 4.3 ps), at each corner | `make LEVEL-model-check`, [runs](runs/block-model-check.rst) |
-| Tile views at the loads the block gives them (up to 110.2 fF) | 50 ps or 3% | 986 of 986 arcs at each corner (worst 2.6 ps) | `make scatter_tile-model-check`, [runs](runs/tile-model-loads.rst) |
-| Flat timing against model-based timing, slow, typical and fast, both modes | agrees | exactly on the paths both time; scan hops and lockup latches met | `make flat-timing`, [runs](runs/reset-flat-extensions.rst) |
-| Top's LEF pins and Liberty pin lists against release 2.0's | the same | 169 pins with their shapes, 167 signal pins at each corner; bits 0 and 12 of `m_axis_tdata` 3.728 and 3.616 ns clock to output among 3.526 to 3.891 | `make scene_convolver-pins` |
-| Static IR drop | 1.5% tile, 1.5% top | 0.27% (3.2 mV), 0.162% (1.9 mV) | sign-off of each level |
-| Placed cells: tile about 18,000, top about 11,000, all about 119,000 | 1.5 x the locked plan | 20,069 (tile), 13,111 (top), 133,525 over all levels, standard cells without fill | `make cell-count`, [runs](runs/placed-cells.rst) |
-| Of those: logic from synthesis (and rebuilt by repair), repair buffers and inverters, clock tree, reset and scan enable trees, lockup latches, tie, antenna diodes, spare with their ties | | tile 16,655 (256), 2,467, 427, 0, 4, 4, 16, 240; top 8,007 (59), 2,094, 660, 278, 12, 184, 376, 1,441 | `make cell-count`, [runs](runs/placed-cells.rst) |
-| Fill cells, counted apart; taps | | 21,236 a tile, 47,114 at the top; the kit has no tap cell | `make cell-count` |
-| Synthesized cells, and sign-off's logic cells | | 17,535 and 16,972 (tile), 8,363 and 8,116 (top), 109,948 over all levels by sign-off's count | synthesis, sign-off of each level |
+| Reset assertion through the clear arcs, slow, typical and fast, both modes, levels and the block flat | 0 ns | met at every register, SRAM pin and port (worst port `m_axis_tdata[0]` +0.118 ns at slow); 679 paths out of the tiles, every receiver held | `make reset-timing` |
+| Tile and block views against extracted timing | 50 ps or 3% | 986 of 986 arcs, 636 of 636, at each corner | `make LEVEL-model-check`, [runs](runs/block-model-check.rst) |
+| Tile views at the loads the block gives them | 50 ps or 3% | 986 of 986 arcs at each corner | `make scatter_tile-model-check`, [runs](runs/tile-model-loads.rst) |
+| Flat timing against model-based timing, slow, typical and fast, both modes | agrees | exactly on the paths both time; scan hops and lockup latches met | `make flat-timing` |
+| LEF pins and Liberty pin lists: the tile against release 1.0's, the top against release 2.0's | the same | tile 251 pins with their shapes, 249 signal pins; top 169 pins, 167 signal pins, at each corner | `make scatter_tile-pins`, `make scene_convolver-pins` |
+| Static IR drop | 1.5% tile, 1.5% top | 0.223% (2.7 mV), 0.138% (1.7 mV) | sign-off of each level |
+| Placed cells: tile about 18,000, top about 11,000, all about 119,000 | 1.5 x the locked plan | 20,311 (tile), 13,528 (top), 135,394 over all levels, standard cells without fill | `make cell-count`, [runs](runs/placed-cells.rst) |
+| Of those: logic from synthesis (and rebuilt by repair), repair buffers and inverters, clock tree, reset and scan enable trees, lockup latches, tie, antenna diodes, spare with their ties | | tile 16,604 (180), 2,861, 408, 0, 4, 4, 10, 240; top 7,999 (16), 2,552, 725, 279, 12, 182, 377, 1,386 | `make cell-count` |
+| Fill cells, counted apart; taps | | 22,112 a tile, 46,462 at the top; the kit has no tap cell | `make cell-count` |
+| Synthesized cells, and sign-off's logic cells | | 17,386 and 16,960 (tile), 8,287 and 8,091 (top), 109,851 over all levels by sign-off's count | synthesis, sign-off of each level |
 | Coverage of lines and branches | 90% | 100%, 100% | sign-off of each level |
-| Mutants caught, all and control | 85%, 70% | tile 86.7%, 80%; top 96.7%, 85% | sign-off of each level |
+| Mutants caught, all and control | 85%, 70% | tile 90%, 90%; top 93.3%, 80% (release 3.0 96.7%, 85%) | sign-off of each level |
 
 ## Status
 
-Release 3.0 puts the symmetric output range of release 2.1, -2047 to 2047 in each half of
-`m_axis_tdata`, into the output stage's arithmetic, so every port leaves its register again
-(specification, section Symmetric output range). The top is laid out again from synthesis with
-release 2.0's outline, pins, pin order, clock structure, port budgets and spare plan, and the
-tile is release 1.0's. Release 2.1's reset assertion miss at bits 0 and 12 is gone: those ports
-keep +0.522 and +0.635 ns at slow. Release 3.0 is commit 9c88189. On a clean clone of it
-`make signoff` passed all 15 steps in 24.9 minutes, with SIGNOFF PASS for
-`scatter_tile` (29 checks) and `scene_convolver` (31), and `make release` passed the release
-bars at both levels in 15.4 minutes ([runs/release-3.0.rst](runs/release-3.0.rst)).
-`signoff/pending` is empty. The landing check passed on a clean clone of 9c88189 with an empty HOME, 17 of 17 steps in
-10.3 minutes, and alone on a clean clone of ac3472c (document edits) in 13.0 minutes. Later
-commits change documents only. The revision's run record is
-[runs/release-3.0-revision.rst](runs/release-3.0-revision.rst), with the output stage's slack and
-the reset assertion before and after and what stopped on the way, and the release, what it
-leaves unchecked and its known limitations are in [Releases](doc/releases.rst). The changed plan
-was reviewed before the layout ([Design review](doc/design_review.rst), section Release 3.0).
+Release 4.0 recovers power at full load: the tile takes 21.76 mW (release 3.0 25.70 mW, 15%
+less) and the block 165.13 mW (189.22 mW, 13% less), by sign-off's own figures. `make power`
+found the clock pins of registers clocked every cycle to be the largest term, and the release
+removes clock edges that the function does not use: the tile's tap line holds its samples in
+place and writes one entry a period, each lane sums its complex products before their register
+with one lane total a tile, and the top's transport stages are clocked only when their sample
+changes (specification, section Power). Function, latency, throughput, outlines and pins are
+release 3.0's, with the bench locked to release 3.0's. Both levels were laid out again.
 
-Releases 1.0 (commit 16119ac), 1.1 (commit e19376a), 2.0 (commit c473133) and 2.1 (commit
-92f18c9) are rebuilt from their own commits, as [Releases](doc/releases.rst) describes, and keep
-their SHA-256 there.
+Release 4.0 is commit ac77026. On a clean clone of it `make signoff` passed all 16 steps in 28.9
+minutes, with SIGNOFF PASS for `scatter_tile` (29 checks) and `scene_convolver` (31), and
+`make release` passed the release bars at both levels in 19.4 minutes ([runs/release-4.0.rst](runs/release-4.0.rst)). Two targets of the release are
+not met. The tile's own timing at the kit's current Liberty ends at -0.005 ns on its chain
+outputs (release 3.0 +0.004 ns), which stands in `signoff/pending`. The top's mutant rates fell
+to 93.3% and 80% under a new draw, below release 3.0's 96.7% and 85%, and the locked bench cannot
+take a better test (`Verification`, section Results). The landing check passed on a clean clone
+of 41f13eb (the release's code but for the sign-off record) with an empty HOME, 17 of 17 steps in
+13.0 minutes beside a sign-off run. The revision's run record is
+[runs/release-4.0-recovery.rst](runs/release-4.0-recovery.rst), with the breakdown before and
+after, each change's saving, the timing margins and what failed on the way. The release, what it
+leaves unchecked and its known limitations are in [Releases](doc/releases.rst). The power plan was
+reviewed before the layout ([Design review](doc/design_review.rst), section Release 4.0).
 
-The RTL was frozen at commit 023e2f1 and changed twice since, for the `SATURATED` flag of release
-2.0 and the symmetric range of release 3.0. What is not checked is listed in
-[Verification](doc/verification.rst), section What is not checked, and the runs' records say
-what each run left out.
+Releases 1.0 (commit 16119ac), 1.1 (commit e19376a), 2.0 (commit c473133), 2.1 (commit
+92f18c9) and 3.0 (commit 9c88189) are rebuilt from their own commits, as
+[Releases](doc/releases.rst) describes, and keep their SHA-256 there. Commits older than release
+3.0 fail sign-off's lock check on their bench files.
+
+The RTL was frozen at commit 023e2f1 and changed three times since: for the `SATURATED` flag of
+release 2.0, the symmetric range of release 3.0, and the power recovery of release 4.0. What is
+not checked is listed in [Verification](doc/verification.rst), section What is not checked, and
+the runs' records say what each run left out.
 
 ## Building and testing
 
@@ -91,7 +102,8 @@ the top's placement and the floorplan checks, and ends with a count of passed an
 | `make tile-place`, `make top-place` | synthesis to detailed placement of a level |
 | `make views` | both levels to GDS, with LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC under `build/LEVEL/views` and `build/LEVEL/handoff` |
 | `make handoff` | one folder a level, `build/handoff/LEVEL`, with GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF at three corners, self-contained SDC of both modes (each read alone by the timer first) and a manifest of checksums and the commit |
-| `make signoff` | `make views handoff`, then the sign-off of the tile and the top, and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the block's loads), flat timing and reset assertion timing at every corner and in both modes, four-state run, placed cell count, clock pin phase margins, and the top's pins against release 2.0's |
+| `make signoff` | `make views handoff`, then the sign-off of the tile and the top, and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the block's loads), flat timing and reset assertion timing at every corner and in both modes, four-state run, placed cell count, clock pin phase margins, and the pins of the tile against release 1.0's and of the top against release 2.0's |
+| `make power` | power of both levels at full load, by group and by unit with each unit's clock gating efficiency, from the bench's workload run on the final netlists (`POWER_STAGE=10_cts` for the layout after the clock tree); `build/power/final/summary.txt` |
 | `make release` | the release bars of the sign-off command (`--release`), the tile and the top, on the build that `make signoff` made |
 | `make LEVEL-eco` | the ECO stage on the routed database of a level (it runs in every build; at the top it also repairs reset assertion paths) |
 | `make reset-timing-fault`, `make reset-timing-flat-fault`, `make flat-timing-fault`, `make scene_convolver-pins-fault` | own checks seen to fail on planted faults |
