@@ -86,7 +86,7 @@ $(BUILD)/$(1)/9_place.def: $(BUILD)/$(1)/9_place.odb
 $$(eval $$(call layout_stage,$(1),10_cts,cts,$(BUILD)/$(1)/9_place.odb flow/common/clock_tree.tcl))
 $$(eval $$(call layout_stage,$(1),11_global_route,global_route,$(BUILD)/$(1)/10_cts.odb flow/common/clock_tree.tcl))
 $$(eval $$(call layout_stage,$(1),12_route,route,$(BUILD)/$(1)/11_global_route.odb $(ROUTED_SCRIPTS)))
-$$(eval $$(call layout_stage,$(1),13_eco,eco,$(BUILD)/$(1)/12_route.odb $(ROUTED_SCRIPTS)))
+$$(eval $$(call layout_stage,$(1),13_eco,eco,$(BUILD)/$(1)/12_route.odb $(ROUTED_SCRIPTS) flow/common/port_balance.tcl))
 $$(eval $$(call layout_stage,$(1),14_fill,fill,$(BUILD)/$(1)/13_eco.odb $(ROUTED_SCRIPTS)))
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/14_fill.odb
 	@test -f $$@ || { echo "$$@ was not written"; exit 1; }

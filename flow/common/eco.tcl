@@ -2,6 +2,7 @@
 source flow/common/lib.tcl
 source flow/common/clock_tree.tcl
 source flow/common/parasitics.tcl
+source flow/common/port_balance.tcl
 file mkdir $build/parasitics
 
 foreach name {eco_setup_margin eco_hold_margin eco_slew_margin eco_cap_margin} {
@@ -174,6 +175,9 @@ if {$level_failures} {
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin [expr {$eco_hold_margin - 0.001}]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+if {[info exists eco_balance_ports]} {
+    balance_ports $eco_balance_ports
+}
 
 # New, resized and moved cells are legalized, all others stay where they are
 set added {}

@@ -128,6 +128,10 @@ set eco_slew_margin 0
 set eco_cap_margin 0
 # The scan enable pins, which only the shift mode times, are repaired for hold by their own script
 set eco_script flow/scatter_tile/scan_enable_hold.tcl
+# The chain outputs must arrive within a window of 1.05 ns between their setup and hold budgets.
+# Their hold padding is made faster, a buffer at a time, where it left more slack to hold than to
+# setup.
+set eco_balance_ports {psum_out_i[*] psum_out_q[*] psum_out_valid pchain_out_data[*] pchain_out_valid}
 
 # Fill
 # Plain fill cells only: the decap cells break Metal1 spacing (M1.b) beside some cells.
