@@ -119,6 +119,27 @@ scene_convolver-pins-fault: scene_convolver-handoff-folder
 		|| { echo "pins fault: the comparison failed without naming both changes"; exit 1; }
 	@echo "pins fault: both changes caught"
 
+# The flow's own setup and hold slack after fill at both levels, at the kit's current Liberty
+FLOW_SLACK_REPORTS := $(foreach level,scatter_tile scene_convolver,$(BUILD)/$(level)/reports/14_fill.timing.txt)
+.PHONY: flow-slack flow-slack-fault
+flow-slack: $(foreach level,scatter_tile scene_convolver,$(BUILD)/$(level)/14_fill.odb)
+	@tclsh checks/flow_slack.tcl $(FLOW_SLACK_REPORTS)
+
+# The check is seen to fail on a copy of the tile's report with its setup slack made negative and
+# its hold line taken out
+FLOW_SLACK_FAULT := $(CI_OUT)/flow_slack_fault
+flow-slack-fault: $(BUILD)/scatter_tile/14_fill.odb
+	@mkdir -p $(FLOW_SLACK_FAULT)
+	@sed -e 's/^worst slack max .*/worst slack max -0.004/' -e '/^worst slack min /d' \
+		$(BUILD)/scatter_tile/reports/14_fill.timing.txt > $(FLOW_SLACK_FAULT)/14_fill.timing.txt
+	@if tclsh checks/flow_slack.tcl $(FLOW_SLACK_FAULT)/14_fill.timing.txt > $(FLOW_SLACK_FAULT)/check.log 2>&1; then \
+		echo "flow slack fault: the check passed a negative slack"; exit 1; fi
+	@grep -h "^FAIL" $(FLOW_SLACK_FAULT)/check.log
+	@grep -q "^FAIL  .*: setup slack -0.004 ns" $(FLOW_SLACK_FAULT)/check.log \
+		&& grep -q "^FAIL  .*: no worst hold slack" $(FLOW_SLACK_FAULT)/check.log \
+		|| { echo "flow slack fault: the check failed without naming both faults"; exit 1; }
+	@echo "flow slack fault: both faults caught"
+
 # Views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
 .PHONY: views signoff release
 views: tile-handoff top-handoff
@@ -128,7 +149,7 @@ views: tile-handoff top-handoff
 SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-scan-sim scatter_tile-model-check \
 	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim scene_convolver-model-check \
 	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scatter_tile-pins scene_convolver-pins \
-	scene_convolver-pins-fault
+	scene_convolver-pins-fault flow-slack flow-slack-fault
 
 .PHONY: signoff-scatter_tile signoff-scene_convolver
 signoff-scatter_tile signoff-scene_convolver: signoff-%:
