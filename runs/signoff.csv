@@ -3,31 +3,31 @@ scatter_tile,bench_cycles_per_kilosample,2000
 scatter_tile,bench_latency_cycles,19
 scatter_tile,bench_workload_end_ns,23924
 scatter_tile,bench_workload_start_ns,7363
-scatter_tile,cell_area_um2,301600
+scatter_tile,cell_area_um2,301450
 scatter_tile,core_area_um2,499170
 scatter_tile,die_area_um2,511733
 scatter_tile,excepted_endpoints,0
 scatter_tile,exceptions,1
-scatter_tile,hold_slack_ns,0.043771
+scatter_tile,hold_slack_ns,0.04377
 scatter_tile,period_ns,7.142
 scatter_tile,power_mw,21.7646
-scatter_tile,setup_slack_ns,0.089148
+scatter_tile,setup_slack_ns,0.133742
 scatter_tile,synth_cells,17386
 scatter_tile,timed_endpoints,13893
-scatter_tile,wire_length_um,706023
+scatter_tile,wire_length_um,705986
 scene_convolver,bench_cycles_per_kilosample,2000
 scene_convolver,bench_latency_cycles,19
 scene_convolver,bench_workload_end_ns,23924
 scene_convolver,bench_workload_start_ns,7363
-scene_convolver,cell_area_um2,234930
+scene_convolver,cell_area_um2,235959
 scene_convolver,core_area_um2,7.3379e+06
 scene_convolver,die_area_um2,7.42599e+06
 scene_convolver,excepted_endpoints,0
 scene_convolver,exceptions,2
-scene_convolver,hold_slack_ns,0.104517
+scene_convolver,hold_slack_ns,0.093414
 scene_convolver,period_ns,7.142
-scene_convolver,power_mw,165.127
-scene_convolver,setup_slack_ns,0.564511
-scene_convolver,synth_cells,8287
-scene_convolver,timed_endpoints,13078
-scene_convolver,wire_length_um,1.06579e+06
+scene_convolver,power_mw,165.226
+scene_convolver,setup_slack_ns,0.466938
+scene_convolver,synth_cells,8292
+scene_convolver,timed_endpoints,13142
+scene_convolver,wire_length_um,1.05634e+06
