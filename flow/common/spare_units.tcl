@@ -198,12 +198,36 @@ foreach {unit patterns clock reset} $spare_units {
     }
 }
 
+# Each group's place is cleared before its cells go in: a row-aligned box of three rows, as wide
+# as the group's widest row and a site more each side, is blocked while the placed cells are made
+# legal again, so that they move out of it. A group put among placed cells instead was spread by
+# legalization over up to 62 um where the output registers crowd the east edge.
+set first_row [lindex [$block getRows] 0]
+set row_origin [lindex [$first_row getOrigin] 1]
+set site_width [[$first_row getSite] getWidth]
+set group_width [tcl::mathfunc::max {*}$row_widths]
+set blockages {}
+set snapped_places {}
+foreach place $places {
+    lassign $place unit x y clock reset
+    set y [expr {$row_origin + round(double($y - $row_origin) / $row_height) * $row_height}]
+    set x [expr {round(double($x) / $site_width) * $site_width}]
+    lappend snapped_places [list $unit $x $y $clock $reset]
+    set half [expr {$group_width / 2 + $site_width}]
+    lappend blockages [odb::dbBlockage_create $block [expr {$x - $half}] [expr {$y - $row_height}] \
+        [expr {$x + $half}] [expr {$y + 2 * $row_height}]]
+}
+detailed_placement
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
 # Groups
 set spares {}
 set count 0
 set group 0
 set group_units {}
-foreach place $places {
+foreach place $snapped_places {
     lassign $place unit x y clock reset
     set inputs {}
     set kinds [dict create]
@@ -258,7 +282,7 @@ foreach place $places {
 }
 global_connect
 
-# The groups are made legal among the placed cells now and held there until the detailed
+# The groups are made legal in their cleared places now and held there until the detailed
 # placement is done. Left free until then, legalization among the repair buffers spread a
 # group's inputs to 31.6 um from its centre.
 detailed_placement
