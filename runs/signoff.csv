@@ -19,15 +19,15 @@ scene_convolver,bench_cycles_per_kilosample,2000
 scene_convolver,bench_latency_cycles,19
 scene_convolver,bench_workload_end_ns,23924
 scene_convolver,bench_workload_start_ns,7363
-scene_convolver,cell_area_um2,235959
+scene_convolver,cell_area_um2,230135
 scene_convolver,core_area_um2,7.3379e+06
 scene_convolver,die_area_um2,7.42599e+06
 scene_convolver,excepted_endpoints,0
 scene_convolver,exceptions,2
-scene_convolver,hold_slack_ns,0.093414
+scene_convolver,hold_slack_ns,0.090445
 scene_convolver,period_ns,7.142
-scene_convolver,power_mw,165.226
-scene_convolver,setup_slack_ns,0.466938
+scene_convolver,power_mw,164.317
+scene_convolver,setup_slack_ns,0.461583
 scene_convolver,synth_cells,8292
 scene_convolver,timed_endpoints,13142
-scene_convolver,wire_length_um,1.05634e+06
+scene_convolver,wire_length_um,1.06229e+06
