@@ -88,7 +88,8 @@ reset-timing-fault: $(RESET_TIMING_INPUTS)
 # The flat session is seen to time a path that leaves a tile once its receiver is not held. A
 # copy of the top's constraints with rst_n at 3.0 ns instead of 1.0 ns must still pass, since
 # every receiver is held. With the top's receivers of u_tile_5's outputs taken as not held, the
-# same copy must fail at the output stage, through a clear pin of u_tile_5. Those receivers keep
+# same copy must fail at the output stage, with a failing path through a clear pin of u_tile_5;
+# the worst may pass one of the tile's lockup latches instead (release 4.0). Those receivers keep
 # positive setup slack at slow with rst_n at 1.0 ns (1.311 ns in release 2.0's layout), so the
 # setting alone passes.
 RESET_TIMING_FLAT_FAULT_OUT := $(RESET_TIMING_OUT)/flat_fault
@@ -109,7 +110,9 @@ reset-timing-flat-fault: $(RESET_TIMING_INPUTS)
 		echo "reset timing flat fault: the check passed the late reset with u_tile_5's receivers not held"; exit 1; \
 	fi
 	@grep -h "^FAIL" $(RESET_TIMING_FLAT_FAULT_OUT)/not_held.log
-	@grep -q "^FAIL  scene_convolver flat rst_n setup slow: worst -[0-9.]* ns at u_output\.[^ ]*, through u_tile_5/[^ ]*/RESET_B, " \
+	@grep -q "^FAIL  scene_convolver flat rst_n setup slow: worst -[0-9.]* ns at u_output\.[^ ]*, " \
+		$(RESET_TIMING_FLAT_FAULT_OUT)/not_held.log \
+		&& grep -q "^failing   setup  *-[0-9.]*  u_output\.[^ ]*  (through u_tile_5/[^ ]*/RESET_B)" \
 		$(RESET_TIMING_FLAT_FAULT_OUT)/not_held.log \
 		|| { echo "reset timing flat fault: the check failed without naming a path from u_tile_5's clears to the output stage"; exit 1; }
 	@echo "reset timing flat fault: passed with the receivers held, caught from a clear pin of u_tile_5 to the output stage when not held"
