@@ -153,10 +153,10 @@ Sign-off took every strap as an ideal supply, and its drop figures hold only if 
    * - Strap ends
      - a few VSS straps reach 0.41 um further than the values above
 
-At full load the block takes 165.1 mW at the typical corner (1.20 V, 25 C), which is 138 mA on
+At full load the block takes 164.3 mW at the typical corner (1.20 V, 25 C), which is 137 mA on
 each rail (top sign-off, power on the bench's sustained workload with all 48 scatterers). The six
-tiles take 130.6 mW of it (21.76 mW each, from tile sign-off), the five SRAMs 16.2 mW and
-the top's own cells 18.3 mW. Release 3.0 took 189.22 mW. ``make power`` breaks both levels down
+tiles take 130.6 mW of it (21.76 mW each, from tile sign-off), the five SRAMs about 16.2 mW and
+the top's own cells about 17.5 mW. Release 3.0 took 189.22 mW. ``make power`` breaks both levels down
 by group and by unit (run record `Release 4.0: power recovery at full load`). This is an estimate: the activity comes from a simulation without cell delays, so
 glitch power is left out, the SRAMs count by their Liberty model, and only the typical corner was
 analysed.
@@ -203,18 +203,20 @@ control port and the scene tables.
 
 The two clock pins must be driven in phase. The margin is the worst hold slack between the two
 clocks' registers at the fast corner, in one session with every corner on the final layout with
-its extracted wires (``make scene_convolver-clock-phase``): 0.256 ns from ``clk`` to ``cfg_clk``
-and 0.265 ns from ``cfg_clk`` to ``clk`` in release 4.0. So ``cfg_clk`` may reach its pin at most
-0.25 ns after ``clk`` and at most 0.26 ns before it, beyond the 0.05 ns hold uncertainty that the
-constraints already hold. Release 3.0 allowed 0.19 ns each way, release 1.0 0.16 ns after and
-0.18 ns before, and releases 2.0 and 2.1 0.13 ns after and 0.24 ns before.
+its extracted wires (``make scene_convolver-clock-phase``): 0.120 ns from ``clk`` to ``cfg_clk``
+and 0.144 ns from ``cfg_clk`` to ``clk`` in release 4.0. So ``cfg_clk`` may reach its pin at most
+0.12 ns after ``clk`` and at most 0.14 ns before it, beyond the 0.05 ns hold uncertainty that the
+constraints already hold. Release 4.0's first layout (commit ac77026) allowed 0.25 and 0.26 ns,
+release 3.0 0.19 ns each way, release 1.0 0.16 ns after and 0.18 ns before, and releases 2.0 and
+2.1 0.13 ns after and 0.24 ns before. The final layout's tree clocks both clocks' registers
+within 0.013 ns of each other's mean, so less of the hold repair between them was needed.
 
 The chip balances its tree against the block's insertion delay, from each clock pin to the
 registers. The range counts the tiles' registers through the tile's timing model, and the means
-are over the top's own flip-flops (its 126 spare flip-flops among them). Inside the block the
-``cfg_clk`` registers are clocked 0.45 ns before the mean of the top's ``clk`` registers at slow
-and 0.17 ns before it at fast (release 3.0: 0.32 and 0.09 ns before). The tiles' registers are
-clocked 2.97 to 3.09 ns after the pin at slow, and the top's own ``clk`` registers 3.01 to 3.22 ns.
+are over the top's own flip-flops (its 142 spare flip-flops among them). Inside the block the
+``cfg_clk`` registers are clocked 0.013 ns before the mean of the top's ``clk`` registers at slow
+and 0.003 ns before it at fast (release 3.0: 0.32 and 0.09 ns before). The tiles' registers are
+clocked 2.09 to 2.17 ns after the pin at slow, and the top's own ``clk`` registers 2.10 to 2.31 ns.
 The figures are release 4.0's (fill stage of the release build).
 
 .. list-table:: Insertion delay from the clock pins (ns)
@@ -227,25 +229,25 @@ The figures are release 4.0's (fill stage of the release build).
      - Sign-off means, ``clk`` and ``cfg_clk``
      - Run
    * - Slow, 1.08 V, 125 C
-     - 2.970 to 3.220
-     - 3.095
-     - 2.641 to 2.645 (2.643)
-     - 3.130, 2.658
+     - 2.093 to 2.309
+     - 2.185
+     - 2.167 to 2.179 (2.172)
+     - 2.224, 2.196
      - fill stage
    * - Typical, 1.20 V, 25 C
      - (not run)
      - (not run)
      - (not run)
-     - 1.958, 1.666
+     - 1.411, 1.385
      - sign-off
    * - Fast, 1.32 V, -40 C
-     - 1.203 to 1.305
-     - 1.265
-     - 1.096 to 1.098 (1.097)
-     - 1.312, 1.127
+     - 0.876 to 0.954
+     - 0.914
+     - 0.909 to 0.913 (0.911)
+     - 0.959, 0.945
      - fill stage
 
-The sign-off means come from top sign-off's own timing run and read up to 0.05 ns later.
+The sign-off means come from top sign-off's own timing run and read up to 0.04 ns later.
 
 The Liberty view of each corner gives both pins' insertion delay as minimum and maximum clock
 tree paths, for a tree builder that reads them.
@@ -290,25 +292,25 @@ one clock inside the capture window of the other, which no timing report would s
    * - ``scene_convolver`` top
      - ``rst_n``
      - 0.000 (latch)
-     - +0.869
-     - +1.102
-     - +0.972
-     - +0.625
-     - +0.406
+     - +0.890
+     - +1.122
+     - +0.870
+     - +0.516
+     - +0.322
    * - ``scene_convolver`` top
      - ``cfg_rst_n``
-     - +0.260
-     - +2.443
-     - +3.659
-     - +0.678
-     - +0.409
-     - +0.254
+     - +1.303
+     - +3.130
+     - +4.105
+     - +0.752
+     - +0.466
+     - +0.296
 
 The tile's ``rst_n`` holds all its flip-flops, so only its four lockup latches are judged, and 0.000
 is how the timer shows a latch that borrows time (release 3.0's ``scan_lockup_2`` borrowed 2.244 of
 the 3.430 ns it may, at slow). At the top, the lockup latches ahead of the tiles read 0.000 at slow
 for the same reason: the clear of a transport flip-flop reaches their D after they open. The
-ports have at least +0.118 ns at slow (``m_axis_tdata[0]``, release 3.0 +0.522 ns). They leave
+ports have at least +0.350 ns at slow (``m_axis_tdata[14]``, release 3.0 +0.522 ns). They leave
 the output registers directly, through port buffers that hold repair sized or padded for the
 ports' hold budget. In the shift mode every
 setup slack is above 9 ns and the hold slacks equal the functional mode's.
@@ -340,19 +342,19 @@ lockup latch of its own), the output strip and a last lockup latch.
      - Total
      - Lockup latches
    * - 0, 1, 2
-     - 449 (chain 0: 25, 372 and 52)
+     - 453 (chain 0: 25, 377 and 51)
      - 485
-     - 3,359
+     - 3,363
      - 9
    * - 3
-     - 445
+     - 449
      - 482
-     - 3,337
+     - 3,341
      - 9
 
-The chains hold 13,414 flip-flops (release 4.0 build) and 36 lockup latches, 12 in the top and 4 in each tile (top and
+The chains hold 13,430 flip-flops (release 4.0 build) and 36 lockup latches, 12 in the top and 4 in each tile (top and
 tile sign-off, listed latches). Detailed placement orders each chain again on the legal placement,
-and the counts above are those of the placed layout. The top's 126 spare flip-flops are on the
+and the counts above are those of the placed layout. The top's 142 spare flip-flops are on the
 chains, among the flip-flops of their clock. The tile's spare flip-flops are on no chain. The
 shift simulation of the placed netlist passed on all four chains (`Verification`, section Scan
 shift).
@@ -360,8 +362,8 @@ shift).
 Shift runs at 25 MHz on both clock pins, driven from one edge. The shift constraints give the
 tester 10 ns outside the block on ``scan_in`` and ``scan_out``. Every chain leaves through a
 lockup latch, so ``scan_out`` changes after the falling edge of ``clk``. Top sign-off of the shift
-mode leaves 9.165 ns of setup slack at slow and 0.067 ns of hold slack at fast. A load of the
-longest chain takes 3,746 shift cycles, 149.8 us.
+mode leaves 9.157 ns of setup slack at slow and 0.090 ns of hold slack at fast (release 4.0). A
+load of the longest chain takes 3,363 shift cycles, 134.5 us.
 
 ``scan_en`` is held constant in both modes by case analysis, so its net to the scan flip-flops and
 clock gates is not timed. The tester should switch it with the clocks stopped. No capture patterns
@@ -481,9 +483,10 @@ base layers stay as they are. Unused inputs stay on their tie net. The level is 
 timed and signed off again, and the GDS and views are released anew. The flow's ECO stage
 (``13_eco``) is a timing repair, not a metal-only change. It may resize or add cells, and it holds
 every spare cell as it is. At the top it also repairs reset assertion paths, which stock repair
-does not time, and at the tile it pads the scan enable pins for the shift mode's hold. In the
-release 4.0 build it resized 9 cells and added 2 at the top, and resized 20 and added 52 at the
-tile (``13_eco.changes.txt``).
+does not time. At the tile it pads the scan enable pins for the shift mode's hold and centres the
+chain outputs between their setup and hold budgets (specification, section Timing budgets). In
+the release 4.0 build it resized 4 cells at the top, and at the tile it added 47, resized 56 and
+removed 23 (``13_eco.changes.txt``).
 
 Every instance of the tile holds the same 24 groups at the same places, since the tile is one
 master. A change in the tile changes that master, so all six instances get it and use the same
@@ -499,10 +502,12 @@ outlines, the pins and their order, and the port budgets of release 3.0. Both le
 again. The tile's LEF pins with their shapes and its Liberty pin lists are release 1.0's
 (``make scatter_tile-pins``), and the top's are release 2.0's (``make scene_convolver-pins``), but
 the timing inside both views changed, so the chip takes both hand-off sets anew and redoes its
-fill over the block. The block takes 165.1 mW at full load against 189.22 mW. The tile's
+fill over the block. The block takes 164.3 mW at full load against 189.22 mW. The tile's
 clock insertion delay fell from 1.24 to 1.14 ns at slow, and the top's tree moved with it
-(section Clocks). The spare groups were placed again (126 groups), so a change prepared for
-release 3.0's groups does not apply.
+(section Clocks). The spare groups were placed again (142 groups), so a change prepared for
+release 3.0's groups does not apply. Views or GDS taken from the first layout of release 4.0
+(commit ac77026) are replaced too: its tile views differ in the chain outputs' arcs, and its top
+in the clock tree, the spare groups and ``m_axis_tdata``'s clock to output.
 
 Release 3.0 against release 2.0
 -------------------------------

@@ -13,10 +13,14 @@ laid out again from synthesis with their earlier floorplans, pins, clock structu
 and shared ties (specification, section Power). The run record is `Release 4.0: power recovery
 at full load`, and the review of the power plan is in `Design review`, section Release 4.0.
 
-Release 4.0 is commit ac77026. Four flow changes came with it: the reset assertion repair
-shortens a hold repair's delay cell before it upsizes anything, the tile's ECO repairs the hold
-of the scan enable pins in the shift mode, the tile's hold margins after the tree and on the
-routes are lower, and the top's spare groups are held in place until detailed placement is done.
+Release 4.0 is commit a20222b. Five flow changes came with it: the reset assertion repair
+shortens a hold repair's delay cell before it upsizes anything, the tile's ECO repairs the hold of
+the scan enable pins in the shift mode and centres the chain outputs between their setup and hold
+budgets, the tile's hold margins after the tree and on the routes are lower, and the top's spare
+groups go into places cleared for them and are held there until detailed placement is done. A
+first layout of the release, commit ac77026, passed sign-off at both levels but missed the
+release's own target on the tile's flow timing (-0.005 ns) and is replaced by this one (run
+record `Release 4.0: power recovery at full load`, section Timing margins).
 
 .. list-table:: Release 4.0 GDS
    :header-rows: 1
@@ -24,19 +28,21 @@ routes are lower, and the top's spare groups are held in place until detailed pl
    * - File
      - SHA-256
    * - ``scatter_tile.gds``
-     - ``73147dae5fbd99fcbc8aa972b72e79b60d31edac153ed927e253a122caee580d``
+     - ``a77b3d221ecd5c8c1a875b6179d9b80d4b4a1157a7dd8926faac7037069ed9fe``
    * - ``scene_convolver.gds``
-     - ``1945e0486edebbd1be91fac26249851b207c45d044a2d74c58247a96f417aa7e``
+     - ``2ab52b749c5d394ff2558945cfc3b126f749784370f596f3d60e16a14df340ee``
+
+The first layout's GDS had ``73147dae...`` (tile) and ``1945e048...`` (top).
 
 Signed off
 ~~~~~~~~~~
 
 Both levels give SIGNOFF PASS with both power goals met, 29 checks passed on the tile and 31 on the
-top. We ran ``make signoff`` and ``make release`` on a clean clone of commit ac77026, in 28.9
-and 19.4 minutes (run record `Release 4.0 from a clean clone`): all 16 steps of ``make signoff``
-passed, every own check among them, and ``make release`` gave SIGNOFF PASS with ``--release`` at both levels. ``signoff/pending`` holds one row, the tile's
-own timing at the kit's current Liberty (below), so the release's own targets are not all met.
-Every figure below comes from that build.
+top. We ran ``make signoff`` and ``make release`` on a clean clone of commit a20222b, in 29.5
+and 17.6 minutes (run record `Release 4.0 from a clean clone`): all 18 steps of ``make
+signoff`` passed, every own check among them, and ``make release`` gave SIGNOFF PASS with
+``--release`` at both levels. ``signoff/pending`` is empty. Every figure below comes from that
+build.
 
 .. list-table::
    :header-rows: 1
@@ -47,23 +53,23 @@ Every figure below comes from that build.
      - Run
    * - Power at full load, typical corner (goal)
      - 21.76 mW (at most 23.1; release 3.0 25.70)
-     - 165.13 mW (at most 170.3; release 3.0 189.22), tiles and SRAMs included
+     - 164.32 mW (at most 170.3; release 3.0 189.22), tiles and SRAMs included
      - ``make release``
    * - Power by ``make power`` (mean of six tiles)
      - 22.19 mW (release 3.0 25.95)
-     - 167.51 mW (release 3.0 190.46)
+     - 166.72 mW (release 3.0 190.46)
      - ``make power``
    * - Setup slack at slow, hold slack at fast
-     - +0.089, +0.044 ns
-     - +0.565, +0.105 ns
+     - +0.134, +0.044 ns
+     - +0.462, +0.090 ns
      - ``make release``
-   * - The flow's own setup slack at the kit's current Liberty
-     - -0.005 ns (release 3.0 +0.004), listed in ``signoff/pending``
-     - +0.211 (release 3.0 +0.436) ns
-     - fill stage
+   * - The flow's own setup and hold slack at the kit's current Liberty
+     - +0.035, +0.036 ns (release 3.0 +0.004 setup)
+     - +0.311, +0.079 ns (release 3.0 +0.436 setup)
+     - ``make flow-slack``
    * - Static IR drop
-     - 0.223% (2.7 mV)
-     - 0.138% (1.7 mV)
+     - 0.225% (2.7 mV)
+     - 0.148% (1.8 mV)
      - ``make release``
    * - DRC, LVS, antennas, routing
      - clean
@@ -83,7 +89,7 @@ Every figure below comes from that build.
      - ``make LEVEL-pins``
    * - Own checks
      - floorplan and scan 27 of 27, scan shift of 1,937 flip-flops, views 986 of 986 at each corner and at the top's loads, pins
-     - floorplan and scan 49 of 49 (spare groups within 28.2 um), scan shift of 13,414 flip-flops, views 636 of 636, flat timing, reset assertion (worst port +0.118 ns), four-state run, clock phase (0.256 and 0.265 ns), cell count, pins and their planted fault
+     - floorplan and scan 49 of 49 (spare groups within 21.1 um), scan shift of 13,430 flip-flops, views 636 of 636, flat timing, reset assertion (worst port +0.350 ns), four-state run, clock phase (0.120 and 0.144 ns), cell count, pins and their planted fault
      - ``make signoff``
 
 What is not checked
@@ -97,11 +103,10 @@ section What is not checked).
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-- The tile's own timing at the kit's current standard-cell Liberty ends at -0.005 ns on its chain
-  outputs, where release 3.0 kept +0.004 ns. Sign-off's timing, on the platform's Liberty, passes
-  with +0.089 ns. The item stands in ``signoff/pending``.
 - The top's mutant rates are 93.3% and 80%, below release 3.0's 96.7% and 85%, with the bench
   locked. The two new kinds of survivor are argued in `Verification`, section Results.
+- The clock phase margin between ``clk`` and ``cfg_clk`` is 0.120 and 0.144 ns, less than release
+  3.0's 0.19 ns each way (`Integration notes`, section Clocks).
 - The tile's views changed, so the chip takes both levels' hand-off sets anew.
 - Those of release 3.0, except the ring in a tie net, which this layout does not have.
 

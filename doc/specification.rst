@@ -424,6 +424,15 @@ unshared trunk within 1.9 ns. The feeder stream comes from a top register right 
 pins and ends in a tile input register, so it gets an input delay of 3.0 ns and the same -0.51 ns
 for hold.
 
+A chain output therefore has a window. Its path must reach the pin within 1.0 ns of the mean
+arrival at slow and no sooner than 0.15 ns after it at fast, with the register's own place in the
+tree and OCV on both sides. Hold repair meets the fast end a whole buffer at a time, and a buffer
+costs about two and a half times as much at slow as it adds at fast, so a padded path can end far
+above its hold margin and below its setup margin. The tile's ECO stage then centres each chain
+output: a pad is made faster or taken out while that raises the smaller of the path's two slacks
+and no other hold check falls below it. In release 4.0 this took the worst chain output from
+-0.005 to +0.035 ns of setup at the kit's current Liberty, with +0.036 ns of hold left at fast.
+
 The scan hop between tiles has only half a period. It leaves the launching tile's lockup latch,
 which opens at the falling edge, and ends at the first flip-flop of the next tile on the following
 rising edge. The functional mode times it as well, because the tile's timing model keeps its scan
@@ -691,10 +700,13 @@ it connects only its data pin. It is a scan flip-flop on a chain, with its scan 
 ``scan_en``, so a change that uses it keeps the top full scan: scan stitching takes it like any
 other flip-flop of its clock, and the chain checks and the scan shift simulation count it. The
 groups are placed before scan stitching and before the reset trees are built, on the first global
-placement, so each spare clear is a leaf of its reset's tree like any other. The groups are made
-legal among the placed cells as soon as they are placed, and held there until detailed placement
-is done, so that the repair buffers around them make room. Left free until detailed placement,
-release 4.0's first top spread one group's inputs to 31.6 um from its centre.
+placement, so each spare clear is a leaf of its reset's tree like any other. Each group's place
+is cleared first: a box of three whole rows, a site wider each side than the group's widest row,
+is blocked while the placed cells are made legal again, and the group's cells then go into it.
+The groups are held there until detailed placement is done, so that the repair buffers around
+them make room. Put among the placed cells instead, the groups of release 4.0's final top spread
+to 51 um where the output registers crowd the east edge; in their cleared places the farthest
+input lies 21.1 um from its centre.
 
 The floorplan and scan check reports, for each unit, the largest distance from one of its
 registers to the centre of the nearest group of its own on the placed design, and fails above

@@ -129,7 +129,7 @@ Results
      - 27 of 30 caught (bar 26), 1 proved equivalent
      - 18 of 20 caught (bar 14)
 
-These are release 4.0's figures (``make release`` on a clean clone of commit ac77026). Sign-off draws its mutants from the RTL, so a changed RTL gets a new draw. Release
+These are release 4.0's figures (``make release`` on a clean clone of commit a20222b, the same as on the first layout, ac77026). Sign-off draws its mutants from the RTL, so a changed RTL gets a new draw. Release
 3.0 caught 29 of 30 and 17 of 20 at the top and 26 of 30 and 16 of 20 at the tile. The tile's
 rates rose to 90% and 90%. The top's fell to 93.3% and 80%, below release 3.0's 96.7% and 85%,
 and the bench is locked from release 4.0 on, so it cannot take a better test. The two new kinds
@@ -261,15 +261,15 @@ top's netlist with the tile's placed netlist in each instance, so every chain ru
      - Bits compared
      - Result
    * - 0, 1, 2
-     - 3,359 each
-     - 10,311 each
+     - 3,363 each
+     - 10,323 each
      - intact
    * - 3
-     - 3,337
-     - 10,333
+     - 3,341
+     - 10,345
      - intact
    * - Total
-     - 13,414 of 13,414
+     - 13,430 of 13,430
      -
      - pass
 
@@ -295,9 +295,9 @@ at slow), read from the top's SPEF at run time. All 986 arcs pass there too, the
 column moved passes at 10 fF and fails at the block's loads
 (``make scatter_tile-model-check-loads-fault``).
 
-The top's 126 spare flip-flops are on the chains, and the harness counts a spare flip-flop whose
+The top's 142 spare flip-flops are on the chains, and the harness counts a spare flip-flop whose
 scan data pin is on a chain rather than on its group's tie net. The shift above is that of
-release 4.0's placed top (clean-clone build of commit ac77026). The same build's model checks
+release 4.0's placed top (clean-clone build of commit a20222b). The same build's model checks
 passed all 636 arcs of the top and all 986 of the tile at each corner, the tile's also at the
 top's loads. Release 2.0's
 layout gave 39.3 ps there before the top's views were written with each input of a gate timed
@@ -333,12 +333,18 @@ of the shift constraints in which ``clk`` falls at 39 ns of its 40 ns leaves the
 typical and fast, in the functional and the shift mode, on both levels and on the block flat.
 Every register, SRAM pin and port that a reset reaches through a clear pin must meet setup and
 hold in that cycle, unless the same reset holds it in clear. In the release 4.0 build the top
-passes with +0.118 ns at slow at its worst port, ``m_axis_tdata[0]`` (release 3.0: +0.522 ns, with
+passes with +0.350 ns at slow at its worst port, ``m_axis_tdata[14]`` (release 3.0: +0.522 ns, with
 +0.200 ns at delay-line SRAM 0's ``A_WEN`` after the ECO stage made one inverter stronger). The tile, whose reset
 holds all its flip-flops, judges only its lockup latches. A copy of the tile's constraints with the reset 6.0 ns late fails at slow
 and at typical, and one of its shift constraints with the reset at 38.0 ns fails in the shift
 mode (``make reset-timing-fault``). The run record Reset assertion through the clear arcs has the
-first run, which failed by up to 3.8 ns, and the fix.
+first run, which failed by up to 3.8 ns, and the fix. The planted faults of the three timing
+checks and of the cell count are not steps of ``make signoff``. On release 4.0's final build
+(working folder, the same GDS as the clean clone) all four caught their faults. The flat reset
+fault's own test first stopped there: the check failed the late reset as it should, with paths
+from ``u_tile_5``'s clear pins to the output stage among the failing ones, but its worst path
+passed the tile's lockup latch, and the test had looked at the worst path only. It now looks for
+such a path among the failing paths (commit 7205277).
 
 The tile's view has no arc from ``rst_n`` to an output, so the top's own session can only confirm
 that every receiver of the 112 tile outputs that ``rst_n`` reaches is held by it. The flat

@@ -492,8 +492,8 @@ Rebuilding releases 1.0 to 3.0).
      - (none)
      - (none)
      - (none)
-   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, sign-off record
-     - both (release 4.0)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, sign-off record of the first layout
+     - both
      - ac77026
      - GDS, SIGNOFF PASS at both levels, power 21.76 and 165.13 mW; recorded with ``--record``
      - +0.565 (top), +0.089 (tile)
@@ -502,13 +502,63 @@ Rebuilding releases 1.0 to 3.0).
      - 0
      - 0
      - 234,930 (top's own cells), 301,600 (tile)
-   * - `Release 4.0 from a clean clone <release-4.0.rst>`_, `report excerpts <signoff/scene_convolver.txt>`__
-     - both (release 4.0)
+   * - `Release 4.0 from a clean clone <release-4.0.rst>`_, first layout, `report excerpts <signoff/scene_convolver-4.0-first.txt>`__
+     - both
      - ac77026
-     - GDS, SIGNOFF PASS at both levels with ``--release``, every own check passed
+     - GDS, SIGNOFF PASS at both levels with ``--release``; the tile's flow setup -0.005 ns in ``signoff/pending``
      - +0.565 (top), +0.089 (tile)
      - 0
      - +0.105, +0.044
      - 0
      - 0
      - 234,930 (top's own cells), 301,600 (tile)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, chain outputs centred between their budgets
+     - tile
+     - 34eec37
+     - GDS; the flow's setup +0.035 ns, hold +0.036 ns at the kit's current Liberty
+     - +0.035 (flow)
+     - 0
+     - +0.036 (flow)
+     - 0
+     - 0
+     - 301,450
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, sign-off record of the centred tile and its first top
+     - both
+     - 910592a
+     - GDS, SIGNOFF PASS at both levels, power 21.76 and 165.23 mW; recorded with ``--record``
+     - +0.467 (top), +0.134 (tile)
+     - 0
+     - +0.093, +0.044
+     - 0
+     - 0
+     - 235,959 (top's own cells), 301,450 (tile)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, landing check failing the spare extent again
+     - top
+     - 910592a
+     - top placement; floorplan and scan check failed: a spare group's input 51.0 um from its centre (limit 30), a ``feeder_3`` register 91.3 um from its groups (limit 90)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+     - (none)
+   * - `Release 4.0 recovery <release-4.0-recovery.rst>`_, sign-off record of the top with cleared spare places
+     - top (release 4.0)
+     - a20222b
+     - GDS, SIGNOFF PASS, power 164.32 mW; recorded with ``--record``
+     - +0.462
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 230,135 (top's own cells)
+   * - `Release 4.0 from a clean clone <release-4.0.rst>`_, `report excerpts <signoff/scene_convolver.txt>`__
+     - both (release 4.0)
+     - a20222b
+     - GDS, SIGNOFF PASS at both levels with ``--release``, every own check passed
+     - +0.462 (top), +0.134 (tile)
+     - 0
+     - +0.090, +0.044
+     - 0
+     - 0
+     - 230,135 (top's own cells), 301,450 (tile)

@@ -75,16 +75,16 @@ two runs draw different random scenes from the same seed, since sign-off simulat
      - Release 4.0
    * - Delay line (three SRAMs 16.21)
      - 16.29, 0.575
-     - 16.30, 0.575
+     - 16.28, 0.575
    * - Feeders
      - 4.40 (1.00), 0.415
-     - 4.40 (1.01), 0.415
+     - 4.37 (1.00), 0.415
    * - Transport
      - 3.92 (2.16), 1.000
-     - 3.02 (1.15), 0.529
+     - 3.01 (1.14), 0.529
    * - Output stage
      - 1.61 (0.62), 0.587
-     - 1.55 (0.62), 0.587
+     - 1.61 (0.62), 0.587
    * - Scene tables and loader
      - 0.50 (0.30), 0.176
      - 0.49 (0.30), 0.176
@@ -93,22 +93,26 @@ two runs draw different random scenes from the same seed, since sign-off simulat
      - 0.32 (0.26), 1.000
    * - Input stage
      - 0.29
-     - 0.29
+     - 0.32
    * - Scan, reset and repair cells
      - 0.89
-     - 1.06
+     - 1.01
    * - Spare cells
      - 0.82
-     - 0.78
+     - 0.88
    * - Clock tree
      - 5.75
-     - 6.17
+     - 5.31
    * - Top's own total
      - 34.78
-     - 34.39
+     - 33.60
    * - Block with six tiles
      - 190.46
-     - 167.51
+     - 166.72
+
+The release 4.0 columns are those of the final layout (``make power`` on the clean clone of
+a20222b). The tile's figures equal the first layout's (ac77026) to the digits shown. There the
+top's own cells took 34.39 mW and the block 167.51 mW, with 0.9 mW more in the deeper clock tree.
 
 A register bit costs most at its clock pin: about 4.4 uW at 140 MHz, 7 uW with its own
 switching. The lanes' pipeline registers, clocked every cycle, held the largest term, and the tap
@@ -163,29 +167,76 @@ Timing margins
 
    * - Level and Liberty
      - Release 3.0
+     - First layout (ac77026)
      - Release 4.0
    * - Tile, the flow's timing at the kit's current Liberty (``14_fill``)
      - +0.004
      - -0.005
+     - +0.035
    * - Tile, sign-off (the platform's Liberty)
      - +0.125
      - +0.089
+     - +0.134
    * - Top, the flow's timing (``14_fill``)
      - +0.436
      - +0.211
+     - +0.311
    * - Top, sign-off
      - +0.468
      - +0.565
+     - +0.462
 
-The tile's worst paths at the kit's Liberty are its chain outputs, ``pchain_out_data`` and
+The tile's worst paths at the kit's Liberty were its chain outputs, ``pchain_out_data`` and
 ``psum_out``, which must reach the pin within 1.0 ns of the mean clock arrival (after
-uncertainty) and no sooner than 0.15 ns after it at fast. Their registers are clocked up to 0.16
-ns after the mean at slow, and hold repair pads them for the margin at each stage, so setup repair
-ends them at zero. The retimed lanes moved the mean and the gated branches of the tile's tree, and
-the chain outputs ended at -0.035 ns with release 3.0's margins. Lower hold margins after the
-tree (0.05 ns) and on the routes (0.04 ns), and an ECO setup margin of 0.02 ns, bring them to
--0.005 ns; no setting we tried ended above zero (below). This is a miss of the release's own
-target and is listed in ``signoff/pending``.
+uncertainty) and no sooner than 0.15 ns after it at fast. The retimed lanes moved the mean and the
+gated branches of the tile's tree, and the chain outputs ended at -0.035 ns with release 3.0's
+margins. Lower hold margins after the tree (0.05 ns) and on the routes (0.04 ns), and an ECO
+setup margin of 0.02 ns, brought them to -0.005 ns in the first layout, and no setting that we
+tried ended above zero (below).
+
+The cause was the padding itself. In the first layout 75 of the 108 chain outputs carried two to
+five ``sg13g2_buf_1`` or a delay cell after their register, and their two slacks added up to
+0.10 to 0.12 ns on every port, but the split was 0 to +0.05 ns of setup against +0.08 to +0.11 ns
+of hold at fast. A ``sg13g2_buf_1`` there costs 0.11 to 0.15 ns at slow and gives 0.04 to
+0.05 ns at fast, so hold repair, which stops at the first buffer that meets its margin, lands up to
+a whole buffer above it, and setup repair cannot take that buffer back without breaking the
+margin. ``pchain_out_data[37]`` (first layout, slow, setup):
+
+.. code-block:: text
+
+   1.208    1.208   clock network delay (propagated)
+   0.454    1.663 v u_param_chain.out_data[37]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   0.158    1.821 v output3795/X (sg13g2_buf_1)
+   0.277    2.099 v hold4654/X (sg13g2_dlygate4sd1_1)
+            2.094   data required time
+           -0.005   slack (VIOLATED)
+
+with +0.095 ns of hold at fast on the same port. The tile's ECO stage now centres these ports
+(``eco_balance_ports`` in the tile's settings, ``flow/common/port_balance.tcl``). After the stock
+repairs it takes the ports from the worst setup slack up and, on each, makes one pad a step faster
+(``dlygate4sd2`` to ``dlygate4sd1``, ``dlygate4sd1`` to ``buf_1``, ``buf_1`` to ``buf_2``) or
+takes one out, whichever raises the smaller of the port's two slacks most, while no other hold
+check falls below it. A swap is tried and timed; a removal is judged from the pad's delays with
+5 ps in hand, since taking a buffer out and back would leave its wires to be routed again. It
+made 81 changes on 74 ports (53 pads made faster, 28 taken out), and
+``pchain_out_data[37]``'s delay cell became a ``buf_1``: -0.005 and +0.095 ns before, +0.109 and
++0.051 ns after, as the ECO estimated them.
+
+.. code-block:: text
+
+   eco: pchain_out_data[37] setup -0.005 hold 0.095 ns, now 0.109 and 0.051: hold4654 sg13g2_dlygate4sd1_1 to sg13g2_buf_1
+   eco: 81 buffers made faster or taken out on 108 ports between two budgets
+   timing: 14_fill slow setup WNS 0.035 ns, TNS 0.000 ns, hold WNS 0.300 ns
+   timing: 14_fill fast setup WNS 0.603 ns, TNS 0.000 ns, hold WNS 0.036 ns
+
+The tile's worst setup path at the kit's Liberty is now ``psum_in_q[1]`` to the ``psum_out_q[26]``
+register (+0.035 ns), and its worst hold is ``pchain_out_data[39]`` at fast (+0.036 ns).
+Sign-off's hold at the tile is +0.044 ns, as before, and its setup rose to +0.134 ns. The top was
+laid out again on the new tile's views: its synthesis, which reads the tile's slow view, gave 8,292
+cells (8,287 before), its spare groups now go into cleared places (below), its unshared trunk is
+0.977 ns (limit 1.9), and its flow slack is +0.311 ns. ``make flow-slack`` now holds both levels' flow slack after fill at or above zero, as a
+step of ``make signoff``, and is seen to fail on a copy of the tile's report with a negative setup
+slack and its hold line taken out.
 
 What failed on the way
 ----------------------
@@ -216,6 +267,17 @@ What failed on the way
   the repair buffers around them legal. The groups are now made legal when they are placed and
   held until detailed placement is done, and the farthest input is 28.2 um. The top then closed
   with +0.211 ns in the flow and 1.740 ns of unshared trunk.
+- The landing check on a clean clone of 910592a, the first with the centred chain outputs, failed
+  the top's floorplan and scan check again: a group of the output unit, whose place lies by the
+  east edge among the output registers and their port buffers, spread over 62 by 30 um (inputs
+  up to 51.0 um from its centre), and a ``feeder_3`` register lay 91.3 um from its groups (limit
+  90). The tile's new views had changed the top's synthesis (8,292 cells for 8,287) and so its
+  placement. Making a group legal among placed cells only works where there is room, so each
+  group's place is now cleared first: a row-aligned box of three rows is blocked while the placed
+  cells are made legal again, and the group then goes into it (specification, section Spare
+  cells). The farthest input is 21.1 um and the farthest ``feeder_3`` register 73.5 um. The top's
+  clock tree came out shallower on that placement: tile clock pins at 1.04 to 1.09 ns at slow
+  (1.73 to 1.77 before), unshared trunk 0.977 ns, and block skew 0.215 ns.
 - On the final top the ECO's reset repair met ``m_axis_tdata[0]`` at -0.197 ns, and each of its
   steps (port buffer ``sg13g2_buf_1`` up to ``buf_16``, then two hold buffers) read worse, down to
   -0.293 ns, since a stronger buffer loads the register's output more and the hold repair padded
@@ -228,10 +290,11 @@ What failed on the way
 The ring in tie net ``net4475``
 -------------------------------
 
-Release 3.0's router closed a ring in the wire of the tie net that serves the eight bit-28 pins
-of delay-line SRAM 0, at ``A_DIN[28]`` and ``A_BIST_DIN[28]``. In release 4.0 the same shared tie
-(now ``net3963``, nine pins) serves the same pins, and the routed stages' wiring check finds no
-ring. The ring does not recur. It came from the router's path to two neighbouring pins, reached
-both from below and by a strap between them, and that path follows the wires around the pins,
-which the new placement changed. The tie sharing and the pins are release 3.0's. The stages
-still list any ring and let it stand, and stop on any other wiring fault.
+Release 3.0's router closed a ring in the wire of the tie net that serves the eight bit-28 pins of
+delay-line SRAM 0, at ``A_DIN[28]`` and ``A_BIST_DIN[28]``. In release 4.0 the same shared tie
+(``net3963`` in the first layout, ``net4339`` in the final one, nine pins) serves the same pins, and
+in both the routed stages' wiring check finds no ring. The ring does not recur. It came from the
+router's path to two neighbouring pins, reached both from below and by a strap between them, and
+that path follows the wires around the pins, which the new placement changed. The tie sharing and
+the pins are release 3.0's. The stages still list any ring and let it stand, and stop on any other
+wiring fault.
