@@ -246,7 +246,7 @@ The netlist of the routed tile (stage ``final``), run by hand in the same way, g
 lengths and passes. ``make scatter_tile-scan-sim-fault`` ties the first scan data pin of a copy of
 the netlist low. On release 1.0's tile, chain 2 then showed a length of 312 with 1,077 of 2,137 bits wrong, the chains
 accounted for 1,956 flip-flops, and the target saw the shift fail. The landing check runs the
-target on every landing, and it passed on release 4.0's code (clean clone of 41f13eb).
+target on every landing, and it passed on release 4.0's code (clean clones of a20222b and 0844414).
 
 The top's chains pass through the six tiles. ``make scene_convolver-scan-sim`` shifts the placed
 top's netlist with the tile's placed netlist in each instance, so every chain runs from

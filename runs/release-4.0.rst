@@ -27,6 +27,9 @@ sign-off run.
    * - ``.ci/run`` (landing check) on a20222b, empty HOME
      - 17 of 17 steps passed, exit 0
      - 12.2 minutes, beside the clean-clone ``make signoff``
+   * - ``.ci/run`` on 0844414 (the release with its documents), empty HOME
+     - 17 of 17 steps passed, exit 0
+     - 11.4 minutes, alone
 
 The verdict lines of ``make release``::
 

@@ -74,8 +74,9 @@ its chain outputs. The tile's ECO stage now centres those outputs between their 
 budgets, which gives +0.035 ns, and `make flow-slack` holds both levels' flow slack at zero or
 above. One condition of the release is not met: the top's mutant rates fell to 93.3% and 80%
 under a new draw, below release 3.0's 96.7% and 85%, and the locked bench cannot take a better
-test (`Verification`, section Results). The landing check passed on a clean clone of a20222b with
-an empty HOME, 17 of 17 steps in 12.2 minutes beside a sign-off run. The revision's run record is
+test (`Verification`, section Results). The landing check passed with an empty HOME on clean
+clones of a20222b (17 of 17 steps in 12.2 minutes beside a sign-off run) and of 0844414, the
+release with its documents (11.4 minutes alone). The revision's run record is
 [runs/release-4.0-recovery.rst](runs/release-4.0-recovery.rst), with the breakdown before and
 after, each change's saving, the timing margins and what failed on the way. The release, what it
 leaves unchecked and its known limitations are in [Releases](doc/releases.rst). The power plan was
