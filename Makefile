@@ -142,7 +142,7 @@ $(1)-eco: $(BUILD)/$(1)/13_eco.odb
 $(1)-fill: $(BUILD)/$(1)/14_fill.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-final-image: $(BUILD)/$(1)/final.png
-$(1)-handoff: $(1)-gds $(1)-views $(foreach mode,func shift,$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc)
+$(1)-handoff: $(1)-gds $(1)-views $(foreach mode,func func_150 shift,$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc)
 
 # Every check of the flow is seen to fail once on a bad input
 $(1)-guards: $(BUILD)/$(1)/5_grid.odb $(BUILD)/$(1)/7_scan_chains.odb

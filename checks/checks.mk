@@ -145,8 +145,9 @@ $(eval $(call pins_fault,scatter_tile,scan_in[0]:layer=Metal4 psum_out_i[0]:dy=0
 	'lef form: 1 pins differ.*scan_in\[0\]' 'lef positions: 3 pins differ' 'south x: 1 of 25' \
 	'chain offsets: 2 of 112 .*psum_in_i\[0\]' 'liberty slow: 1 pins differ'))
 
-# The flow's own setup and hold slack after fill at both levels, at the kit's current Liberty
-FLOW_SLACK_REPORTS := $(foreach level,scatter_tile scene_convolver,$(BUILD)/$(level)/reports/14_fill.timing.txt)
+# The flow's own setup and hold slack after fill at both levels in both functional modes (the
+# 150 MHz grade in 14_fill, 140 MHz in 14_fill_func), at the kit's current Liberty
+FLOW_SLACK_REPORTS := $(foreach level,scatter_tile scene_convolver,$(foreach report,14_fill 14_fill_func,$(BUILD)/$(level)/reports/$(report).timing.txt))
 .PHONY: flow-slack flow-slack-fault
 flow-slack: $(foreach level,scatter_tile scene_convolver,$(BUILD)/$(level)/14_fill.odb)
 	@tclsh checks/flow_slack.tcl $(FLOW_SLACK_REPORTS)

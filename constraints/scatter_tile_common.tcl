@@ -28,7 +28,8 @@ set_input_delay {*}$outside -max 1.61 $chain_inputs
 set_input_delay {*}$outside -min -0.51 $chain_inputs
 
 # Chain hop to the eastern neighbour
-set_output_delay {*}$outside -max 5.942 $chain_outputs
+# The launching tile keeps 1.0 ns of the period and the setup uncertainty of 0.2 ns.
+set_output_delay {*}$outside -max [expr {$chain_period - 1.0 - 0.2}] $chain_outputs
 set_output_delay {*}$outside -min -0.10 $chain_outputs
 
 # Sample feed from the top

@@ -2,8 +2,14 @@
 
 # Clocks
 # cfg_clk is clk divided by two outside the block, so both start at zero and are timed together.
-create_clock -name clk -period 7.142 -waveform {0 3.571} [get_ports clk]
-create_clock -name cfg_clk -period 14.284 -waveform {0 7.142} [get_ports cfg_clk]
+# The period of clk is 7.142 ns at 140 MHz. The 150 MHz grade (mode func_150) reads this file with
+# clk_period_ns set to 6.666.
+set period 7.142
+if {[info exists ::clk_period_ns]} {
+    set period $::clk_period_ns
+}
+create_clock -name clk -period $period -waveform [list 0 [expr {$period / 2.0}]] [get_ports clk]
+create_clock -name cfg_clk -period [expr {2.0 * $period}] -waveform [list 0 $period] [get_ports cfg_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 

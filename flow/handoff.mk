@@ -9,7 +9,7 @@ endif
 HANDOFF_OUT := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_OUT)/logs
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func func_150 shift
 
 define handoff_rules
 $(1)_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)

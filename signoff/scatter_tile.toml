@@ -22,6 +22,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "func"
 sdc = ["constraints/scatter_tile_func.sdc"]
 
+# The 150 MHz grade: the functional constraints at a period of 6.666 ns
+[[mode]]
+name = "func_150"
+sdc = ["constraints/scatter_tile_func.sdc"]
+vars = { clk_period_ns = "6.666" }
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/scatter_tile_shift.sdc"]
@@ -39,6 +45,17 @@ input_ns = [-0.51, 1.61]
 [[timing.port]]
 name = "pchain_in_*"
 input_ns = [-0.51, 1.61]
+
+# A chain output leaves 1.0 ns and the setup uncertainty of each period to the launching tile
+[[timing.port]]
+name = "psum_out_*"
+modes = ["func_150"]
+output_ns = [-0.10, 5.466]
+
+[[timing.port]]
+name = "pchain_out_*"
+modes = ["func_150"]
+output_ns = [-0.10, 5.466]
 
 [[timing.port]]
 name = "psum_out_*"
@@ -68,6 +85,16 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [-0.10, 2.371]
 
+[[timing.port]]
+name = "scan_in*"
+modes = ["func_150"]
+input_ns = [2.723, 4.943]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func_150"]
+output_ns = [-0.10, 2.133]
+
 # Shift at 40 ns: the scan ports get a quarter of the period outside
 [[timing.port]]
 name = "scan_*"
@@ -86,20 +113,53 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# Release 4.0: power at full load at least 10% below release 3.0's 25.70 mW (specification, Power)
+# Release 6.0: power at full load in the 150 MHz grade, release 5.0's 21.56 mW scaled by 150/140
+# with 5% for the repair (specification, Power). Release 4.0's goal of 23.1 mW at 140 MHz is held by
+# make power.
 [[goal]]
 figure = "power_mw"
-max = 23.1
+max = 24.2
 
-# Release 5.0: the outline derived from the synthesized area at 58% starting utilization, 204 rows
-# of the frozen width, 615.36 x 778.68 um (specification, Sizes). The starting utilization itself,
-# 57.5 to 58.5%, is held by the floorplan check, since it rests on the synthesized area with scan
-# flip-flops counted, which is no figure of the run.
+# Release 6.0: timing in every mode, setup at slow and hold at slow and fast, with OCV and
+# uncertainty. Recovery, removal and the port budgets are judged by the timing checks themselves.
 [[goal]]
-figure = "die_area_um2"
-max = 479200
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_func_150_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_150_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_150_fast_1p32V_m40C_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.0
 
 [power]
-workload = "test=workload"
+mode = "func_150"
+workload = "test=workload +period_ns=6.666"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

@@ -19,6 +19,12 @@ gds = "$build/scene_convolver/final.gds"
 name = "func"
 sdc = ["constraints/scene_convolver_func.sdc"]
 
+# The 150 MHz grade: the functional constraints at a clk period of 6.666 ns
+[[mode]]
+name = "func_150"
+sdc = ["constraints/scene_convolver_func.sdc"]
+vars = { clk_period_ns = "6.666" }
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/scene_convolver_shift.sdc"]
@@ -48,12 +54,12 @@ input_ns = [0.0, 1.0]
 # a lockup latch that opens on the falling edge
 [[timing.port]]
 name = "scan_in*"
-modes = ["func"]
+modes = ["func", "func_150"]
 input_ns = [0.0, 2.9]
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func"]
+modes = ["func", "func_150"]
 output_ns = [0.0, 2.0]
 
 # Shift at 40 ns: the functional ports keep their budgets, the scan ports get a quarter period
@@ -97,18 +103,53 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "the control port decodes word addresses and ignores address bits 1:0 (interface, Registers)"
 
-# Release 4.0: power at full load at least 10% below release 3.0's 189.22 mW (specification, Power)
+# Release 6.0: power at full load in the 150 MHz grade, release 5.0's 163.16 mW scaled by 150/140
+# with 5% for the repair (specification, Power). Release 4.0's goal of 170.3 mW at 140 MHz is held
+# by make power.
 [[goal]]
 figure = "power_mw"
-max = 170.3
+max = 183.5
 
-# Release 5.0: the L's bounding box with the lower leg 52.92 um shorter, 3,913.44 x 1,844.64 um
-# (specification, Sizes). The L itself covers 4,380,412 um2 of it.
+# Release 6.0: timing in every mode, setup at slow and hold at slow and fast, with OCV and
+# uncertainty. Recovery, removal and the port budgets are judged by the timing checks themselves.
 [[goal]]
-figure = "die_area_um2"
-max = 7219000
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_func_150_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_150_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_150_fast_1p32V_m40C_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_slow_1p08V_125C_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.0
 
 [power]
-workload = "test=workload"
+mode = "func_150"
+workload = "test=workload +period_ns=6.666"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"

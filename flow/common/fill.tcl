@@ -32,3 +32,11 @@ read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 report_clock_tree 14_fill
 report_stage_timing 14_fill
+
+# The same at 140 MHz. The clocks go first, since a clock defined anew is a warning, which stops
+# the reading of the constraints.
+delete_clock [all_clocks]
+set ::clk_period_ns [dict get $mode_periods func]
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+report_stage_timing 14_fill_func

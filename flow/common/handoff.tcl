@@ -13,6 +13,10 @@ load_stage $build/final.odb slow
 # Constraints, with the budgets referred to the tree's mean arrival on the extracted wires
 read_extracted_parasitics $handoff/${design}_$mode
 set ::clock_tree_built 1
+unset -nocomplain ::clk_period_ns
+if {[dict exists $mode_periods $mode]} {
+    set ::clk_period_ns [dict get $mode_periods $mode]
+}
 read_constraints [set sdc_$mode]
 set_propagated_clock [all_clocks]
 write_sdc -digits 4 $handoff/${design}_$mode.sdc

@@ -49,8 +49,14 @@ set tie_low {sg13g2_tielo L_LO}
 set tie_high {sg13g2_tiehi L_HI}
 
 # Timing in layout
+# Both functional modes read one SDC, at the period that clk_period_ns gives. The flow reads it at
+# the 150 MHz grade's period, whose budgets are the tighter, so it closes setup for both grades
+# and hold in both. Fill reports the flow's own timing in each functional mode.
 set sdc_func constraints/scene_convolver_func.sdc
+set sdc_func_150 $sdc_func
 set sdc_shift constraints/scene_convolver_shift.sdc
+set mode_periods {func 7.142 func_150 6.666}
+set clk_period_ns [dict get $mode_periods func_150]
 # The first tile's partial-sum inputs are tied low, and check_setup warns that tied pins may
 # make gates inside the tile's timing model switch as one. That warning, on those pins alone,
 # is accepted.
