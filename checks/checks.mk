@@ -6,33 +6,41 @@ CI_OUT := $(BUILD)/ci
 .PHONY: floorplan-check-faults bench-scatter_tile bench-scene_convolver
 .PHONY: early-scatter_tile early-scene_convolver
 
-# Floorplan and scan targets of a level: target prefix, name, level, database, build folder and
-# output folder
+# Floorplan and scan targets of a level: target prefix, name, level, database, build folder, output
+# folder and routed database
 define floorplan_check
 .PHONY: $(1)-floorplan-check
-$(1)-floorplan-check: $(4)
+$(1)-floorplan-check: $(4) $(7)
 	@echo "$(2): floorplan and scan check"
 	@mkdir -p $(6)
-	@env CHECK_TARGETS=checks/$(3).targets.tcl CHECK_DB=$(4) LEVEL_SETTINGS=$$($(3)_SETTINGS) \
+	@env CHECK_TARGETS=checks/$(3).targets.tcl CHECK_DB=$(4) ROUTED_DB=$(7) LEVEL_SETTINGS=$$($(3)_SETTINGS) \
 		BUILD_DIR=$(5) $(LAYOUT) checks/floorplan_check.tcl > $(6)/$(1)-floorplan-check.log 2>&1; \
 		status=$$$$?; grep -h "^PASS\|^FAIL\|passed," $(6)/$(1)-floorplan-check.log; exit $$$$status
 endef
-$(foreach level,$(filter $(LEVELS),scatter_tile scene_convolver),$(eval $(call floorplan_check,$(level),$(level),$(level),$(BUILD)/$(level)/9_place.odb,$(BUILD)/$(level),$(CI_OUT))))
+
+# The tile's spare distance is held on its routed layout, since the repairs after the tree move
+# the spare cells
+FLOORPLAN_ROUTED_scatter_tile := $(BUILD)/scatter_tile/final.odb
+$(foreach level,$(filter $(LEVELS),scatter_tile scene_convolver),$(eval $(call floorplan_check,$(level),$(level),$(level),$(BUILD)/$(level)/9_place.odb,$(BUILD)/$(level),$(CI_OUT),$(FLOORPLAN_ROUTED_$(level)))))
 
 # The floorplan check is seen to fail on a placed tile with one pin moved, one chain broken and
-# release 4.0's starting utilization, and on the placed top with the output stage's spare groups
-# moved away
-floorplan-check-faults: $(BUILD)/scatter_tile/9_place.odb $(BUILD)/scene_convolver/9_place.odb
+# release 4.0's starting utilization, on a routed tile with its corner spare group moved to the
+# centre, and on the placed top with the output stage's spare groups moved away. Each entry
+# names the level, the fault, the item that must fail and the database that takes the fault.
+floorplan-check-faults: $(BUILD)/scatter_tile/9_place.odb $(FLOORPLAN_ROUTED_scatter_tile) $(BUILD)/scene_convolver/9_place.odb
 	@mkdir -p $(CI_OUT)
-	@for fault in scatter_tile:pin_offset:offsets/psum_in_ scatter_tile:chain_break:scan/stitched \
-		scatter_tile:start_low:start_utilization \
-		scene_convolver:spare_far:spares/output; do \
-		level=$${fault%%:*}; fault=$${fault#*:}; name=$${fault%%:*}; item=$${fault#*:}; \
+	@for fault in scatter_tile:pin_offset:offsets/psum_in_:9_place scatter_tile:chain_break:scan/stitched:9_place \
+		scatter_tile:start_low:start_utilization:9_place scatter_tile:spare_moved:spares/routed:final \
+		scene_convolver:spare_far:spares/output:9_place; do \
+		IFS=: read -r level name item stage <<< "$$fault"; \
 		settings=flow/$$level/settings.tcl; \
-		env CHECK_DB=$(BUILD)/$$level/9_place.odb FAULT=$$name FAULT_DB=$(CI_OUT)/fault_$$name.odb LEVEL_SETTINGS=$$settings \
+		placed=$(BUILD)/$$level/9_place.odb; \
+		routed=$(BUILD)/$$level/final.odb; \
+		env CHECK_DB=$(BUILD)/$$level/$$stage.odb FAULT=$$name FAULT_DB=$(CI_OUT)/fault_$$name.odb LEVEL_SETTINGS=$$settings \
 			BUILD_DIR=$(BUILD)/$$level $(LAYOUT) checks/floorplan_faults.tcl > $(CI_OUT)/fault_$$name.plant.log 2>&1 \
 			|| { echo "fault $$name: not planted"; exit 1; }; \
-		if env CHECK_TARGETS=checks/$$level.targets.tcl CHECK_DB=$(CI_OUT)/fault_$$name.odb \
+		if [ $$stage = final ]; then routed=$(CI_OUT)/fault_$$name.odb; else placed=$(CI_OUT)/fault_$$name.odb; fi; \
+		if env CHECK_TARGETS=checks/$$level.targets.tcl CHECK_DB=$$placed ROUTED_DB=$$routed \
 			LEVEL_SETTINGS=$$settings BUILD_DIR=$(BUILD)/$$level $(LAYOUT) checks/floorplan_check.tcl \
 			> $(CI_OUT)/fault_$$name.check.log 2>&1; then \
 			echo "fault $$name: the check passed a bad layout"; exit 1; \
@@ -176,7 +184,7 @@ views: tile-handoff top-handoff
 SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-scan-sim scatter_tile-model-check \
 	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim scene_convolver-model-check \
 	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scatter_tile-pins scene_convolver-pins \
-	scatter_tile-pins-fault scene_convolver-pins-fault flow-slack flow-slack-fault
+	scatter_tile-pins-fault scene_convolver-pins-fault floorplan-check-faults flow-slack flow-slack-fault
 
 .PHONY: signoff-scatter_tile signoff-scene_convolver
 signoff-scatter_tile signoff-scene_convolver: signoff-%:

@@ -1,5 +1,6 @@
 # Holds a placed database and the flow's settings to the floorplan and scan targets of its level.
-# Environment: CHECK_TARGETS (targets file), CHECK_DB (database), LEVEL_SETTINGS (flow settings).
+# Environment: CHECK_TARGETS (targets file), CHECK_DB (database), LEVEL_SETTINGS (flow settings),
+# and ROUTED_DB (routed database) for a level whose spare distance is held on the routed layout.
 # Prints one line per check and ends with "N passed, N failed"; exits 1 on any failure.
 
 source $::env(LEVEL_SETTINGS)
@@ -638,6 +639,62 @@ if {[info exists target_spare_distance]} {
             report spares/$unit $ok [format "%d registers, %d groups of its own, largest distance %.1f um%s (at most %.1f)" \
                 [llength $points] [llength $groups] $largest [expr {$farthest ne "" ? " at $farthest" : ""}] $target_spare_distance]
         }
+    }
+}
+
+# Spare groups of a level that places them on a grid, on the routed layout: the largest distance
+# from a register to the centre of its nearest group, Manhattan. The repairs after the tree place
+# the cells again, so the placed database does not show where the groups end up. The placed
+# database is closed here and the routed one read in its place, so this check comes last.
+if {[info exists target_routed_spare_distance]} {
+    if {![info exists ::env(ROUTED_DB)] || ![file exists $::env(ROUTED_DB)]} {
+        report spares/routed 0 "no routed database to measure"
+    } else {
+        odb::dbChip_destroy [[ord::get_db] getChip]
+        read_db $::env(ROUTED_DB)
+        set block [ord::get_db_block]
+        set dbu [$block getDefUnits]
+        set members [dict create]
+        set registers {}
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+            if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+                dict lappend members $number $point
+                continue
+            }
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$master isSequential] || [$master getName] in $clock_gate_cells} continue
+            if {[string match scan_lockup_* [$inst getName]]} continue
+            lappend registers [concat $point [list [$inst getName]]]
+        }
+        set centres [dict create]
+        dict for {number points} $members {
+            dict set centres $number [list \
+                [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+                [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+        }
+        set largest 0.0
+        set farthest ""
+        foreach register $registers {
+            lassign $register x y name
+            set nearest ""
+            dict for {number centre} $centres {
+                set distance [um [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]]
+                if {$nearest eq "" || $distance < $nearest} {
+                    set nearest $distance
+                    set group $number
+                }
+            }
+            if {$nearest ne "" && $nearest > $largest} {
+                set largest $nearest
+                set farthest "$name, group $group"
+            }
+        }
+        set ok [expr {[dict size $centres] == $spare_groups && [llength $registers] > 0 && $largest <= $target_routed_spare_distance}]
+        report spares/routed $ok [format "%d groups (%d in the settings), %d registers, largest distance %.1f um%s (at most %.1f)" \
+            [dict size $centres] $spare_groups [llength $registers] $largest [expr {$farthest ne "" ? " at $farthest" : ""}] \
+            $target_routed_spare_distance]
     }
 }
 

@@ -1,4 +1,5 @@
-# Floorplan and scan targets of the tile: specification, sections Floorplan and Clock gating and scan
+# Floorplan and scan targets of the tile: specification, sections Floorplan, Clock gating and scan,
+# and Spare cells
 
 set target_start_utilization 0.58
 set target_start_range {57.5 58.5}
@@ -33,3 +34,7 @@ set target_channel_row {}
 
 set target_scan_chains 4
 set target_scan_lockup 1
+
+# Spare groups: every register within 140 um of the centre of its nearest group, centre to centre
+# and Manhattan, on the routed layout (specification, Spare cells)
+set target_routed_spare_distance 140.0

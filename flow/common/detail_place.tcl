@@ -24,6 +24,16 @@ if {[info exists spare_units]} {
         }
     }
 }
+
+# Spare groups on a grid are held where they were made legal for the rest of the flow, since the
+# tile's spare distance leaves no room for the tree stage's legalization to move them
+if {[info exists spare_grid]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
 optimize_mirroring
 check_placement
 check_supplies

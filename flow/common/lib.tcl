@@ -191,6 +191,40 @@ proc cell_area {} {
     return $area
 }
 
+# Worst setup and hold slack of each of the level's path groups (path_groups in the settings:
+# a name, then the start and end objects as commands, either empty)
+proc path_group_slack {side corner from to} {
+    set options [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+    if {$from ne ""} {
+        lappend options -from [eval $from]
+    }
+    if {$to ne ""} {
+        lappend options -to [eval $to]
+    }
+    set paths [find_timing_paths -path_delay $side -group_path_count 1 {*}$options]
+    if {[llength $paths] == 0} {
+        return "no path"
+    }
+    return [format "%7.3f ns" [get_property [lindex $paths 0] slack]]
+}
+
+proc report_path_groups {stage} {
+    if {![info exists ::path_groups]} {
+        return
+    }
+    set channel [open $::reports/$stage.paths.txt w]
+    foreach corner $::corners {
+        foreach {name from to} $::path_groups {
+            set setup [path_group_slack max $corner $from $to]
+            set hold [path_group_slack min $corner $from $to]
+            set line [format "paths: %s %s %-20s setup %s, hold %s" $stage $corner $name $setup $hold]
+            puts $line
+            puts $channel $line
+        }
+    }
+    close $channel
+}
+
 proc report_stage_timing {stage} {
     set file $::reports/$stage.timing.txt
     close [open $file w]
@@ -213,6 +247,7 @@ proc report_stage_timing {stage} {
         puts [format "timing: %s %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $stage $corner $wns $tns $hold]
         lappend figures $corner $wns $tns $hold
     }
+    report_path_groups $stage
     return $figures
 }
 

@@ -47,7 +47,29 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set pitch [expr {sqrt($row_area / $spare_groups)}]
-while 1 {
+if {[info exists spare_grid]} {
+    # A grid of the settings' columns and rows, a group at the centre of each cell, so that no
+    # point of the core lies further from a group than half a cell each way
+    lassign $spare_grid columns rows
+    if {$columns * $rows != $spare_groups} {
+        error "spares: a grid of $columns x $rows does not hold $spare_groups groups"
+    }
+    set pitch_x [expr {double([$core dx]) / $columns}]
+    set pitch_y [expr {double([$core dy]) / $rows}]
+    set pitch [expr {max($pitch_x, $pitch_y)}]
+    set points {}
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {int([$core xMin] + ($column + 0.5) * $pitch_x)}]
+            set y [expr {int([$core yMin] + ($row + 0.5) * $pitch_y)}]
+            if {![free_point $x $y]} {
+                error "spares: grid point ([expr {$x / $dbu}], [expr {$y / $dbu}]) um is not free"
+            }
+            lappend points [list $x $y]
+        }
+    }
+}
+while {![info exists spare_grid]} {
     set points {}
     for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
         for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
@@ -125,3 +147,6 @@ foreach inst $spares {
 }
 puts [format "spares: %d cells in %d groups (%s), %d tie cells, about %.0f um apart" \
     $count $group [join $spare_group {, }] [expr {[llength $spares] - $count}] [expr {$pitch / $dbu}]]
+if {[info exists spare_grid]} {
+    puts [format "spares: grid of %d x %d, %.2f x %.2f um" $columns $rows [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}]]
+}

@@ -43,6 +43,23 @@ set sdc_func_150 $sdc_func
 set sdc_shift constraints/scatter_tile_shift.sdc
 set mode_periods {func 7.142 func_150 6.666}
 set clk_period_ns [dict get $mode_periods func_150]
+# Path groups that each stage's timing report gives, by the registers that end them
+set path_groups {
+    "phase add"             {} {get_cells g_lane*.u_lane.phase*}
+    "accumulators"          {} {get_cells g_lane*.u_lane.accumulator_*}
+    "quarter-wave table"    {} {get_cells {g_lane*.u_lane.sine* g_lane*.u_lane.cosine*}}
+    "gain multiply"         {} {get_cells g_lane*.u_lane.coef_*}
+    "tap select"            {} {get_cells g_lane*.u_lane.sample_*}
+    "complex multiply"      {} {get_cells g_lane*.u_lane.sum_*}
+    "lane total"            {} {get_cells lanes_total_*}
+    "chain adder"           {} {get_cells {psum_out_i* psum_out_q* psum_out_valid*}}
+    "tap line"              {} {get_cells u_tap_line.*}
+    "parameter chain"       {} {get_cells u_param_chain.*}
+    "chain outputs"         {} {get_ports {psum_out_* pchain_out_*}}
+    "chain inputs"          {get_ports {psum_in_* pchain_in_*}} {}
+    "feed inputs"           {get_ports feed_*} {}
+    "reset"                 {get_ports rst_n} {}
+}
 set layout_corners {slow fast}
 set layout_dont_use {
     sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold
@@ -96,6 +113,8 @@ set repair_setup_margin 0.0
 # Spare cells
 # About 1% of the level's 19,800 placed cells, in groups of eight spread evenly over the rows
 set spare_groups 24
+# Four columns by six rows, 151.44 x 128.52 um on the 204-row core (specification, Spare cells)
+set spare_grid {4 6}
 set spare_group {
     sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_2
     sg13g2_buf_4 sg13g2_sdfrbpq_1

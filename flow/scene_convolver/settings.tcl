@@ -57,6 +57,22 @@ set sdc_func_150 $sdc_func
 set sdc_shift constraints/scene_convolver_shift.sdc
 set mode_periods {func 7.142 func_150 6.666}
 set clk_period_ns [dict get $mode_periods func_150]
+# Path groups that each stage's timing report gives
+set path_groups {
+    "delay-line reads"      {get_cells u_delay_line.u_copy_*.u_ram} {}
+    "scene-table reads"     {get_cells u_control.u_tables.g_table*.u_ram.u_ram} {}
+    "delay-line inputs"     {} {get_cells u_delay_line.u_copy_*.u_ram}
+    "scene-table inputs"    {} {get_cells u_control.u_tables.g_table*.u_ram.u_ram}
+    "input stage"           {} {get_cells u_input.*}
+    "feeders"               {} {get_cells u_feeder_*}
+    "transport"             {} {get_cells u_transport.*}
+    "feed into tiles"       {} {get_pins u_tile_*/feed_*}
+    "chain hops"            {} {get_pins {u_tile_*/psum_in_* u_tile_*/pchain_in_*}}
+    "output stage"          {} {get_cells u_output.*}
+    "sample output"         {} {get_ports m_axis_*}
+    "loader"                {} {get_cells u_control.u_loader.*}
+    "control port"          {} {get_cells u_control.u_port.*}
+}
 # The first tile's partial-sum inputs are tied low, and check_setup warns that tied pins may
 # make gates inside the tile's timing model switch as one. That warning, on those pins alone,
 # is accepted.
