@@ -484,7 +484,8 @@ core. The reader found no high or medium fault.
      - The specification gives the grid for 204 rows and records 140 um as the tile's own spare
        distance, so a metal-only change in the tile is timed against its path. The top's rule
        would need 63 groups, about 500 cells more.
-     - The tile's spare placement in the stage log (24 groups), the run record of the recovery
+     - ``make scatter_tile-floorplan-check`` on the routed tile (``spares/routed``, 138.2 um),
+       and ``make floorplan-check-faults`` (the corner group moved to the centre)
    * - R26
      - The plan gave the tile's Metal5 stripes as 2.2 um every 50.4 um from y 12.6, with 15 VDD
        and 16 VSS, and 17 of each on 218 rows. An even interleave of the two nets gives 17 and 16

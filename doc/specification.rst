@@ -208,6 +208,53 @@ latency. Each field is applied at the stage where the chirp-start sample first u
 scatterer's earlier sample still finishes with the old field, because its stage runs one cycle
 before the new one is loaded.
 
+We judged each stage of the tile at 6.666 ns on the global placement of commit 7d75e2f's flow
+(ideal clocks, estimated wires) and again after repair and detailed placement, in a scratch
+session. The table gives each stage's worst setup slack at slow and the cells on that path between
+its registers, buffers and inverters included.
+
+.. list-table:: Tile stages at 150 MHz, first placement
+   :header-rows: 1
+
+   * - Stage (edge, RTL register)
+     - Cells
+     - Slack at global placement
+     - Slack after repair
+   * - Phase add (V + 1, ``phase``)
+     - 29
+     - +0.308
+     - +0.262
+   * - Quarter-wave table (V + 2, ``sine``, ``cosine``)
+     - 16
+     - +0.970
+     - +0.902
+   * - Gain multiply and rounding (V + 3, ``coef_i``, ``coef_q``)
+     - 25
+     - +0.279
+     - +0.219
+   * - Tap select (V + 3, ``sample_i``, ``sample_q``)
+     - 16
+     - +1.081
+     - +0.836
+   * - Complex multiply and sums (V + 4, ``sum_i``, ``sum_q``)
+     - 30
+     - +0.339
+     - +0.256
+   * - Lane sum (V + 5, ``lanes_total_i``, ``lanes_total_q``)
+     - 24
+     - +0.413
+     - +0.323
+   * - Chain adder from ``psum_in`` (V + 6, ``psum_out_i``, ``psum_out_q``)
+     - 29
+     - +0.258
+     - +0.030
+
+Every stage closes at the first placement, so the RTL stays as it is. The worst phase and gain
+paths start at the step registers that choose the even or odd scatterer, whose fan-out adds four
+or five buffers and inverters. The chain adder is tightest after repair because its input budget
+shrinks with the period (its path from ``lanes_total`` keeps +1.261 ns). On the routed tile the
+complex multiply is the tightest stage inside, at +0.144 ns.
+
 .. list-table:: Latency at zero programmed delay
    :header-rows: 1
 
@@ -270,6 +317,15 @@ rising edge of ``clk``. Both are defined on their ports and timed together, so e
 between them is a synchronous path of one ``clk`` period, and the block has no asynchronous
 crossing. Signals passed from ``clk`` to ``cfg_clk`` are held for two ``clk`` cycles, so exactly one
 ``cfg_clk`` edge sees them.
+
+Release 6.0 adds a speed grade of 150 MHz, timed as the mode ``func_150`` on the same layout as the
+140 MHz mode ``func``, with periods of 6.666 ns on ``clk`` and 13.332 ns on ``cfg_clk``. A sample
+still arrives every second ``clk`` cycle (75 MS/s), and a transfer between ``clk`` and ``cfg_clk``
+still has one ``clk`` period, now 6.666 ns. The shift mode is the same for both grades. The
+functional constraints of each level take the period as a parameter and compute from it every budget
+that depends on it (section Timing budgets). The flow reads them at 6.666 ns, so the layout is
+closed against the faster grade, and its last stage reports both. The RTL is the same for both
+grades. We change it only for a path that placement, sizing and the clock tree cannot close.
 
 Both resets are asserted and released on an edge of their own clock by the chip's reset
 controller. They drive the flip-flops' asynchronous clears directly, and both edges are timed. The
@@ -387,6 +443,12 @@ the scene tables and loader (0.5 mW); the control port (0.3 mW); the spare flip-
 on their units' clocks for later changes; and the feeders, whose registers are gated by the
 period token already.
 
+At 150 MHz every clocked bit switches 150/140 times as often. Release 5.0's sign-off gave 21.56 mW
+a tile and 163.16 mW for the block at 140 MHz, which scale to 23.10 and 174.81 mW. The goals of
+the 150 MHz grade add about 5% for the repair of a layout closed at the shorter period: 24.2 mW a
+tile and 183.5 mW for the block, judged in ``func_150`` on the sustained workload at 6.666 ns.
+Sign-off measures power in that grade only, since the 140 MHz grade takes less at the same activity.
+
 Timing budgets
 --------------
 
@@ -395,40 +457,62 @@ macro's pins with nothing between them. Their input hold reaches 1.4 ns at the s
 slow edges and 0.65 ns at the fast corner, so we expect hold repair on their inputs and keep the
 edges there sharp.
 
+The read registers are the feeders' ``x0_read`` registers, in the feeder regions beside the
+delay-line copies, and the scene tables' word registers beside the table SRAMs. On the routed top
+every one lies within 38 um of an SRAM's outline. At 150 MHz a read has little room. The 5.5 ns grow
+by 5% OCV to 5.78 ns and by the setup uncertainty to 5.98 ns, which leaves 6.666 - 5.98 = 0.69 ns
+for the wire, the read register's setup (0.32 to 0.46 ns for these scan flip-flops at slow) and the
+skew between the macro's clock pin and the register's. At 160 MHz the same sum leaves 6.25 - 5.98 =
+0.27 ns, less than the setup alone, so such a grade would need a change to the read path. On the
+routed top of commit 7d75e2f's flow (scratch session, extracted wires) the worst read,
+``u_delay_line.u_copy_1.u_ram`` to ``u_feeder_3.x0_read[10]``, has +0.223 ns with its register's
+clock 0.23 ns ahead of the macro's.
+
 A chain hop (``psum`` and ``pchain``) runs from a flip-flop in one tile to a flip-flop in the next,
 with no cell of the top between them. We budget it from the mean clock arrival at the tile's
 registers:
 
-.. list-table:: Chain hop, setup (``clk`` period 7.142 ns)
+.. list-table:: Chain hop, setup (ns, ``clk`` period 7.142 and 6.666 ns)
    :header-rows: 1
 
    * - Term
-     - ns
+     - 140 MHz
+     - 150 MHz
    * - Launching tile, clock to output pin
+     - 1.00
      - 1.00
    * - Setup uncertainty
      - 0.20
+     - 0.20
    * - Spread of the six tile clock pins, held by the top
+     - 0.15
      - 0.15
    * - 5% OCV on the two tile trees, which the tiles do not share (2 x 5% of 2.7 ns)
      - 0.27
+     - 0.27
    * - 5% OCV on the unshared part of the top's trunk (2 x 5% of 4.6 - 2.7 ns)
      - 0.19
-   * - Receiving tile, input pin to flip-flop
+     - 0.19
+   * - Receiving tile, input pin to flip-flop (period less 1.81)
      - 5.33
+     - 4.86
 
-The tile's constraints therefore set an output delay of 5.94 ns on chain outputs and an input
-delay of 1.61 ns on chain inputs. For hold, the launching tile promises that its outputs change no
+The tile's constraints therefore set an output delay of the period less 1.2 ns on chain outputs
+(7.142 - 1.0 - 0.2 = 5.94 ns at 140 MHz, 6.666 - 1.0 - 0.2 = 5.466 ns at 150 MHz) and an input
+delay of 1.61 ns on chain inputs in both grades. Both figures are computed from the period in the
+tile's constraints. For hold, the launching tile promises that its outputs change no
 earlier than 0.10 ns after the mean arrival (output delay -0.10 ns), and the same 0.61 ns of spread
 and OCV runs the other way, so chain inputs get an input delay of -0.51 ns and the receiving tile
-pads its own inputs. The top must keep the spread of the tile clock pins within 0.15 ns and the
-unshared trunk within 1.9 ns. The feeder stream comes from a top register right above the feed
-pins and ends in a tile input register, so it gets an input delay of 3.0 ns and the same -0.51 ns
-for hold.
+pads its own inputs. The hold budgets do not depend on the period. The top must keep the spread
+of the tile clock pins within 0.15 ns and the unshared trunk within 1.9 ns. The feeder stream
+comes from a top register right above the feed pins and ends in a tile input register, so it gets
+an input delay of 3.0 ns and the same -0.51 ns for hold.
 
 A chain output therefore has a window. Its path must reach the pin within 1.0 ns of the mean
 arrival at slow and no sooner than 0.15 ns after it at fast, with the register's own place in the
-tree and OCV on both sides. Hold repair meets the fast end a whole buffer at a time, and a buffer
+tree and OCV on both sides. The window does not move with the period, so a chain output has the
+same slack in both grades (+0.047 ns at ``psum_out_q[16]`` after fill in commit 7d75e2f's flow).
+Hold repair meets the fast end a whole buffer at a time, and a buffer
 costs about two and a half times as much at slow as it adds at fast, so a padded path can end far
 above its hold margin and below its setup margin. The tile's ECO stage then centres each chain
 output: a pad is made faster or taken out while that raises the smaller of the path's two slacks
@@ -440,37 +524,94 @@ which opens at the falling edge, and ends at the first flip-flop of the next til
 rising edge. The functional mode times it as well, because the tile's timing model keeps its scan
 arcs, so we budget it from the same terms:
 
-.. list-table:: Scan hop, setup (half of the ``clk`` period, 3.571 ns)
+.. list-table:: Scan hop, setup (ns, half of the ``clk`` period, 3.571 and 3.333 ns)
    :header-rows: 1
 
    * - Term
-     - ns
+     - 140 MHz
+     - 150 MHz
    * - Launching tile, falling edge to output pin through the lockup latch
+     - 1.00
      - 1.00
    * - Setup uncertainty
      - 0.20
+     - 0.20
    * - Spread of the six tile clock pins
+     - 0.15
      - 0.15
    * - 5% OCV on the two tile trees
      - 0.27
+     - 0.27
    * - 5% OCV on the unshared part of the top's trunk
+     - 0.19
      - 0.19
    * - Receiving tile, input pin to flip-flop
      - 1.761
+     - 1.523
 
 In the functional mode the tile's constraints therefore set an output delay of 2.371 ns on
 ``scan_out`` (7.142 - 3.571 - 1.0 - 0.2) and an input delay of 5.181 ns on ``scan_in``
 (3.571 + 1.0 + 0.61). A scan input changes no earlier than the falling edge less the same 0.61 ns,
-so its hold budget is an input delay of 2.961 ns, and the tile needs no padding there. The earlier
+so its hold budget is an input delay of 2.961 ns, and the tile needs no padding there. At 150 MHz
+the same sums give 6.666 - 3.333 - 1.0 - 0.2 = 2.133 ns on ``scan_out``, 3.333 + 1.0 + 0.61 =
+4.943 ns on ``scan_in`` and 3.333 - 0.61 = 2.723 ns for hold. The earlier
 budgets (2.0 ns out, 1.61 ns in) added up to more than the half period, so the tile could pass
-while the top failed. In the shift mode the scan ports keep a quarter of the 40 ns period outside.
+while the top failed. In the shift mode the scan ports keep a quarter of the 40 ns period outside,
+and the chain ports keep the budgets of 140 MHz.
 
 Every control-port output comes from a register, and no input reaches an output in the same cycle,
 since the budgets of 7.1 ns in and 7.1 ns out leave no time for it. The block's port budgets are
 the requirements': 2.9 ns on the sample input, 3.2 ns on the sample output and 7.1 ns on the control
 port, counted from the mean clock arrival at the registers. The top's resets get 1.0 ns (section
-Clocks and resets), and the tile's reset pin 3.0 ns, which the top's spine to the tiles meets. The static IR
-drop limit of 3% per rail is split as 1.5% (18 mV) for the tile and 1.5% for the top.
+Clocks and resets), and the tile's reset pin 3.0 ns, which the top's spine to the tiles meets.
+These budgets stay the same in both grades, so the faster grade takes its time from the inside,
+which keeps the period less the budget and the setup uncertainty of 0.2 ns (the ``cfg_clk``
+period for the control port):
+
+.. list-table:: Port budgets, what they leave inside, and slack at 150 MHz (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside at 140 / 150 MHz
+     - Slack
+   * - Sample input (``s_axis_*``)
+     - 2.9
+     - 4.042 / 3.566
+     - +0.943
+   * - Sample output (``m_axis_*``)
+     - 3.2
+     - 3.742 / 3.266
+     - +2.049
+   * - Control port (``s_axil_*``, on ``cfg_clk``), in and out
+     - 7.1
+     - 6.984 / 6.032
+     - +3.959, +5.181
+   * - Block ``rst_n``, recovery
+     - 1.0
+     - 5.942 / 5.466
+     - +2.832
+   * - Block ``scan_out`` in the functional modes, from the falling edge
+     - 2.0
+     - 1.371 / 1.133
+     - +0.107
+   * - Tile ``feed_*``
+     - 3.0
+     - 3.942 / 3.466
+     - +0.102
+   * - Tile ``rst_n``, recovery
+     - 3.0
+     - 3.942 / 3.466
+     - +0.378
+
+The slacks of the resets and of the block's ``scan_out`` are the flows' own after fill at commit
+7d75e2f, the others come from scratch sessions on the same routed layouts. The top reaches the
+tiles' feed pins with at least +2.103 ns. Its worst setup path at 150 MHz is ``scan_out[0]``
+(+0.345 ns at 140 MHz). The tile's worst ``rst_n`` recovery, at ``u_param_chain.shadow[370]``
+through 12 buffers, has +0.854 ns at 140 MHz on the same layout, against +0.010 ns in release
+5.0's tile, where it was the worst path. Removal has +0.063 ns in the tile and +0.119 ns at the
+top, at fast. The static IR drop
+limit of 3% per rail is split as 1.5% (18 mV) for the tile and 1.5% for the top.
 
 Floorplan
 ---------
@@ -621,11 +762,18 @@ apart from the design's cells.
 The tile has 24 groups of eight (two ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, an
 ``sg13g2_nor2_2``, an ``sg13g2_mux2_2``, an ``sg13g2_buf_4`` and an ``sg13g2_sdfrbpq_1``) on an
 even grid over its core, four columns by six rows, placed after detailed placement's first pass.
+Once legal they are fixed in place (placement status FIRM) for the rest of the flow. Do-not-touch
+alone kept no repair from sizing them but let the legalizer of the tree stage move them, by 55 um
+at the median and up to 190 um in the first layout at 6.666 ns (commit 7d75e2f), which put a register 213 um from its
+nearest group.
 Every input is tied low by the group's tie cells, eight inputs each, which also holds the
 flip-flop in reset, and the flip-flops are on no chain. On the 204-row core of release 5.0 the
 groups lie 151.44 um apart in x and 128.52 um in y (137.34 um on 218 rows), so no register is
 more than 140 um from a group's centre, Manhattan (144 um before). That is the tile's own spare
-distance. It is looser than the top's 90 um, whose 123 um branch costs 0.16 ns at slow: a
+distance, and the floorplan and scan check holds it on the routed tile. Every register of the tile,
+spare flip-flops and lockup latches aside, must lie within 140 um, Manhattan, of the centre of its
+nearest group, where a group's centre is the mean of its cells' centres, and all 24 groups must be
+there. The distance is looser than the top's 90 um, whose 123 um branch costs 0.16 ns at slow: a
 140 um branch from a drive-1 cell costs about 0.18 ns, so a metal-only change in the tile must be
 timed against the path's own slack. Meeting the top's rule would take 63 groups, about 500 cells
 more in a core sized at 58%, and we keep the 24.

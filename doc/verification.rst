@@ -273,6 +273,72 @@ top's netlist with the tile's placed netlist in each instance, so every chain ru
      -
      - pass
 
+Floorplan and scan check
+------------------------
+
+``make scatter_tile-floorplan-check`` and ``make scene_convolver-floorplan-check`` hold each placed
+level and the flow's settings to the level's targets (``checks/LEVEL.targets.tcl``), one line an
+item. They check the utilization of the free core, the starting utilization or the script that
+draws the outline, the edge of every pin group and the offset of each chain output against its
+input, the routing layers, the layers of the power grid and of the supply pins, and the scan
+flip-flops, the scan enable and the chains, each traced from its scan output back to its scan
+input. At the top they also check the macro orientations, the channels between tiles and their
+blockages, the segments of each chain, and the spare groups of each unit (specification, section
+Spare distance at the top).
+
+The tile's spare distance is measured on the routed tile (stage ``final``), because the repairs
+after the clock tree place the cells again. The check takes every register of the tile, finds the
+centre of its nearest spare group, and fails above 140 um, Manhattan, or where the routed tile
+holds fewer than its 24 groups (specification, section Spare cells).
+
+``make floorplan-check-faults`` plants one fault in a copy of a database and requires the check to
+fail on the item that the fault concerns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Database
+     - Item that must fail
+   * - A tile output pin one row above its input
+     - placed tile
+     - ``offsets/psum_in_*``
+   * - A scan flip-flop taken off its chain
+     - placed tile
+     - ``scan/stitched``
+   * - Release 4.0's starting utilization
+     - placed tile
+     - ``start_utilization``
+   * - The spare group nearest the core's south-west corner moved onto the group nearest its
+       centre
+     - routed tile
+     - ``spares/routed``
+   * - The output stage's spare groups moved 300 um west
+     - placed top
+     - ``spares/output``
+
+The target is a step of the landing check and of ``make signoff``. A group lost inside the core
+is not a good fault on the tile, since on the specification's grid its neighbours still reach
+every point of its area within 140 um, so the fault takes a corner group.
+
+The first 6.666 ns layout (a build of commit 7d75e2f with this check) failed the spare distance::
+
+    FAIL  spares/routed: 24 groups (24 in the settings), 1937 registers, largest distance 212.7 um at u_tap_line.entries\[15\]$_DFF_PN0_, group 01 (at most 140.0)
+
+There were two causes. The placement script spaced its grid at the square root of the row area
+per group, 139.5 um both ways, so its four columns stopped 117.5 um short of the east edge, where
+the specification's grid of 151.44 x 128.52 um leaves 75.72 um. The clock tree stage then moved
+the spare cells when its repair placed the cells again, by 55 um at the median and up to 190 um.
+The placement script now takes the grid's columns and rows from the settings (``spare_grid``),
+and the groups are fixed in place once legal. The tile then passes all 29 items, and the planted
+fault fails::
+
+    PASS  spares/routed: 24 groups (24 in the settings), 1937 registers, largest distance 138.2 um at lanes_total_i\[4\]$_DFF_PN0_, group 09 (at most 140.0)
+    FAIL  spares/routed: 24 groups (24 in the settings), 1937 registers, largest distance 232.0 um at g_lane\[0\].u_lane.sample_i\[4\]$_DFF_PN0_, group 04 (at most 140.0)
+
+The limit leaves little margin. Even on an exact grid a register in a corner of the core can lie
+139.98 um from the nearest centre, less only the half width of the cell.
+
 Timing checks of our own
 ------------------------
 
@@ -420,8 +486,10 @@ What is not checked
   within the 6 edges between reads. The run takes a load's start as its first table read, and the
   end of the quiet time as 16 or 17 edges after the edge that captured the chirp start.
 - The surviving mutants above.
-- The tile's spare distance. On 204 rows a tile register can lie 140 um from its nearest group,
-  looser than the top's 90 um (specification, section Spare cells), and no check holds it.
+- The top's spare limits on the routed layout. The floorplan check holds them on the placed top.
+  On the routed top of the 6.666 ns build the registers of every unit still lie within 85.2 um of
+  a group of their own, but a group's farthest input pin lies 43.8 um from its centre, against
+  30 um (15.5 um on the placed top).
 - That release 4.0's RTL equals release 3.0's at every port for every input. The gated transport,
   the tap line held in place and the retimed multiply are judged by the locked bench, the mutants
   and the equivalence of each netlist with its own RTL, not by a sequential comparison of the two
