@@ -1,6 +1,7 @@
 # Workload activity for the power breakdown: the bench's workload run on the netlists of both
-# levels at one layout stage (the final one unless POWER_STAGE names another), with the
-# activity of its window written by the simulator (SAIF)
+# levels at one layout stage (the final one unless POWER_STAGE names another), at the clock period
+# of each functional mode (POWER_PERIOD_<mode>, flow/power.mk), with the activity of its window
+# written by the simulator (SAIF)
 POWER_STAGE ?= final
 POWER_OUT = $(BUILD)/power/$(POWER_STAGE)
 POWER_TEST := workload
@@ -15,28 +16,32 @@ $(POWER_OUT)/netlists/%.v: $(BUILD)/%/$(POWER_STAGE).odb flow/common/netlist.tcl
 	@env $($*_ENV) NETLIST_STAGE=$(POWER_STAGE) NETLIST_FILE=$@ NETLIST_DEF=$(@D)/$*.def $(LAYOUT) flow/common/netlist.tcl \
 		> $(@D)/$*.log 2>&1 || { tail -n 30 $(@D)/$*.log; exit 1; }
 
-# The window comes from the bench's own figures on the RTL, which the netlists repeat
-$(POWER_OUT)/window.txt: $(call stamp,designs/scene_convolver.json $(POWER_BENCH_FILES) $(scene_convolver_RTL) $(scatter_tile_RTL))
-	@echo "power: workload window from the RTL bench"
-	@mkdir -p $(POWER_OUT)
-	@tclsh tools/sim_files.tcl bench designs/scene_convolver.json > $(POWER_OUT)/rtl.f
-	@$(SIM) -f $(POWER_OUT)/rtl.f --top scene_convolver_tb --seed $(POWER_SEED) +test=$(POWER_TEST) \
-		> $(POWER_OUT)/rtl.log 2>&1 || { tail -n 20 $(POWER_OUT)/rtl.log; exit 1; }
-	@tail -n 1 $(POWER_OUT)/rtl.log | grep -q "^BENCH PASS" || { tail -n 20 $(POWER_OUT)/rtl.log; exit 1; }
+# The window comes from the bench's own figures on the RTL, which the netlists repeat. Each mode
+# has its own folder, and its period file changes only with the period.
+$(POWER_OUT)/%/window.txt: $(POWER_OUT)/%/period.txt \
+		$(call stamp,designs/scene_convolver.json $(POWER_BENCH_FILES) $(scene_convolver_RTL) $(scatter_tile_RTL))
+	@echo "power: $* workload window from the RTL bench at $(POWER_PERIOD_$*) ns"
+	@mkdir -p $(@D)
+	@tclsh tools/sim_files.tcl bench designs/scene_convolver.json > $(@D)/rtl.f
+	@$(SIM) -f $(@D)/rtl.f --top scene_convolver_tb --seed $(POWER_SEED) +test=$(POWER_TEST) +period_ns=$(POWER_PERIOD_$*) \
+		> $(@D)/rtl.log 2>&1 || { tail -n 20 $(@D)/rtl.log; exit 1; }
+	@tail -n 1 $(@D)/rtl.log | grep -q "^BENCH PASS" || { tail -n 20 $(@D)/rtl.log; exit 1; }
 	@awk '/^FIGURE workload_start_ns/ {from = $$3} /^FIGURE workload_end_ns/ {to = $$3} \
-		END {if (from == "" || to == "") exit 1; print from, to}' $(POWER_OUT)/rtl.log > $@ \
+		END {if (from == "" || to == "") exit 1; print from, to}' $(@D)/rtl.log > $@ \
 		|| { echo "power: the bench gave no workload window"; rm -f $@; exit 1; }
 
-# The run stops at the window's end, so the netlists' bench does not finish
-$(POWER_OUT)/workload.saif: $(POWER_OUT)/window.txt $(POWER_NETLISTS)
-	@echo "power: workload on the final netlists"
+# The run stops at the window's end, so the netlists' bench does not finish. The bench gives the
+# end in whole ns, rounded, so the run goes on for half a nanosecond more to reach it.
+$(POWER_OUT)/%/workload.saif: $(POWER_OUT)/%/window.txt $(POWER_NETLISTS)
+	@echo "power: $* workload on the $(POWER_STAGE) netlists at $(POWER_PERIOD_$*) ns"
 	@{ tclsh tools/sim_files.tcl macros designs/scene_convolver.json && printf '%s\n' $(KIT_CELL_MODELS) \
-		$(POWER_NETLISTS) $(POWER_BENCH_FILES); } > $(POWER_OUT)/netlists.f
+		$(POWER_NETLISTS) $(POWER_BENCH_FILES); } > $(@D)/netlists.f
 	@read from to < $<; \
-	$(SIM) -nospecify -f $(POWER_OUT)/netlists.f --top scene_convolver_tb --seed $(POWER_SEED) +test=$(POWER_TEST) \
-		--activity $@.part --activity-from $$((from * 1000)) -timeout $$((to * 1000)) > $(POWER_OUT)/netlists.log 2>&1; \
-	grep -q "^FIGURE workload_end_ns $$to$$" $(POWER_OUT)/netlists.log \
-		|| { echo "power: the netlists did not reach the window's end at $$to ns"; tail -n 20 $(POWER_OUT)/netlists.log; exit 1; }; \
-	if grep -q "ERROR\|error:" $(POWER_OUT)/netlists.log; then grep -m 5 "ERROR\|error:" $(POWER_OUT)/netlists.log; exit 1; fi
+	$(SIM) -nospecify -f $(@D)/netlists.f --top scene_convolver_tb --seed $(POWER_SEED) +test=$(POWER_TEST) \
+		+period_ns=$(POWER_PERIOD_$*) --activity $@.part --activity-from $$((from * 1000)) -timeout $$((to * 1000 + 500)) \
+		> $(@D)/netlists.log 2>&1; \
+	grep -q "^FIGURE workload_end_ns $$to$$" $(@D)/netlists.log \
+		|| { echo "power: $* netlists did not reach the window's end at $$to ns"; tail -n 20 $(@D)/netlists.log; exit 1; }; \
+	if grep -q "ERROR\|error:" $(@D)/netlists.log; then grep -m 5 "ERROR\|error:" $(@D)/netlists.log; exit 1; fi
 	@mv $@.part $@
-	@grep -h "^FIGURE workload" $(POWER_OUT)/netlists.log
+	@sed -n "s/^FIGURE workload/power: $* workload/p" $(@D)/netlists.log
