@@ -372,8 +372,11 @@ Power is judged at full load, on the testbench's sustained workload (all 48 scat
 sample every period), at the typical corner. ``make power`` simulates that workload on the
 netlists of both levels, writes the activity of its window, and reports each level by group and
 by unit in OpenROAD's power analysis, the one that sign-off's power figure uses. The tile's figure
-is the mean of its six instances. Release 3.0 gave the following (``make power`` at commit
-848e361 on release 3.0's layout, sign-off's own figures beside them).
+is the mean of its six instances. It measures both speed grades, the bench at its default period
+of 7.142 ns in the mode ``func`` and at ``+period_ns=6.666`` in ``func_150``, and reads the
+constraints at the same period, since the analysis takes the clock's activity from them.
+Release 3.0 gave the following (``make power`` at commit 848e361 on release 3.0's layout,
+sign-off's own figures beside them).
 
 .. list-table:: Release 3.0 at full load
    :header-rows: 1

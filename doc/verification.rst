@@ -468,6 +468,60 @@ release 5.0's own build, so a wrong position in that build would be written into
 The specification's pin offsets and the integration notes' table of moved pins were read against
 it by hand.
 
+Power at both speed grades
+--------------------------
+
+``make power`` runs the workload on the final netlists of both levels at each speed grade, at the
+bench's default period of 7.142 ns for the mode ``func`` and with ``+period_ns=6.666`` for
+``func_150``, and analyses each run with the constraints read at its own period. The analysis
+takes the clock's activity from the constraints, not from the simulation, so the two periods must
+agree. With the 7.142 ns activity and the constraints at 6.666 ns, the block read 170.61 mW
+instead of 167.06 mW on the same build, the difference lying in the clock network and the SRAMs. ``make power-goals`` then holds each level
+at each grade to its goal and prints every figure with PASS or FAIL. The tile's figure is the mean
+of its six instances, and a figure that is missing or not a number fails. The build of commit
+7d75e2f, whose layout is closed at 6.666 ns, gives the following.
+
+.. list-table:: Power at full load by speed grade (typical corner)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Figure
+     - Goal
+     - Result
+   * - ``scatter_tile``, mean of six (21.41 to 23.01 mW)
+     - ``func``, 140 MHz
+     - 22.251 mW
+     - 23.1 mW
+     - pass
+   * - ``scene_convolver``
+     - ``func``, 140 MHz
+     - 167.060 mW
+     - 170.3 mW
+     - pass
+   * - ``scatter_tile``, mean of six (22.94 to 24.66 mW)
+     - ``func_150``, 150 MHz
+     - 23.840 mW
+     - 24.2 mW
+     - pass
+   * - ``scene_convolver``
+     - ``func_150``, 150 MHz
+     - 178.995 mW
+     - 183.5 mW
+     - pass
+
+The 150 MHz goals are sign-off's own, and sign-off judges them on its own run of the workload.
+The 140 MHz goals are release 4.0's and are held by this check alone. Both grades take 1.9
+minutes at four threads, since the sessions of each tile instance run side by side.
+``make power-goals-fault`` writes copies of the summary with every figure set to its goal, which
+must pass, and with one figure 1 uW above its goal, one removed, one written as ``n/a`` and no
+file at all. Each of these must fail on the line of the planted figure, or of the summary where
+the file is missing, and the copies with one changed figure on no other line. Both targets
+passed on the same build, and the fault caught all four::
+
+    FAIL  func_150  scatter_tile       24.201 mW  goal 24.2 mW
+    FAIL  func      scene_convolver  no figure  goal 170.3 mW
+
 What is not checked
 -------------------
 

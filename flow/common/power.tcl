@@ -19,6 +19,13 @@ if {$::env(POWER_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 set ::clock_tree_built 1
+
+# The constraints at the period that the bench ran
+set mode $::env(POWER_MODE)
+set clk_period_ns [dict get $mode_periods $mode]
+if {$clk_period_ns != $::env(POWER_PERIOD_NS)} {
+    error "power: mode $mode has a period of $clk_period_ns ns, the workload ran at $::env(POWER_PERIOD_NS) ns"
+}
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -331,12 +338,16 @@ foreach {instance file} [expr {[info exists ::env(POWER_BLOCKS)] ? $::env(POWER_
     if {![regexp -line {^total ([0-9.]+) mW$} $text -> value]} {
         error "power: $file has no total"
     }
+    if {![regexp -line {^mode (\S+),} $text -> block_mode] || $block_mode ne $mode} {
+        error "power: $file is not a report of mode $mode"
+    }
     set blocks [expr {$blocks + $value / 1e3}]
     lappend block_lines [format "block %-16s %8.3f mW" $instance $value]
 }
 
 set report [open $out/power.txt w]
 puts $report "scope $::env(POWER_SCOPE)"
+puts $report "mode $mode, clk $clk_period_ns ns"
 puts $report [format "total %.3f mW" [expr {($total + $blocks) * 1e3}]]
 if {[llength $block_lines]} {
     puts $report [format "own %.3f mW" [expr {$total * 1e3}]]

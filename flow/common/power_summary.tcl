@@ -1,9 +1,10 @@
-# Power breakdown of both levels: the tile as the mean of its instances, then the top
+# Power breakdown of both levels in one mode: the tile as the mean of its instances, then the top
 #
-# Usage: tclsh flow/common/power_summary.tcl TILE_REPORT... TOP_REPORT
+# Usage: tclsh flow/common/power_summary.tcl MODE PERIOD_NS TILE_REPORT... TOP_REPORT
 
+lassign $argv mode period
 set top_report [lindex $argv end]
-set tile_reports [lrange $argv 0 end-1]
+set tile_reports [lrange $argv 2 end-1]
 
 proc read_report {file} {
     set channel [open $file]
@@ -21,12 +22,20 @@ proc read_report {file} {
             lappend rows [list group $name $value {} {}]
         } elseif {[regexp {^unit (.+?) +([0-9.]+) mW  clock pins +([0-9.]+) mW  gating (\S+)$} $line -> name value clock gating]} {
             lappend rows [list unit $name $value $clock $gating]
+        } elseif {[regexp {^mode (\S+), clk ([0-9.]+) ns$} $line -> file_mode file_period]} {
+            if {$file_mode ne $::mode || $file_period != $::period} {
+                error "power summary: $file is of mode $file_mode at $file_period ns, not $::mode at $::period ns"
+            }
+            set moded 1
         } elseif {![string match "scope *" $line]} {
             error "power summary: $file: unread line: $line"
         }
     }
     if {[lsearch -index 0 $rows total] < 0} {
         error "power summary: $file has no total"
+    }
+    if {![info exists moded]} {
+        error "power summary: $file names no mode"
     }
     return $rows
 }
@@ -48,6 +57,7 @@ foreach file $tile_reports {
         }
     }
 }
+puts "mode $mode, clk $period ns"
 puts "scatter_tile, mean of $count instances (each: [join $totals {, }] mW)"
 dict for {key fields} $sums {
     lassign $key kind name
