@@ -185,7 +185,7 @@ SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-
 	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim scene_convolver-model-check \
 	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scatter_tile-pins scene_convolver-pins \
 	scatter_tile-pins-fault scene_convolver-pins-fault floorplan-check-faults flow-slack flow-slack-fault \
-	power-goals power-goals-fault
+	power-goals power-goals-fault scene_convolver-clock-phase-fault
 
 .PHONY: signoff-scatter_tile signoff-scene_convolver
 signoff-scatter_tile signoff-scene_convolver: signoff-%:

@@ -9,7 +9,7 @@ set mode $::env(FLAT_MODE)
 set block $::env(FLAT_BLOCK)
 set block_build $::env(FLAT_BLOCK_DIR)
 set block_view [file normalize $block_build/views/${block}_$corner.lib]
-if {$mode ni {func shift}} {
+if {$mode ni {func func_150 shift}} {
     error "flat timing: unknown mode $mode"
 }
 file mkdir $out
@@ -51,6 +51,15 @@ if {[info exists ::env(FLAT_SDC)]} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# Both functional modes read hand-off constraints written from one SDC, so a file written at the
+# other grade's period would pass unseen
+if {[dict exists $mode_periods $mode] && ![info exists ::env(FLAT_SDC)]} {
+    set period [get_property [get_clocks clk] period]
+    if {abs($period - [dict get $mode_periods $mode]) > 0.0005} {
+        error "flat timing: $sdc has clk at [format %.3f $period] ns, not the [dict get $mode_periods $mode] ns of $mode"
+    }
+}
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
         set_propagated_clock $clock
@@ -292,12 +301,16 @@ foreach check {setup hold} index {0 1} {
 # The top's own run, whose last stage times the block with the views at both corners in one
 # session. Like the model-based run it sees no path inside a tile, so it is held against the
 # same flat paths. A top changed after its fill stage names its last stage and log in
-# FLAT_STAGE. The layout times the functional mode alone, at its own corners.
-if {$mode eq "func" && $corner in $layout_corners} {
+# FLAT_STAGE. The layout times the functional modes alone, at its own corners. Its stage line
+# is at the 150 MHz grade, and the line of the same stage with _func after it at 140 MHz.
+if {$mode in {func func_150} && $corner in $layout_corners} {
     set stage 14_fill
     set stage_log $build/logs/14_fill.log
     if {[info exists ::env(FLAT_STAGE)]} {
         lassign $::env(FLAT_STAGE) stage stage_log
+    }
+    if {$mode eq "func"} {
+        append stage _func
     }
     set channel [open $stage_log]
     set log [read $channel]

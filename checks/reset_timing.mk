@@ -1,11 +1,11 @@
 # Reset assertion through the registers' clear and preset arcs, both levels and the block flat,
-# at every corner and in both modes
+# at every corner and in every mode
 
 include tools/timer.mk
 
 RESET_TIMING_OUT := $(BUILD)/timing_checks/reset_timing
 RESET_TIMING_CORNERS := slow typical fast
-RESET_TIMING_MODES := func shift
+RESET_TIMING_MODES := func func_150 shift
 RESET_TIMING_INPUTS := $(foreach level,scatter_tile scene_convolver,$(foreach mode,$(RESET_TIMING_MODES),$(BUILD)/$(level)/handoff/$(level)_$(mode).sdc)) \
 	$(foreach corner,$(RESET_TIMING_CORNERS),$(BUILD)/scatter_tile/views/scatter_tile_$(corner).lib)
 
@@ -61,10 +61,11 @@ reset-timing: $(RESET_TIMING_INPUTS)
 	exit $$failed
 
 # The check is seen to fail on copies of the tile's constraints with rst_n late: 6.0 ns after
-# the clock edge instead of 3.0 ns in the functional mode, at slow and at typical, and 38.0 ns in
-# the shift mode, so that the clears reach the lockup latches after they close at 40 ns
+# the clock edge instead of 3.0 ns in the functional mode, at slow and at typical, and in the
+# func_150 mode at slow, and 38.0 ns in the shift mode, so that the clears reach the lockup
+# latches after they close at 40 ns
 RESET_TIMING_FAULT_OUT := $(RESET_TIMING_OUT)/fault
-RESET_TIMING_FAULTS := func:slow:6.0000 func:typical:6.0000 shift:slow:38.0000
+RESET_TIMING_FAULTS := func:slow:6.0000 func:typical:6.0000 func_150:slow:6.0000 shift:slow:38.0000
 reset-timing-fault: $(RESET_TIMING_INPUTS)
 	@mkdir -p $(RESET_TIMING_FAULT_OUT)
 	@for fault in $(RESET_TIMING_FAULTS); do \
@@ -85,34 +86,36 @@ reset-timing-fault: $(RESET_TIMING_INPUTS)
 		echo "reset timing fault: caught at rst_n setup through a clear pin ($$label)"; \
 	done
 
-# The flat session is seen to time a path that leaves a tile once its receiver is not held. A
-# copy of the top's constraints with rst_n at 3.0 ns instead of 1.0 ns must still pass, since
-# every receiver is held. With the top's receivers of u_tile_5's outputs taken as not held, the
-# same copy must fail at the output stage, with a failing path through a clear pin of u_tile_5;
-# the worst may pass one of the tile's lockup latches instead (release 4.0). Those receivers keep
-# positive setup slack at slow with rst_n at 1.0 ns (1.311 ns in release 2.0's layout), so the
-# setting alone passes.
+# The flat session is seen to time a path that leaves a tile once its receiver is not held, in
+# both functional modes. A copy of the top's constraints with rst_n at 3.0 ns instead of 1.0 ns
+# must still pass, since every receiver is held. With the top's receivers of u_tile_5's outputs
+# taken as not held, the same copy must fail at the output stage, with a failing path through a
+# clear pin of u_tile_5; the worst may pass one of the tile's lockup latches instead (release
+# 4.0). Those receivers keep positive setup slack at slow with rst_n at 1.0 ns (1.311 ns in
+# release 2.0's layout), so the setting alone passes.
 RESET_TIMING_FLAT_FAULT_OUT := $(RESET_TIMING_OUT)/flat_fault
-RESET_TIMING_FLAT_FAULT_SDC := $(RESET_TIMING_FLAT_FAULT_OUT)/scene_convolver_late_reset.sdc
+RESET_TIMING_FLAT_FAULT_MODES := func func_150
 reset-timing-flat-fault: $(RESET_TIMING_INPUTS)
 	@mkdir -p $(RESET_TIMING_FLAT_FAULT_OUT)
-	@sed '/ -max .*\[get_ports {rst_n}\]$$/s/^set_input_delay [0-9.]* /set_input_delay 3.0000 /' \
-		$(BUILD)/scene_convolver/handoff/scene_convolver_func.sdc > $(RESET_TIMING_FLAT_FAULT_SDC)
-	@grep -q "^set_input_delay 3.0000 .* -max .*\[get_ports {rst_n}\]$$" $(RESET_TIMING_FLAT_FAULT_SDC) \
-		|| { echo "reset timing flat fault: no rst_n input delay to raise"; exit 1; }
-	@$(call reset_timing,scene_convolver_flat,$(RESET_TIMING_FLAT_FAULT_OUT)/held,slow,func,RESET_SDC=$(RESET_TIMING_FLAT_FAULT_SDC)) \
-		> $(RESET_TIMING_FLAT_FAULT_OUT)/held.log 2>&1 \
-		|| { grep -h "^FAIL" $(RESET_TIMING_FLAT_FAULT_OUT)/held.log; tail -n 5 $(RESET_TIMING_FLAT_FAULT_OUT)/held.log; \
-		echo "reset timing flat fault: the late reset failed with every receiver held"; exit 1; }
-	@grep -h "^PASS" $(RESET_TIMING_FLAT_FAULT_OUT)/held.log
-	@if $(call reset_timing,scene_convolver_flat,$(RESET_TIMING_FLAT_FAULT_OUT)/not_held,slow,func,RESET_SDC=$(RESET_TIMING_FLAT_FAULT_SDC) \
-		RESET_NOT_HELD=u_tile_5) > $(RESET_TIMING_FLAT_FAULT_OUT)/not_held.log 2>&1; then \
-		echo "reset timing flat fault: the check passed the late reset with u_tile_5's receivers not held"; exit 1; \
-	fi
-	@grep -h "^FAIL" $(RESET_TIMING_FLAT_FAULT_OUT)/not_held.log
-	@grep -q "^FAIL  scene_convolver flat rst_n setup slow: worst -[0-9.]* ns at u_output\.[^ ]*, " \
-		$(RESET_TIMING_FLAT_FAULT_OUT)/not_held.log \
-		&& grep -q "^failing   setup  *-[0-9.]*  u_output\.[^ ]*  (through u_tile_5/[^ ]*/RESET_B)" \
-		$(RESET_TIMING_FLAT_FAULT_OUT)/not_held.log \
-		|| { echo "reset timing flat fault: the check failed without naming a path from u_tile_5's clears to the output stage"; exit 1; }
-	@echo "reset timing flat fault: passed with the receivers held, caught from a clear pin of u_tile_5 to the output stage when not held"
+	@for mode in $(RESET_TIMING_FLAT_FAULT_MODES); do \
+		label=slow; suffix=; in_mode=; \
+		if [ $$mode != func ]; then label="slow $$mode"; suffix=_$$mode; in_mode=" in the $$mode mode"; fi; \
+		out=$(RESET_TIMING_FLAT_FAULT_OUT); sdc=$$out/scene_convolver$${suffix}_late_reset.sdc; \
+		sed '/ -max .*\[get_ports {rst_n}\]$$/s/^set_input_delay [0-9.]* /set_input_delay 3.0000 /' \
+			$(BUILD)/scene_convolver/handoff/scene_convolver_$$mode.sdc > $$sdc; \
+		grep -q "^set_input_delay 3.0000 .* -max .*\[get_ports {rst_n}\]$$" $$sdc \
+			|| { echo "reset timing flat fault: no rst_n input delay to raise$$in_mode"; exit 1; }; \
+		$(call reset_timing,scene_convolver_flat,$$out/held$$suffix,slow,$$mode,RESET_SDC=$$sdc) > $$out/held$$suffix.log 2>&1 \
+			|| { grep -h "^FAIL" $$out/held$$suffix.log; tail -n 5 $$out/held$$suffix.log; \
+			echo "reset timing flat fault: the late reset failed with every receiver held$$in_mode"; exit 1; }; \
+		grep -h "^PASS" $$out/held$$suffix.log; \
+		if $(call reset_timing,scene_convolver_flat,$$out/not_held$$suffix,slow,$$mode,RESET_SDC=$$sdc \
+			RESET_NOT_HELD=u_tile_5) > $$out/not_held$$suffix.log 2>&1; then \
+			echo "reset timing flat fault: the check passed the late reset with u_tile_5's receivers not held$$in_mode"; exit 1; \
+		fi; \
+		grep -h "^FAIL" $$out/not_held$$suffix.log; \
+		grep -q "^FAIL  scene_convolver flat rst_n setup $$label: worst -[0-9.]* ns at u_output\.[^ ]*, " $$out/not_held$$suffix.log \
+			&& grep -q "^failing   setup  *-[0-9.]*  u_output\.[^ ]*  (through u_tile_5/[^ ]*/RESET_B)" $$out/not_held$$suffix.log \
+			|| { echo "reset timing flat fault: the check failed without naming a path from u_tile_5's clears to the output stage$$in_mode"; exit 1; }; \
+		echo "reset timing flat fault: passed with the receivers held, caught from a clear pin of u_tile_5 to the output stage when not held$$in_mode"; \
+	done

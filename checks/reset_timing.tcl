@@ -10,7 +10,7 @@ set outputs_to $::env(RESET_OUTPUTS)
 if {$outputs_to ni {budgets level_above}} {
     error "reset timing: unknown RESET_OUTPUTS $outputs_to"
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func func_150 shift}} {
     error "reset timing: unknown RESET_MODE $mode"
 }
 file mkdir $out
@@ -56,6 +56,15 @@ if {$flat_block ne ""} {
     set ::clock_tree_built 1
 }
 read_sdc $sdc
+
+# Both functional modes read hand-off constraints written from one SDC, so a file written at the
+# other grade's period would pass unseen
+if {[dict exists $mode_periods $mode] && ![info exists ::env(RESET_SDC)]} {
+    set period [get_property [get_clocks clk] period]
+    if {abs($period - [dict get $mode_periods $mode]) > 0.0005} {
+        error "reset timing: $sdc has clk at [format %.3f $period] ns, not the [dict get $mode_periods $mode] ns of $mode"
+    }
+}
 if {$flat_block ne ""} {
     foreach clock [all_clocks] {
         if {![$clock is_virtual]} {

@@ -92,16 +92,42 @@ endef
 $(foreach level,scatter_tile scene_convolver,$(eval $(call model_check_rules,$(level))))
 
 # Phase margins between clk and cfg_clk on a final layout, measured as for the integration notes:
-# one session with every corner, the layout's wires extracted, the functional constraints
+# one session with every corner, the layout's wires extracted, the functional constraints at the
+# period of each functional mode, with a verdict for each. Layout, output folder and further
+# settings.
 PHASE_OUT := $(TIMING_OUT)/clock_phase
+PHASE_MODES := func func_150
 clock_phase = env LEVEL_SETTINGS=$(scene_convolver_SETTINGS) BUILD_DIR=$(BUILD)/scene_convolver/phase \
-	PHASE_SOURCE=layout PHASE_LEVEL=$(1) PHASE_CORNERS="slow typical fast" PHASE_OUT=$(2) \
-	$(LAYOUT) checks/clock_phase.tcl > $(2).log 2>&1 || { tail -n 5 $(2).log; exit 1; }; \
-	grep -h "^clock phase:" $(2).log
-.PHONY: scene_convolver-clock-phase
+	PHASE_SOURCE=layout PHASE_LEVEL=$(1) PHASE_CORNERS="slow typical fast" PHASE_MODES="$(PHASE_MODES)" PHASE_OUT=$(2) $(3) \
+	$(LAYOUT) checks/clock_phase.tcl > $(2).log 2>&1; status=$$?; \
+	grep -h "^clock phase:\|^PASS\|^FAIL" $(2).log; \
+	if [ $$status != 0 ]; then grep -q "^FAIL" $(2).log || tail -n 5 $(2).log; exit 1; fi; \
+	test "$$(grep -c "^PASS  clock phase " $(2).log)" = $(words $(PHASE_MODES)) \
+		|| { echo "clock phase: not every mode of $(PHASE_MODES) has its verdict"; exit 1; }
+.PHONY: scene_convolver-clock-phase scene_convolver-clock-phase-fault
 scene_convolver-clock-phase: $(BUILD)/scene_convolver/final.odb
 	@mkdir -p $(PHASE_OUT)
 	@$(call clock_phase,$(BUILD)/scene_convolver,$(PHASE_OUT)/scene_convolver)
+
+# The check is seen to fail with cfg_clk reaching its pin 0.3 ns after clk, more than the margin
+# of that way, in every mode, and to name the hold of clk to cfg_clk at fast
+PHASE_FAULT_OUT := $(PHASE_OUT)/fault
+scene_convolver-clock-phase-fault: $(BUILD)/scene_convolver/final.odb
+	@mkdir -p $(PHASE_FAULT_OUT)
+	@if ($(call clock_phase,$(BUILD)/scene_convolver,$(PHASE_FAULT_OUT)/scene_convolver,PHASE_FAULT_LATE=0.3)) \
+		> $(PHASE_FAULT_OUT)/make.log 2>&1; then \
+		echo "clock phase fault: the check passed cfg_clk 0.3 ns late"; exit 1; \
+	fi
+	@grep -q "^clock phase: fault planted" $(PHASE_FAULT_OUT)/scene_convolver.log \
+		|| { tail -n 5 $(PHASE_FAULT_OUT)/scene_convolver.log; echo "clock phase fault: not planted"; exit 1; }
+	@grep -h "^FAIL" $(PHASE_FAULT_OUT)/scene_convolver.log
+	@for mode in $(PHASE_MODES); do \
+		grep -q "^FAIL  clock phase $$mode, clk [0-9.]* ns: cfg_clk may reach its pin -[0-9.]* ns after clk (fast hold clk to cfg_clk)" \
+			$(PHASE_FAULT_OUT)/scene_convolver.log \
+			|| { echo "clock phase fault: the $$mode verdict failed without a negative margin at the hold of clk to cfg_clk"; exit 1; }; \
+		echo "clock phase fault: caught by the negative margin after clk in the $$mode mode"; \
+	done
+
 # The planted fault of the loads: the column at 360 fF of the first rising delay table of
 # psum_out_i[25], the output with the largest load in the top (110.9 fF at slow), moved by 500 ps
 # in a copy of the slow view. The 10 fF load lies below the column before it (46.8 fF), so the
@@ -140,14 +166,15 @@ scatter_tile-model-check-loads-fault: $(scatter_tile_MODEL_CHECK_INPUTS)
 		|| { echo "model check loads fault: the check failed without naming the moved arc"; exit 1; }
 	@echo "model check loads fault: passed at 10 fF, caught at $(scatter_tile_MODEL_CHECK_LOADS_FAULT_ARC) under the top's loads"
 
-# Flat timing of the block at every corner and in both modes: the model-based run first, then
+# Flat timing of the block at every corner and in every mode: the model-based run first, then
 # the flat one, which compares
 FLAT_TIMING_OUT := $(TIMING_OUT)/flat_timing
 FLAT_TIMING_CORNERS := slow typical fast
-FLAT_TIMING_MODES := func shift
+FLAT_TIMING_MODES := func func_150 shift
 FLAT_TIMING_SDC := $(BUILD)/scene_convolver/handoff/scene_convolver_func.sdc
+FLAT_TIMING_FUNC_150_SDC := $(BUILD)/scene_convolver/handoff/scene_convolver_func_150.sdc
 FLAT_TIMING_SHIFT_SDC := $(BUILD)/scene_convolver/handoff/scene_convolver_shift.sdc
-FLAT_TIMING_INPUTS := $(FLAT_TIMING_SDC) $(FLAT_TIMING_SHIFT_SDC) \
+FLAT_TIMING_INPUTS := $(FLAT_TIMING_SDC) $(FLAT_TIMING_FUNC_150_SDC) $(FLAT_TIMING_SHIFT_SDC) \
 	$(foreach mode,$(FLAT_TIMING_MODES),$(BUILD)/scatter_tile/handoff/scatter_tile_$(mode).sdc) \
 	$(foreach corner,$(FLAT_TIMING_CORNERS),$(BUILD)/scatter_tile/views/scatter_tile_$(corner).lib)
 
@@ -172,7 +199,7 @@ else \
 	grep -h "^flat timing:" $(1)/$$tag-model.log; \
 	$(call flat_timing,$(1),$(2),$(3),flat,$(4),$(5)) > $(1)/$$tag-flat.log 2>&1 || failed=1; \
 	grep -h "^PASS\|^FAIL\|^flat timing:\|^crossing \|^beyond " $(1)/$$tag-flat.log || { tail -n 5 $(1)/$$tag-flat.log; failed=1; }; \
-	grep -q "^flat timing: [a-z ]*[0-9]* passed, [0-9]* failed$$" $(1)/$$tag-flat.log \
+	grep -q "^flat timing: [a-z0-9_ ]*[0-9]* passed, [0-9]* failed$$" $(1)/$$tag-flat.log \
 		|| { echo "flat timing: $(2) $(3), the flat run did not end"; failed=1; }; \
 fi
 endef
@@ -185,8 +212,9 @@ flat-timing: $(FLAT_TIMING_INPUTS)
 	done; done; exit $$failed
 
 # The check is seen to fail on copies of the top's constraints: with clk at 6.0 ns in the
-# functional mode, at slow and at typical, and in the shift mode with clk falling at 39 ns of
-# its 40 ns, which leaves the tiles' lockup latches 1 ns to reach the next tile
+# functional mode, at slow and at typical, and in the func_150 mode at slow, and in the shift
+# mode with clk falling at 39 ns of its 40 ns, which leaves the tiles' lockup latches 1 ns to
+# reach the next tile
 FLAT_TIMING_FAULT_OUT := $(FLAT_TIMING_OUT)/fault
 flat-timing-fault: $(FLAT_TIMING_INPUTS)
 	@mkdir -p $(FLAT_TIMING_FAULT_OUT)
@@ -200,6 +228,15 @@ flat-timing-fault: $(FLAT_TIMING_INPUTS)
 			|| { echo "flat timing fault: the check failed without a negative flat setup WNS at $$corner"; exit 1; }; \
 		echo "flat timing fault: caught by the negative flat setup WNS at $$corner"; \
 	done
+	@sed 's/^\(create_clock -name clk -period\) [0-9.]*/\1 6.0000/' $(FLAT_TIMING_FUNC_150_SDC) \
+		> $(FLAT_TIMING_FAULT_OUT)/short_period_func_150.sdc
+	@grep -q "^create_clock -name clk -period 6.0000 " $(FLAT_TIMING_FAULT_OUT)/short_period_func_150.sdc \
+		|| { echo "flat timing fault: no clk period to shorten in $(FLAT_TIMING_FUNC_150_SDC)"; exit 1; }
+	@failed=0; $(call flat_timing_corner,$(FLAT_TIMING_FAULT_OUT),slow,func_150,FLAT_SDC=$(FLAT_TIMING_FAULT_OUT)/short_period_func_150.sdc); \
+		if [ $$failed = 0 ]; then echo "flat timing fault: the check passed clk at 6.0 ns at slow in the func_150 mode"; exit 1; fi
+	@grep -q "^FAIL  slow func_150 setup flat WNS -" $(FLAT_TIMING_FAULT_OUT)/slow_func_150-flat.log \
+		|| { echo "flat timing fault: the check failed without a negative flat setup WNS at slow in the func_150 mode"; exit 1; }
+	@echo "flat timing fault: caught by the negative flat setup WNS at slow in the func_150 mode"
 	@sed 's/^\(create_clock -name clk -period 40.0000\) \[/\1 -waveform {0 39.0000} [/' $(FLAT_TIMING_SHIFT_SDC) \
 		> $(FLAT_TIMING_FAULT_OUT)/late_fall.sdc
 	@grep -q "^create_clock -name clk -period 40.0000 -waveform {0 39.0000} " $(FLAT_TIMING_FAULT_OUT)/late_fall.sdc \

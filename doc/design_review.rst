@@ -494,3 +494,78 @@ core. The reader found no high or medium fault.
      - The specification gives the stripes' places as built (VSS from y 15.28, VDD 4.4 um above)
        and why the top pair loses its VDD stripe on 204 rows.
      - The pins check of the tile's LEF against release 5.0's reference, sign-off IR drop
+
+Review of the 150 MHz grade
+---------------------------
+
+The plan of the 150 MHz grade (mode ``func_150``, ``clk`` at 6.666 ns on release 5.0's outline)
+was reviewed by one reader who had only the requirements and the plan, with the
+constraints and sign-off configurations that implement its budgets. The chain hop (4.86 ns inside
+the receiving tile, 5.466 ns of output delay), the scan hop (1.523 ns inside, 2.133 and 4.943 ns
+at the ports, 2.723 ns for hold), the port budgets, the one-period transfers between ``clk`` and
+``cfg_clk`` and the scaled power figures recompute as planned, and the tile's port budgets in
+sign-off match its constraints in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - The reset assertion is timed by no check at 6.666 ns. ``make reset-timing`` runs the modes
+       ``func`` and ``shift`` from the hand-off's ``func`` constraints, written at 7.142 ns, and
+       sign-off times only recovery and removal. Release 5.0 passed with +0.438 ns at
+       ``m_axis_tdata[1]`` and +0.129 ns at delay-line SRAM 0's ``A_MEN`` at slow. Each of these
+       paths has one ``clk`` period, so at 6.666 ns they have 0.476 ns less, -0.038 and -0.347 ns,
+       and the check would still pass. A ``cfg_rst_n`` assertion into a ``clk`` register also has
+       one ``clk`` period.
+     - high
+     - The plan states that the assertion is timed in every functional mode. The reset timing
+       check takes ``func_150`` from the hand-off's ``func_150`` constraints at every corner, and
+       its planted late reset is run in that mode too.
+     - ``make reset-timing`` in ``func_150`` at slow, typical and fast, and
+       ``make reset-timing-fault``
+   * - R28
+     - Flat timing is not run at 6.666 ns, and its functional run compares two grades.
+       ``make flat-timing`` times ``func`` from the hand-off's constraints at 7.142 ns and holds
+       the setup WNS at slow and fast within 0.050 ns of the ``14_fill`` line of the top's log,
+       which fill now writes at 6.666 ns (7.142 ns is ``14_fill_func``). Every setup path has at
+       least 0.238 ns more at 7.142 ns (half a period), so the two WNS differ by at least that
+       much (``scan_out[0]``, +0.345 against +0.107 ns) and the check fails on every build of the
+       grade. Meanwhile the 20 scan hops and 36 lockup latches, which the flat run alone judges,
+       are never timed at the half period of 3.333 ns.
+     - high
+     - The plan names flat timing among the checks of both grades. The flat check runs
+       ``func_150`` from the hand-off's ``func_150`` constraints and compares it with ``14_fill``,
+       and compares ``func`` with ``14_fill_func``.
+     - ``make flat-timing`` in ``func`` and ``func_150`` at slow and fast, and
+       ``make flat-timing-fault``
+   * - R29
+     - Sign-off measures power in ``func_150`` only, "since the 140 MHz grade takes less", but at
+       the block the 140 MHz goal is the tighter one. 183.5 mW at 150 MHz scales to
+       183.5 x 140 / 150 = 171.3 mW at 140 MHz, above release 4.0's 170.3 mW, so a block at
+       183.0 mW in ``func_150`` passes sign-off and takes about 170.8 mW at 140 MHz (more, since
+       leakage and idle SRAM power do not scale). The plan's own 5% for repair on release 5.0's
+       163.16 mW gives 171.3 mW at 140 MHz as well. At the tile 24.2 mW scales to 22.6 mW, below
+       23.1 mW, so there the 150 MHz goal binds.
+     - medium
+     - The plan states that the 140 MHz goals of 23.1 and 170.3 mW still hold, measured at
+       7.142 ns by ``make power-goals``, and that at the block the 140 MHz goal is the binding
+       one (it corresponds to 182.5 mW at 150 MHz).
+     - ``make power-goals`` (both grades), sign-off power in ``func_150``
+   * - R30
+     - The SRAM read budget puts no bound or sign on the skew between the macro's clock pin and
+       its read register, and leaves out OCV on their unshared clock paths. At the plan's own upper
+       figures, 6.666 - 5.5 x 1.05 - 0.2 - 0.46 (setup) = 0.231 ns is all that is left for the
+       wire, the skew and that OCV. A register clock 0.23 ns ahead of the macro's, as on the worst
+       read, leaves +0.001 ns before any wire, so that read closes only because its
+       clock-to-output lies below 5.5 ns.
+     - low
+     - The plan gives the skew limit that follows from the sum (the read register's clock no more
+       than 0.2 ns before the macro's, counted with OCV on the unshared branch) and the read path
+       group of the stage reports is held to it.
+     - Sign-off timing in ``func_150`` at slow, the SRAM read group of the flow's stage reports

@@ -342,7 +342,7 @@ The limit leaves little margin. Even on an exact grid a register in a corner of 
 Timing checks of our own
 ------------------------
 
-Sign-off times each level alone, the top against the tile's Liberty views. Three scripts of our
+Sign-off times each level alone, the top against the tile's Liberty views. Four scripts of our
 own cover the rest, and ``make signoff`` runs all of them. The figures below come from these checks
 in the clean-clone ``make signoff`` of release 1.0 (commit 16119ac), unless a paragraph names
 another build.
@@ -359,7 +359,11 @@ loaded as the block loads it, its largest extracted load over the six instances 
 at slow), read from the top's SPEF at run time. All 986 arcs pass there too, the worst 2.3 ps off
 (run record Model check of the tile at the top's loads), and a copy of the slow view with one load
 column moved passes at 10 fF and fails at the block's loads
-(``make scatter_tile-model-check-loads-fault``).
+(``make scatter_tile-model-check-loads-fault``). The model check reads the functional constraints
+once, at the flow's period of 6.666 ns, for both functional modes. Its arcs don't depend on the
+period, because the setup arc is taken as the period less the slack and every other arc from the
+clock edge. Read at 7.142 ns instead, the extracted arcs of both levels at slow (with the input
+buffers) moved by at most 5 fs on the release 6.0 layout (build of commit 7d75e2f).
 
 The top's 136 spare flip-flops are on the chains, and the harness counts a spare flip-flop whose
 scan data pin is on a chain rather than on its group's tie net. The shift above is that of
@@ -370,17 +374,24 @@ layout gave 39.3 ps there before the top's views were written with each input of
 alone (run record of the release 2.1 change, section The top's model check).
 
 ``make flat-timing`` times the whole block flat, the top's netlist and parasitics with each tile's
-read under its instance, at slow, typical and fast, in the functional mode and in the shift mode
-(the hand-off's shift SDC, with both clocks at 40 ns and ``scan_en`` held at 1). Each flat run is
-compared with the same run on the tile views, and at slow and fast in the functional mode also
-with the top's own last stage, since the layout times no other corner or mode. On the paths that
+read under its instance, at slow, typical and fast, in both functional modes (``func`` at 140 MHz
+and ``func_150`` at 150 MHz) and in the shift mode (the hand-off's shift SDC, with both clocks at
+40 ns and ``scan_en`` held at 1). Each mode reads its own hand-off SDC. The two functional ones
+are written from one source file, so a run stops when its file's ``clk`` period is not that of
+its mode. Each flat run is compared with the same run on the tile views, and at slow and fast in
+both functional modes also with the top's own last stage, since the layout times no other corner
+or mode. The fill stage reports the 150 MHz grade as ``14_fill`` and the 140 MHz one as
+``14_fill_func``, and each mode is held against its own line. On the paths that
 both time, flat and model-based WNS agree within 1 ps (setup +0.383 ns at slow, hold +0.069 ns
 at fast, release 3.0 build), and the worst path through each of the 835 tile pins within 50 ps.
 Flat, the paths inside the tiles read +0.270 ns at slow, which no model-based run sees. The flat run alone also
 judges the 20 scan hops between tiles and the 36 lockup latches of the tiles and the top, by the
 worst path into, through or out of each, with the inputs of a gate timed together and alone.
-A copy of the constraints with ``clk`` at 6.0 ns fails at slow and at typical
-(``make flat-timing-fault``).
+On the release 6.0 layout (build of commit 7d75e2f) ``func_150`` passes at every corner, with
+flat and model-based setup WNS of +0.123 ns at slow (``func`` +0.361 ns), 16 ps above the top's
+own run (+0.107 ns), and all 1,670 crossings within 50 ps. A copy of the constraints with ``clk``
+at 6.0 ns fails at slow and at typical, and a copy of the ``func_150`` constraints with ``clk`` at
+6.0 ns fails at slow (``make flat-timing-fault``).
 
 The tile's views are written from the functional constraints, but they still carry the scan
 ports' arcs (setup and hold of ``scan_in``, and ``scan_out`` from the falling ``clk`` edge, where
@@ -396,17 +407,22 @@ of the shift constraints in which ``clk`` falls at 39 ns of its 40 ns leaves the
 1 ns to reach the next tile, and fails at ``u_tile_1/scan_in[2]`` (-0.946 ns at slow).
 
 ``make reset-timing`` times each reset's assertion through the registers' clear arcs at slow,
-typical and fast, in the functional and the shift mode, on both levels and on the block flat.
+typical and fast, in both functional modes and the shift mode, on both levels and on the block
+flat. Like flat timing, it stops when a hand-off SDC's ``clk`` period is not that of its mode.
 Every register, SRAM pin and port that a reset reaches through a clear pin must meet setup and
 hold in that cycle, unless the same reset holds it in clear. In the release 5.0 build the top
 passes with +0.438 ns at slow at its worst port, ``m_axis_tdata[1]`` (release 4.0: +0.350 ns at
 ``m_axis_tdata[14]``; release 3.0: +0.522 ns), and with +0.129 ns at delay-line SRAM 0's
 ``A_MEN``. The ECO stage's repair of these paths keeps a change only where the repaired path's
 slack rises (run record `Release 5.0: area recovery`). The tile, whose reset
-holds all its flip-flops, judges only its lockup latches. A copy of the tile's constraints with the reset 6.0 ns late fails at slow
-and at typical, and one of its shift constraints with the reset at 38.0 ns fails in the shift
-mode (``make reset-timing-fault``). The run record Reset assertion through the clear arcs has the
-first run, which failed by up to 3.8 ns, and the fix. The planted faults of the three timing
+holds all its flip-flops, judges only its lockup latches. On the release 6.0 layout (build of
+commit 7d75e2f) ``func_150`` passes at every corner and session. The period shows in the
+assertion of ``cfg_rst_n``, whose worst setup at slow falls from +0.698 ns in ``func`` to
++0.222 ns, at ``u_control.u_tables.host_read_data[20]``. A copy of the tile's constraints with
+the reset 6.0 ns late fails at slow and at typical, and at slow in ``func_150`` (-2.090 ns), and
+one of its shift constraints with the reset at 38.0 ns fails in the shift mode
+(``make reset-timing-fault``). The run record Reset assertion through the clear arcs has the
+first run, which failed by up to 3.8 ns, and the fix. The planted faults of the four timing
 checks and of the cell count are not steps of ``make signoff``. On release 5.0's final build
 (working folder, the same GDS as the clean clone) all four caught their faults, as on release
 4.0's. The flat reset
@@ -429,8 +445,23 @@ receivers of ``u_tile_5``'s outputs as not held. Those paths pass on their own, 
 also moves ``rst_n`` to 3.0 ns in a copy of the top's constraints. That copy passes with the
 receivers held and fails without, at the output stage through a clear pin of ``u_tile_5``
 (release 3.0: -0.769 ns at the even word's clock gate enable; release 2.0: -0.689 ns at
-``u_output.even_i[3]``). The run record Reset assertion and flat timing at every corner and mode
+``u_output.even_i[3]``). The target runs in both functional modes, and on the release 6.0 layout
+(build of commit 7d75e2f) fails at ``u_output.even_i[19]`` by -0.284 ns in ``func`` and by
+-0.760 ns in ``func_150``. The run record Reset assertion and flat timing at every corner and mode
 has these runs.
+
+``make scene_convolver-clock-phase`` measures the phase margin between the ``clk`` and ``cfg_clk``
+pins that the integration notes give, in one session with every corner on the final layout with
+its extracted wires, and reads the functional constraints once at each grade's period. A late
+``cfg_clk`` uses up the hold slack of ``clk`` to ``cfg_clk`` and the setup slack of ``cfg_clk``
+to ``clk``, and an early one the other two, so the margin of each way is the least of its two
+slacks over the three corners. Each mode has a verdict line, which passes when neither margin is
+negative. Hold between the clocks does not depend on the period, but setup does, so the grades
+differ only where setup is the smaller. On the release 6.0 layout (build of commit 7d75e2f) both
+grades give 0.159 ns after ``clk`` and 0.252 ns before it, both from hold at fast, while the
+setup of ``cfg_clk`` to ``clk`` at slow falls from +2.267 ns at 140 MHz to +1.791 ns at 150 MHz.
+With ``cfg_clk`` 0.3 ns late (a source latency set in the session) both verdicts fail at the hold
+of ``clk`` to ``cfg_clk`` at fast, -0.141 ns (``make scene_convolver-clock-phase-fault``).
 
 Symmetric output range
 ----------------------
@@ -564,7 +595,7 @@ What is not checked
   resistance of the longest chain wires is left out, and only the functional mode is checked
   (run record Model check of the tile at the top's loads).
 - Flat timing at typical and in the shift mode is compared with the tile views only, since the
-  top's own run times the functional mode at slow and fast alone. In the shift mode the views
+  top's own run times the functional modes at slow and fast alone. In the shift mode the views
   give a tile's lockup latch a fixed falling edge, so time borrowed there is seen in the flat run
   alone.
 
