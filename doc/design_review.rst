@@ -566,6 +566,7 @@ sign-off match its constraints in each mode.
        clock-to-output lies below 5.5 ns.
      - low
      - The plan gives the skew limit that follows from the sum (the read register's clock no more
-       than 0.2 ns before the macro's, counted with OCV on the unshared branch) and the read path
-       group of the stage reports is held to it.
+       than 0.2 ns before the macro's, counted with OCV on the unshared branch). No check holds
+       the skew alone, since sign-off's setup check judges each read path whole, and the stage
+       reports give the read groups' slack.
      - Sign-off timing in ``func_150`` at slow, the SRAM read group of the flow's stage reports

@@ -324,13 +324,15 @@ still arrives every second ``clk`` cycle (75 MS/s), and a transfer between ``clk
 still has one ``clk`` period, now 6.666 ns. The shift mode is the same for both grades. The
 functional constraints of each level take the period as a parameter and compute from it every budget
 that depends on it (section Timing budgets). The flow reads them at 6.666 ns, so the layout is
-closed against the faster grade, and its last stage reports both. The RTL is the same for both
+closed against the faster grade, and its last stage reports both. Sign-off times all three modes,
+and our own flat timing, reset assertion timing and clock phase checks run in both functional
+modes, each from the hand-off constraints of its mode. The RTL is the same for both
 grades. We change it only for a path that placement, sizing and the clock tree cannot close.
 
 Both resets are asserted and released on an edge of their own clock by the chip's reset
 controller. They drive the flip-flops' asynchronous clears directly, and both edges are timed. The
 release is timed by recovery and removal in sign-off. The assertion is timed through the clear
-arcs by our own reset timing check: a register cleared in mid-cycle must not upset a register that
+arcs by our own reset timing check, in both functional modes and in shift: a register cleared in mid-cycle must not upset a register that
 the same reset does not hold, an SRAM input or a port in that cycle. A reset that could be asserted
 at any time would make every transfer between the clocks asynchronous while one domain is in
 reset, so the integration notes make this a requirement on the chip. Minimum lengths and the
@@ -450,7 +452,10 @@ At 150 MHz every clocked bit switches 150/140 times as often. Release 5.0's sign
 a tile and 163.16 mW for the block at 140 MHz, which scale to 23.10 and 174.81 mW. The goals of
 the 150 MHz grade add about 5% for the repair of a layout closed at the shorter period: 24.2 mW a
 tile and 183.5 mW for the block, judged in ``func_150`` on the sustained workload at 6.666 ns.
-Sign-off measures power in that grade only, since the 140 MHz grade takes less at the same activity.
+Sign-off measures power in that grade. Release 4.0's goals at 140 MHz, 23.1 mW a tile and
+170.3 mW for the block, still hold, and ``make power-goals`` measures both grades on the workload
+at its own period. At the block the 140 MHz goal is the one that binds, since 170.3 mW corresponds
+to 182.5 mW at 150 MHz. At the tile the 150 MHz goal binds (24.2 mW is 22.6 mW at 140 MHz).
 
 Timing budgets
 --------------
@@ -469,7 +474,12 @@ skew between the macro's clock pin and the register's. At 160 MHz the same sum l
 0.27 ns, less than the setup alone, so such a grade would need a change to the read path. On the
 routed top of commit 7d75e2f's flow (scratch session, extracted wires) the worst read,
 ``u_delay_line.u_copy_1.u_ram`` to ``u_feeder_3.x0_read[10]``, has +0.223 ns with its register's
-clock 0.23 ns ahead of the macro's.
+clock 0.23 ns earlier than the macro's. At the upper figures of the sum, 6.666 - 5.78 - 0.2 - 0.46
+leaves 0.23 ns for the wire, the skew and OCV on the two clock branches that the macro and the
+register do not share, so a read register's clock may run at most 0.2 ns before its macro's, OCV
+counted. Sign-off's setup check in ``func_150`` at slow judges each read path whole, and every
+stage's timing report gives the slack of the delay-line and scene-table reads as path groups of
+their own.
 
 A chain hop (``psum`` and ``pchain``) runs from a flip-flop in one tile to a flip-flop in the next,
 with no cell of the top between them. We budget it from the mean clock arrival at the tile's
