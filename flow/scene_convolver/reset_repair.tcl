@@ -75,7 +75,9 @@ proc reset_free_endpoint {held reset pin} {
     return [expr {![llength $clocked]}]
 }
 
-# Failing paths: slack, endpoint and the cells from the clear's register to the endpoint
+# Failing paths: slack, endpoint, and the cells from the one that drives the clear to the endpoint,
+# each with the delay of its stage. The clear's driver counts, since its slew sets the register's
+# clear-to-output delay.
 proc reset_failing_paths {held} {
     set clears $::reset_clear_pins
     set found {}
@@ -86,16 +88,32 @@ proc reset_failing_paths {held} {
             if {![reset_free_endpoint $held $reset $endpoint]} continue
             set cells {}
             set after_clear 0
+            set driver ""
+            set previous ""
             foreach point [get_property $path_end points] {
                 set pin [get_property $point pin]
-                if {[get_property $pin is_port]} continue
+                set arrival [get_property $point arrival]
+                if {[get_property $pin is_port]} {
+                    if {$previous eq ""} {
+                        set previous $arrival
+                    }
+                    continue
+                }
                 set name [get_full_name $pin]
                 if {[string match */RESET_B $name]} {
+                    if {!$after_clear && $driver ne ""} {
+                        lappend cells $driver
+                    }
                     set after_clear 1
                     continue
                 }
-                if {$after_clear && [get_property $pin direction] eq "output"} {
-                    lappend cells [list [get_full_name [get_cells -of_objects $pin]] [get_property $point arrival]]
+                if {[get_property $pin direction] ne "output"} continue
+                set stage [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+                set previous $arrival
+                if {$after_clear} {
+                    lappend cells $stage
+                } else {
+                    set driver $stage
                 }
             }
             lappend found [list [get_property $path_end slack] [get_full_name $endpoint] $cells $reset]
@@ -191,11 +209,8 @@ proc eco_level_repair {} {
             lassign $row slack endpoint cells reset
             set best ""
             set best_delay 0.0
-            set previous ""
             foreach cell $cells {
-                lassign $cell name arrival
-                set delay [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
-                set previous $arrival
+                lassign $cell name delay
                 set inst [[ord::get_db_block] findInst $name]
                 if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $::reset_kept_delays $name]
                         || [dict exists $::reset_refused $name]} continue
