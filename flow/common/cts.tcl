@@ -48,6 +48,14 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_b
     -max_skew $cts_max_skew {*}$tree_cells
 report_cts -out_file $reports/10_cts.cts.txt
 
+# Spare flip-flops were left free for the tree builder, which stops on a register that it may not
+# touch. From here on they are held like the other spares, so that no repair resizes them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Port budgets count from the mean clock arrival at the registers, which exists only now
 set ::clock_tree_built 1
 read_constraints $sdc_func

@@ -201,11 +201,14 @@ proc path_group_slack {side corner from to} {
     if {$to ne ""} {
         lappend options -to [eval $to]
     }
+    # One path comes back for each path group (a clock, or recovery and removal), so the worst of
+    # them is taken
     set paths [find_timing_paths -path_delay $side -group_path_count 1 {*}$options]
     if {[llength $paths] == 0} {
         return "no path"
     }
-    return [format "%7.3f ns" [get_property [lindex $paths 0] slack]]
+    set slacks [lmap path $paths { get_property $path slack }]
+    return [format "%7.3f ns" [tcl::mathfunc::min {*}$slacks]]
 }
 
 proc report_path_groups {stage} {

@@ -212,6 +212,8 @@ proc eco_level_repair {} {
             foreach cell $cells {
                 lassign $cell name delay
                 set inst [[ord::get_db_block] findInst $name]
+                # Spare cells keep their masters, since a later change takes them by kind
+                if {[string match spare_* $name]} continue
                 if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $::reset_kept_delays $name]
                         || [dict exists $::reset_refused $name]} continue
                 if {[reset_next_master [[$inst getMaster] getName]] eq ""} continue
