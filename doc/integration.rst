@@ -3,16 +3,20 @@ Integration notes
 
 ``scene_convolver`` is a hard block for IHP SG13G2. Its L-shaped outline holds the six
 ``scatter_tile`` instances in the lower leg, the five SRAMs in the arm and the top's own cells in
-the band between them. It runs on ``clk`` at 140 MHz and ``cfg_clk`` at 70 MHz. Ports and
-registers are in `Scene convolver interface`, and the floorplan, clocking and budgets in `Scene
-convolver specification` (sections Floorplan, Clocks and resets, and Timing budgets).
+the band between them. It comes in two speed grades from one layout and one GDS. The 140 MHz
+grade runs ``clk`` at 140 MHz and ``cfg_clk`` at 70 MHz (mode ``func``), and the 150 MHz grade
+runs them at 150 and 75 MHz (mode ``func_150``). Ports and registers are in `Scene convolver
+interface`, and the floorplan, clocking and budgets in `Scene convolver specification` (sections
+Floorplan, Clocks and resets, and Timing budgets).
 
-Figures come from the build of release 5.0 (commit cecbeb7) on a clean clone, which passed
-sign-off of both levels with the release bars, unless another release or run is named. "Top
-sign-off" is the sign-off of ``scene_convolver`` and "tile sign-off" that of ``scatter_tile`` on
-that build, and "the fill stage" is the top's clock tree report after fill (stage ``14_fill``) in
-the same build. Release 5.0 moved the outline and most pins (section Release 5.0 against release
-4.0).
+Figures come from the build in which release 6.0's sign-off record was written (commit a4f3fff),
+unless another release or run is named. Its sign-off passed both levels with every mode timed.
+Release 6.0 is commit 0d831ba, whose clean-clone build gave the same two GDS byte for byte and
+passed sign-off with the release bars (run record `Release 6.0 from a clean clone`). "Top sign-off" is the sign-off of ``scene_convolver``
+and "tile sign-off" that of ``scatter_tile`` on that build, and "the fill stage" is the top's
+clock tree report after fill (stage ``14_fill``) in the same build. Release 5.0's figures, where
+they are compared, come from its build on a clean clone (commit cecbeb7). Release 6.0 keeps
+release 5.0's outline and pins (section Release 6.0 against release 5.0).
 
 Outline and obstructions
 ------------------------
@@ -117,9 +121,10 @@ abstract.
      - y 573.72 to 578.76, pitch 1.68
      - 10 ns in shift
 
-Every input is budgeted with a ``sg13g2_buf_4`` driver and every output with a 10 fF load. The
-address bits ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]`` reach nothing inside the block,
-since the control port ignores them (`Scene convolver interface`, section Registers).
+The budgets are the same in both grades. Every input is budgeted with a ``sg13g2_buf_4`` driver and
+every output with a 10 fF load. The address bits ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``
+reach nothing inside the block, since the control port ignores them (`Scene convolver interface`,
+section Registers).
 
 Power
 -----
@@ -152,19 +157,48 @@ Sign-off took every strap as an ideal supply, and its drop figures hold only if 
    * - Strap ends
      - a few VSS straps reach 0.41 um further than the values above
 
-At full load the block takes 163.2 mW at the typical corner (1.20 V, 25 C), which is 136 mA on
-each rail (top sign-off, power on the bench's sustained workload with all 48 scatterers). The six
-tiles take 129.4 mW of it (21.56 mW each, from tile sign-off), the five SRAMs about 16.2 mW and
-the top's own cells about 17.6 mW. Release 4.0 took 164.32 mW and release 3.0 189.22 mW. ``make power`` breaks both levels down
-by group and by unit (run record `Release 4.0: power recovery at full load`). This is an estimate: the activity comes from a simulation without cell delays, so
-glitch power is left out, the SRAMs count by their Liberty model, and only the typical corner was
-analysed.
+The power at full load is the bench's sustained workload with all 48 scatterers, at the typical
+corner (1.20 V, 25 C). Each rail carries the power divided by 1.2 V. Sign-off analysed the
+150 MHz grade. ``make power`` breaks both levels down by group and by unit (run record `Release
+4.0: power recovery at full load`), at either grade.
+
+.. list-table:: Power at full load, typical corner
+   :header-rows: 1
+
+   * - Run
+     - Grade
+     - One tile
+     - Block
+     - Block current on each rail
+   * - Tile and top sign-off
+     - 150 MHz
+     - 23.41 mW
+     - 177.42 mW
+     - 148 mA
+   * - ``make power``
+     - 150 MHz
+     - 23.82 mW (mean of six)
+     - 179.71 mW
+     - 150 mA
+   * - ``make power``
+     - 140 MHz
+     - 22.23 mW (mean of six)
+     - 167.73 mW
+     - 140 mA
+
+At 150 MHz the six tiles take 140.46 mW of the block's 177.42 mW, the five SRAMs 17.40 mW and the
+top's own cells 19.56 mW (top sign-off, where each tile counts with its own sign-off figure).
+Release 5.0 took 163.16 mW at 140 MHz (21.56 mW a tile), release 4.0 164.32 mW and release 3.0
+189.22 mW. These figures are estimates. The activity comes from a simulation without cell delays,
+so glitch power is left out, the SRAMs count by their Liberty model, and only the typical corner
+was analysed.
 
 The specification splits the static drop limit of 3% per rail into 1.5% for the tile, measured
 from its Metal5 stripes, and 1.5% for the top, measured from the TopMetal1 straps. Both levels
-were analysed static, with ideal supplies at their own pins.
+were analysed static at the 150 MHz workload, with ideal supplies at their own pins. The drop at
+140 MHz was not analysed.
 
-.. list-table:: Static IR drop at 1.2 V
+.. list-table:: Static IR drop at 1.2 V, 150 MHz workload
    :header-rows: 1
 
    * - Level
@@ -174,49 +208,92 @@ were analysed static, with ideal supplies at their own pins.
      - Run
    * - ``scatter_tile``
      - 1.5% (18 mV)
-     - 0.207% (2.48 mV)
-     - 0.289% (3.46 mV)
+     - 0.237% (2.84 mV)
+     - 0.273% (3.28 mV)
      - tile sign-off
    * - ``scene_convolver`` top
      - 1.5% (18 mV)
-     - 0.119% (1.43 mV)
-     - 0.109% (1.30 mV)
+     - 0.130% (1.56 mV)
+     - 0.142% (1.70 mV)
      - top sign-off
    * - Block, the two in series
      - 3% (36 mV)
-     - 0.326% (3.91 mV)
-     - 0.397% (4.76 mV)
+     - 0.367% (4.40 mV)
+     - 0.415% (4.98 mV)
      - sum of the two
 
-The block uses about 13% of its 3% on VSS. The drop in the chip's grid down to the TopMetal1
-straps is not part of these figures.
+The block uses about 14% of its 3% on VSS (release 5.0 at 140 MHz: 0.326% on VDD and 0.397% on
+VSS). The drop in the chip's grid down to the TopMetal1 straps is not part of these figures.
 
 Clocks
 ------
 
-``clk`` (140 MHz) and ``cfg_clk`` (70 MHz) must come from one source, with ``cfg_clk`` divided by
-two so that its rising edges fall on every second rising edge of ``clk``. Either phase of the
-divider serves. The block times every transfer between the two clocks as a synchronous path of one
-``clk`` period and has no synchronizer, so a ``cfg_clk`` that drifts against ``clk`` breaks the
-control port and the scene tables.
+The block is timed at two functional grades on the same layout. Both clocks have their rising
+edge at 0 and their falling edge at half the period, and the hand-off SDC of each grade holds the
+same uncertainty (0.2 ns for setup, 0.05 ns for hold) and the same 5% on-chip variation.
+
+.. list-table:: Clock periods and waveforms (hand-off SDC of the top)
+   :header-rows: 1
+
+   * - Grade
+     - Mode
+     - ``clk`` period, waveform (ns)
+     - ``cfg_clk`` period, waveform (ns)
+   * - 140 MHz
+     - ``func``
+     - 7.142, rise 0, fall 3.571
+     - 14.284 (70 MHz), rise 0, fall 7.142
+   * - 150 MHz
+     - ``func_150``
+     - 6.666, rise 0, fall 3.333
+     - 13.332 (75 MHz), rise 0, fall 6.666
+   * - Scan shift
+     - ``shift``
+     - 40.0 (25 MHz)
+     - 40.0 (25 MHz)
+
+At either grade ``clk`` and ``cfg_clk`` must come from one source, with ``cfg_clk`` being ``clk``
+divided by two so that its rising edges fall on every second rising edge of ``clk``. Either phase
+of the divider serves. The block times every transfer between the two clocks as a synchronous path
+of one ``clk`` period and has no synchronizer, so a ``cfg_clk`` that drifts against ``clk`` breaks
+the control port and the scene tables.
 
 The two clock pins must be driven in phase. The margin is the worst hold slack between the two
 clocks' registers at the fast corner, in one session with every corner on the final layout with
-its extracted wires (``make scene_convolver-clock-phase``): 0.111 ns from ``clk`` to ``cfg_clk``
-and 0.228 ns from ``cfg_clk`` to ``clk`` in release 5.0. So ``cfg_clk`` may reach its pin at most
-0.11 ns after ``clk`` and at most 0.22 ns before it, beyond the 0.05 ns hold uncertainty that the
-constraints already hold. Release 4.0 allowed 0.12 ns after and 0.14 ns before, its first layout
-(commit ac77026) 0.25 and 0.26 ns, release 3.0 0.19 ns each way, release 1.0 0.16 ns after and
-0.18 ns before, and releases 2.0 and 2.1 0.13 ns after and 0.24 ns before.
+its extracted wires (``make scene_convolver-clock-phase``, which checks each grade). Hold does not
+depend on the period, so both grades get the same margins.
+
+.. list-table:: Clock phase margins at the pins (clock phase check, hold at fast)
+   :header-rows: 1
+
+   * - Release and grade
+     - ``cfg_clk`` after ``clk``
+     - ``cfg_clk`` before ``clk``
+   * - Release 6.0, 140 MHz
+     - 0.170 ns
+     - 0.182 ns
+   * - Release 6.0, 150 MHz
+     - 0.170 ns
+     - 0.182 ns
+   * - Release 5.0, 140 MHz
+     - 0.111 ns
+     - 0.228 ns
+
+So ``cfg_clk`` may reach its pin at most 0.17 ns after ``clk`` and at most 0.18 ns before it, beyond
+the 0.05 ns hold uncertainty that the constraints already hold. The margin before ``clk`` is
+smaller than release 5.0's 0.22 ns. Release 4.0 allowed 0.12 ns after and 0.14 ns before, its
+first layout (commit ac77026) 0.25 and 0.26 ns, release 3.0 0.19 ns each way, release 1.0 0.16 ns
+after and 0.18 ns before, and releases 2.0 and 2.1 0.13 ns after and 0.24 ns before.
 
 The chip balances its tree against the block's insertion delay, from each clock pin to the
-registers. The range counts the tiles' registers through the tile's timing model, and the means
-are over the top's own flip-flops (its 136 spare flip-flops among them). Inside the block the
-``cfg_clk`` registers are clocked 0.021 ns after the mean of the top's ``clk`` registers at slow
-and 0.014 ns after it at fast (release 4.0: 0.013 and 0.003 ns before). The tiles' registers are
-clocked 2.27 to 2.38 ns after the pin at slow, and the top's own ``clk`` registers 2.34 to 2.54 ns
-(release 4.0: 2.09 to 2.17 and 2.10 to 2.31 ns). The tree reaches the six tile clock pins at 1.21
-to 1.32 ns. The figures are release 5.0's (fill stage of the release build).
+registers. The tree is the same for both grades. The range counts the tiles' registers through
+the tile's timing model, and the means are over the top's own flip-flops (its 136 spare
+flip-flops among them). Inside the block the ``cfg_clk`` registers are clocked 0.021 ns after the
+mean of the top's ``clk`` registers at slow and 0.017 ns after it at fast (release 5.0: 0.021 and
+0.014 ns after). The top's own ``clk`` registers are clocked 2.518 to 2.681 ns after the pin at
+slow (release 5.0: 2.34 to 2.54 ns). The tree reaches the six tile clock pins at 1.237 to 1.274 ns
+at slow, a spread of 0.037 ns (release 5.0: 1.21 to 1.32 ns), and the tile's timing model adds
+1.254 to 1.275 ns inside, so the earliest tile register is clocked at 2.497 ns.
 
 .. list-table:: Insertion delay from the clock pins (ns)
    :header-rows: 1
@@ -228,28 +305,32 @@ to 1.32 ns. The figures are release 5.0's (fill stage of the release build).
      - Sign-off means, ``clk`` and ``cfg_clk``
      - Run
    * - Slow, 1.08 V, 125 C
-     - 2.275 to 2.538
-     - 2.416
-     - 2.435 to 2.439 (2.437)
-     - 2.452, 2.456
+     - 2.497 to 2.681
+     - 2.605
+     - 2.621 to 2.631 (2.626)
+     - 2.639, 2.641
      - fill stage
    * - Typical, 1.20 V, 25 C
      - (not run)
      - (not run)
      - (not run)
-     - 1.542, 1.537
+     - 1.664, 1.658
      - sign-off
    * - Fast, 1.32 V, -40 C
-     - 0.944 to 1.022
-     - 0.993
-     - 1.005 to 1.008 (1.007)
-     - 1.035, 1.039
+     - 1.029 to 1.115
+     - 1.078
+     - 1.094 to 1.097 (1.095)
+     - 1.122, 1.125
      - fill stage
 
-The sign-off means come from top sign-off's own timing run and read up to 0.04 ns later.
-Release 5.0's tree is about 0.2 ns deeper at slow than release 4.0's: on the lower outline the tree
-builder, left to choose its cells, kept to buffers alone, and the top's settings now name
-buffers and inverters for it (run record `Release 5.0: area recovery`).
+The sign-off means come from top sign-off's own timing run and read up to 0.05 ns later. They are
+the same in ``func`` and ``func_150``. Release 6.0's tree is about 0.2 ns deeper at slow than
+release 5.0's (mean 2.605 against 2.416 ns). The tile was laid out again at 6.666 ns and its own
+tree is 0.2 ns deeper (1.34 ns against 1.12 ns at slow, tile sign-off), and the top's tree
+balances against it (run record `Release 6.0: the 150 MHz grade`, section Before and after).
+Release 5.0's tree had already been about 0.2 ns deeper than release 4.0's, because on the lower
+outline the tree builder, left to choose its cells, kept to buffers alone, and the top's settings
+now name buffers and inverters for it (run record `Release 5.0: area recovery`).
 
 The Liberty view of each corner gives both pins' insertion delay as minimum and maximum clock
 tree paths, for a tree builder that reads them.
@@ -272,11 +353,12 @@ the same reset does not hold in clear, must meet setup and hold in the cycle in 
 asserts. A reset asserted at any other time, or later than its budget, could clear a register of
 one clock inside the capture window of the other, which no timing report would show.
 
-.. list-table:: Reset assertion, worst slack of the judged endpoints in ns (reset timing check, functional mode, release 5.0 build)
+.. list-table:: Reset assertion, worst slack of the judged endpoints in ns (reset timing check)
    :header-rows: 1
 
    * - Level
      - Reset
+     - Mode
      - Setup, slow
      - Setup, typical
      - Setup, fast
@@ -285,45 +367,69 @@ one clock inside the capture window of the other, which no timing report would s
      - Hold, fast
    * - ``scatter_tile``
      - ``rst_n``
+     - ``func`` and ``func_150``
      - 0.000 (latch)
      - 0.000 (latch)
      - 0.000 (latch)
-     - +1.507
-     - +0.897
-     - +0.560
+     - +1.711
+     - +1.034
+     - +0.650
    * - ``scene_convolver`` top
      - ``rst_n``
+     - ``func``
+     - +0.059
+     - +0.936
+     - +1.087
+     - +0.999
+     - +0.590
+     - +0.345
+   * - ``scene_convolver`` top
+     - ``rst_n``
+     - ``func_150``
      - 0.000 (latch)
-     - +0.872
-     - +1.133
-     - +0.883
-     - +0.508
-     - +0.309
+     - +0.698
+     - +0.849
+     - +0.999
+     - +0.590
+     - +0.345
    * - ``scene_convolver`` top
      - ``cfg_rst_n``
-     - +0.678
-     - +2.805
-     - +3.949
-     - +0.641
-     - +0.395
-     - +0.250
+     - ``func``
+     - +1.429
+     - +3.154
+     - +4.112
+     - +0.615
+     - +0.374
+     - +0.233
+   * - ``scene_convolver`` top
+     - ``cfg_rst_n``
+     - ``func_150``
+     - +0.953
+     - +2.678
+     - +3.636
+     - +0.615
+     - +0.374
+     - +0.233
 
 The tile's ``rst_n`` holds all its flip-flops, so only its four lockup latches are judged, and 0.000
 is how the timer shows a latch that borrows time (release 3.0's ``scan_lockup_2`` borrowed 2.244 of
-the 3.430 ns it may, at slow). At the top, the lockup latches ahead of the tiles read 0.000 at slow
-for the same reason: the clear of a transport flip-flop reaches their D after they open. The
-ports have at least +0.438 ns at slow (``m_axis_tdata[1]``, release 4.0 +0.350 ns). They leave
-the output registers directly, through port buffers that hold repair sized or padded for the
-ports' hold budget. The ECO stage's reset repair keeps a resize there only where the path's
-slack rises (run record `Release 5.0: area recovery`, section Reset assertion repair). In the shift mode every
-setup slack is above 9 ns and the hold slacks equal the functional mode's.
+the 3.430 ns it may, at slow). At the top in ``func_150``, the lockup latches ahead of the tiles
+read 0.000 at slow for the same reason: the clear of a transport flip-flop reaches their D after
+they open. In ``func`` the worst of them (``scan_lockup_1_1``) has +0.059 ns. The ports have at
+least +0.575 ns at slow in ``func`` and +0.099 ns in ``func_150``, both at ``m_axis_tdata[3]``
+(release 5.0: +0.438 ns at ``m_axis_tdata[1]``, 140 MHz). They leave the output registers directly,
+through port buffers that hold repair sized or padded for the ports' hold budget. The ECO stage's
+reset repair sizes the cell that drives each output register's clear, and keeps a resize only where
+the path's slack rises (run records `Release 5.0: area recovery`, section Reset assertion repair,
+and `Release 6.0: the 150 MHz grade`, section The top). In the shift mode every setup slack is above
+9 ns and the hold slacks equal the functional modes'.
 
 The 112 outputs of each tile that ``rst_n`` reaches feed only receivers that the same reset holds.
 The check times these paths in a flat session with the tiles' netlists and parasitics, finds 679
 of them (655 for hold) to 679 receivers, and confirms that the reset holds every one, at every
-corner and in both modes. Minimum low times are 4 ``clk`` cycles for ``rst_n`` and 2 ``cfg_clk``
-cycles for ``cfg_rst_n``. The effect of each reset alone is in `Scene convolver interface`,
-section Effects of each reset alone.
+corner and in all three modes. Minimum low times are 4 ``clk`` cycles for ``rst_n`` and 2
+``cfg_clk`` cycles for ``cfg_rst_n``. The effect of each reset alone is in `Scene convolver
+interface`, section Effects of each reset alone.
 
 The host should not start the sample stream until ``CORE_STATUS.LOADED`` shows that a scene is
 waiting, or until it has decided to run with a zero output.
@@ -336,7 +442,7 @@ edge. Each runs through the control channel's ``cfg_clk`` flip-flops, a lockup l
 flip-flops of the arm and the band, a lockup latch, the six tiles (each tile's part ends in a
 lockup latch of its own), the output strip and a last lockup latch.
 
-.. list-table:: Flip-flops in each chain (floorplan and scan check on the placement, shift simulation)
+.. list-table:: Flip-flops in each chain (release 5.0 build, scan check and shift simulation)
    :header-rows: 1
 
    * - Chain
@@ -365,10 +471,10 @@ shift).
 Shift runs at 25 MHz on both clock pins, driven from one edge. The shift constraints give the
 tester 10 ns outside the block on ``scan_in`` and ``scan_out``. Every chain leaves through a
 lockup latch, so ``scan_out`` changes after the falling edge of ``clk``. Top sign-off of the shift
-mode leaves 9.167 ns of setup slack at slow and 0.102 ns of hold slack at fast (release 5.0). A
-load of the longest chain takes 3,362 shift cycles, 134.5 us.
+mode leaves 9.135 ns of setup slack at slow and 0.095 ns of hold slack at fast (release 5.0:
+9.167 and 0.102 ns). A load of the longest chain takes 3,362 shift cycles, 134.5 us.
 
-``scan_en`` is held constant in both modes by case analysis, so its net to the scan flip-flops and
+``scan_en`` is held constant in every mode by case analysis, so its net to the scan flip-flops and
 clock gates is not timed. The tester should switch it with the clocks stopped. No capture patterns
 have been generated for the block, so its fault coverage is not known.
 
@@ -412,11 +518,12 @@ check its own wires to the block:
   area ratios. The four unread address bits carry no antenna figure at all.
 - Diffusion area on all 71 outputs, 0.632 to 2.827 um2.
 - Partial metal area on 161 of the 167 signal pins (all but the four unread bits and the two
-  resets), up to 8.733 um2 on Metal3 (``s_axil_wdata[3]``).
+  resets), up to 6.909 um2 on Metal3 (``s_axil_wdata[9]``). ``clk`` carries the largest, 8.456 um2
+  on Metal4 and 25.21 um2 on Metal5 (release 5.0: up to 8.733 um2 on Metal3).
 
 The block puts no diode at its own ports, so a long chip wire to an input may need a diode on the
-chip's side. Inside, the top placed 376 diodes before global routing (its global route log): 262
-just outside the tiles' input pins and 114 beside the top's cells that the tiles drive. The 560
+chip's side. Inside, the top placed 375 diodes before global routing (its global route log): 262
+just outside the tiles' input pins and 113 beside the top's cells that the tiles drive. The 560
 chain-hop inputs between neighbouring tiles have about 20 um of Metal3 and no diode. Top sign-off
 found no net that breaks an antenna rule, and neither did the tile's.
 
@@ -431,8 +538,9 @@ kit's SRAMs as black boxes.
 
 The chip must therefore fill the block, on Metal1 to TopMetal1 inside the L, and check density on
 the chip. Fill adds wire capacitance that no timing or extraction of the block included. The
-block's smallest setup slack at slow is +0.136 ns inside the tile (tile sign-off), and +0.500 ns
-on the top's own paths (top sign-off), so the filled layout should be timed again.
+block's smallest setup slack at slow is +0.141 ns inside the tile (tile sign-off, ``func_150``;
++0.164 ns in ``func``), and +0.236 ns at the top (top sign-off, ``func_150``; +0.706 ns in
+``func``), so the filled layout should be timed again at the grade that the chip uses.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -441,8 +549,9 @@ Both levels carry spare cells for a late logic fix by a metal-only change. A spa
 ``spare_GG_KIND_N`` (``spare_07_nand2_2_1`` is the second NAND gate of group 7), a tie cell
 ``spare_GG_tie_N``, and the tie cell's net ``spare_GG_low_N``. The gates, the tie cells and their
 nets are marked do-not-touch, so no repair or later stage removes them or moves them off their
-inputs. The flip-flops are not, because the clock tree builder stops at a register it may not
-touch. The outputs of the gates are left open.
+inputs. The flip-flops are marked only once the clock tree is built, because the tree builder
+stops at a register it may not touch, and from then on no repair resizes them. The outputs of the
+gates are left open.
 
 .. list-table:: Spare cells (placement log of each level, final DEF)
    :header-rows: 1
@@ -488,8 +597,9 @@ timed and signed off again, and the GDS and views are released anew. The flow's 
 every spare cell as it is. At the top it also repairs reset assertion paths, which stock repair
 does not time. At the tile it pads the scan enable pins for the shift mode's hold and centres the
 chain outputs between their setup and hold budgets (specification, section Timing budgets). In
-the release 5.0 build it added 2 cells and resized 10 at the top, and at the tile it added 59,
-resized 67 and removed 53 (``13_eco.changes.txt``).
+the release 6.0 build it resized 59 cells at the top and added none, and found nothing to repair
+in the tile (``13_eco.changes.txt``). In release 5.0 it had added 2 cells and resized 10 at the
+top, and at the tile it had added 59, resized 67 and removed 53.
 
 Every instance of the tile holds the same 24 groups at the same places, since the tile is one
 master. A register of the tile can lie 140 um from the nearest group, so a tile change is timed
@@ -497,6 +607,68 @@ against its own path (`Scene convolver specification`, section Spare cells). A c
 spare cells, and the top's GDS is merged and signed off again with it. The outline, the pins and
 the TopMetal1 straps do not move, so the chip's floorplan and TopMetal2 grid stay. The chip's fill
 must be redone where the block's metal changed.
+
+Release 6.0 against release 5.0
+-------------------------------
+
+Release 6.0 adds the 150 MHz grade. It is timed as a second functional mode, ``func_150``, with its
+own hand-off SDC (``LEVEL_func_150.sdc``) beside ``func`` at 140 MHz, and one GDS serves both grades
+(section Hand-off views). The function at the ports, the latency, the throughput in clock cycles and
+the port budgets are release 5.0's. The outline, the notch, the TopMetal1 straps and every pin's
+name, layer, shape and position are unchanged, as the release 6.0 abstract shows, so the chip's
+floorplan and TopMetal2 grid stay.
+
+Both levels were laid out again from synthesis against 6.666 ns, so the chip takes both hand-off
+sets anew and redoes its fill over the block. At 150 MHz the block takes more power and its static
+drop is higher (section Power). The clock tree is about 0.2 ns deeper at slow, because the tile's
+own tree is (section Clocks). ``cfg_clk`` may now reach its pin 0.17 ns after ``clk`` and 0.18 ns
+before it, against 0.11 and 0.22 ns in release 5.0, so the chip must hold it closer on the early
+side. The spare groups were placed again (136 groups at the top), so a change prepared for release
+5.0's groups does not apply.
+
+.. list-table:: Release 5.0 (commit cecbeb7) and release 6.0 (commit 0d831ba)
+   :header-rows: 1
+
+   * - Figure
+     - Release 5.0
+     - Release 6.0
+     - Run
+   * - Functional modes
+     - ``func`` (140 MHz)
+     - ``func`` (140 MHz), ``func_150`` (150 MHz)
+     - hand-off SDC
+   * - Outline, notch, pins and their positions
+     - bounding box 3,913.44 x 1,844.64 um
+     - the same
+     - abstract
+   * - Power at full load, typical corner
+     - 163.16 mW at 140 MHz
+     - 177.42 mW at 150 MHz
+     - top sign-off
+   * - Static IR drop of the block, VDD and VSS
+     - 0.326% and 0.397% at 140 MHz
+     - 0.367% and 0.415% at 150 MHz
+     - sum of both sign-offs
+   * - ``clk`` insertion at slow, top's own registers (mean)
+     - 2.34 to 2.54 ns (2.416 ns)
+     - 2.518 to 2.681 ns (2.605 ns)
+     - fill stage
+   * - Tile clock pins at slow
+     - 1.21 to 1.32 ns
+     - 1.237 to 1.274 ns
+     - fill stage
+   * - Tile insertion delay at slow
+     - 1.12 ns
+     - 1.34 ns
+     - tile sign-off
+   * - ``cfg_clk`` at its pin, after and before ``clk``
+     - 0.111 and 0.228 ns
+     - 0.170 and 0.182 ns at both grades
+     - clock phase check
+   * - Setup slack at slow, top
+     - +0.500 ns in ``func``
+     - +0.706 ns in ``func``, +0.236 ns in ``func_150``
+     - top sign-off
 
 Release 5.0 against release 4.0
 -------------------------------
@@ -626,10 +798,52 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of each level in ``build/handoff/LEVEL``
-(``build/handoff/scatter_tile`` and ``build/handoff/scene_convolver``): the GDS, the abstract
-(LEF), Liberty at the slow, typical and fast corners, the Verilog netlist and a netlist with supply
-pins, SPEF at each corner, and the SDC of each mode. An SDC is copied only when it stands alone,
-sourcing no script and naming no file, and reads without a warning in a plain timer session with
-the level's netlist and Liberty at every corner. The folder's ``manifest.txt`` lists every file
-with its content, size and SHA-256, the commit that was checked out and the tracked files that
-differed from it, so each copy can be checked against it.
+(``build/handoff/scatter_tile`` and ``build/handoff/scene_convolver``): the GDS, the abstract (LEF),
+Liberty at the slow, typical and fast corners, the Verilog netlist and a netlist with supply pins,
+SPEF at each corner, and the SDC of each mode. One GDS and one set of views serve both grades, and
+only the SDC differs. An SDC is copied only when it stands alone, sourcing no script and naming no
+file, and reads without a warning in a plain timer session with the level's netlist and Liberty at
+every corner. The folder's ``manifest.txt`` lists every file with its content, size and SHA-256, the
+commit that was checked out and the tracked files that differed from it, so each copy can be checked
+against it.
+
+.. list-table:: Hand-off SDC of each level (``LEVEL`` is ``scene_convolver`` or ``scatter_tile``)
+   :header-rows: 1
+
+   * - File
+     - Mode
+     - Use it for
+   * - ``LEVEL_func.sdc``
+     - ``func``
+     - the 140 MHz grade
+   * - ``LEVEL_func_150.sdc``
+     - ``func_150``
+     - the 150 MHz grade
+   * - ``LEVEL_shift.sdc``
+     - ``shift``
+     - scan shift at 25 MHz, with either grade
+
+A chip that is built for both grades times the block with both functional SDCs. The top's two
+functional SDCs differ only in the two clock periods, since its port budgets are fixed times. In
+the tile's SDC the chain outputs and the scan hops between neighbouring tiles take their budgets
+from the period (`Scene convolver specification`, section Timing budgets). A chain output's budget
+is the period less 1.2 ns.
+
+.. list-table:: Tile budgets that follow from the period (hand-off SDC of the tile, ns)
+   :header-rows: 1
+
+   * - Budget
+     - ``func``, 7.142
+     - ``func_150``, 6.666
+   * - Chain outputs, output delay
+     - 5.942
+     - 5.466
+   * - ``scan_out``, output delay
+     - 2.371
+     - 2.133
+   * - ``scan_in``, maximum input delay
+     - 5.181
+     - 4.943
+   * - ``scan_in``, minimum input delay
+     - 2.961
+     - 2.723

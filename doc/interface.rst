@@ -16,10 +16,11 @@ Clocks and resets
    * - Port
      - Description
    * - ``clk``
-     - Core clock, 140 MHz (7.142 ns).
+     - Core clock, 140 MHz (7.142 ns), or 150 MHz (6.666 ns) in the faster speed grade.
    * - ``cfg_clk``
-     - Configuration clock, 70 MHz (14.284 ns), divided by two from the source of ``clk``. Its rising
-       edges coincide with every second rising edge of ``clk``.
+     - Configuration clock, 70 MHz (14.284 ns), or 75 MHz (13.332 ns) in the faster grade, divided by
+       two from the source of ``clk``. Its rising edges coincide with every second rising edge of
+       ``clk``.
    * - ``rst_n``
      - Core reset, active low, asserted and released on a rising edge of ``clk``. Minimum low time
        4 ``clk`` cycles.

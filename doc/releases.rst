@@ -1,6 +1,130 @@
 Releases
 ========
 
+Release 6.0
+-----------
+
+Release 6.0 adds a speed grade of 150 MHz (``clk`` 6.666 ns, ``cfg_clk`` 13.332 ns) on release
+5.0's outline, notch, pins, RTL and function. Both grades are timed on the one layout of each
+level: the mode ``func`` at 140 MHz stays the first, ``func_150`` is the new grade, and ``shift``
+is unchanged. The functional constraints take the period as a variable and compute the chain,
+scan-hop and ``cfg_clk`` figures from it, and the flow closes against 6.666 ns. Release 5.0's
+layout missed the grade at both levels, so both were laid out again from synthesis. No RTL change
+was needed. The run record is `Release 6.0: the 150 MHz grade`, and the review of the plan is in
+`Design review`, section Review of the 150 MHz grade.
+
+Release 6.0 is commit 0d831ba, and its sign-off record was written at a4f3fff, whose layout
+scripts are the same. The flow changes that came with it: the tile's spare groups sit on
+the specification's grid of four columns by six rows and are fixed once legal, the spare
+flip-flops are held once the clock tree is built, the top's reset assertion repair also sizes the
+cell that drives each clear, each stage's timing report gives the slack of the level's path
+groups, and ``make power`` and the own timing checks run both functional modes.
+
+.. list-table:: Release 6.0 GDS
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``scatter_tile.gds``
+     - ``806325da1b3aca7d6d586145f02b98bbe9b703e786972f677ad0c56f838376ac``
+   * - ``scene_convolver.gds``
+     - ``c60ecd6b356db9c981e41a4ab17ac6a61954b80a33e9ae7db3505a7fd03aca55``
+
+Signed off
+~~~~~~~~~~
+
+Both levels give SIGNOFF PASS in all three modes with every goal met, 29 checks passed on the tile
+and 31 on the top. We ran ``make signoff`` and ``make release`` on a clean clone of commit
+0d831ba, in 32.7 and 18.4 minutes (run record `Release 6.0 from a clean clone`): all
+23 steps of ``make signoff`` passed, every own check among them, and ``make release``
+gave SIGNOFF PASS with ``--release`` at both levels. ``signoff/pending`` is empty. Every figure
+below comes from that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scatter_tile``
+     - ``scene_convolver``
+     - Run
+   * - Outline, die area (goal)
+     - 615.36 x 778.68 um, 479,169 um2 (at most 479,200)
+     - 3,913.44 x 1,844.64 um, 7,218,888 um2 (at most 7,219,000), the L 4,380,412 um2
+     - ``make release``
+   * - Setup slack at slow, ``func`` and ``func_150``
+     - +0.164, +0.141 ns
+     - +0.706, +0.236 ns
+     - ``make release``
+   * - Hold slack at fast, every mode
+     - +0.046 ns
+     - +0.095 ns
+     - ``make release``
+   * - The flow's own setup and hold slack at the kit's current Liberty, 140 and 150 MHz
+     - +0.024 and +0.017 ns at both grades
+     - +0.406 and +0.084 ns at 140 MHz, +0.032 and +0.084 ns at 150 MHz
+     - ``make flow-slack``
+   * - Power at full load at 150 MHz, typical corner (goal)
+     - 23.41 mW (at most 24.2)
+     - 177.42 mW (at most 183.5), tiles and SRAMs included
+     - ``make release``
+   * - Power by ``make power`` at 140 and 150 MHz (mean of six tiles; goals 23.1 and 24.2 mW,
+       170.3 and 183.5 mW)
+     - 22.23 mW at 140 MHz, 23.82 mW at 150 MHz
+     - 167.73 mW at 140 MHz, 179.71 mW at 150 MHz
+     - ``make power-goals``
+   * - Static IR drop at the 150 MHz workload
+     - 0.273% (3.3 mV)
+     - 0.142% (1.7 mV)
+     - ``make release``
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+     - ``make release``
+   * - Latency at zero delay, throughput
+     - 19 cycles, 2,000 cycles per 1,000 samples
+     - 19 cycles, 2,000 cycles per 1,000 samples
+     - ``make release`` (bench ``test=workload``)
+   * - Coverage of lines and branches, mutants caught (all, control)
+     - 100%, 100%, 90%, 90%
+     - 100%, 100%, 93.3%, 80%
+     - ``make release``
+   * - Pins: form against release 1.0's tile and release 2.0's top, positions against release
+       5.0's reference
+     - unchanged: 251 pins, 25 south pins at release 1.0's x, 112 chain pairs at one offset
+     - unchanged: 169 pins
+     - ``make LEVEL-pins`` and their planted faults
+   * - Own checks
+     - floorplan and scan 29 of 29 (spare distance 138.2 um of 140), scan shift of 1,937
+       flip-flops, views 986 of 986 at each
+       corner and at the top's loads
+     - floorplan and scan 49 of 49, scan shift of 13,424 flip-flops, views 636 of 636, flat timing
+       and reset assertion in all three modes (worst port +0.099 ns in ``func_150``), four-state
+       run, clock phase (0.170 and 0.182 ns at both grades), cell count
+     - ``make signoff``
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+Release 5.0's list stands, less the tile's spare distance, which the tile's floorplan check now
+holds on the routed tile. The top's spare groups are held to their limits on the placed top only,
+and on the routed top one group's extent was 43.8 um against 30 um in a build of commit 7d75e2f
+(`Verification`, section What is not checked). The stage slacks of the specification at first
+placement come from a scratch session, not from a step of ``make signoff``.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The top's global routing ended 5 tracks over the adjusted capacity on 4 gcell edges, all with
+  free tracks, and detailed routing finished clean (release 5.0 ended at 0).
+- The tile's flow setup slack at the kit's current Liberty is +0.024 ns at both grades, on a chain
+  output, whose budget does not follow the period.
+- The worst SRAM read in ``func_150`` has +0.196 ns at the flow's Liberty, about the margin that
+  the specification's budget leaves, so a faster grade needs a change to the read path.
+- The top's mutant rates are 93.3% and 80%, below release 3.0's 96.7% and 85%, with the bench
+  locked.
+- Those of release 5.0, except the clock phase margins and the tile's flow slack, which changed
+  as above.
+
 Release 5.0
 -----------
 
@@ -591,24 +715,28 @@ Known limitations
 - The spare groups add 1,518 cells to the top (11% of its placed cells), most of them tie-held
   gates that draw only leakage.
 
-Rebuilding releases 1.0 to 4.0
+Rebuilding releases 1.0 to 5.0
 ------------------------------
 
-Main builds release 5.0 only. Each earlier release is rebuilt from its own commit, whose RTL,
+Main builds release 6.0 only. Each earlier release is rebuilt from its own commit, whose RTL,
 scripts and sign-off configurations are those of the release:
 
 .. code-block:: text
 
-   git clone REPOSITORY scene_convolver_4_0
-   cd scene_convolver_4_0
-   git checkout a20222b
+   git clone REPOSITORY scene_convolver_5_0
+   cd scene_convolver_5_0
+   git checkout cecbeb7
    make signoff NUM_THREADS=8
    make release NUM_THREADS=8
 
 The testbench is locked from release 4.0 on, to release 3.0's ``tb/``, and sign-off's lock check
 compares the checkout's bench files with the locked ones. The commits of releases 3.0 and 4.0
 have those files and pass it. A commit older than release 3.0 has an earlier bench, so its sign-off fails the
-lock check on its bench files, while every other check runs as it did for that release.
+lock check on its bench files, while every other check runs as it did for that release. The
+locked limits gained the mode ``func_150`` and release 5.0's outline goals with release 6.0, so
+every commit before release 6.0, release 5.0's cecbeb7 among them, also fails the lock check on
+its two ``signoff/*.limits.toml`` files (``signoff lock`` on a checkout of cecbeb7 gave LOCK FAIL
+naming exactly those two), while its other checks are those of its release.
 
 .. list-table:: Commits that rebuild each release
    :header-rows: 1
@@ -616,6 +744,9 @@ lock check on its bench files, while every other check runs as it did for that r
    * - Commit
      - Builds
      - Clean-clone record
+   * - cecbeb7
+     - release 5.0
+     - `Release 5.0 from a clean clone`: 27 and 16.7 minutes
    * - a20222b
      - release 4.0 (its pins check compares both levels' pins, positions included, with release
        1.0's tile and release 2.0's top)
@@ -676,6 +807,12 @@ Releases 1.0 and 1.1 rebuilt).
    * - ``scene_convolver.gds``
      - 4.0
      - ``2ab52b749c5d394ff2558945cfc3b126f749784370f596f3d60e16a14df340ee``
+   * - ``scatter_tile.gds``
+     - 5.0
+     - ``7e8b9a6d058375f5cbaef24271947f0c83af13d870836428a72c1e0a93fc9e7d``
+   * - ``scene_convolver.gds``
+     - 5.0
+     - ``4c0b7e31c53c0cd8b10c7906ba61e0600f4dde06ce1168646c8f34e733126d22``
 
 Release 1.1
 -----------

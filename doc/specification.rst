@@ -5,7 +5,8 @@ The scene convolver is the part of the radar target generator that makes the ech
 head hands it the sensor's chirp as complex baseband at 70 MS/s, and it returns the sum of up to 48
 delayed, Doppler-shifted and scaled copies of that chirp, one for each scatterer of the scene. It
 runs on one 140 MHz core clock, so a sample arrives every second cycle and every per-sample
-resource serves two uses.
+resource serves two uses. A second speed grade runs the same layout at 150 MHz for a 75 MS/s
+tester head (section Clocks and resets).
 
 We build it as two levels on IHP SG13G2. The tile, ``scatter_tile``, holds the scatterer arithmetic
 and is placed six times, ``u_tile_0`` to ``u_tile_5`` from west to east. The top,

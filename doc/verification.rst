@@ -363,7 +363,7 @@ column moved passes at 10 fF and fails at the block's loads
 once, at the flow's period of 6.666 ns, for both functional modes. Its arcs don't depend on the
 period, because the setup arc is taken as the period less the slack and every other arc from the
 clock edge. Read at 7.142 ns instead, the extracted arcs of both levels at slow (with the input
-buffers) moved by at most 5 fs on the release 6.0 layout (build of commit 7d75e2f).
+buffers) moved by at most 5 fs on the first layout of the grade (commit 7d75e2f).
 
 The top's 136 spare flip-flops are on the chains, and the harness counts a spare flip-flop whose
 scan data pin is on a chain rather than on its group's tie net. The shift above is that of
@@ -387,9 +387,9 @@ at fast, release 3.0 build), and the worst path through each of the 835 tile pin
 Flat, the paths inside the tiles read +0.270 ns at slow, which no model-based run sees. The flat run alone also
 judges the 20 scan hops between tiles and the 36 lockup latches of the tiles and the top, by the
 worst path into, through or out of each, with the inputs of a gate timed together and alone.
-On the release 6.0 layout (build of commit 7d75e2f) ``func_150`` passes at every corner, with
-flat and model-based setup WNS of +0.123 ns at slow (``func`` +0.361 ns), 16 ps above the top's
-own run (+0.107 ns), and all 1,670 crossings within 50 ps. A copy of the constraints with ``clk``
+In ``make signoff`` on a clean clone of release 6.0 (commit 0d831ba) ``func_150`` passes at every
+corner, with flat and model-based setup WNS of +0.032 ns at slow (``func`` +0.407 ns), equal to the
+top's own run, and all 1,670 crossings within 50 ps in every mode and corner. A copy of the constraints with ``clk``
 at 6.0 ns fails at slow and at typical, and a copy of the ``func_150`` constraints with ``clk`` at
 6.0 ns fails at slow (``make flat-timing-fault``).
 
@@ -415,10 +415,11 @@ passes with +0.438 ns at slow at its worst port, ``m_axis_tdata[1]`` (release 4.
 ``m_axis_tdata[14]``; release 3.0: +0.522 ns), and with +0.129 ns at delay-line SRAM 0's
 ``A_MEN``. The ECO stage's repair of these paths keeps a change only where the repaired path's
 slack rises (run record `Release 5.0: area recovery`). The tile, whose reset
-holds all its flip-flops, judges only its lockup latches. On the release 6.0 layout (build of
-commit 7d75e2f) ``func_150`` passes at every corner and session. The period shows in the
-assertion of ``cfg_rst_n``, whose worst setup at slow falls from +0.698 ns in ``func`` to
-+0.222 ns, at ``u_control.u_tables.host_read_data[20]``. A copy of the tile's constraints with
+holds all its flip-flops, judges only its lockup latches. In ``make signoff`` on a clean clone of
+release 6.0 (commit 0d831ba) ``func_150`` passes at every corner and session. The period shows in
+the assertion of ``cfg_rst_n``, whose worst setup at slow falls from +1.429 ns in ``func`` to
++0.953 ns, at ``u_control.u_tables.ram_address[0][1]``, and at the sample outputs, whose worst
+(``m_axis_tdata[3]``) falls from +0.575 ns to +0.099 ns. A copy of the tile's constraints with
 the reset 6.0 ns late fails at slow and at typical, and at slow in ``func_150`` (-2.090 ns), and
 one of its shift constraints with the reset at 38.0 ns fails in the shift mode
 (``make reset-timing-fault``). The run record Reset assertion through the clear arcs has the
@@ -445,9 +446,9 @@ receivers of ``u_tile_5``'s outputs as not held. Those paths pass on their own, 
 also moves ``rst_n`` to 3.0 ns in a copy of the top's constraints. That copy passes with the
 receivers held and fails without, at the output stage through a clear pin of ``u_tile_5``
 (release 3.0: -0.769 ns at the even word's clock gate enable; release 2.0: -0.689 ns at
-``u_output.even_i[3]``). The target runs in both functional modes, and on the release 6.0 layout
-(build of commit 7d75e2f) fails at ``u_output.even_i[19]`` by -0.284 ns in ``func`` and by
--0.760 ns in ``func_150``. The run record Reset assertion and flat timing at every corner and mode
+``u_output.even_i[3]``). The target runs in both functional modes, and on the first layout of the
+grade (commit 7d75e2f) failed at ``u_output.even_i[19]`` by -0.284 ns in ``func`` and by
+-0.760 ns in ``func_150``. It is not a step of ``make signoff``. The run record Reset assertion and flat timing at every corner and mode
 has these runs.
 
 ``make scene_convolver-clock-phase`` measures the phase margin between the ``clk`` and ``cfg_clk``
@@ -457,11 +458,12 @@ its extracted wires, and reads the functional constraints once at each grade's p
 to ``clk``, and an early one the other two, so the margin of each way is the least of its two
 slacks over the three corners. Each mode has a verdict line, which passes when neither margin is
 negative. Hold between the clocks does not depend on the period, but setup does, so the grades
-differ only where setup is the smaller. On the release 6.0 layout (build of commit 7d75e2f) both
-grades give 0.159 ns after ``clk`` and 0.252 ns before it, both from hold at fast, while the
-setup of ``cfg_clk`` to ``clk`` at slow falls from +2.267 ns at 140 MHz to +1.791 ns at 150 MHz.
-With ``cfg_clk`` 0.3 ns late (a source latency set in the session) both verdicts fail at the hold
-of ``clk`` to ``cfg_clk`` at fast, -0.141 ns (``make scene_convolver-clock-phase-fault``).
+differ only where setup is the smaller. In ``make signoff`` on a clean clone of release 6.0
+(commit 0d831ba) both grades give 0.170 ns after ``clk`` and 0.182 ns before it, both from hold at
+fast, while the setup of ``cfg_clk`` to ``clk`` at slow falls from +2.929 ns at 140 MHz to
++2.453 ns at 150 MHz. With ``cfg_clk`` 0.3 ns late (a source latency set in the session) both
+verdicts fail at the hold of ``clk`` to ``cfg_clk`` at fast, -0.130 ns
+(``make scene_convolver-clock-phase-fault``, a step of ``make signoff``).
 
 Symmetric output range
 ----------------------
@@ -507,10 +509,10 @@ bench's default period of 7.142 ns for the mode ``func`` and with ``+period_ns=6
 ``func_150``, and analyses each run with the constraints read at its own period. The analysis
 takes the clock's activity from the constraints, not from the simulation, so the two periods must
 agree. With the 7.142 ns activity and the constraints at 6.666 ns, the block read 170.61 mW
-instead of 167.06 mW on the same build, the difference lying in the clock network and the SRAMs. ``make power-goals`` then holds each level
+instead of 167.06 mW on the first layout of the grade (commit 7d75e2f), the difference lying in the clock network and the SRAMs. ``make power-goals`` then holds each level
 at each grade to its goal and prints every figure with PASS or FAIL. The tile's figure is the mean
-of its six instances, and a figure that is missing or not a number fails. The build of commit
-7d75e2f, whose layout is closed at 6.666 ns, gives the following.
+of its six instances, and a figure that is missing or not a number fails. ``make signoff`` on a
+clean clone of release 6.0 (commit 0d831ba) gives the following.
 
 .. list-table:: Power at full load by speed grade (typical corner)
    :header-rows: 1
@@ -520,24 +522,24 @@ of its six instances, and a figure that is missing or not a number fails. The bu
      - Figure
      - Goal
      - Result
-   * - ``scatter_tile``, mean of six (21.41 to 23.01 mW)
+   * - ``scatter_tile``, mean of six (21.39 to 23.00 mW)
      - ``func``, 140 MHz
-     - 22.251 mW
+     - 22.231 mW
      - 23.1 mW
      - pass
    * - ``scene_convolver``
      - ``func``, 140 MHz
-     - 167.060 mW
+     - 167.729 mW
      - 170.3 mW
      - pass
-   * - ``scatter_tile``, mean of six (22.94 to 24.66 mW)
+   * - ``scatter_tile``, mean of six (22.91 to 24.64 mW)
      - ``func_150``, 150 MHz
-     - 23.840 mW
+     - 23.819 mW
      - 24.2 mW
      - pass
    * - ``scene_convolver``
      - ``func_150``, 150 MHz
-     - 178.995 mW
+     - 179.711 mW
      - 183.5 mW
      - pass
 
@@ -548,7 +550,7 @@ minutes at four threads, since the sessions of each tile instance run side by si
 must pass, and with one figure 1 uW above its goal, one removed, one written as ``n/a`` and no
 file at all. Each of these must fail on the line of the planted figure, or of the summary where
 the file is missing, and the copies with one changed figure on no other line. Both targets
-passed on the same build, and the fault caught all four::
+passed in the same ``make signoff``, and the fault caught all four::
 
     FAIL  func_150  scatter_tile       24.201 mW  goal 24.2 mW
     FAIL  func      scene_convolver  no figure  goal 170.3 mW

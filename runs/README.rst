@@ -602,7 +602,7 @@ Rebuilding releases 1.0 to 3.0).
      - 0
      - 0
      - 232,889 (top's own cells), 299,371 (tile)
-   * - `Release 5.0 from a clean clone <release-5.0.rst>`_, `report excerpts <signoff/scene_convolver.txt>`__
+   * - `Release 5.0 from a clean clone <release-5.0.rst>`_, `report excerpts <signoff/scene_convolver-5.0.txt>`__
      - both (release 5.0)
      - cecbeb7
      - GDS, SIGNOFF PASS at both levels with ``--release``, every own check passed
@@ -612,3 +612,45 @@ Rebuilding releases 1.0 to 3.0).
      - 0
      - 0
      - 232,889 (top's own cells), 299,371 (tile)
+   * - `Release 6.0 grade <release-6.0-grade.rst>`_, release 5.0's layout timed in ``func_150``
+     - both (release 5.0)
+     - cecbeb7 layout, a4f3fff configuration
+     - sign-off timing only: tile setup -0.175 (sign-off), -0.466 (flow); top minimum period of the
+       tile views -0.389
+     - -0.175 (tile), +0.024 (top)
+     - (not read)
+     - +0.039, +0.102
+     - (none)
+     - (none)
+     - (none)
+   * - `Release 6.0 grade <release-6.0-grade.rst>`_, first tile at 6.666 ns
+     - tile
+     - 7d75e2f
+     - GDS; spare distance 212.7 um against 140 in the floorplan check
+     - +0.047 (flow)
+     - 0
+     - +0.032 (flow)
+     - 0 (365 tracks in the first routes)
+     - not run
+     - 304,021
+   * - `Release 6.0 grade <release-6.0-grade.rst>`_, top with the reset repair after the clear only
+     - top
+     - ca8b6ee
+     - GDS; reset assertion in ``func_150`` -0.106 ns at ``m_axis_tdata[2]``
+     - +0.105 (flow)
+     - 0
+     - +0.032 (flow)
+     - 5 tracks over the adjusted capacity
+     - not run
+     - (not read)
+   * - `Release 6.0 grade <release-6.0-grade.rst>`_, sign-off record of both levels
+     - both
+     - a4f3fff
+     - GDS, SIGNOFF PASS at both levels in all three modes, power at 150 MHz 23.41 and 177.42 mW;
+       recorded with ``--record``
+     - +0.236 (top), +0.141 (tile), in ``func_150``
+     - 0
+     - +0.095, +0.046
+     - 5 tracks over the adjusted capacity (top), 0 (tile)
+     - 0
+     - 236,353 (top's own cells), 303,956 (tile)
