@@ -30,6 +30,9 @@ a4f3fff that we stopped to take in the manifest fix.
    * - ``.ci/run`` (landing check) on a4f3fff, empty HOME
      - 17 of 17 steps passed, exit 0
      - 13.7 minutes, beside the clean-clone ``make signoff`` of a4f3fff
+   * - ``.ci/run`` on 44d7e3c (the release with its documents), empty HOME
+     - 17 of 17 steps passed, exit 0
+     - 13.1 minutes, alone
 
 The verdict lines of ``make release``::
 

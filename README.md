@@ -82,8 +82,9 @@ and `make release` passed the release bars at both levels in 18.4 minutes
 ([runs/release-6.0.rst](runs/release-6.0.rst)). `signoff/pending` is empty. One condition of
 release 4.0 still stands: the top's mutant rates are 93.3% and 80%, below release 3.0's 96.7% and
 85%, and the locked bench cannot take a better test (`Verification`, section Results). The
-landing check passed with an empty HOME on a clean clone of a4f3fff (17 of 17 steps in 13.7
-minutes beside a sign-off run). The release, what it leaves unchecked and its known limitations
+landing check passed with an empty HOME on a clean clone of 44d7e3c, the release with its
+documents (17 of 17 steps in 13.1 minutes, alone), and on a4f3fff (13.7 minutes beside a sign-off
+run). The release, what it leaves unchecked and its known limitations
 are in [Releases](doc/releases.rst).
 
 Releases 1.0 (commit 16119ac), 1.1 (commit e19376a), 2.0 (commit c473133), 2.1 (commit
