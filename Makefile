@@ -55,7 +55,8 @@ endef
 define level_rules
 $(1)_RTL := $$(if $$(wildcard $$($(1)_JSON)),$$(shell tclsh flow/common/design_files.tcl $$($(1)_JSON)))
 $(1)_INC := $$(if $$(wildcard $$($(1)_JSON)),$$(shell tclsh flow/common/design_files.tcl -inc $$($(1)_JSON)))
-$(1)_LEVEL_FILES := $$($(1)_SETTINGS) $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1)_*)
+$(1)_LEVEL_FILES := $$($(1)_SETTINGS) $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$($(1)_DESIGN)_*) \
+	$$($(1)_LEVEL_FILES_SHARED)
 $(1)_ENV = LEVEL_SETTINGS=$$($(1)_SETTINGS) BUILD_DIR=$(BUILD)/$(1) NUM_THREADS=$(NUM_THREADS)
 
 # Synthesis
@@ -100,17 +101,17 @@ $(BUILD)/$(1)/final.gds: $$(call stamp,$(BUILD)/$(1)/final.def flow/common/gds.p
 
 # Abstract views of the routed level, one session a corner
 # A static pattern, so that a stamp of a view (the top's) can chain to it
-$(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1)_%.lib: $$(call stamp,$(BUILD)/$(1)/final.odb flow/common/views.tcl flow/common/parasitics.tcl $(COMMON_SCRIPTS) $$($(1)_LEVEL_FILES) $$($(1)_VIEW_INPUTS))
+$(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$($(1)_DESIGN)_$(corner).lib): $(BUILD)/$(1)/views/$($(1)_DESIGN)_%.lib: $$(call stamp,$(BUILD)/$(1)/final.odb flow/common/views.tcl flow/common/parasitics.tcl $(COMMON_SCRIPTS) $$($(1)_LEVEL_FILES) $$($(1)_VIEW_INPUTS))
 	@echo "$(1): $$* view"
 	@mkdir -p $(BUILD)/$(1)/logs
 	@env $$($(1)_ENV) VIEW_CORNER=$$* $$($(1)_VIEW_SETTINGS) $(LAYOUT) flow/common/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
 	@grep -h "^views:" $(BUILD)/$(1)/logs/views_$$*.log
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
+$(BUILD)/$(1)/views/$($(1)_DESIGN).lef: $(BUILD)/$(1)/views/$($(1)_DESIGN)_slow.lib
 	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 
 # Hand-off views of the routed level: constraints of each mode, netlist and parasitics
-$(BUILD)/$(1)/handoff/$(1)_%.sdc: $$(call stamp,$(BUILD)/$(1)/final.odb flow/common/handoff.tcl flow/common/parasitics.tcl $(COMMON_SCRIPTS) $$($(1)_LEVEL_FILES))
+$(BUILD)/$(1)/handoff/$($(1)_DESIGN)_%.sdc: $$(call stamp,$(BUILD)/$(1)/final.odb flow/common/handoff.tcl flow/common/parasitics.tcl $(COMMON_SCRIPTS) $$($(1)_LEVEL_FILES))
 	@echo "$(1): $$* hand-off"
 	@mkdir -p $(BUILD)/$(1)/logs
 	@env $$($(1)_ENV) HANDOFF_MODE=$$* $(LAYOUT) flow/common/handoff.tcl > $(BUILD)/$(1)/logs/handoff_$$*.log 2>&1 \
@@ -133,7 +134,7 @@ $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/5_grid.odb
 $(1)-global-place: $(BUILD)/$(1)/6_global_place.odb
 $(1)-place: $(BUILD)/$(1)/9_place.def
-$(1)-views: $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+$(1)-views: $(BUILD)/$(1)/views/$($(1)_DESIGN).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$($(1)_DESIGN)_$(corner).lib)
 $(1)-image: $(BUILD)/$(1)/9_place.png
 $(1)-cts: $(BUILD)/$(1)/10_cts.odb
 $(1)-global-route: $(BUILD)/$(1)/11_global_route.odb
@@ -142,7 +143,7 @@ $(1)-eco: $(BUILD)/$(1)/13_eco.odb
 $(1)-fill: $(BUILD)/$(1)/14_fill.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-final-image: $(BUILD)/$(1)/final.png
-$(1)-handoff: $(1)-gds $(1)-views $(foreach mode,func func_150 shift,$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc)
+$(1)-handoff: $(1)-gds $(1)-views $(foreach mode,func func_150 shift,$(BUILD)/$(1)/handoff/$($(1)_DESIGN)_$(mode).sdc)
 
 # Every check of the flow is seen to fail once on a bad input
 $(1)-guards: $(BUILD)/$(1)/5_grid.odb $(BUILD)/$(1)/7_scan_chains.odb
@@ -152,6 +153,9 @@ $(1)-guards: $(BUILD)/$(1)/5_grid.odb $(BUILD)/$(1)/7_scan_chains.odb
 $(1)-ci: $(1)-global-place $(1)-guards
 endef
 
+# A level's files are named after its top module, which a derivative level shares with the level
+# it derives from
+$(foreach level,$(LEVELS),$(eval $(level)_DESIGN ?= $(level)))
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include tools/equiv.mk
 

@@ -12,40 +12,40 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func func_150 shift
 
 define handoff_rules
-$(1)_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
-$(1)_HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib)
-$(1)_HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
-$(1)_HANDOFF_FILES := $$(addprefix $(HANDOFF_OUT)/$(1)/,$(1).gds $(1).lef $$($(1)_HANDOFF_LIB) \
-	$(1).v $(1)_supplies.v $$($(1)_HANDOFF_SPEF) $$($(1)_HANDOFF_SDC))
+$(1)_HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$($(1)_DESIGN)_$(corner).spef)
+$(1)_HANDOFF_LIB := $(foreach corner,$(HANDOFF_CORNERS),$($(1)_DESIGN)_$(corner).lib)
+$(1)_HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$($(1)_DESIGN)_$(mode).sdc)
+$(1)_HANDOFF_FILES := $$(addprefix $(HANDOFF_OUT)/$(1)/,$($(1)_DESIGN).gds $($(1)_DESIGN).lef $$($(1)_HANDOFF_LIB) \
+	$($(1)_DESIGN).v $($(1)_DESIGN)_supplies.v $$($(1)_HANDOFF_SPEF) $$($(1)_HANDOFF_SDC))
 
 # The main mode's session also writes the netlists and the parasitics
-$$(addprefix $(BUILD)/$(1)/handoff/,$(1).v $(1)_supplies.v $$($(1)_HANDOFF_SPEF)): $(BUILD)/$(1)/handoff/$(1)_func.sdc
+$$(addprefix $(BUILD)/$(1)/handoff/,$($(1)_DESIGN).v $($(1)_DESIGN)_supplies.v $$($(1)_HANDOFF_SPEF)): $(BUILD)/$(1)/handoff/$($(1)_DESIGN)_func.sdc
 	@test -f $$@ || { echo "$$@ was not written"; exit 1; }
 
 # Copies of the layout and the views
-$(HANDOFF_OUT)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF_OUT)/$(1)/$($(1)_DESIGN).gds: $(BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	@cp $$< $$@
-$$(addprefix $(HANDOFF_OUT)/$(1)/,$(1).lef $$($(1)_HANDOFF_LIB)): $(HANDOFF_OUT)/$(1)/%: $(BUILD)/$(1)/views/%
+$$(addprefix $(HANDOFF_OUT)/$(1)/,$($(1)_DESIGN).lef $$($(1)_HANDOFF_LIB)): $(HANDOFF_OUT)/$(1)/%: $(BUILD)/$(1)/views/%
 	@mkdir -p $$(@D)
 	@cp $$< $$@
-$$(addprefix $(HANDOFF_OUT)/$(1)/,$(1).v $(1)_supplies.v $$($(1)_HANDOFF_SPEF)): $(HANDOFF_OUT)/$(1)/%: $(BUILD)/$(1)/handoff/%
+$$(addprefix $(HANDOFF_OUT)/$(1)/,$($(1)_DESIGN).v $($(1)_DESIGN)_supplies.v $$($(1)_HANDOFF_SPEF)): $(HANDOFF_OUT)/$(1)/%: $(BUILD)/$(1)/handoff/%
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
 # Constraints, copied only when they stand alone and read cleanly with the netlist and Liberty
 $$(addprefix $(HANDOFF_OUT)/$(1)/,$$($(1)_HANDOFF_SDC)): $(HANDOFF_OUT)/$(1)/%.sdc: $(BUILD)/$(1)/handoff/%.sdc \
-		$(HANDOFF_OUT)/$(1)/$(1).v flow/common/sdc_check.tcl $$($(1)_SETTINGS)
-	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	@env LEVEL_SETTINGS=$$($(1)_SETTINGS) BUILD_DIR=$(BUILD)/$(1) HANDOFF_SDC=$$< HANDOFF_NETLIST=$(HANDOFF_OUT)/$(1)/$(1).v \
-		$(TIMER) flow/common/sdc_check.tcl > $(HANDOFF_LOGS)/$$*.log 2>&1 \
-		|| { tail -n 5 $(HANDOFF_LOGS)/$$*.log; exit 1; }
-	@grep -h "^handoff:" $(HANDOFF_LOGS)/$$*.log
+		$(HANDOFF_OUT)/$(1)/$($(1)_DESIGN).v flow/common/sdc_check.tcl $$($(1)_SETTINGS)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
+	@env LEVEL_SETTINGS=$$($(1)_SETTINGS) BUILD_DIR=$(BUILD)/$(1) HANDOFF_SDC=$$< HANDOFF_NETLIST=$(HANDOFF_OUT)/$(1)/$($(1)_DESIGN).v \
+		$(TIMER) flow/common/sdc_check.tcl > $(HANDOFF_LOGS)/$(1)/$$*.log 2>&1 \
+		|| { tail -n 5 $(HANDOFF_LOGS)/$(1)/$$*.log; exit 1; }
+	@grep -h "^handoff:" $(HANDOFF_LOGS)/$(1)/$$*.log
 	@cp $$< $$@
 
 # The manifest is written on every run, so that it names the commit of the checkout
 $(HANDOFF_OUT)/$(1)/manifest.txt: $$($(1)_HANDOFF_FILES) flow/common/manifest.tcl FORCE
-	@tclsh flow/common/manifest.tcl $(1) $(HANDOFF_OUT)/$(1) "$(HANDOFF_RELEASE)"
+	@tclsh flow/common/manifest.tcl $(1) $(HANDOFF_OUT)/$(1) "$(HANDOFF_RELEASE)" $($(1)_DESIGN)
 
 .PHONY: $(1)-handoff-folder
 $(1)-handoff-folder: $(HANDOFF_OUT)/$(1)/manifest.txt

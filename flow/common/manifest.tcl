@@ -1,7 +1,10 @@
 # Writes FOLDER/manifest.txt of LEVEL's hand-off (of the RELEASE named, if any): each file's content,
-# size and SHA-256, and the commit
+# size and SHA-256, and the commit. A derivative level names its files after its MODULE.
 
-lassign $argv level folder release
+lassign $argv level folder release module
+if {$module eq ""} {
+    set module $level
+}
 set manifest $folder/manifest.txt
 
 # Contents, by the file's name
@@ -40,7 +43,8 @@ foreach line [split [exec sha256sum {*}$files] \n] {
 }
 
 set channel [open $manifest.new w]
-puts $channel [expr {$release eq "" ? "Hand-off of $level" : "Hand-off of $level, $release"}]
+set title [expr {$module eq $level ? "Hand-off of $level" : "Hand-off of $level, module $module"}]
+puts $channel [expr {$release eq "" ? $title : "$title, $release"}]
 if {[llength $changed]} {
     puts $channel "Built from commit $commit with uncommitted changes to:"
     foreach path $changed {
@@ -53,7 +57,7 @@ puts $channel ""
 puts $channel [format "%-36s %-30s %12s  %s" File Content Bytes SHA-256]
 foreach path $files {
     set name [file tail $path]
-    puts $channel [format "%-36s %-30s %12d  %s" $name [content $level $name] [file size $path] [dict get $sums $path]]
+    puts $channel [format "%-36s %-30s %12d  %s" $name [content $module $name] [file size $path] [dict get $sums $path]]
 }
 close $channel
 file rename -force $manifest.new $manifest

@@ -1,6 +1,8 @@
 # Floorplan of the scene convolver top: the L-shaped outline derived from the tile and SRAM sizes,
 # the tile row and the SRAM stack
 
+source flow/scene_convolver/query.tcl
+
 # Site and row grid
 foreach lib [[ord::get_db] getLibs] {
   set site_master [$lib findSite $site]
@@ -11,18 +13,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_w [ord::dbu_to_microns [$site_master getWidth]]
 set row_h [ord::dbu_to_microns [$site_master getHeight]]
 
-proc snap_up {value grid} {
-  return [expr {ceil($value / $grid - 1e-6) * $grid}]
-}
-
 # Masters that set the outline
-proc master_size {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    utl::error FLW 1 "Master $name is not loaded."
-  }
-  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
-}
 lassign [master_size scatter_tile] tile_w tile_h
 lassign [master_size RM_IHPSG13_2P_256x32_c2_bm_bist] delay_ram_w delay_ram_h
 lassign [master_size RM_IHPSG13_1P_256x64_c2_bm_bist] scene_ram_w scene_ram_h
@@ -87,10 +78,11 @@ set core_polygon [list \
   $core_margin_x [expr {$die_h - $core_margin_y}]]
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site
 
-# The notch's outline for the pin and grid stages
+# The notch's outline for the pin and grid stages, and the band's top edge for placement
 set block [ord::get_db_block]
 odb::dbDoubleProperty_create $block notch_x $arm_w
 odb::dbDoubleProperty_create $block notch_y $notch_y
+odb::dbDoubleProperty_create $block band_top $band_y1
 puts [format "floorplan: die %.2f x %.2f um, notch from x %.2f um and y %.2f um, instance area %.0f um2" \
   $die_w $die_h $arm_w $notch_y [cell_area]]
 

@@ -7,46 +7,6 @@ set die_w [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set arm_w [floorplan_figure notch_x]
 set notch_y [floorplan_figure notch_y]
 
-# Ports of one interface in bit order, buses with their highest bit last
-proc ports_matching {patterns} {
-  set found {}
-  foreach pattern $patterns {
-    set group {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend group [$bterm getName]
-      }
-    }
-    if {$group eq {}} {
-      utl::error FLW 5 "No port matches $pattern."
-    }
-    lappend found {*}[lsort -dictionary $group]
-  }
-  return $found
-}
-
-# Centre of an instance pin, or of several, in microns
-proc pin_centre {inst_name pattern axis} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  set sum 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {[string match $pattern [[$iterm getMTerm] getName]]} {
-      set box [$iterm getBBox]
-      if {$axis eq "x"} {
-        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
-      } else {
-        set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
-      }
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 6 "$inst_name has no pin matching $pattern."
-  }
-  return [ord::dbu_to_microns [expr {round($sum / $count)}]]
-}
-
 # Ports spread evenly along one edge, centred on a point of that edge and put on tracks. The
 # position is given in full: placing a pin "to the die boundary" goes to the bounding box, not
 # to the notch's edges.

@@ -16,7 +16,7 @@ foreach row [$block getRows] {
 set zone_width 800.0
 set tree_buffers {}
 set tree_nets {}
-set band_y [expr {[floorplan_figure notch_y] - [ord::dbu_to_microns [[$block getCoreArea] yMin]] - 2.0 * $row_h}]
+set band_y [expr {[floorplan_figure band_top] - 2.0 * $row_h}]
 
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]

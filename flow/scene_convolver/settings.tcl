@@ -8,8 +8,9 @@ set cells $kit/sg13g2_stdcell
 set srams $kit/sg13g2_sram
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 # The tile's views lie beside the top's build folder, also for runs in folders below it. The
-# last folder of that name is the top's, since an absolute path may hold the name twice.
-if {![regexp {^(.*)/scene_convolver(/[^/]*)*$} $::env(BUILD_DIR) -> build_root]} {
+# last folder of that name, or of the strip derivative's, is the top's, since an absolute path
+# may hold the name twice.
+if {![regexp {^(.*)/scene_convolver(_strip)?(/[^/]*)*$} $::env(BUILD_DIR) -> build_root]} {
     error "settings: BUILD_DIR $::env(BUILD_DIR) is not under a scene_convolver folder"
 }
 set tile_views $build_root/scatter_tile/views
