@@ -24,8 +24,8 @@ if {$readable} {
             if {$count != $instances} {
                 dict set faults [list $mode $level] "mean of $count instances, not $instances"
             }
-        } elseif {$line eq "scene_convolver"} {
-            set level scene_convolver
+        } elseif {[regexp {^([a-z][a-z0-9_]*)$} $line -> top]} {
+            set level $top
         } elseif {[string match "total *" $line]} {
             set key [list $mode $level]
             if {$mode eq "" || $level eq ""} {

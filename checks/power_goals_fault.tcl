@@ -28,8 +28,8 @@ foreach line $lines {
         set level ""
     } elseif {[string match "scatter_tile, mean of *" $line]} {
         set level scatter_tile
-    } elseif {$line eq "scene_convolver"} {
-        set level scene_convolver
+    } elseif {[regexp {^([a-z][a-z0-9_]*)$} $line -> top]} {
+        set level $top
     } elseif {[regexp {^(total +total +)[0-9.]+ mW$} $line -> head]} {
         set index [lsearch -exact [lmap {goal_mode goal_level goal} $goals { list $goal_mode $goal_level }] [list $mode $level]]
         if {$index < 0} {
