@@ -6,13 +6,24 @@ include tools/timer.mk
 RESET_TIMING_OUT := $(BUILD)/timing_checks/reset_timing
 RESET_TIMING_CORNERS := slow typical fast
 RESET_TIMING_MODES := func func_150 shift
-RESET_TIMING_INPUTS := $(foreach level,scatter_tile scene_convolver,$(foreach mode,$(RESET_TIMING_MODES),$(BUILD)/$(level)/handoff/$(level)_$(mode).sdc)) \
+RESET_TIMING_LEVELS := scene_convolver scene_convolver_strip
+reset_timing_inputs = $(foreach level,scatter_tile $(1),$(foreach mode,$(RESET_TIMING_MODES),$(BUILD)/$(level)/handoff/$($(level)_DESIGN)_$(mode).sdc)) \
 	$(foreach corner,$(RESET_TIMING_CORNERS),$(BUILD)/scatter_tile/views/scatter_tile_$(corner).lib)
+RESET_TIMING_INPUTS := $(call reset_timing_inputs,scene_convolver)
+
+# Target and output folder of each top level. The strip runs the tile's sessions again in its
+# own folder, so that its top sessions read the tile's outputs from a run of their own.
+scene_convolver_RESET_TIMING := reset-timing
+scene_convolver_RESET_TIMING_OUT := $(RESET_TIMING_OUT)
+scene_convolver_strip_RESET_TIMING := reset-timing-strip
+scene_convolver_strip_RESET_TIMING_OUT := $(RESET_TIMING_OUT)/scene_convolver_strip
 
 # Sessions of each corner and mode, in order. The tile hands the outputs that its reset reaches
 # to the top, whose session checks that their receivers are held, so the tile runs first. The
 # flat session times the paths that leave a tile through its outputs.
 RESET_TIMING_SESSIONS := scatter_tile scene_convolver scene_convolver_flat
+scene_convolver_RESET_SESSIONS := $(RESET_TIMING_SESSIONS)
+scene_convolver_strip_RESET_SESSIONS := scatter_tile scene_convolver_strip scene_convolver_strip_flat
 scatter_tile_RESET_LEVEL := scatter_tile
 scatter_tile_RESET_NAME := scatter_tile
 scatter_tile_RESETS := rst_n
@@ -31,7 +42,21 @@ scene_convolver_flat_RESET_SETTINGS = RESET_FLAT_BLOCK=scatter_tile RESET_FLAT_B
 	RESET_SINGLE_INPUTS=$(FLAT_SINGLE_INPUTS)
 scene_convolver_flat_RESET_TIMER = $(FLAT_TIMER)
 
-.PHONY: reset-timing reset-timing-fault reset-timing-flat-fault
+# The strip's sessions are the L's, under the strip's name
+scene_convolver_strip_RESET_LEVEL := scene_convolver_strip
+scene_convolver_strip_RESET_NAME := scene_convolver_strip
+scene_convolver_strip_RESETS := $(scene_convolver_RESETS)
+scene_convolver_strip_RESET_OUTPUTS := $(scene_convolver_RESET_OUTPUTS)
+scene_convolver_strip_RESET_SETTINGS := RESET_LEVEL_NAME=scene_convolver_strip
+scene_convolver_strip_RESET_TIMER = $(TIMER)
+scene_convolver_strip_flat_RESET_LEVEL := scene_convolver_strip
+scene_convolver_strip_flat_RESET_NAME := scene_convolver_strip flat
+scene_convolver_strip_flat_RESETS := $(scene_convolver_flat_RESETS)
+scene_convolver_strip_flat_RESET_OUTPUTS := $(scene_convolver_flat_RESET_OUTPUTS)
+scene_convolver_strip_flat_RESET_SETTINGS = $(scene_convolver_flat_RESET_SETTINGS) RESET_LEVEL_NAME=scene_convolver_strip
+scene_convolver_strip_flat_RESET_TIMER = $(FLAT_TIMER)
+
+.PHONY: reset-timing-fault
 
 # Names of a corner and mode in the verdict lines and in file names; the functional mode's keep
 # the corner alone
@@ -54,11 +79,16 @@ grep -q "^reset timing: $($(1)_RESET_NAME) $(call reset_label,$(3),$(4)), .* pas
 	echo "reset timing: $($(1)_RESET_NAME) $(call reset_label,$(3),$(4)), the session did not end"; failed=1; };
 endef
 
-reset-timing: $(RESET_TIMING_INPUTS)
-	@mkdir -p $(RESET_TIMING_OUT)
+# Every session of a top level at every corner and in every mode
+define reset_timing_rules
+.PHONY: $($(1)_RESET_TIMING)
+$($(1)_RESET_TIMING): $(call reset_timing_inputs,$(1))
+	@mkdir -p $($(1)_RESET_TIMING_OUT)
 	@failed=0; \
-	$(foreach corner,$(RESET_TIMING_CORNERS),$(foreach mode,$(RESET_TIMING_MODES),$(foreach session,$(RESET_TIMING_SESSIONS),$(call reset_timing_session,$(session),$(RESET_TIMING_OUT),$(corner),$(mode))))) \
-	exit $$failed
+	$$(foreach corner,$(RESET_TIMING_CORNERS),$$(foreach mode,$(RESET_TIMING_MODES),$$(foreach session,$($(1)_RESET_SESSIONS),$$(call reset_timing_session,$$(session),$($(1)_RESET_TIMING_OUT),$$(corner),$$(mode))))) \
+	exit $$$$failed
+endef
+$(foreach level,$(RESET_TIMING_LEVELS),$(eval $(call reset_timing_rules,$(level))))
 
 # The check is seen to fail on copies of the tile's constraints with rst_n late: 6.0 ns after
 # the clock edge instead of 3.0 ns in the functional mode, at slow and at typical, and in the
@@ -93,29 +123,33 @@ reset-timing-fault: $(RESET_TIMING_INPUTS)
 # clear pin of u_tile_5; the worst may pass one of the tile's lockup latches instead (release
 # 4.0). Those receivers keep positive setup slack at slow with rst_n at 1.0 ns (1.311 ns in
 # release 2.0's layout), so the setting alone passes.
-RESET_TIMING_FLAT_FAULT_OUT := $(RESET_TIMING_OUT)/flat_fault
 RESET_TIMING_FLAT_FAULT_MODES := func func_150
-reset-timing-flat-fault: $(RESET_TIMING_INPUTS)
-	@mkdir -p $(RESET_TIMING_FLAT_FAULT_OUT)
+define reset_timing_flat_fault_rules
+$(1)_RESET_TIMING_FLAT_FAULT_OUT := $($(1)_RESET_TIMING_OUT)/flat_fault
+.PHONY: $($(1)_RESET_TIMING)-flat-fault
+$($(1)_RESET_TIMING)-flat-fault: $(call reset_timing_inputs,$(1))
+	@mkdir -p $$($(1)_RESET_TIMING_FLAT_FAULT_OUT)
 	@for mode in $(RESET_TIMING_FLAT_FAULT_MODES); do \
 		label=slow; suffix=; in_mode=; \
-		if [ $$mode != func ]; then label="slow $$mode"; suffix=_$$mode; in_mode=" in the $$mode mode"; fi; \
-		out=$(RESET_TIMING_FLAT_FAULT_OUT); sdc=$$out/scene_convolver$${suffix}_late_reset.sdc; \
-		sed '/ -max .*\[get_ports {rst_n}\]$$/s/^set_input_delay [0-9.]* /set_input_delay 3.0000 /' \
-			$(BUILD)/scene_convolver/handoff/scene_convolver_$$mode.sdc > $$sdc; \
-		grep -q "^set_input_delay 3.0000 .* -max .*\[get_ports {rst_n}\]$$" $$sdc \
-			|| { echo "reset timing flat fault: no rst_n input delay to raise$$in_mode"; exit 1; }; \
-		$(call reset_timing,scene_convolver_flat,$$out/held$$suffix,slow,$$mode,RESET_SDC=$$sdc) > $$out/held$$suffix.log 2>&1 \
-			|| { grep -h "^FAIL" $$out/held$$suffix.log; tail -n 5 $$out/held$$suffix.log; \
-			echo "reset timing flat fault: the late reset failed with every receiver held$$in_mode"; exit 1; }; \
-		grep -h "^PASS" $$out/held$$suffix.log; \
-		if $(call reset_timing,scene_convolver_flat,$$out/not_held$$suffix,slow,$$mode,RESET_SDC=$$sdc \
-			RESET_NOT_HELD=u_tile_5) > $$out/not_held$$suffix.log 2>&1; then \
-			echo "reset timing flat fault: the check passed the late reset with u_tile_5's receivers not held$$in_mode"; exit 1; \
+		if [ $$$$mode != func ]; then label="slow $$$$mode"; suffix=_$$$$mode; in_mode=" in the $$$$mode mode"; fi; \
+		out=$$($(1)_RESET_TIMING_FLAT_FAULT_OUT); sdc=$$$$out/$($(1)_DESIGN)$$$${suffix}_late_reset.sdc; \
+		sed '/ -max .*\[get_ports {rst_n}\]$$$$/s/^set_input_delay [0-9.]* /set_input_delay 3.0000 /' \
+			$(BUILD)/$(1)/handoff/$($(1)_DESIGN)_$$$$mode.sdc > $$$$sdc; \
+		grep -q "^set_input_delay 3.0000 .* -max .*\[get_ports {rst_n}\]$$$$" $$$$sdc \
+			|| { echo "reset timing flat fault: no rst_n input delay to raise$$$$in_mode"; exit 1; }; \
+		$$(call reset_timing,$(1)_flat,$$$$out/held$$$$suffix,slow,$$$$mode,RESET_SDC=$$$$sdc) > $$$$out/held$$$$suffix.log 2>&1 \
+			|| { grep -h "^FAIL" $$$$out/held$$$$suffix.log; tail -n 5 $$$$out/held$$$$suffix.log; \
+			echo "reset timing flat fault: the late reset failed with every receiver held$$$$in_mode"; exit 1; }; \
+		grep -h "^PASS" $$$$out/held$$$$suffix.log; \
+		if $$(call reset_timing,$(1)_flat,$$$$out/not_held$$$$suffix,slow,$$$$mode,RESET_SDC=$$$$sdc \
+			RESET_NOT_HELD=u_tile_5) > $$$$out/not_held$$$$suffix.log 2>&1; then \
+			echo "reset timing flat fault: the check passed the late reset with u_tile_5's receivers not held$$$$in_mode"; exit 1; \
 		fi; \
-		grep -h "^FAIL" $$out/not_held$$suffix.log; \
-		grep -q "^FAIL  scene_convolver flat rst_n setup $$label: worst -[0-9.]* ns at u_output\.[^ ]*, " $$out/not_held$$suffix.log \
-			&& grep -q "^failing   setup  *-[0-9.]*  u_output\.[^ ]*  (through u_tile_5/[^ ]*/RESET_B)" $$out/not_held$$suffix.log \
-			|| { echo "reset timing flat fault: the check failed without naming a path from u_tile_5's clears to the output stage$$in_mode"; exit 1; }; \
-		echo "reset timing flat fault: passed with the receivers held, caught from a clear pin of u_tile_5 to the output stage when not held$$in_mode"; \
+		grep -h "^FAIL" $$$$out/not_held$$$$suffix.log; \
+		grep -q "^FAIL  $($(1)_flat_RESET_NAME) rst_n setup $$$$label: worst -[0-9.]* ns at u_output\.[^ ]*, " $$$$out/not_held$$$$suffix.log \
+			&& grep -q "^failing   setup  *-[0-9.]*  u_output\.[^ ]*  (through u_tile_5/[^ ]*/RESET_B)" $$$$out/not_held$$$$suffix.log \
+			|| { echo "reset timing flat fault: the check failed without naming a path from u_tile_5's clears to the output stage$$$$in_mode"; exit 1; }; \
+		echo "reset timing flat fault: passed with the receivers held, caught from a clear pin of u_tile_5 to the output stage when not held$$$$in_mode"; \
 	done
+endef
+$(foreach level,$(RESET_TIMING_LEVELS),$(eval $(call reset_timing_flat_fault_rules,$(level))))

@@ -28,7 +28,9 @@ if {[info exists ::env(RESET_FLAT_BLOCK)]} {
     set flat_block $::env(RESET_FLAT_BLOCK)
     set block_build $::env(RESET_FLAT_BLOCK_DIR)
 }
-set session [expr {$flat_block eq "" ? $design : "$design flat"}]
+# A derivative level shares its module with the level it derives from, so it gives its own name
+set level_name [expr {[info exists ::env(RESET_LEVEL_NAME)] ? $::env(RESET_LEVEL_NAME) : $design}]
+set session [expr {$flat_block eq "" ? $level_name : "$level_name flat"}]
 set session_file [join $session _]_$tag
 
 # Design as sign-off reads it, or flat as the flat timing check reads it
