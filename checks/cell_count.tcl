@@ -1,12 +1,11 @@
 # Placed cells of each level by class, from the final DEF and the synthesized netlist
 
-if {[llength $argv] < 3} {
-    puts stderr "usage: tclsh checks/cell_count.tcl BUILD_DIR OUT_DIR LEF..."
+if {[llength $argv] < 4} {
+    puts stderr "usage: tclsh checks/cell_count.tcl BUILD_DIR OUT_DIR TOP_LEVELS LEF..."
     exit 2
 }
-set argv [lassign $argv build out]
+set argv [lassign $argv build out top_levels]
 set tile_level scatter_tile
-set top_level scene_convolver
 set failures {}
 
 proc fail {message} {
@@ -322,12 +321,12 @@ proc summed {first second} {
     return $first
 }
 
-# Levels
-set report {}
-foreach level [list $tile_level $top_level] {
+# Levels: the tile, then each top level with the tile counted once for each of its instances
+proc level_table {level} {
+    global build figures report
     if {[catch {count_level $level} result]} {
         fail $result
-        continue
+        return
     }
     set figures($level) $result
     lassign $result counts details masters synth_count
@@ -335,8 +334,11 @@ foreach level [list $tile_level $top_level] {
         {Class Cells} [table_rows [list [list $counts $details]]]]
 }
 
-# All levels, the tile counted once for each of its instances at the top
-if {[info exists figures($tile_level)] && [info exists figures($top_level)]} {
+set report {}
+level_table $tile_level
+foreach top_level $top_levels {
+    level_table $top_level
+    if {![info exists figures($tile_level)] || ![info exists figures($top_level)]} continue
     lassign $figures($tile_level) tile_counts tile_details
     lassign $figures($top_level) top_counts top_details top_masters
     set copies [get $top_masters $tile_level]

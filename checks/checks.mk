@@ -3,8 +3,11 @@
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 
+# Top levels, which share the tile
+TOP_LEVELS := scene_convolver scene_convolver_strip
+
 .PHONY: floorplan-check-faults bench-scatter_tile bench-scene_convolver
-.PHONY: early-scatter_tile early-scene_convolver
+.PHONY: early-scatter_tile $(addprefix early-,$(TOP_LEVELS))
 
 # Floorplan and scan targets of a level: target prefix, name, level, database, build folder, output
 # folder and routed database
@@ -62,37 +65,38 @@ bench-scatter_tile bench-scene_convolver: bench-%:
 		$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/$*-bench; \
 	else exit $$status; fi
 
-# Early sign-off: the placed tile, and the top's synthesized netlist
+# Early sign-off: the placed tile, and each top level's synthesized netlist
 early-scatter_tile: $(BUILD)/scatter_tile/9_place.def
 	@$(SIGNOFF) run signoff/scatter_tile.toml --early $< -j $(NUM_THREADS) --out $(CI_OUT)/scatter_tile-early
 
-early-scene_convolver: $(BUILD)/scene_convolver/synth.v scatter_tile-views
-	@$(SIGNOFF) run signoff/scene_convolver.toml --early $< -j $(NUM_THREADS) --out $(CI_OUT)/scene_convolver-early
+$(addprefix early-,$(TOP_LEVELS)): early-%: $(BUILD)/%/synth.v scatter_tile-views
+	@$(SIGNOFF) run signoff/$*.toml --early $< -j $(NUM_THREADS) --out $(CI_OUT)/$*-early
 
 include checks/timing.mk
 include checks/reset_timing.mk
 
-# Placed cells of both levels by class, from the final DEFs
+# Placed cells of every level by class, from the final DEFs, and of each top level with its tiles
 CELL_COUNT_OUT := $(BUILD)/cell_count
-CELL_COUNT_INPUTS := $(foreach level,scatter_tile scene_convolver,$(BUILD)/$(level)/final.def $(BUILD)/$(level)/synth.v) \
+CELL_COUNT_TOPS := scene_convolver scene_convolver_strip
+CELL_COUNT_INPUTS := $(foreach level,scatter_tile $(CELL_COUNT_TOPS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/synth.v) \
 	$(BUILD)/scatter_tile/views/scatter_tile.lef
 CELL_COUNT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef) $(BUILD)/scatter_tile/views/scatter_tile.lef
 .PHONY: cell-count cell-count-fault
 cell-count: $(CELL_COUNT_INPUTS)
-	@tclsh checks/cell_count.tcl $(BUILD) $(CELL_COUNT_OUT) $(CELL_COUNT_LEFS)
+	@tclsh checks/cell_count.tcl $(BUILD) $(CELL_COUNT_OUT) "$(CELL_COUNT_TOPS)" $(CELL_COUNT_LEFS)
 
 # The count is seen to fail on a copy of the tile's DEF in which one synthesized cell has a name
 # that no rule knows and one clock tree buffer has a NAND master
 CELL_COUNT_FAULT := $(CELL_COUNT_OUT)/fault
 cell-count-fault: $(CELL_COUNT_INPUTS)
-	@mkdir -p $(CELL_COUNT_FAULT)/scatter_tile $(CELL_COUNT_FAULT)/scene_convolver
-	@for file in scatter_tile/synth.v scene_convolver/synth.v scene_convolver/final.def; do \
+	@mkdir -p $(addprefix $(CELL_COUNT_FAULT)/,scatter_tile $(CELL_COUNT_TOPS))
+	@for file in scatter_tile/synth.v $(foreach level,$(CELL_COUNT_TOPS),$(level)/synth.v $(level)/final.def); do \
 		ln -sf $(abspath $(BUILD))/$$file $(CELL_COUNT_FAULT)/$$file; done
 	@sed -e '0,/^    - _[0-9]*_ /s/^    - _\([0-9]*\)_ /    - stray_\1 /' \
 		-e '0,/^    - clkbuf_/s/^\(    - clkbuf_[^ ]*\) sg13g2_buf_[0-9]* /\1 sg13g2_nand2_1 /' \
 		$(BUILD)/scatter_tile/final.def > $(CELL_COUNT_FAULT)/scatter_tile/final.def
-	@if tclsh checks/cell_count.tcl $(CELL_COUNT_FAULT) $(CELL_COUNT_FAULT)/out $(CELL_COUNT_LEFS) \
+	@if tclsh checks/cell_count.tcl $(CELL_COUNT_FAULT) $(CELL_COUNT_FAULT)/out "$(CELL_COUNT_TOPS)" $(CELL_COUNT_LEFS) \
 		> $(CELL_COUNT_FAULT)/cell_count.log 2>&1; then \
 		echo "cell count fault: the count passed a DEF with two cells in no class"; exit 1; \
 	fi
@@ -153,11 +157,12 @@ $(eval $(call pins_fault,scatter_tile,scan_in[0]:layer=Metal4 psum_out_i[0]:dy=0
 	'lef form: 1 pins differ.*scan_in\[0\]' 'lef positions: 3 pins differ' 'south x: 1 of 25' \
 	'chain offsets: 2 of 112 .*psum_in_i\[0\]' 'liberty slow: 1 pins differ'))
 
-# The flow's own setup and hold slack after fill at both levels in both functional modes (the
+# The flow's own setup and hold slack after fill at every level in both functional modes (the
 # 150 MHz grade in 14_fill, 140 MHz in 14_fill_func), at the kit's current Liberty
-FLOW_SLACK_REPORTS := $(foreach level,scatter_tile scene_convolver,$(foreach report,14_fill 14_fill_func,$(BUILD)/$(level)/reports/$(report).timing.txt))
+FLOW_SLACK_LEVELS := scatter_tile scene_convolver scene_convolver_strip
+FLOW_SLACK_REPORTS := $(foreach level,$(FLOW_SLACK_LEVELS),$(foreach report,14_fill 14_fill_func,$(BUILD)/$(level)/reports/$(report).timing.txt))
 .PHONY: flow-slack flow-slack-fault
-flow-slack: $(foreach level,scatter_tile scene_convolver,$(BUILD)/$(level)/14_fill.odb)
+flow-slack: $(foreach level,$(FLOW_SLACK_LEVELS),$(BUILD)/$(level)/14_fill.odb)
 	@tclsh checks/flow_slack.tcl $(FLOW_SLACK_REPORTS)
 
 # The check is seen to fail on a copy of the tile's report with its setup slack made negative and
