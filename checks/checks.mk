@@ -180,20 +180,26 @@ flow-slack-fault: $(BUILD)/scatter_tile/14_fill.odb
 		|| { echo "flow slack fault: the check failed without naming both faults"; exit 1; }
 	@echo "flow slack fault: both faults caught"
 
-# Views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
+# Views of every level: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC
 .PHONY: views signoff release
-views: tile-handoff top-handoff
+views: $(addsuffix -handoff,$(LEVELS))
 
 # Sign-off of every level, the tile first since the top's check of its levels reads the tile's
 # run, and the own checks that the command does not make. Every step runs; any failure fails.
+# The strip's steps follow the L's. Its floorplan check and pins steps belong with the
+# floorplan and pins sections above.
+SIGNOFF_LEVELS := scatter_tile $(TOP_LEVELS)
 SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-scan-sim scatter_tile-model-check \
 	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim scene_convolver-model-check \
+	signoff-scene_convolver_strip scene_convolver_strip-scan-sim scene_convolver_strip-model-check \
 	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scatter_tile-pins scene_convolver-pins \
 	scatter_tile-pins-fault scene_convolver-pins-fault floorplan-check-faults flow-slack flow-slack-fault \
-	power-goals power-goals-fault scene_convolver-clock-phase-fault
+	power-goals power-goals-fault scene_convolver-clock-phase-fault \
+	scatter_tile-model-check-strip-loads flat-timing-strip reset-timing-strip scene_convolver_strip-clock-phase \
+	scene_convolver_strip-clock-phase-fault
 
-.PHONY: signoff-scatter_tile signoff-scene_convolver
-signoff-scatter_tile signoff-scene_convolver: signoff-%:
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
 	@$(SIGNOFF) run signoff/$*.toml -j $(NUM_THREADS) --out $(BUILD)/signoff/$*
 
 signoff: views handoff
@@ -206,11 +212,10 @@ signoff: views handoff
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release bars of both levels, the tile first, each run in a folder of its own
-.PHONY: release-scatter_tile release-scene_convolver
-release-scatter_tile release-scene_convolver: release-%:
+# Release bars of every level, the tile first, each run in a folder of its own
+.PHONY: $(addprefix release-,$(SIGNOFF_LEVELS))
+$(addprefix release-,$(SIGNOFF_LEVELS)): release-%:
 	@$(SIGNOFF) run signoff/$*.toml --release -j $(NUM_THREADS) --out $(BUILD)/signoff/release_$*
 
 release: views handoff
-	@$(MAKE) --no-print-directory release-scatter_tile
-	@$(MAKE) --no-print-directory release-scene_convolver
+	@for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory release-$$level || exit 1; done
