@@ -186,15 +186,16 @@ views: $(addsuffix -handoff,$(LEVELS))
 
 # Sign-off of every level, the tile first since the top's check of its levels reads the tile's
 # run, and the own checks that the command does not make. Every step runs; any failure fails.
-# The strip's steps follow the L's. Its floorplan check and pins steps belong with the
-# floorplan and pins sections above.
 SIGNOFF_LEVELS := scatter_tile $(TOP_LEVELS)
 SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-scan-sim scatter_tile-model-check \
 	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim scene_convolver-model-check \
-	signoff-scene_convolver_strip scene_convolver_strip-scan-sim scene_convolver_strip-model-check \
 	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scatter_tile-pins scene_convolver-pins \
 	scatter_tile-pins-fault scene_convolver-pins-fault floorplan-check-faults flow-slack flow-slack-fault \
-	power-goals power-goals-fault scene_convolver-clock-phase-fault \
+	power-goals power-goals-fault scene_convolver-clock-phase-fault
+
+# The strip's sign-off and the own checks of its layout and timing, after the L's. The shared
+# steps above (cell count, flow slack, power) count it too.
+SIGNOFF_STEPS += signoff-scene_convolver_strip scene_convolver_strip-scan-sim scene_convolver_strip-model-check \
 	scatter_tile-model-check-strip-loads flat-timing-strip reset-timing-strip scene_convolver_strip-clock-phase \
 	scene_convolver_strip-clock-phase-fault
 
