@@ -44,8 +44,9 @@ estimate_parasitics -placement
 
 # Tree
 set tree_cells [expr {[info exists cts_cells] ? [list -buf_list $cts_cells] : {}}]
+set tree_options [expr {[info exists cts_options] ? $cts_options : {}}]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-    -max_skew $cts_max_skew {*}$tree_cells
+    -max_skew $cts_max_skew {*}$tree_cells {*}$tree_options
 report_cts -out_file $reports/10_cts.cts.txt
 
 # Spare flip-flops were left free for the tree builder, which stops on a register that it may not

@@ -164,7 +164,12 @@ if {[llength $free_spares]} {
 # fails. Hold repair aims 1 ps under the margin, because at the margin itself it also pads
 # ends that meet hold narrowly, and that padding took the chain outputs' setup slack. The
 # last gasp of setup repair may change the clock tree, so it is left out.
-set_routing_layers -signal $signal_layers
+# A level may keep its clock nets on layers of their own
+if {[info exists clock_layers]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+} else {
+    set_routing_layers -signal $signal_layers
+}
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -12,7 +12,12 @@ if {[info exists route_script]} {
     source $route_script
 }
 
-set_routing_layers -signal $signal_layers
+# A level may keep its clock nets on layers of their own
+if {[info exists clock_layers]} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+} else {
+    set_routing_layers -signal $signal_layers
+}
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -23,18 +23,20 @@ lassign [master_size RM_IHPSG13_1P_256x64_c2_bm_bist] scene_ram_w scene_ram_h
 # width, so its logic sits at the L's density. Its stack, not the tile row, sets the height, and
 # the band takes what the stack leaves above the tiles (at least the L's 80 um). The east column
 # is the channel between the SRAMs and tile 0, where the feeder outputs rise to the band and the
-# parameter chain leaves the loader for tile 0.
+# parameter chain leaves the loader for tile 0. Global routing overflowed it at 100 and 120 um, at the
+# feeder channel's mouth, and the output strip at 80 um (the L's) where the partial sums come in.
+# The feeder channel is 10 um taller than the L's, which left one track over inside it.
 set core_margin_x [expr {16 * $site_w}]
 set core_margin_y [expr {2 * $row_h}]
 set tile_channel 20.0
-set output_strip 80.0
+set output_strip 100.0
 set band_height 80.0
 set foot_height 80.0
-set feeder_channel 120.0
+set feeder_channel 130.0
 set config_channel 90.0
 set back_to_back_gap 10.0
 set west_column 80.0
-set east_column 100.0
+set east_column 140.0
 
 proc next_row {y gap} {
   global core_margin_y row_h

@@ -28,3 +28,4 @@ create_blockage -region [list $ram_x [expr {$scene_ram_y(0) + $scene_ram_h}] \
   [expr {$ram_x + $ram_w}] $delay_ram_y(2)]
 create_blockage -region [list $ram_x [expr {$delay_ram_y(1) + $delay_ram_h}] \
   [expr {$ram_x + $delay_ram_w}] $delay_ram_y(0)]
+

@@ -36,8 +36,7 @@ proc place_row {ports edge centre pitch layer} {
   }
 }
 
-set tiles [instances_of scatter_tile]
-set last_tile [lindex $tiles end]
+set last_tile [lindex [instances_of scatter_tile] end]
 set delay_rams [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
 set scene_rams [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 
@@ -68,9 +67,12 @@ set config_centre [expr {([lindex [instance_box [lindex $scene_rams 1]] 3] + [li
 place_row [ports_matching {scan_in*}] west $config_centre 1.68 Metal3
 place_row [ports_matching {scan_out*}] east [pin_centre $last_tile scan_out* y] 1.68 Metal3
 
-# Clocks, resets and scan enable on the north edge, above the mean of the tiles' clock pins
-set clock_centre 0.0
-foreach tile $tiles {
-  set clock_centre [expr {$clock_centre + [pin_centre $tile clk x] / [llength $tiles]}]
-}
-place_row [ports_matching {rst_n cfg_rst_n clk cfg_clk scan_en}] north $clock_centre 9.6 Metal4
+# Clocks, the configuration reset and scan enable on the north edge at the middle of the die, so
+# that the tree reaches the SRAM stack at the west end and the output strip at the east end equally
+# far. Over the mean of the tiles' clock pins, as in the L, the tree was 0.24 ns deeper.
+place_row [ports_matching {cfg_rst_n clk cfg_clk scan_en}] north [expr {$die_w / 2.0}] 9.6 Metal4
+
+# The core reset's assertion reaches m_axis through the output stage's clears within one cycle, so
+# its pin stands over tile 3's reset pin, 1.6 mm from the output strip (2.0 mm in the L). From the
+# middle of the die, 2.4 mm away, repair left the sample output 0.27 ns short.
+place_row [ports_matching {rst_n}] north [pin_centre [lindex [instances_of scatter_tile] 3] rst_n x] 9.6 Metal4

@@ -22,6 +22,20 @@ set scan_segments {
 set pins_script flow/scene_convolver_strip/pins.tcl
 
 # Placement
+set place_script flow/scene_convolver_strip/place.tcl
 # The band is over twice the L's height, so the transport regions keep the L's 42 um over the
 # tiles: a spare group that must stand above a region stays within reach of the registers in it.
 set transport_region_height 42.0
+
+# Clock tree
+# The tiles' buffer stays one, so that all six share the way to it: copied, its copies hung on
+# branches that parted 1.5 ns before the tile pins.
+set cts_options -no_gate_clones
+
+# Routing
+# The tiles need their clock pins 1.7 ns after the root, against the L's 1.25, since the strip's
+# registers lie up to 3.4 mm from it. On Metal2 to Metal5 the global routes of the clock came out up
+# to 0.2 ns slower than the tree builder's estimate, the most on the branch to the SRAM stack, and
+# spread the tile clock pins over the limit, with their own buffer too. On Metal4 and Metal5 they
+# spread by 0.07 ns.
+set clock_layers Metal4-Metal5
