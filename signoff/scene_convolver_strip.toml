@@ -148,11 +148,11 @@ min = 0.0
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
 min = 0.0
 
-# Outline derived from the tile row and the SRAM stack, 4,845.60 x 982.80 um (specification,
+# Outline derived from the tile row and the SRAM stack, 4,905.60 x 994.14 um (specification,
 # Strip derivative)
 [[goal]]
 figure = "die_area_um2"
-max = 4763000
+max = 4877000
 
 [power]
 mode = "func_150"
