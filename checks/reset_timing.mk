@@ -1,5 +1,5 @@
-# Reset assertion through the registers' clear and preset arcs, both levels and the block flat,
-# at every corner and in every mode
+# Reset assertion through the registers' clear and preset arcs of the tile, each top level and
+# each top level flat, at every corner and in every mode
 
 include tools/timer.mk
 
