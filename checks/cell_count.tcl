@@ -96,6 +96,7 @@ set sequential_masters {^sg13g2_(s?df|dl|s?lgcp|sighold)}
 # Names that the flow gives, each with its class and the masters it may have
 set named_rules [list \
     {^clkbuf_}                                                  clock   $buffer_masters \
+    {^tile_clock_root\d*$}                                      clock   $buffer_masters \
     {^(rebuffer|hold|fanout|load_slew|max_cap|input|output)\d+$} repair  $delay_masters \
     {^remap\d+$}                                                rebuilt {^sg13g2_} \
     {^(register|config)_reset_(leaf|zone|spine_(east|west))_\d+$} trees {^sg13g2_buf_\d+$} \
