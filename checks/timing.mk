@@ -146,38 +146,46 @@ $(foreach level,$(PHASE_LEVELS),$(eval $(call clock_phase_rules,$(level))))
 # in a copy of the slow view. The 10 fF load lies below the column before it (46.8 fF), so the
 # views condition must pass the copy and the loads condition must fail it. The view's load columns
 # follow its outputs' loads: release 4.0's had 23.4 and 180 fF, where psum_out_i[18] at 103.5 fF
-# and 300 ps were enough.
+# and 300 ps were enough. The strip loads psum_out_i[25] with 76.8 fF at slow, where the same
+# fault moves the arc by 0.146 ns, over its limit of 0.070 ns.
 scatter_tile_MODEL_CHECK_LOADS_FAULT := psum_out_i[25] rising_edge cell_rise 2 0.5
 scatter_tile_MODEL_CHECK_LOADS_FAULT_ARC := psum_out_i[25] clk rise to output rise, late
-LOADS_FAULT_OUT := $(scatter_tile_MODEL_CHECK_OUT)/loads_fault
+scatter_tile_MODEL_CHECK_STRIP_LOADS_FAULT := $(scatter_tile_MODEL_CHECK_LOADS_FAULT)
+scatter_tile_MODEL_CHECK_STRIP_LOADS_FAULT_ARC := $(scatter_tile_MODEL_CHECK_LOADS_FAULT_ARC)
 
-.PHONY: scatter_tile-model-check-loads-fault
-scatter_tile-model-check-loads-fault: $(scatter_tile_MODEL_CHECK_INPUTS)
-	@mkdir -p $(LOADS_FAULT_OUT)
-	@rm -f $(LOADS_FAULT_OUT)/scatter_tile_slow_views.arcs $(LOADS_FAULT_OUT)/scatter_tile_slow_loads.arcs \
-		$(LOADS_FAULT_OUT)/scatter_tile_slow.loads $(LOADS_FAULT_OUT)/views.status $(LOADS_FAULT_OUT)/loads.status
-	@$(call block_loads,scatter_tile,$(LOADS_FAULT_OUT)/scatter_tile_slow.loads,slow,$(scatter_tile_LOADS_LEVEL)) > $(LOADS_FAULT_OUT)/read.log 2>&1 \
-		|| { tail -n 5 $(LOADS_FAULT_OUT)/read.log; echo "model check loads fault: the loads were not read"; exit 1; }
+# Target, the level above whose loads are read, the fault's variable, output folder and the
+# loads' name in the verdict
+define loads_fault_rules
+.PHONY: $(1)
+$(1): $(scatter_tile_MODEL_CHECK_INPUTS)
+	@mkdir -p $(4)
+	@rm -f $(4)/scatter_tile_slow_views.arcs $(4)/scatter_tile_slow_loads.arcs \
+		$(4)/scatter_tile_slow.loads $(4)/views.status $(4)/loads.status
+	@$$(call block_loads,scatter_tile,$(4)/scatter_tile_slow.loads,slow,$(2)) > $(4)/read.log 2>&1 \
+		|| { tail -n 5 $(4)/read.log; echo "model check loads fault: the loads were not read"; exit 1; }
 	@for condition in views loads; do \
-		settings=MODEL_CHECK_LOADS=$(LOADS_FAULT_OUT)/scatter_tile_slow.loads; \
-		$(call model_check,scatter_tile,$(LOADS_FAULT_OUT),slow,$$condition,extracted,$$settings) \
-			> $(LOADS_FAULT_OUT)/$$condition-extracted.log 2>&1 \
-			|| { tail -n 5 $(LOADS_FAULT_OUT)/$$condition-extracted.log; echo "model check loads fault: the extracted scatter_tile was not timed"; exit 1; }; \
-		$(call model_check,scatter_tile,$(LOADS_FAULT_OUT),slow,$$condition,liberty,$$settings \
-			MODEL_CHECK_FAULT="$(scatter_tile_MODEL_CHECK_LOADS_FAULT)") > $(LOADS_FAULT_OUT)/$$condition.log 2>&1; \
-		echo $$? > $(LOADS_FAULT_OUT)/$$condition.status; \
-		grep -q "^model check: fault planted" $(LOADS_FAULT_OUT)/$$condition.log \
-			|| { tail -n 5 $(LOADS_FAULT_OUT)/$$condition.log; echo "model check loads fault: not planted"; exit 1; }; \
-		grep -h "^model check: slow $$condition, [0-9]* passed" $(LOADS_FAULT_OUT)/$$condition.log; \
+		settings=MODEL_CHECK_LOADS=$(4)/scatter_tile_slow.loads; \
+		$$(call model_check,scatter_tile,$(4),slow,$$$$condition,extracted,$$$$settings) \
+			> $(4)/$$$$condition-extracted.log 2>&1 \
+			|| { tail -n 5 $(4)/$$$$condition-extracted.log; echo "model check loads fault: the extracted scatter_tile was not timed"; exit 1; }; \
+		$$(call model_check,scatter_tile,$(4),slow,$$$$condition,liberty,$$$$settings \
+			MODEL_CHECK_FAULT="$$($(3))") > $(4)/$$$$condition.log 2>&1; \
+		echo $$$$? > $(4)/$$$$condition.status; \
+		grep -q "^model check: fault planted" $(4)/$$$$condition.log \
+			|| { tail -n 5 $(4)/$$$$condition.log; echo "model check loads fault: not planted"; exit 1; }; \
+		grep -h "^model check: slow $$$$condition, [0-9]* passed" $(4)/$$$$condition.log; \
 	done
-	@test "$$(cat $(LOADS_FAULT_OUT)/views.status)" = 0 \
+	@test "$$$$(cat $(4)/views.status)" = 0 \
 		|| { echo "model check loads fault: the moved column already fails at 10 fF"; exit 1; }
-	@test "$$(cat $(LOADS_FAULT_OUT)/loads.status)" != 0 \
+	@test "$$$$(cat $(4)/loads.status)" != 0 \
 		|| { echo "model check loads fault: the check passed a view of scatter_tile with a moved load column"; exit 1; }
-	@grep -h "^FAIL" $(LOADS_FAULT_OUT)/loads.log
-	@grep -qF "FAIL  $(scatter_tile_MODEL_CHECK_LOADS_FAULT_ARC) " $(LOADS_FAULT_OUT)/loads.log \
+	@grep -h "^FAIL" $(4)/loads.log
+	@grep -qF "FAIL  $$($(3)_ARC) " $(4)/loads.log \
 		|| { echo "model check loads fault: the check failed without naming the moved arc"; exit 1; }
-	@echo "model check loads fault: passed at 10 fF, caught at $(scatter_tile_MODEL_CHECK_LOADS_FAULT_ARC) under the top's loads"
+	@echo "model check loads fault: passed at 10 fF, caught at $$($(3)_ARC) under $(5) loads"
+endef
+$(eval $(call loads_fault_rules,scatter_tile-model-check-loads-fault,$(scatter_tile_LOADS_LEVEL),scatter_tile_MODEL_CHECK_LOADS_FAULT,$(scatter_tile_MODEL_CHECK_OUT)/loads_fault,the top's))
+$(eval $(call loads_fault_rules,scatter_tile-model-check-strip-loads-fault,scene_convolver_strip,scatter_tile_MODEL_CHECK_STRIP_LOADS_FAULT,$(scatter_tile_MODEL_CHECK_OUT)/strip_loads_fault,the strip's))
 
 # Flat timing of each top level at every corner and in every mode: the model-based run first,
 # then the flat one, which compares
