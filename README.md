@@ -102,19 +102,20 @@ the runs' records say what each run left out.
 
 The landing check is `bash .ci/run`. It runs the benches, coverage and mutants of both levels
 under the sign-off command, the four-state run, the tile's flow through placement with its
-guards and equivalence check, the tile's scan shift simulation, early sign-off of both levels,
-the top's placement and the floorplan checks, and ends with a count of passed and failed steps.
+guards and equivalence check, the tile's scan shift simulation, early sign-off of every level,
+the placement of the top and of its strip derivative (`scene_convolver_strip`), the floorplan
+checks, and ends with a count of passed and failed steps.
 
 | Command | What it does |
 | --- | --- |
 | `make tile-place`, `make top-place` | synthesis to detailed placement of a level |
-| `make views` | both levels to GDS, with LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC under `build/LEVEL/views` and `build/LEVEL/handoff` |
+| `make views` | every level to GDS, with LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC under `build/LEVEL/views` and `build/LEVEL/handoff` |
 | `make handoff` | one folder a level, `build/handoff/LEVEL`, with GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF at three corners, self-contained SDC of the three modes (`func`, `func_150`, `shift`; each read alone by the timer first) and a manifest of checksums and the commit |
-| `make signoff` | `make views handoff`, then the sign-off of the tile and the top, and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the block's loads), flat timing and reset assertion timing at every corner and in all three modes, four-state run, placed cell count, clock pin phase margins at both grades, the pins of both levels against their form and position references, the flow's own slack after fill at both levels and both grades, the power goals of both grades, and the planted faults of the floorplan, pins, flow slack, power and clock phase checks |
-| `make power` | power of both levels at full load at both grades (the workload at 7.142 and at 6.666 ns), by group and by unit with each unit's clock gating efficiency, from the bench's workload run on the final netlists (`POWER_STAGE=10_cts` for the layout after the clock tree); `build/power/final/summary.txt`; `make power-goals` holds both grades to their goals |
-| `make release` | the release bars of the sign-off command (`--release`), the tile and the top, on the build that `make signoff` made |
+| `make signoff` | `make views handoff`, then the sign-off of the tile, the top and the strip, and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the loads of the top and of the strip), flat timing and reset assertion timing at every corner and in all three modes, four-state run, placed cell count, clock pin phase margins at both grades, the pins of both levels against their form and position references, the flow's own slack after fill at every level and both grades, the power goals of both grades, and the planted faults of the floorplan, pins, flow slack, power and clock phase checks |
+| `make power` | power of every level at full load at both grades (the workload at 7.142 and at 6.666 ns), by group and by unit with each unit's clock gating efficiency, from the bench's workload run on the final netlists (`POWER_STAGE=10_cts` for the layout after the clock tree); `build/power/final/summary.txt`, and the strip with its own tiles' run in `build/power/final/scene_convolver_strip/summary.txt`; `make power-goals` holds both grades to their goals, the strip to the top's |
+| `make release` | the release bars of the sign-off command (`--release`), the tile, the top and the strip, on the build that `make signoff` made |
 | `make LEVEL-eco` | the ECO stage on the routed database of a level (it runs in every build; at the top it also repairs reset assertion paths, at the tile it centres the chain outputs between their budgets) |
-| `make reset-timing-fault`, `make reset-timing-flat-fault`, `make flat-timing-fault`, `make cell-count-fault`, `make LEVEL-pins-fault`, `make flow-slack-fault`, `make power-goals-fault`, `make scene_convolver-clock-phase-fault` | own checks seen to fail on planted faults |
+| `make reset-timing-fault`, `make reset-timing-flat-fault`, `make reset-timing-strip-flat-fault`, `make flat-timing-fault`, `make flat-timing-strip-fault`, `make LEVEL-model-check-fault`, `make scatter_tile-model-check-loads-fault`, `make scatter_tile-model-check-strip-loads-fault`, `make cell-count-fault`, `make LEVEL-pins-fault`, `make flow-slack-fault`, `make power-goals-fault`, `make LEVEL-clock-phase-fault` (the top and the strip) | own checks seen to fail on planted faults |
 | `make pins-references`, `make pins-moves` | write the pins checks' position references from the build, and the rows of the integration notes' table of the top pins that moved |
 | `make LEVEL-floorplan-check` | the placed level against its floorplan and scan targets (at the top also the spare distance of each unit, at the tile the spare distance on the routed tile); `make floorplan-check-faults` shows the check failing on planted faults |
 
