@@ -1,6 +1,6 @@
 # Holds a placed database and the flow's settings to the floorplan and scan targets of its level.
 # Environment: CHECK_TARGETS (targets file), CHECK_DB (database), LEVEL_SETTINGS (flow settings),
-# and ROUTED_DB (routed database) for a level whose spare distance is held on the routed layout.
+# and ROUTED_DB (routed database) for a level whose spares are also held on the routed layout.
 # Prints one line per check and ends with "N passed, N failed"; exits 1 on any failure.
 
 source $::env(LEVEL_SETTINGS)
@@ -544,11 +544,13 @@ if {[info exists target_scan_segments]} {
 
 # Spare groups by unit: for each unit, the largest distance from one of its registers to the
 # centre of the nearest group of its own, and for every group the distance from its centre to
-# its farthest input pin. Each spare flip-flop takes its data from a tie cell.
-if {[info exists target_spare_distance]} {
+# its farthest input pin. Each spare flip-flop takes its data from a tie cell. Items are named
+# LABEL/..., so that the placed and the routed layout each have their own.
+proc check_spare_units {label} {
+    global block spare_units clock_gate_cells target_spare_distance target_spare_extent
     set property [odb::dbStringProperty_find $block spare_group_units]
     if {$property eq "NULL"} {
-        report spares/units 0 "the placement recorded no units of the spare groups"
+        report $label/units 0 "the placement recorded no units of the spare groups"
     } else {
         set group_units [$property getValue]
         set members [dict create]
@@ -581,9 +583,9 @@ if {[info exists target_spare_distance]} {
                 set widest [expr {max($widest, [um [expr {abs([lindex $pin 0] - $x) + abs([lindex $pin 1] - $y)}]])}]
             }
         }
-        report spares/extent [expr {$widest <= $target_spare_extent}] \
+        report $label/extent [expr {$widest <= $target_spare_extent}] \
             [format "%d groups, farthest input pin %.1f um from its group's centre (at most %.1f)" [dict size $centres] $widest $target_spare_extent]
-        report spares/tied [expr {[llength $untied] == 0}] \
+        report $label/tied [expr {[llength $untied] == 0}] \
             "every spare flip-flop's data input on a tie cell[expr {[llength $untied] ? ", not: [lrange $untied 0 4]" : ""}]"
 
         # Registers of each unit against its own groups
@@ -614,7 +616,7 @@ if {[info exists target_spare_distance]} {
             set box [$inst getBBox]
             dict lappend registers $found [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] [$inst getName]]
         }
-        report spares/units [expr {[llength $unitless] == 0}] \
+        report $label/units [expr {[llength $unitless] == 0}] \
             "every register in a unit of the spare plan[expr {[llength $unitless] ? ", not: [lrange $unitless 0 4]" : ""}]"
         foreach {unit patterns clock reset} $spare_units {
             set groups [expr {[dict exists $own $unit] ? [dict get $own $unit] : {}}]
@@ -636,66 +638,87 @@ if {[info exists target_spare_distance]} {
                 }
             }
             set ok [expr {[llength $groups] > 0 && [llength $points] > 0 && $largest <= $target_spare_distance}]
-            report spares/$unit $ok [format "%d registers, %d groups of its own, largest distance %.1f um%s (at most %.1f)" \
+            report $label/$unit $ok [format "%d registers, %d groups of its own, largest distance %.1f um%s (at most %.1f)" \
                 [llength $points] [llength $groups] $largest [expr {$farthest ne "" ? " at $farthest" : ""}] $target_spare_distance]
         }
     }
 }
+if {[info exists target_spare_distance]} {
+    check_spare_units spares
+}
 
-# Spare groups of a level that places them on a grid, on the routed layout: the largest distance
-# from a register to the centre of its nearest group, Manhattan. The repairs after the tree place
-# the cells again, so the placed database does not show where the groups end up. The placed
-# database is closed here and the routed one read in its place, so this check comes last.
+# Routed layout. The repairs after the tree place cells again, so the placed database does not
+# show where the spare groups end up. The placed database is closed here and the routed one read
+# in its place, so these items come last.
+set routed_items {}
 if {[info exists target_routed_spare_distance]} {
-    if {![info exists ::env(ROUTED_DB)] || ![file exists $::env(ROUTED_DB)]} {
-        report spares/routed 0 "no routed database to measure"
-    } else {
-        odb::dbChip_destroy [[ord::get_db] getChip]
-        read_db $::env(ROUTED_DB)
-        set block [ord::get_db_block]
-        set dbu [$block getDefUnits]
-        set members [dict create]
-        set registers {}
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-            if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
-                dict lappend members $number $point
-                continue
-            }
-            set master [$inst getMaster]
-            if {[$master isBlock] || ![$master isSequential] || [$master getName] in $clock_gate_cells} continue
-            if {[string match scan_lockup_* [$inst getName]]} continue
-            lappend registers [concat $point [list [$inst getName]]]
-        }
-        set centres [dict create]
-        dict for {number points} $members {
-            dict set centres $number [list \
-                [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
-                [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
-        }
-        set largest 0.0
-        set farthest ""
-        foreach register $registers {
-            lassign $register x y name
-            set nearest ""
-            dict for {number centre} $centres {
-                set distance [um [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]]
-                if {$nearest eq "" || $distance < $nearest} {
-                    set nearest $distance
-                    set group $number
-                }
-            }
-            if {$nearest ne "" && $nearest > $largest} {
-                set largest $nearest
-                set farthest "$name, group $group"
-            }
-        }
-        set ok [expr {[dict size $centres] == $spare_groups && [llength $registers] > 0 && $largest <= $target_routed_spare_distance}]
-        report spares/routed $ok [format "%d groups (%d in the settings), %d registers, largest distance %.1f um%s (at most %.1f)" \
-            [dict size $centres] $spare_groups [llength $registers] $largest [expr {$farthest ne "" ? " at $farthest" : ""}] \
-            $target_routed_spare_distance]
+    lappend routed_items spares/routed
+}
+if {[info exists target_spares_routed]} {
+    lappend routed_items routed/spares
+}
+if {[llength $routed_items] && (![info exists ::env(ROUTED_DB)] || ![file exists $::env(ROUTED_DB)])} {
+    foreach item $routed_items {
+        report $item 0 "no routed database to measure"
     }
+    set routed_items {}
+}
+if {[llength $routed_items]} {
+    odb::dbChip_destroy [[ord::get_db] getChip]
+    read_db $::env(ROUTED_DB)
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+}
+
+# Spare groups of a level that places them on a grid: the largest distance from a register to
+# the centre of its nearest group, Manhattan
+if {"spares/routed" in $routed_items} {
+    set members [dict create]
+    set registers {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+            dict lappend members $number $point
+            continue
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [$master getName] in $clock_gate_cells} continue
+        if {[string match scan_lockup_* [$inst getName]]} continue
+        lappend registers [concat $point [list [$inst getName]]]
+    }
+    set centres [dict create]
+    dict for {number points} $members {
+        dict set centres $number [list \
+            [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+    }
+    set largest 0.0
+    set farthest ""
+    foreach register $registers {
+        lassign $register x y name
+        set nearest ""
+        dict for {number centre} $centres {
+            set distance [um [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set group $number
+            }
+        }
+        if {$nearest ne "" && $nearest > $largest} {
+            set largest $nearest
+            set farthest "$name, group $group"
+        }
+    }
+    set ok [expr {[dict size $centres] == $spare_groups && [llength $registers] > 0 && $largest <= $target_routed_spare_distance}]
+    report spares/routed $ok [format "%d groups (%d in the settings), %d registers, largest distance %.1f um%s (at most %.1f)" \
+        [dict size $centres] $spare_groups [llength $registers] $largest [expr {$farthest ne "" ? " at $farthest" : ""}] \
+        $target_routed_spare_distance]
+}
+
+# Spare groups by unit, held as on the placed layout
+if {"routed/spares" in $routed_items} {
+    check_spare_units routed/spares
 }
 
 puts "$passed passed, $failed failed"

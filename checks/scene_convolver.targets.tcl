@@ -53,6 +53,8 @@ set target_scan_segments {
 
 # Spare groups by unit: every register within 90 um of a group of its unit, centre to centre
 # and Manhattan, and every input pin of a group within 30 um of its centre, so that a branch
-# from a register's net to a spare input stays under 123 um (specification, Spare cells)
+# from a register's net to a spare input stays under 123 um (specification, Spare cells). Both
+# hold on the routed top as well as the placed one, since the repairs after the tree move cells.
 set target_spare_distance 90.0
 set target_spare_extent 30.0
+set target_spares_routed 1
