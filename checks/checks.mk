@@ -18,36 +18,47 @@ $(1)-floorplan-check: $(4) $(7)
 		status=$$$$?; grep -h "^PASS\|^FAIL\|passed," $(6)/$(1)-floorplan-check.log; exit $$$$status
 endef
 
-# The tile's spare distance is held on its routed layout, since the repairs after the tree move
-# the spare cells
+# The spares of every level are also held on its routed layout, since the repairs after the tree
+# move the spare cells
 FLOORPLAN_ROUTED_scatter_tile := $(BUILD)/scatter_tile/final.odb
-$(foreach level,$(filter $(LEVELS),scatter_tile scene_convolver),$(eval $(call floorplan_check,$(level),$(level),$(level),$(BUILD)/$(level)/9_place.odb,$(BUILD)/$(level),$(CI_OUT),$(FLOORPLAN_ROUTED_$(level)))))
+FLOORPLAN_ROUTED_scene_convolver := $(BUILD)/scene_convolver/final.odb
+FLOORPLAN_ROUTED_scene_convolver_strip := $(BUILD)/scene_convolver_strip/final.odb
+$(foreach level,$(filter $(LEVELS),scatter_tile scene_convolver scene_convolver_strip),$(eval $(call floorplan_check,$(level),$(level),$(level),$(BUILD)/$(level)/9_place.odb,$(BUILD)/$(level),$(CI_OUT),$(FLOORPLAN_ROUTED_$(level)))))
 
 # The floorplan check is seen to fail on a placed tile with one pin moved, one chain broken and
 # release 4.0's starting utilization, on a routed tile with its corner spare group moved to the
-# centre, and on the placed top with the output stage's spare groups moved away. Each entry
-# names the level, the fault, the item that must fail and the database that takes the fault.
-floorplan-check-faults: $(BUILD)/scatter_tile/9_place.odb $(FLOORPLAN_ROUTED_scatter_tile) $(BUILD)/scene_convolver/9_place.odb
+# centre, on the placed and the routed top with the output stage's spare groups moved away and on
+# the routed top with one spare gate moved out of its group, and on the placed strip with its die
+# 10 um wider, 10 um taller and three rows in four taken out, and the routed strip's spares as the
+# top's. Each entry names the level, the fault, the item that must fail and the database that
+# takes the fault.
+FLOORPLAN_FAULTS := scatter_tile:pin_offset:offsets/psum_in_:9_place scatter_tile:chain_break:scan/stitched:9_place \
+	scatter_tile:start_low:start_utilization:9_place scatter_tile:spare_moved:spares/routed:final \
+	scene_convolver:spare_far:spares/output:9_place scene_convolver:spare_far:routed/spares/output:final \
+	scene_convolver:spare_cell_moved:routed/spares/extent:final \
+	scene_convolver_strip:die_wider:outline/width:9_place scene_convolver_strip:die_taller:outline/height:9_place \
+	scene_convolver_strip:rows_cut:utilization:9_place scene_convolver_strip:spare_far:routed/spares/output:final \
+	scene_convolver_strip:spare_cell_moved:routed/spares/extent:final
+floorplan-check-faults: $(foreach level,scatter_tile scene_convolver scene_convolver_strip,$(BUILD)/$(level)/9_place.odb $(FLOORPLAN_ROUTED_$(level)))
 	@mkdir -p $(CI_OUT)
-	@for fault in scatter_tile:pin_offset:offsets/psum_in_:9_place scatter_tile:chain_break:scan/stitched:9_place \
-		scatter_tile:start_low:start_utilization:9_place scatter_tile:spare_moved:spares/routed:final \
-		scene_convolver:spare_far:spares/output:9_place; do \
+	@for fault in $(FLOORPLAN_FAULTS); do \
 		IFS=: read -r level name item stage <<< "$$fault"; \
 		settings=flow/$$level/settings.tcl; \
 		placed=$(BUILD)/$$level/9_place.odb; \
 		routed=$(BUILD)/$$level/final.odb; \
-		env CHECK_DB=$(BUILD)/$$level/$$stage.odb FAULT=$$name FAULT_DB=$(CI_OUT)/fault_$$name.odb LEVEL_SETTINGS=$$settings \
-			BUILD_DIR=$(BUILD)/$$level $(LAYOUT) checks/floorplan_faults.tcl > $(CI_OUT)/fault_$$name.plant.log 2>&1 \
-			|| { echo "fault $$name: not planted"; exit 1; }; \
-		if [ $$stage = final ]; then routed=$(CI_OUT)/fault_$$name.odb; else placed=$(CI_OUT)/fault_$$name.odb; fi; \
+		out=$(CI_OUT)/fault_$$level-$$name-$$stage; \
+		env CHECK_DB=$(BUILD)/$$level/$$stage.odb FAULT=$$name FAULT_DB=$$out.odb LEVEL_SETTINGS=$$settings \
+			BUILD_DIR=$(BUILD)/$$level $(LAYOUT) checks/floorplan_faults.tcl > $$out.plant.log 2>&1 \
+			|| { echo "fault $$level $$name: not planted"; exit 1; }; \
+		if [ $$stage = final ]; then routed=$$out.odb; else placed=$$out.odb; fi; \
 		if env CHECK_TARGETS=checks/$$level.targets.tcl CHECK_DB=$$placed ROUTED_DB=$$routed \
 			LEVEL_SETTINGS=$$settings BUILD_DIR=$(BUILD)/$$level $(LAYOUT) checks/floorplan_check.tcl \
-			> $(CI_OUT)/fault_$$name.check.log 2>&1; then \
-			echo "fault $$name: the check passed a bad layout"; exit 1; \
+			> $$out.check.log 2>&1; then \
+			echo "fault $$level $$name: the check passed a bad layout"; exit 1; \
 		fi; \
-		grep -q "^FAIL  $$item" $(CI_OUT)/fault_$$name.check.log \
-			|| { echo "fault $$name: the check failed without naming $$item"; exit 1; }; \
-		echo "fault $$name: caught by $$item"; \
+		grep -q "^FAIL  $$item" $$out.check.log \
+			|| { echo "fault $$level $$name: the check failed without naming $$item"; exit 1; }; \
+		echo "fault $$level $$name ($$stage): caught by $$item"; \
 	done
 
 # Benches, coverage and mutants of each level

@@ -57,7 +57,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / ($row_area - $blocked_area)}]
 lassign $target_utilization low high
 report utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.1f%% of the free core (target %.1f to %.1f%%)" $utilization $low $high]
+    [format "%.1f%% of the free core, %.0f of %.0f um2 (target %.1f to %.1f%%)" $utilization $cell_area \
+        [expr {$row_area - $blocked_area}] $low $high]
 
 # A level sized from a utilization starts the core at the target; a level whose outline its own
 # script draws names that script
@@ -78,6 +79,46 @@ if {[info exists target_floorplan_script]} {
         report start_utilization [expr {$start >= $low && $start <= $high}] \
             [format "cell area with scan flip-flops counted is %.2f%% of the core at the floorplan (target %.1f to %.1f%%)" \
                 $start $low $high]
+    }
+}
+
+# Outline of a level drawn for a slot: a rectangle within the slot, at the size that its floorplan
+# script derives. The script runs here up to its initialize_floorplan, which takes the die area in
+# place of drawing it, so the size comes from the masters as the flow reads them.
+if {[info exists target_outline_slot]} {
+    lassign $target_outline_slot slot_width slot_height
+    set outline [$block getDieArea]
+    set width [um [$outline dx]]
+    set height [um [$outline dy]]
+    set points [[$block getDieAreaPolygon] getPoints]
+    if {[llength $points] > 4 && [lindex $points 0] eq [lindex $points end]} {
+        set points [lrange $points 0 end-1]
+    }
+    report outline/shape [expr {[llength $points] == 4}] "die outline with [llength $points] corners (a rectangle has 4)"
+
+    rename initialize_floorplan flow_initialize_floorplan
+    proc initialize_floorplan {args} {
+        set ::derived_die [dict get $args -die_area]
+        return -code return
+    }
+    set derived_die {}
+    if {[catch {source $target_floorplan_script} message]} {
+        set derived_die {}
+        puts "floorplan script: $message"
+    }
+    rename initialize_floorplan {}
+    rename flow_initialize_floorplan initialize_floorplan
+    if {[llength $derived_die] != 4} {
+        report outline/width 0 "$target_floorplan_script derived no die area"
+        report outline/height 0 "$target_floorplan_script derived no die area"
+    } else {
+        lassign $derived_die x0 y0 x1 y1
+        set derived_width [expr {$x1 - $x0}]
+        set derived_height [expr {$y1 - $y0}]
+        report outline/width [expr {$width <= $slot_width && abs($width - $derived_width) * $dbu < 1}] \
+            [format "%.2f um (slot at most %.2f, %s derives %.2f)" $width $slot_width $target_floorplan_script $derived_width]
+        report outline/height [expr {$height <= $slot_height && abs($height - $derived_height) * $dbu < 1}] \
+            [format "%.2f um (slot at most %.2f, %s derives %.2f)" $height $slot_height $target_floorplan_script $derived_height]
     }
 }
 

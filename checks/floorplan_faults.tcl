@@ -1,6 +1,6 @@
 # Plants one fault in a copy of a placed or routed database, so that the floorplan check can be
-# seen to fail on it. Environment: CHECK_DB, FAULT (pin_offset, chain_break, spare_far, spare_moved
-# or start_low), FAULT_DB (output).
+# seen to fail on it. Environment: CHECK_DB, FAULT (pin_offset, chain_break, spare_far, spare_moved,
+# spare_cell_moved, start_low, die_wider, die_taller or rows_cut), FAULT_DB (output).
 
 source $::env(LEVEL_SETTINGS)
 read_lef $tech_lef
@@ -43,7 +43,10 @@ switch $::env(FAULT) {
             foreach inst [$block getInsts] {
                 if {[string match spare_${number}_* [$inst getName]]} {
                     lassign [$inst getLocation] x y
+                    set status [$inst getPlacementStatus]
+                    $inst setPlacementStatus PLACED
                     $inst setLocation [expr {$x - round(300 * [$block getDefUnits])}] $y
+                    $inst setPlacementStatus $status
                     incr moved
                 }
             }
@@ -102,6 +105,70 @@ switch $::env(FAULT) {
             $inst setPlacementStatus $status
         }
         puts "spare group $moved moved onto group $target"
+    }
+    spare_cell_moved {
+        # one gate of the output stage's first spare group moved 40 um further from the group's
+        # centre, along x
+        set property [odb::dbStringProperty_find $block spare_group_units]
+        if {$property eq "NULL"} {
+            error "no spare group units recorded"
+        }
+        set number ""
+        foreach {group unit} [$property getValue] {
+            if {$unit eq "output"} {
+                set number $group
+                break
+            }
+        }
+        if {$number eq ""} {
+            error "no spare group of the output stage"
+        }
+        set cells {}
+        foreach inst [$block getInsts] {
+            if {[string match spare_${number}_* [$inst getName]]} {
+                lappend cells $inst
+            }
+        }
+        set centre 0.0
+        foreach inst $cells {
+            set box [$inst getBBox]
+            set centre [expr {$centre + ([$box xMin] + [$box xMax]) / 2.0 / [llength $cells]}]
+        }
+        set gate ""
+        foreach inst $cells {
+            if {![string match spare_${number}_tie_* [$inst getName]]} {
+                set gate $inst
+                break
+            }
+        }
+        if {$gate eq ""} {
+            error "spare group $number has no gate"
+        }
+        set box [$gate getBBox]
+        set away [expr {([$box xMin] + [$box xMax]) / 2.0 < $centre ? -1 : 1}]
+        lassign [$gate getLocation] x y
+        set status [$gate getPlacementStatus]
+        $gate setPlacementStatus PLACED
+        $gate setLocation [expr {$x + $away * round(40 * [$block getDefUnits])}] $y
+        $gate setPlacementStatus $status
+        puts "spare cell [$gate getName] moved 40 um [expr {$away < 0 ? "west" : "east"}]"
+    }
+    die_wider - die_taller {
+        # the die 10 um wider or taller than the floorplan script draws it
+        set die [$block getDieArea]
+        set grow [expr {round(10 * [$block getDefUnits])}]
+        set x1 [expr {[$die xMax] + ($::env(FAULT) eq "die_wider" ? $grow : 0)}]
+        set y1 [expr {[$die yMax] + ($::env(FAULT) eq "die_taller" ? $grow : 0)}]
+        $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] $x1 $y1]
+    }
+    rows_cut {
+        # three rows in four taken out, so the cells fill four times the rows' share
+        set index 0
+        foreach row [$block getRows] {
+            if {[incr index] % 4} {
+                odb::dbRow_destroy $row
+            }
+        }
     }
     start_low {
         # the starting utilization of release 4.0's outline
