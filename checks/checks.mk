@@ -115,19 +115,40 @@ cell-count-fault: $(CELL_COUNT_INPUTS)
 
 # Each level's hand-off views against two references. The form comes from the release whose pins
 # the level keeps: checks/scatter_tile.pins was written from release 1.0's tile views (those of
-# release 3.0's build) and checks/scene_convolver.pins from release 2.0's hand-off. The positions
-# come from release 5.0's build, whose outlines moved the pins (checks/LEVEL-5.0.pins, written by
-# make pins-references). Both are written by the same script.
+# release 3.0's build) and checks/scene_convolver.pins from release 2.0's hand-off, which the strip
+# derivative keeps too, with the sides and order of its own plan. The positions come from release
+# 5.0's build, whose outlines moved the pins (checks/LEVEL-5.0.pins, written by make
+# pins-references), and the strip's from its own build (checks/scene_convolver_strip.pins, written
+# by make scene_convolver_strip-pins-reference). All are written by the same script.
 PINS_RELEASE := 5.0
-.PHONY: scatter_tile-pins scene_convolver-pins scatter_tile-pins-fault scene_convolver-pins-fault pins-references
-scatter_tile-pins scene_convolver-pins: %-pins: %-handoff-folder
-	@python3 checks/view_pins.py compare checks/$*.pins checks/$*-$(PINS_RELEASE).pins $(HANDOFF_OUT)/$* $*
+PINS_LEVELS := scatter_tile scene_convolver scene_convolver_strip
+PINS_FORM_scatter_tile := checks/scatter_tile.pins
+PINS_FORM_scene_convolver := checks/scene_convolver.pins
+PINS_FORM_scene_convolver_strip := checks/scene_convolver.pins
+PINS_POSITIONS_scatter_tile := checks/scatter_tile-$(PINS_RELEASE).pins
+PINS_POSITIONS_scene_convolver := checks/scene_convolver-$(PINS_RELEASE).pins
+PINS_POSITIONS_scene_convolver_strip := checks/scene_convolver_strip.pins
+.PHONY: $(addsuffix -pins,$(PINS_LEVELS)) $(addsuffix -pins-fault,$(PINS_LEVELS)) pins-references
+.PHONY: scene_convolver_strip-pins-reference
+$(addsuffix -pins,$(PINS_LEVELS)): %-pins: %-handoff-folder
+	@python3 checks/view_pins.py compare $(PINS_FORM_$*) $(PINS_POSITIONS_$*) $(HANDOFF_OUT)/$* $* $($*_DESIGN)
 
 pins-references: scatter_tile-handoff-folder scene_convolver-handoff-folder
 	@for level in scatter_tile scene_convolver; do \
 		python3 checks/view_pins.py write checks/$$level-$(PINS_RELEASE).pins $(HANDOFF_OUT)/$$level $$level \
 			"Pins of $$level's hand-off views in release $(PINS_RELEASE), whose floorplans and pin scripts are those of commit 73a460d"; \
 	done
+
+# The strip's reference names the last commit of the scripts that place its macros and pins, and is
+# written only from a checkout in which they are unchanged
+STRIP_PIN_SCRIPTS := $(addprefix flow/scene_convolver_strip/,floorplan.tcl macros.tcl pins.tcl)
+scene_convolver_strip-pins-reference: scene_convolver_strip-handoff-folder
+	@git diff --quiet HEAD -- $(STRIP_PIN_SCRIPTS) \
+		|| { echo "pins reference: $(STRIP_PIN_SCRIPTS) differ from the last commit"; exit 1; }
+	@commit=$$(git log -1 --format=%h -- $(STRIP_PIN_SCRIPTS)); \
+	python3 checks/view_pins.py write $(PINS_POSITIONS_scene_convolver_strip) $(HANDOFF_OUT)/scene_convolver_strip \
+		$(scene_convolver_strip_DESIGN) \
+		"Pins of scene_convolver_strip's hand-off views, whose floorplan, macro and pin scripts are those of commit $$commit"
 
 # Rows of the integration notes' table of the top pins that moved, release 4.0 (whose pins are
 # release 2.0's) against release 5.0
@@ -137,17 +158,18 @@ pins-moves:
 
 # The comparison is seen to fail on copies of the views. In the top's, the first pin's shape is
 # 0.1 um wider, m_axis_tvalid is one track higher, s_axis_tvalid moves past s_axis_tuser and the
-# first input of the slow view is an output. In the tile's, scan_in[0] is on Metal4, psum_out_i[0] one track higher than its input,
-# feed_valid one track east and the first input of the slow view an output.
+# first input of the slow view is an output. The strip's takes the same changes, and rst_n moves
+# past cfg_rst_n on the north edge. In the tile's, scan_in[0] is on Metal4, psum_out_i[0] one track
+# higher than its input, feed_valid one track east and the first input of the slow view an output.
 PINS_FAULT := $(CI_OUT)/pins_fault
 define pins_fault
 $(1)-pins-fault: $(1)-handoff-folder
 	@rm -rf $$(PINS_FAULT)/$(1)
 	@mkdir -p $$(PINS_FAULT)/$(1)
-	@cp $$(HANDOFF_OUT)/$(1)/$(1)*.lib $$(PINS_FAULT)/$(1)/
-	@python3 checks/pins_fault.py $$(HANDOFF_OUT)/$(1)/$(1).lef $$(PINS_FAULT)/$(1)/$(1).lef $(2)
-	@sed -i '0,/direction : input;/s//direction : output;/' $$(PINS_FAULT)/$(1)/$(1)_slow.lib
-	@if python3 checks/view_pins.py compare checks/$(1).pins checks/$(1)-$$(PINS_RELEASE).pins $$(PINS_FAULT)/$(1) $(1) \
+	@cp $$(HANDOFF_OUT)/$(1)/$$($(1)_DESIGN)*.lib $$(PINS_FAULT)/$(1)/
+	@python3 checks/pins_fault.py $$(HANDOFF_OUT)/$(1)/$$($(1)_DESIGN).lef $$(PINS_FAULT)/$(1)/$$($(1)_DESIGN).lef $(2)
+	@sed -i '0,/direction : input;/s//direction : output;/' $$(PINS_FAULT)/$(1)/$$($(1)_DESIGN)_slow.lib
+	@if python3 checks/view_pins.py compare $$(PINS_FORM_$(1)) $$(PINS_POSITIONS_$(1)) $$(PINS_FAULT)/$(1) $(1) $$($(1)_DESIGN) \
 		> $$(PINS_FAULT)/$(1)/check.log 2>&1; then \
 		echo "pins fault: the comparison passed changed views of $(1)"; exit 1; fi
 	@grep -h "^FAIL" $$(PINS_FAULT)/$(1)/check.log
@@ -160,6 +182,9 @@ endef
 $(eval $(call pins_fault,scene_convolver,cfg_clk:wider=0.1 m_axis_tvalid:dy=0.42 s_axis_tvalid:dy=2.52,\
 	'lef form: 1 pins differ' 'lef form: pins in another order along the west side' 'lef positions: 3 pins differ' \
 	'liberty slow: 1 pins differ'))
+$(eval $(call pins_fault,scene_convolver_strip,cfg_clk:wider=0.1 m_axis_tvalid:dy=0.42 s_axis_tvalid:dy=2.52 rst_n:dx=14.4,\
+	'lef form: 1 pins differ.*cfg_clk' 'lef form: pins in another order along the north, west side' \
+	'lef positions: 4 pins differ' 'liberty slow: 1 pins differ'))
 $(eval $(call pins_fault,scatter_tile,scan_in[0]:layer=Metal4 psum_out_i[0]:dy=0.42 feed_valid:dx=0.48,\
 	'lef form: 1 pins differ.*scan_in\[0\]' 'lef positions: 3 pins differ' 'south x: 1 of 25' \
 	'chain offsets: 2 of 112 .*psum_in_i\[0\]' 'liberty slow: 1 pins differ'))
@@ -193,9 +218,11 @@ views: tile-handoff top-handoff
 # Sign-off of every level, the tile first since the top's check of its levels reads the tile's
 # run, and the own checks that the command does not make. Every step runs; any failure fails.
 SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-scan-sim scatter_tile-model-check \
-	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim scene_convolver-model-check \
+	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver_strip-floorplan-check \
+	scene_convolver-scan-sim scene_convolver-model-check \
 	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scatter_tile-pins scene_convolver-pins \
-	scatter_tile-pins-fault scene_convolver-pins-fault floorplan-check-faults flow-slack flow-slack-fault \
+	scene_convolver_strip-pins scatter_tile-pins-fault scene_convolver-pins-fault scene_convolver_strip-pins-fault \
+	floorplan-check-faults flow-slack flow-slack-fault \
 	power-goals power-goals-fault scene_convolver-clock-phase-fault
 
 .PHONY: signoff-scatter_tile signoff-scene_convolver

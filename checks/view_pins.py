@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Pins of a level's hand-off views against reference lists.
 
-Usage: view_pins.py write REFERENCE FOLDER LEVEL "NOTE"
-       view_pins.py compare FORM_REFERENCE POSITION_REFERENCE FOLDER LEVEL
+Usage: view_pins.py write REFERENCE FOLDER DESIGN "NOTE"
+       view_pins.py compare FORM_REFERENCE POSITION_REFERENCE FOLDER LEVEL [DESIGN]
        view_pins.py moves OLD_REFERENCE NEW_REFERENCE
 
 The form reference is the release whose pins the level keeps. Against it every LEF pin must come
@@ -12,12 +12,33 @@ pin on the same layers with stripes of the same width and direction. Each Libert
 give the same signal pins in the same order with their directions. The position reference is
 written from the current release's build: the outline and every shape must equal it. On the
 tile, the south edge's pins also keep the form reference's x positions, and each chain output
-sits at exactly its input's offset.
+sits at exactly its input's offset. A level whose pins keep another outline's form (the strip
+derivative keeps the L's) takes the sides and the order along each side from its own plan
+instead. The views are named after the design, which is the level unless given.
 """
+import fnmatch
 import re
 import sys
 
 CORNERS = ("slow", "typical", "fast")
+
+# Sides of the strip derivative's signal pins, and their order along each side from its south or
+# west end: on the west edge the scan inputs level with the configuration channel and the sample
+# input at the foot of the SRAM stack, on the east edge the sample output and the scan outputs
+# beside the last tile, and on the north edge the control port over the SRAM region's west column
+# and the resets, clocks and scan enable over the tiles. A bus comes in bit order.
+PLANS = {
+    "scene_convolver_strip": {
+        "west": ("scan_in*", "s_axis_tvalid", "s_axis_tuser", "s_axis_tdata*"),
+        "east": ("m_axis_tvalid", "m_axis_tuser", "m_axis_tdata*", "scan_out*"),
+        "north": ("s_axil_awvalid", "s_axil_awready", "s_axil_awaddr*",
+                  "s_axil_wvalid", "s_axil_wready", "s_axil_wstrb*", "s_axil_wdata*",
+                  "s_axil_bvalid", "s_axil_bready", "s_axil_bresp*",
+                  "s_axil_arvalid", "s_axil_arready", "s_axil_araddr*",
+                  "s_axil_rvalid", "s_axil_rready", "s_axil_rresp*", "s_axil_rdata*",
+                  "rst_n", "cfg_rst_n", "clk", "cfg_clk", "scan_en"),
+    },
+}
 
 
 def lef_pins(path):
@@ -137,7 +158,7 @@ def read_reference(path):
     return size, pins, liberty
 
 
-def outline_side(rect, size):
+def outline_side(rect, size, notched=True):
     x0, y0, x1, y1 = rect
     width, height = (float(value) for value in size)
     if abs(x0) < 1e-6:
@@ -148,6 +169,8 @@ def outline_side(rect, size):
         return "south"
     if abs(y1 - height) < 1e-6:
         return "north"
+    if not notched:
+        return "inside"
     # On the L's inner edges: a pin drawn across a vertical edge is on the notch's west edge
     return "notch west" if x1 - x0 > y1 - y0 else "notch south"
 
@@ -173,21 +196,47 @@ def supply_form(pin):
     return (name, direction, use, tuple(sorted(stripes)))
 
 
-def side_orders(pins, size):
+def side_orders(pins, size, notched=True):
     orders = {}
     for pin in pins:
         if is_supply(pin) or not pin[3]:
             continue
         layer, rect = pin[3][0]
-        side = outline_side(rect, size)
+        side = outline_side(rect, size, notched)
         along = (rect[1] + rect[3]) / 2 if side in ("west", "east", "notch west") else (rect[0] + rect[2]) / 2
         orders.setdefault(side, []).append((along, pin[0]))
     return {side: [name for _, name in sorted(entries)] for side, entries in orders.items()}
 
 
-def compare_form(before, after):
+# Signal pin names in Tcl's dictionary order, as the pin scripts sort a bus
+def dictionary_key(name):
+    return [(0, int(part), "") if part.isdigit() else (1, 0, part.lower()) for part in re.split(r"(\d+)", name)]
+
+
+# The plan's order along each side, for the signal pins of the form reference
+def plan_orders(plan, pins):
+    names = [pin[0] for pin in pins if not is_supply(pin)]
+    orders = {}
+    placed = set()
+    for side, patterns in plan.items():
+        for pattern in patterns:
+            group = sorted((name for name in names if fnmatch.fnmatchcase(name, pattern) and name not in placed),
+                           key=dictionary_key)
+            if not group:
+                raise SystemExit(f"FAIL  plan: no pin matches {pattern}")
+            orders.setdefault(side, []).extend(group)
+            placed.update(group)
+    unplanned = sorted(set(names) - placed)
+    if unplanned:
+        raise SystemExit(f"FAIL  plan: {len(unplanned)} signal pins on no side of the plan, the first {unplanned[:5]}")
+    return orders
+
+
+def compare_form(before, after, plan=None):
     size_before, pins_before = before
     size_after, pins_after = after
+    # a level with a plan of its own is a rectangle, so a pin off its edges is on no side
+    notched = plan is None
     names_before = [pin[0] for pin in pins_before]
     names_after = [pin[0] for pin in pins_after]
     if names_before != names_after:
@@ -195,6 +244,12 @@ def compare_form(before, after):
         added = sorted(set(names_after) - set(names_before))
         print(f"FAIL  lef form: pin list differs (missing {missing[:5]}, added {added[:5]}, or reordered)")
         return 1
+    if plan is None:
+        orders_before = side_orders(pins_before, size_before)
+        planned_sides = {}
+    else:
+        orders_before = plan_orders(plan, pins_before)
+        planned_sides = {name: side for side, names in orders_before.items() for name in names}
     changed = []
     for old, new in zip(pins_before, pins_after):
         if is_supply(old) != is_supply(new):
@@ -202,10 +257,14 @@ def compare_form(before, after):
         elif is_supply(old):
             if supply_form(old) != supply_form(new):
                 changed.append(old[0])
-        elif signal_form(old, size_before) != signal_form(new, size_after):
-            changed.append(old[0])
-    orders_before = side_orders(pins_before, size_before)
-    orders_after = side_orders(pins_after, size_after)
+        elif plan is None:
+            if signal_form(old, size_before) != signal_form(new, size_after):
+                changed.append(old[0])
+        else:
+            sides = {outline_side(rect, size_after, notched) for _, rect in new[3]}
+            if signal_form(old, size_before)[:4] != signal_form(new, size_after)[:4] or sides != {planned_sides[old[0]]}:
+                changed.append(old[0])
+    orders_after = side_orders(pins_after, size_after, notched)
     reordered = sorted(side for side in set(orders_before) | set(orders_after)
                        if orders_before.get(side) != orders_after.get(side))
     if changed:
@@ -215,8 +274,10 @@ def compare_form(before, after):
     if changed or reordered:
         return 1
     signals = sum(1 for pin in pins_after if not is_supply(pin))
+    sides = "side in the same order along each side" if plan is None else \
+        "the plan's side and order along the " + ", ".join(sorted(orders_after)) + " sides"
     print(f"PASS  lef form: {len(pins_after)} pins in the same order, {signals} signal pins with the same direction, "
-          f"layer, shape and side in the same order along each side, supply stripes alike")
+          f"layer and shape, {sides}, supply stripes alike")
     return 0
 
 
@@ -315,19 +376,20 @@ def main():
         print_moves(sys.argv[2], sys.argv[3])
         return
     if len(sys.argv) == 6 and sys.argv[1] == "write":
-        reference, folder, level, note = sys.argv[2:]
-        write_reference(reference, read_views(folder, level), note)
+        reference, folder, design, note = sys.argv[2:]
+        write_reference(reference, read_views(folder, design), note)
         print(f"view pins: wrote {reference}")
         return
-    if len(sys.argv) != 6 or sys.argv[1] != "compare":
+    if len(sys.argv) not in (6, 7) or sys.argv[1] != "compare":
         raise SystemExit(__doc__)
-    form_reference, position_reference, folder, level = sys.argv[2:]
+    form_reference, position_reference, folder, level = sys.argv[2:6]
+    design = sys.argv[6] if len(sys.argv) == 7 else level
     form_size, form_pins, form_liberty = read_reference(form_reference)
     position_size, position_pins, _ = read_reference(position_reference)
-    size, pins, liberty = read_views(folder, level)
+    size, pins, liberty = read_views(folder, design)
     failed = 0
 
-    failed += compare_form((form_size, form_pins), (size, pins))
+    failed += compare_form((form_size, form_pins), (size, pins), PLANS.get(level))
     failed += compare_positions((position_size, position_pins), (size, pins))
     if level == "scatter_tile":
         failed += compare_south((form_size, form_pins), (size, pins))
@@ -339,8 +401,8 @@ def main():
         else:
             print(f"PASS  liberty {corner}: {len(liberty[corner])} signal pins with the same direction, in the same order")
 
-    if level == "scene_convolver":
-        delays = output_delays(f"{folder}/{level}_slow.lib", "m_axis_tdata")
+    if design == "scene_convolver":
+        delays = output_delays(f"{folder}/{design}_slow.lib", "m_axis_tdata")
         ordered = sorted(delays.items(), key=lambda item: item[1])
         print(f"view pins: m_axis_tdata clock to output at slow, {ordered[0][1]:.3f} ns ({ordered[0][0]}) to "
               f"{ordered[-1][1]:.3f} ns ({ordered[-1][0]}); bit 0 {delays['m_axis_tdata[0]']:.3f}, bit 12 {delays['m_axis_tdata[12]']:.3f}")
