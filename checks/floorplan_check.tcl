@@ -605,7 +605,8 @@ proc check_spare_units {label} {
                 if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
                 if {[[$iterm getMTerm] getName] in {SCD SCE RESET_B}} continue
                 set pin [$iterm getBBox]
-                dict lappend pins $number [list [expr {([$pin xMin] + [$pin xMax]) / 2.0}] [expr {([$pin yMin] + [$pin yMax]) / 2.0}]]
+                dict lappend pins $number [list [expr {([$pin xMin] + [$pin xMax]) / 2.0}] [expr {([$pin yMin] + [$pin yMax]) / 2.0}] \
+                    [$inst getName]/[[$iterm getMTerm] getName]]
             }
             if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isSequential]} {
                 set driver [net_driver [input_of $inst D]]
@@ -621,11 +622,16 @@ proc check_spare_units {label} {
             set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
             dict set centres $number [list $x $y]
             foreach pin [dict get $pins $number] {
-                set widest [expr {max($widest, [um [expr {abs([lindex $pin 0] - $x) + abs([lindex $pin 1] - $y)}]])}]
+                set distance [um [expr {abs([lindex $pin 0] - $x) + abs([lindex $pin 1] - $y)}]]
+                if {$distance > $widest} {
+                    set widest $distance
+                    set widest_pin [lindex $pin 2]
+                }
             }
         }
         report $label/extent [expr {$widest <= $target_spare_extent}] \
-            [format "%d groups, farthest input pin %.1f um from its group's centre (at most %.1f)" [dict size $centres] $widest $target_spare_extent]
+            [format "%d groups, farthest input pin %.1f um from its group's centre%s (at most %.1f)" [dict size $centres] $widest \
+                [expr {$widest > 0 ? " at $widest_pin" : ""}] $target_spare_extent]
         report $label/tied [expr {[llength $untied] == 0}] \
             "every spare flip-flop's data input on a tie cell[expr {[llength $untied] ? ", not: [lrange $untied 0 4]" : ""}]"
 
