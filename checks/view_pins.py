@@ -136,7 +136,11 @@ def read_reference(path):
     pins = []
     liberty = {corner: [] for corner in CORNERS}
     shapes = {}
-    for number, line in enumerate(open(path), 1):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise SystemExit(f"FAIL  {path}: {error.strerror}")
+    for number, line in enumerate(text.splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
