@@ -29,7 +29,7 @@ $(foreach level,$(filter $(LEVELS),scatter_tile scene_convolver scene_convolver_
 # release 4.0's starting utilization, on a routed tile with its corner spare group moved to the
 # centre, on the placed and the routed top with the output stage's spare groups moved away and on
 # the routed top with one spare gate moved out of its group, and on the placed strip with its die
-# 10 um wider, 10 um taller and three rows in four taken out, and the routed strip's spares as the
+# 10 um wider, 10 um taller and four rows in five taken out, and the routed strip's spares as the
 # top's. Each entry names the level, the fault, the item that must fail and the database that
 # takes the fault.
 FLOORPLAN_FAULTS := scatter_tile:pin_offset:offsets/psum_in_:9_place scatter_tile:chain_break:scan/stitched:9_place \
@@ -158,8 +158,8 @@ pins-moves:
 
 # The comparison is seen to fail on copies of the views. In the top's, the first pin's shape is
 # 0.1 um wider, m_axis_tvalid is one track higher, s_axis_tvalid moves past s_axis_tuser and the
-# first input of the slow view is an output. The strip's takes the same changes, and rst_n moves
-# past cfg_rst_n on the north edge. In the tile's, scan_in[0] is on Metal4, psum_out_i[0] one track
+# first input of the slow view is an output. The strip's takes the same changes, and clk moves
+# past cfg_clk on the north edge. In the tile's, scan_in[0] is on Metal4, psum_out_i[0] one track
 # higher than its input, feed_valid one track east and the first input of the slow view an output.
 PINS_FAULT := $(CI_OUT)/pins_fault
 define pins_fault
@@ -182,7 +182,7 @@ endef
 $(eval $(call pins_fault,scene_convolver,cfg_clk:wider=0.1 m_axis_tvalid:dy=0.42 s_axis_tvalid:dy=2.52,\
 	'lef form: 1 pins differ' 'lef form: pins in another order along the west side' 'lef positions: 3 pins differ' \
 	'liberty slow: 1 pins differ'))
-$(eval $(call pins_fault,scene_convolver_strip,cfg_clk:wider=0.1 m_axis_tvalid:dy=0.42 s_axis_tvalid:dy=2.52 rst_n:dx=14.4,\
+$(eval $(call pins_fault,scene_convolver_strip,cfg_clk:wider=0.1 m_axis_tvalid:dy=0.42 s_axis_tvalid:dy=2.52 clk:dx=14.4,\
 	'lef form: 1 pins differ.*cfg_clk' 'lef form: pins in another order along the north, west side' \
 	'lef positions: 4 pins differ' 'liberty slow: 1 pins differ'))
 $(eval $(call pins_fault,scatter_tile,scan_in[0]:layer=Metal4 psum_out_i[0]:dy=0.42 feed_valid:dx=0.48,\

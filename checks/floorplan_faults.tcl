@@ -162,10 +162,10 @@ switch $::env(FAULT) {
         $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] $x1 $y1]
     }
     rows_cut {
-        # three rows in four taken out, so the cells fill four times the rows' share
+        # four rows in five taken out, so the cells fill five times the rows' share
         set index 0
         foreach row [$block getRows] {
-            if {[incr index] % 4} {
+            if {[incr index] % 5} {
                 odb::dbRow_destroy $row
             }
         }

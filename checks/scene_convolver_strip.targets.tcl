@@ -6,11 +6,11 @@
 set target_floorplan_script flow/scene_convolver_strip/floorplan.tcl
 set target_outline_slot {5000.0 1000.0}
 
-# The strip places the L's netlist in larger rows: the band over the tiles is 189 um tall against
-# the L's 80 um, so the free core is about 1.45 times the L's and the placed strip fills 18% of it
-# (the L 25.8%). The floor is the L's 15% over that ratio, 10.3%, rounded up to 12%, which fails a
-# netlist that lost a third of its cells; the ceiling is the placement density of 0.60.
-set target_utilization {12.0 60.0}
+# The strip places the L's netlist in larger rows: the band over the tiles is 200 um tall against
+# the L's 80 um, so the free core is about 1.6 times the L's and the placed strip fills 16% of it
+# (the L 25.8%). The floor is the L's 15% over that ratio, 9.3%, rounded up to 10%. Like the L's,
+# it fails a netlist that lost about 40% of its cells. The ceiling is the placement density of 0.60.
+set target_utilization {10.0 60.0}
 
 set inner_edges {}
 set target_pin_sides {

@@ -25,8 +25,9 @@ CORNERS = ("slow", "typical", "fast")
 # Sides of the strip derivative's signal pins, and their order along each side from its south or
 # west end: on the west edge the scan inputs level with the configuration channel and the sample
 # input at the foot of the SRAM stack, on the east edge the sample output and the scan outputs
-# beside the last tile, and on the north edge the control port over the SRAM region's west column
-# and the resets, clocks and scan enable over the tiles. A bus comes in bit order.
+# beside the last tile, and on the north edge the control port over the SRAM region's west column,
+# the configuration reset, clocks and scan enable at the middle of the die and the core reset over
+# tile 3. A bus comes in bit order.
 PLANS = {
     "scene_convolver_strip": {
         "west": ("scan_in*", "s_axis_tvalid", "s_axis_tuser", "s_axis_tdata*"),
@@ -36,7 +37,7 @@ PLANS = {
                   "s_axil_bvalid", "s_axil_bready", "s_axil_bresp*",
                   "s_axil_arvalid", "s_axil_arready", "s_axil_araddr*",
                   "s_axil_rvalid", "s_axil_rready", "s_axil_rresp*", "s_axil_rdata*",
-                  "rst_n", "cfg_rst_n", "clk", "cfg_clk", "scan_en"),
+                  "cfg_rst_n", "clk", "cfg_clk", "scan_en", "rst_n"),
     },
 }
 
