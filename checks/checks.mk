@@ -183,7 +183,7 @@ $(eval $(call pins_fault,scene_convolver,cfg_clk:wider=0.1 m_axis_tvalid:dy=0.42
 	'lef form: 1 pins differ' 'lef form: pins in another order along the west side' 'lef positions: 3 pins differ' \
 	'liberty slow: 1 pins differ'))
 $(eval $(call pins_fault,scene_convolver_strip,cfg_clk:wider=0.1 m_axis_tvalid:dy=0.42 s_axis_tvalid:dy=2.52 clk:dx=14.4,\
-	'lef form: 1 pins differ.*cfg_clk' 'lef form: pins in another order along the north, west side' \
+	'lef form: 1 pins differ.*cfg_clk' 'lef form: pins in another order along the north.*west side' \
 	'lef positions: 4 pins differ' 'liberty slow: 1 pins differ'))
 $(eval $(call pins_fault,scatter_tile,scan_in[0]:layer=Metal4 psum_out_i[0]:dy=0.42 feed_valid:dx=0.48,\
 	'lef form: 1 pins differ.*scan_in\[0\]' 'lef positions: 3 pins differ' 'south x: 1 of 25' \
