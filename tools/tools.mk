@@ -16,6 +16,8 @@ VIEW_SINGLE_INPUTS := tools/single_inputs.tcl
 
 # Pictures: laypnr draws none, so openroad renders the DEF off screen
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+# A heat map needs openroad's graphical mode, off screen as well
+IMAGE_GUI = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit -threads $(NUM_THREADS)
 
 # Simulator: four-state bench run and scan shift
 include tools/sim.mk
