@@ -123,13 +123,22 @@ $(BUILD)/$(1)/9_place.png: $$(call stamp,$(BUILD)/$(1)/9_place.def flow/common/i
 	@env $$($(1)_ENV) IMAGE_DEF=$(BUILD)/$(1)/9_place.def IMAGE_FILE=$$@ $(IMAGE) flow/common/image.tcl \
 		> $(BUILD)/$(1)/logs/image.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/image.log; exit 1; }
 
+# Picture of the routing congestion at global route, from the stage's DEF
+$(BUILD)/$(1)/11_global_route.def: $$(call stamp,$(BUILD)/$(1)/11_global_route.odb flow/common/stage_def.tcl)
+	@env $$($(1)_ENV) STAGE_DB=$(BUILD)/$(1)/11_global_route.odb STAGE_DEF=$$@ $(LAYOUT) flow/common/stage_def.tcl \
+		> $(BUILD)/$(1)/logs/stage_def.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/stage_def.log; exit 1; }
+$(BUILD)/$(1)/11_global_route_congestion.png: $$(call stamp,$(BUILD)/$(1)/11_global_route.def flow/common/congestion_image.tcl)
+	@env $$($(1)_ENV) IMAGE_DEF=$(BUILD)/$(1)/11_global_route.def IMAGE_FILE=$$@ $(IMAGE_GUI) flow/common/congestion_image.tcl \
+		> $(BUILD)/$(1)/logs/congestion_image.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/congestion_image.log; exit 1; }
+	@grep -h "GRT-0018\|Total   " $(BUILD)/$(1)/logs/congestion_image.log
+
 # Picture of the final layout
 $(BUILD)/$(1)/final.png: $$(call stamp,$(BUILD)/$(1)/final.def flow/common/image.tcl)
 	@env $$($(1)_ENV) IMAGE_DEF=$(BUILD)/$(1)/final.def IMAGE_FILE=$$@ $(IMAGE) flow/common/image.tcl \
 		> $(BUILD)/$(1)/logs/final_image.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/final_image.log; exit 1; }
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-views $(1)-image $(1)-guards $(1)-ci
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-fill $(1)-gds $(1)-handoff $(1)-final-image
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-eco $(1)-fill $(1)-gds $(1)-handoff $(1)-final-image $(1)-congestion-image
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/5_grid.odb
 $(1)-global-place: $(BUILD)/$(1)/6_global_place.odb
@@ -143,6 +152,7 @@ $(1)-eco: $(BUILD)/$(1)/13_eco.odb
 $(1)-fill: $(BUILD)/$(1)/14_fill.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-final-image: $(BUILD)/$(1)/final.png
+$(1)-congestion-image: $(BUILD)/$(1)/11_global_route_congestion.png
 $(1)-handoff: $(1)-gds $(1)-views $(foreach mode,func func_150 shift,$(BUILD)/$(1)/handoff/$($(1)_DESIGN)_$(mode).sdc)
 
 # Every check of the flow is seen to fail once on a bad input
