@@ -570,3 +570,99 @@ sign-off match its constraints in each mode.
        the skew alone, since sign-off's setup check judges each read path whole, and the stage
        reports give the read groups' slack.
      - Sign-off timing in ``func_150`` at slow, the SRAM read group of the flow's stage reports
+
+Review of the strip derivative
+------------------------------
+
+The plan of the strip derivative (specification, section Strip derivative) was reviewed by one
+reader who had only the requirements and the plan. The stack, the SRAM positions, the pin spans on
+the west and east edges, the strap positions, the chain hop and the port budgets recompute as
+planned at both periods. The reader found ten faults, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - The SRAM read budget was given as about 0.8 ns at 6.666 ns. The plan's own figures give
+       6.666 - 5.5 x 1.05 - 0.2 - 0.46 = 0.23 ns (0.71 ns at 7.142 ns), and the strip's tree
+       reaches the stack from up to 3.4 mm, while the plan says nothing of the skew between a read
+       register and its macro.
+     - high
+     - The plan gives 0.23 and 0.71 ns and keeps the L's limit of 0.2 ns on the read register's
+       clock before its macro's. The read groups are reported at every stage.
+     - Sign-off timing in ``func_150`` at slow, the read groups of the strip's stage reports
+   * - R32
+     - The reset assertion had no budget in the strip. ``rst_n`` over tile 3 is about 2.2 mm from
+       the output registers, against 2.266 ns from the port to ``m_axis``; tile 0's reset pin is
+       2.1 mm away against the tile's 3.0 ns input budget; the SRAM stack's clears are up to
+       4.2 mm away, and ``cfg_rst_n``'s loads all lie 2.4 mm from its pin.
+     - high
+     - The plan gives the assertion windows of each class of load at both periods (2.266 and
+       2.742 ns to ``m_axis``, 2.0 ns of spine to the tiles, one ``clk`` period less 1.0 ns into
+       the stack). ``cfg_rst_n`` stays with the clocks, and the check decides.
+     - ``make scene_convolver_strip-reset-timing`` in all three modes at every corner, sign-off's
+       recovery and removal
+   * - R33
+     - The width did not add up: the output strip was counted as 100 um plus the margin, which
+       gives 4,912.96 um and an area over the goal, and the regions table let the band overlap
+       the output strip.
+     - medium
+     - The output strip is 100 um to the die's edge, margin included (92.64 um of core), as the
+       L's 80 um was; the band ends at tile 5's east edge.
+     - Floorplan check of the strip (outline width against the script's derivation)
+   * - R34
+     - The ``clk`` and ``cfg_clk`` trees share no buffer in the strip and reach the control port
+       after about 3 ns each, so OCV alone on their unshared paths is about 0.3 ns, and the plan
+       gave no phase margin.
+     - medium
+     - The plan and the integration notes state the phase margins at both grades from the
+       clock phase check.
+     - ``make scene_convolver_strip-clock-phase`` and its planted fault
+   * - R35
+     - The 106 control port pins at 1.44 um span 151 um and do not fit over the 80 um west column,
+       and a Metal3 pin on the north edge cannot be reached through the abstract's Metal4
+       obstruction.
+     - medium
+     - The plan gives their span (x 20.16 to 171.36). The pins keep the L's Metal3 shapes, which
+       the requirements fix, and the integration notes tell the chip to reach them by a Metal3
+       stub across the edge.
+     - Pins check of the strip (form against release 2.0's top), integration notes
+   * - R36
+     - The registers of the top that feed tile 0's chain inputs and take tile 5's outputs are not
+       on the tiles' clock buffer, so the 0.15 ns spread that the tiles' chain budgets rest on
+       does not bound them, only the 0.8 ns skew.
+     - medium
+     - No change of design. The top times those paths with propagated clocks against the tile's
+       model, so their margin is sign-off's slack, and the plan says so.
+     - Sign-off timing of the strip (chain hop group of the stage reports), flat timing
+   * - R37
+     - The plan claimed the 0.15 ns spread of the tile clock pins without a figure after its two
+       clock changes; tiles 0 and 5 hang 1.6 mm to either side of the buffer.
+     - medium
+     - The plan gives the spread after each stage (0.010, 0.03 to 0.07 and 0.017 ns).
+     - Clock tree reports of each stage, which fail the stage over 0.15 ns
+   * - R38
+     - The control port's place and distance disagreed between the regions table (configuration
+       channel), the distances (322 um) and the text (up to 1 mm), and the cfg_clk budget inside
+       the block was misquoted as 7.1 ns.
+     - low
+     - The control port's registers lie up the west column; 6.032 ns (150 MHz) and 6.984 ns
+       (140 MHz) are left inside.
+     - Sign-off timing of the control port group
+   * - R39
+     - Copy 0 to tile 1 is 923 um longer than in the L, not at most 700, and the first transport
+       stage spans up to 1.8 mm, not 1.2.
+     - low
+     - Both figures corrected; the stage still keeps over 4 ns of its cycle.
+     - Transport and feeder groups of the strip's stage reports
+   * - R40
+     - The L's band is 83.16 um of core (90.72 um with the margin), not 80.
+     - low
+     - The plan gives both the band's setting (80 um) and its snapped height.
+     - Specification, section Strip derivative

@@ -1063,6 +1063,272 @@ Every run ended its global routing with no overflow. The total wire length stays
 pin access lies, stays under half full. The run record Release 5.0 area recovery gives the
 figures of each stage.
 
+Strip derivative
+----------------
+
+The strip, ``scene_convolver_strip``, is the same top level in a rectangle, for a chip whose
+floorplan keeps a slot of at most 5,000 x 1,000 um along its south edge for the block, with the RF
+head's interface to the west, the DAC's to the east and the control subsystem to the north. It
+takes the RTL, the sizing parameter, the bench and the hardened tile of release 6.0 unchanged, so
+its module is ``scene_convolver`` and its views can stand in for the L's. Only the floorplan, the
+SRAM and pin placement and a few clock and routing settings are its own.
+
+Outline
+~~~~~~~
+
+We sized the strip the way the L was sized, from the masters and from synthesis at the L's
+densities. The tile row is the L's lower leg, and the L's arm turns into an SRAM region at the west
+end, whose channels keep the arm's sizes and width, so that each holds the same logic at the same
+density (see Floorplan):
+
+* tile row: six tiles of 615.36 um at a pitch of 635.52 um (20.16 um channels), 3,792.96 um;
+* SRAM region: an 80 um west column, the 784.48 um of the scene-table SRAMs and a 140 um east
+  column between the SRAMs and tile 0, from the core's west edge at 7.68 um, so tile 0 starts at
+  x 1,012.32;
+* output strip of 100 um from tile 5's east edge to the die's edge, its 7.68 um margin included
+  (92.64 um of core once the width is snapped to the sites), as the L's 80 um;
+* SRAM stack, from the south: scene table 1 (118.78 um), a 90 um configuration channel, scene
+  table 0, a 10 um gap, delay-line copy 2 (136.97 um), a 130 um feeder channel, copy 1, a 10 um
+  gap, copy 0 and an 80 um foot, each edge snapped up to the 3.78 um rows, 979.02 um in all;
+* tile row and band: the tiles' 778.68 um and at least the L's 80 um of band (83.16 um once
+  snapped to the rows).
+
+The stack is the taller of the two, so it sets the height: 979.02 um of core and 7.56 um margins
+give 994.14 um, and the band gets the 200.34 um that the stack leaves above the tiles. The width is
+4,905.60 um. The die is 4,876,853 um2 (4.88 mm2), which is the strip's goal on ``die_area_um2``
+(4,877,000 um2), below the slot's 5,000,000 um2. It is 11% more than the L's own area (4.38 mm2),
+because the band runs 117 um taller than the L's over the 3,800 um of the tile row, and 32% less
+than the L's bounding box (7.22 mm2), which a rectangular slot would have to keep for the L.
+
+Three sizes differ from the L's. Global routing overflowed the east column at 100 um, where the
+feeder outputs rise to the band and the parameter chain leaves the loader for tile 0, and again at
+120 um. It overflowed the output strip at the L's 80 um, where the partial sums come in beside the
+sample output's buffers. The feeder channel is 10 um taller than the L's, which moved the last
+track over from inside the channel to copy 1's corner, where it stays (see Verification).
+
+Floorplan
+~~~~~~~~~
+
+.. list-table:: Regions of the strip
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - x (um)
+     - y (um)
+   * - SRAM region
+     - the five SRAMs, the input stage and feeders 0 and 1 in the foot, feeders 2 to 5 in the
+       feeder channel, the loader and table control in the configuration channel, and the control
+       port, which the placer puts up the west column towards its pins
+     - 0 to 1,012.32
+     - 0 to 994.14
+   * - Tile row
+     - ``u_tile_0`` to ``u_tile_5``, all MX so that their feed pins face the band, with placement
+       blockages over the channels
+     - 1,012.32 + 635.52 k
+     - 7.56 to 786.24
+   * - Feeder band
+     - transport registers in placement regions over the tiles' lower 42 um, the reset spine,
+       the tiles' clock buffer and the clock trunk
+     - 1,012.32 to 4,805.28
+     - 786.24 to 986.58
+   * - Output strip
+     - output stage, scan outputs' lockup latches
+     - 4,805.28 to 4,905.60
+     - 0 to 994.14
+
+.. list-table:: SRAMs of the strip, from south to north (x = 87.84 for all)
+   :header-rows: 1
+
+   * - Instance
+     - y (um)
+     - Orientation
+     - Pins face
+   * - ``u_control.u_tables.g_table[1].u_ram.u_ram``
+     - 7.56
+     - MX
+     - the configuration channel
+   * - ``u_control.u_tables.g_table[0].u_ram.u_ram``
+     - 219.24
+     - R0
+     - the configuration channel
+   * - ``u_delay_line.u_copy_2.u_ram``
+     - 351.54
+     - MX
+     - the feeder channel
+   * - ``u_delay_line.u_copy_1.u_ram``
+     - 619.92
+     - R0
+     - the feeder channel
+   * - ``u_delay_line.u_copy_0.u_ram``
+     - 767.34
+     - MX
+     - the foot, with the input stage and the feeders of tiles 0 and 1
+
+The stack runs the other way from the L's, so each SRAM is mirrored against its place there. The
+foot lies at the top, level with the band's west end, because copy 0 serves the two tiles nearest
+the stack. The configuration channel lies at the bottom, level with tile 0's parameter chain
+inputs (y 110 to 240 in the MX tile), which the loader drives. Back-to-back SRAM edges carry
+placement blockages, as in the L.
+
+Pins
+~~~~
+
+Every pin keeps the L's name, direction, layer and shape. Sides and order follow the strip's data
+flow:
+
+.. list-table:: Pins of the strip by side
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Layer
+     - Placed at
+   * - West
+     - ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tdata[0]`` to ``[19]``, 1.68 um apart
+     - Metal3
+     - centred on the foot, between copy 0 and the core's north edge
+   * - West
+     - ``scan_in[0]`` to ``[3]``
+     - Metal3
+     - centred on the configuration channel
+   * - East
+     - ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tdata[0]`` to ``[23]``, 1.68 um apart
+     - Metal3
+     - centred on tile 5's ``psum_out`` pins (y 398.2)
+   * - East
+     - ``scan_out[0]`` to ``[3]``
+     - Metal3
+     - centred on tile 5's scan outputs
+   * - North
+     - the 106 AXI4-Lite ports in the L's order, 1.44 um apart
+     - Metal3 (0.72 x 0.2 um, as in the L)
+     - x 20.16 to 171.36, over the west column and the stack's west end
+   * - North
+     - ``cfg_rst_n``, ``clk``, ``cfg_clk``, ``scan_en``, 9.6 um apart
+     - Metal4
+     - centred on the die's middle (``clk`` at x 2,448.00)
+   * - North
+     - ``rst_n``
+     - Metal4
+     - over tile 3's reset pin (x 3,236.64)
+
+The control port's pins keep the L's Metal3 shapes, 0.72 um along the north edge and 0.2 um deep.
+Metal3 runs horizontally, and the abstract blocks Metal4 over the die but at Metal4 pins, so the
+chip reaches each of them by a short Metal3 stub across the edge, against the layer's direction
+(integration notes, section Strip derivative). ``rst_n`` stands apart from the clocks because its assertion reaches ``m_axis``
+through the output stage's clears within one cycle. From the die's middle, 2.4 mm from the output
+strip, repair left the sample output 0.27 ns short at 6.666 ns. Over tile 3 it is 1.6 mm away
+(2.0 mm in the L).
+
+Supply grid
+~~~~~~~~~~~
+
+The grid is the L's script unchanged: Metal1 rails, TopMetal1 straps of 2.2 um in pairs every
+79.44 um, eight pairs a tile pitch and centred on each tile, so that no strap lands in a channel,
+joined to the tiles' Metal5 stripes by vias only, and a Metal5 macro grid over each SRAM's Metal4
+supply pins. The straps continue at the same pitch over the SRAM region and the output strip. The
+TopMetal1 straps are the block's supply pins. The static drop must stay within the top's share of
+1.5% (18 mV).
+
+Clock tree
+~~~~~~~~~~
+
+The tree starts at ``clk`` on the north edge at the die's middle, so that it reaches the SRAM
+stack and the output strip equally far, up to 3.4 mm (2.8 mm in the L). Over the mean of the tile
+clock pins, as in the L, its registers came 0.24 ns later. Its limits are the L's: 4.6 ns of
+insertion and 0.8 ns of skew at all registers, the tiles' counted through their model, 0.15 ns of
+spread at the six tile clock pins and 1.9 ns of trunk that two neighbouring tiles do not share.
+
+The tiles' model puts their registers 1.27 ns behind the clock pin, so the tree builder delays the
+tile pins to about 1.75 ns, against 1.25 ns in the L. With each tile pin on a branch of its own,
+as in the L, those branches were padded over up to 3 mm, and after global routing the pins spread
+by 0.18 to 0.21 ns. Two changes hold the spread:
+
+* the six tile clock pins hang on one buffer (``tile_clock_root``) in the band over the middle of
+  the row, which the tree builder delays as a whole and may not copy, so that the tiles share the
+  way to it and a short tree along the band follows it;
+* the clock nets are routed on Metal4 and Metal5, where the routed delays stayed within 0.07 ns of
+  the tree builder's estimate; on Metal2 to Metal5 the branch towards the SRAM stack came out up to
+  0.2 ns slower.
+
+The ``clk``/``cfg_clk`` phase margins at both grades are stated in the integration notes.
+
+Distances and budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The distances are Manhattan, between the centres of a delay-line copy's signal pins and of a
+tile's feed pins, and between tile 5's ``psum_out`` pins and the ``m_axis`` pins, on the final
+layouts of release 7.0.
+
+.. list-table:: Distances in the strip and in the L (um)
+   :header-rows: 1
+
+   * - Way
+     - Strip
+     - L
+   * - Copy 0 to tile 0 / tile 1
+     - 916 / 1,552
+     - 341 / 629
+   * - Copy 1 to tile 2 / tile 3
+     - 2,235 / 2,871
+     - 1,548 / 2,184
+   * - Copy 2 to tile 4 / tile 5
+     - 3,638 / 4,273
+     - 2,940 / 3,575
+   * - Tile 5's ``psum_out`` to ``m_axis``
+     - 100
+     - 80
+   * - AXI4-Lite pins to the control port's registers
+     - 322
+     - 75
+
+Every way from an SRAM to a tile is 575 to 923 um longer than in the L, because tile 0 starts
+east of the whole stack instead of under the arm. The pipeline takes that up without a new
+register, since every stage that the distance touches has a budget of a whole cycle. The budgets
+below are at slow, at 6.666 ns and, in parentheses, at 7.142 ns, with the 0.2 ns uncertainty:
+
+* SRAM reads: each read register sits at its macro's pins, as in the L, so the read budget does not
+  depend on the floorplan. The period less the SRAM's clock-to-output with OCV (5.5 x 1.05 ns),
+  the uncertainty and the register's setup (up to 0.46 ns) leaves 0.23 ns (0.71 ns) for the wire,
+  the skew and the OCV of the unshared clock branches. As in the L, the read register's clock may
+  come at most 0.2 ns before its macro's (Timing budgets). The strip's tree reaches the stack from
+  2.4 to 3.4 mm, so the read groups of each stage report are the figures to watch.
+* Feeder transport: a stage spans one tile pitch (635.52 um) along the band. The feeder's output
+  register and the first transport register over tile 0 are up to 1.8 mm apart, from the feeder
+  channel's west end up the east column to the far end of tile 0's region, against about 0.5 mm in
+  the L. At about 0.7 ns a millimetre of buffered wire that costs 1.25 ns, and the stage keeps over
+  4 ns of its cycle.
+* Output stage: tile 5's chain outputs meet the output stage in the output strip, so the pair add,
+  shift and rounding and the 3.2 ns output budget are as in the L.
+* Control channel: the AXI4-Lite budgets of 7.1 ns leave 6.032 ns (6.984 ns at 14.284 ns) of each
+  ``cfg_clk`` period inside the block, on each side of the control port's registers. The pins are
+  at the north edge over the west column, and the placer pulls those registers up the column
+  towards them (322 um from the pins' centre on the final layout), while the loader and the table
+  control stay in the configuration channel.
+* Reset assertion: ``rst_n`` arrives 1.0 ns after the mean clock arrival, so its clears must change
+  ``m_axis`` within 6.666 - 0.2 - 1.0 - 3.2 = 2.266 ns (2.742 ns), over about 2.2 mm from the
+  pin to the output registers. The tiles' ``rst_n`` pins have 3.0 ns of input budget, so the
+  spine has 2.0 ns to reach tile 0's pin, 2.1 mm away (1.8 mm at most in the L). The clears in the
+  SRAM stack, up to 4.2 mm away, must let every register, SRAM pin and ``cfg_clk`` capture that the
+  reset does not hold meet setup within one ``clk`` period less the 1.0 ns. ``cfg_rst_n`` stays
+  with the clocks at the die's middle, 2.4 mm from its loads at the west end, and every path of
+  its assertion into the ``clk`` domain has one ``clk`` period too. The reset timing check holds
+  all of these in every mode and corner.
+* Chain hops: the hop budget holds no wire, and nothing lies between two tiles, as in the L. The
+  registers of the top that feed tile 0's chain inputs (the loader and the ``psum_in_valid``
+  stage) and that take tile 5's outputs (the output stage) are on the main tree, within the 0.8 ns
+  of skew, not on the tiles' buffer. The top times those paths with propagated clocks against the
+  tile's model, so their margin is the sign-off slack, not a derived budget.
+
+The tile clock pins spread by 0.010 ns after the tree, 0.03 to 0.07 ns at global routing and
+0.017 ns on the final layout, whose stage reports give the figure after each stage.
+
+The spare groups of the strip follow the top's rule (90 um to every register, 30 um from a group's
+centre to its inputs), and the floorplan check holds both on the placed and on the routed strip and
+L. Scan chains run as in the L, from ``scan_in`` through the control port's ``cfg_clk``
+flip-flops, the stack and band, the six tiles and the output strip to ``scan_out``.
+
 RTL freeze
 ----------
 
