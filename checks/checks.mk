@@ -21,36 +21,47 @@ $(1)-floorplan-check: $(4) $(7)
 		status=$$$$?; grep -h "^PASS\|^FAIL\|passed," $(6)/$(1)-floorplan-check.log; exit $$$$status
 endef
 
-# The tile's spare distance is held on its routed layout, since the repairs after the tree move
-# the spare cells
+# The spares of every level are also held on its routed layout, since the repairs after the tree
+# move the spare cells
 FLOORPLAN_ROUTED_scatter_tile := $(BUILD)/scatter_tile/final.odb
-$(foreach level,$(filter $(LEVELS),scatter_tile scene_convolver),$(eval $(call floorplan_check,$(level),$(level),$(level),$(BUILD)/$(level)/9_place.odb,$(BUILD)/$(level),$(CI_OUT),$(FLOORPLAN_ROUTED_$(level)))))
+FLOORPLAN_ROUTED_scene_convolver := $(BUILD)/scene_convolver/final.odb
+FLOORPLAN_ROUTED_scene_convolver_strip := $(BUILD)/scene_convolver_strip/final.odb
+$(foreach level,$(filter $(LEVELS),scatter_tile scene_convolver scene_convolver_strip),$(eval $(call floorplan_check,$(level),$(level),$(level),$(BUILD)/$(level)/9_place.odb,$(BUILD)/$(level),$(CI_OUT),$(FLOORPLAN_ROUTED_$(level)))))
 
 # The floorplan check is seen to fail on a placed tile with one pin moved, one chain broken and
 # release 4.0's starting utilization, on a routed tile with its corner spare group moved to the
-# centre, and on the placed top with the output stage's spare groups moved away. Each entry
-# names the level, the fault, the item that must fail and the database that takes the fault.
-floorplan-check-faults: $(BUILD)/scatter_tile/9_place.odb $(FLOORPLAN_ROUTED_scatter_tile) $(BUILD)/scene_convolver/9_place.odb
+# centre, on the placed and the routed top with the output stage's spare groups moved away and on
+# the routed top with one spare gate moved out of its group, and on the placed strip with its die
+# 10 um wider, 10 um taller and four rows in five taken out, and the routed strip's spares as the
+# top's. Each entry names the level, the fault, the item that must fail and the database that
+# takes the fault.
+FLOORPLAN_FAULTS := scatter_tile:pin_offset:offsets/psum_in_:9_place scatter_tile:chain_break:scan/stitched:9_place \
+	scatter_tile:start_low:start_utilization:9_place scatter_tile:spare_moved:spares/routed:final \
+	scene_convolver:spare_far:spares/output:9_place scene_convolver:spare_far:routed/spares/output:final \
+	scene_convolver:spare_cell_moved:routed/spares/extent:final \
+	scene_convolver_strip:die_wider:outline/width:9_place scene_convolver_strip:die_taller:outline/height:9_place \
+	scene_convolver_strip:rows_cut:utilization:9_place scene_convolver_strip:spare_far:routed/spares/output:final \
+	scene_convolver_strip:spare_cell_moved:routed/spares/extent:final
+floorplan-check-faults: $(foreach level,scatter_tile scene_convolver scene_convolver_strip,$(BUILD)/$(level)/9_place.odb $(FLOORPLAN_ROUTED_$(level)))
 	@mkdir -p $(CI_OUT)
-	@for fault in scatter_tile:pin_offset:offsets/psum_in_:9_place scatter_tile:chain_break:scan/stitched:9_place \
-		scatter_tile:start_low:start_utilization:9_place scatter_tile:spare_moved:spares/routed:final \
-		scene_convolver:spare_far:spares/output:9_place; do \
+	@for fault in $(FLOORPLAN_FAULTS); do \
 		IFS=: read -r level name item stage <<< "$$fault"; \
 		settings=flow/$$level/settings.tcl; \
 		placed=$(BUILD)/$$level/9_place.odb; \
 		routed=$(BUILD)/$$level/final.odb; \
-		env CHECK_DB=$(BUILD)/$$level/$$stage.odb FAULT=$$name FAULT_DB=$(CI_OUT)/fault_$$name.odb LEVEL_SETTINGS=$$settings \
-			BUILD_DIR=$(BUILD)/$$level $(LAYOUT) checks/floorplan_faults.tcl > $(CI_OUT)/fault_$$name.plant.log 2>&1 \
-			|| { echo "fault $$name: not planted"; exit 1; }; \
-		if [ $$stage = final ]; then routed=$(CI_OUT)/fault_$$name.odb; else placed=$(CI_OUT)/fault_$$name.odb; fi; \
+		out=$(CI_OUT)/fault_$$level-$$name-$$stage; \
+		env CHECK_DB=$(BUILD)/$$level/$$stage.odb FAULT=$$name FAULT_DB=$$out.odb LEVEL_SETTINGS=$$settings \
+			BUILD_DIR=$(BUILD)/$$level $(LAYOUT) checks/floorplan_faults.tcl > $$out.plant.log 2>&1 \
+			|| { echo "fault $$level $$name: not planted"; exit 1; }; \
+		if [ $$stage = final ]; then routed=$$out.odb; else placed=$$out.odb; fi; \
 		if env CHECK_TARGETS=checks/$$level.targets.tcl CHECK_DB=$$placed ROUTED_DB=$$routed \
 			LEVEL_SETTINGS=$$settings BUILD_DIR=$(BUILD)/$$level $(LAYOUT) checks/floorplan_check.tcl \
-			> $(CI_OUT)/fault_$$name.check.log 2>&1; then \
-			echo "fault $$name: the check passed a bad layout"; exit 1; \
+			> $$out.check.log 2>&1; then \
+			echo "fault $$level $$name: the check passed a bad layout"; exit 1; \
 		fi; \
-		grep -q "^FAIL  $$item" $(CI_OUT)/fault_$$name.check.log \
-			|| { echo "fault $$name: the check failed without naming $$item"; exit 1; }; \
-		echo "fault $$name: caught by $$item"; \
+		grep -q "^FAIL  $$item" $$out.check.log \
+			|| { echo "fault $$level $$name: the check failed without naming $$item"; exit 1; }; \
+		echo "fault $$level $$name ($$stage): caught by $$item"; \
 	done
 
 # Benches, coverage and mutants of each level
@@ -108,19 +119,40 @@ cell-count-fault: $(CELL_COUNT_INPUTS)
 
 # Each level's hand-off views against two references. The form comes from the release whose pins
 # the level keeps: checks/scatter_tile.pins was written from release 1.0's tile views (those of
-# release 3.0's build) and checks/scene_convolver.pins from release 2.0's hand-off. The positions
-# come from release 5.0's build, whose outlines moved the pins (checks/LEVEL-5.0.pins, written by
-# make pins-references). Both are written by the same script.
+# release 3.0's build) and checks/scene_convolver.pins from release 2.0's hand-off, which the strip
+# derivative keeps too, with the sides and order of its own plan. The positions come from release
+# 5.0's build, whose outlines moved the pins (checks/LEVEL-5.0.pins, written by make
+# pins-references), and the strip's from its own build (checks/scene_convolver_strip.pins, written
+# by make scene_convolver_strip-pins-reference). All are written by the same script.
 PINS_RELEASE := 5.0
-.PHONY: scatter_tile-pins scene_convolver-pins scatter_tile-pins-fault scene_convolver-pins-fault pins-references
-scatter_tile-pins scene_convolver-pins: %-pins: %-handoff-folder
-	@python3 checks/view_pins.py compare checks/$*.pins checks/$*-$(PINS_RELEASE).pins $(HANDOFF_OUT)/$* $*
+PINS_LEVELS := scatter_tile scene_convolver scene_convolver_strip
+PINS_FORM_scatter_tile := checks/scatter_tile.pins
+PINS_FORM_scene_convolver := checks/scene_convolver.pins
+PINS_FORM_scene_convolver_strip := checks/scene_convolver.pins
+PINS_POSITIONS_scatter_tile := checks/scatter_tile-$(PINS_RELEASE).pins
+PINS_POSITIONS_scene_convolver := checks/scene_convolver-$(PINS_RELEASE).pins
+PINS_POSITIONS_scene_convolver_strip := checks/scene_convolver_strip.pins
+.PHONY: $(addsuffix -pins,$(PINS_LEVELS)) $(addsuffix -pins-fault,$(PINS_LEVELS)) pins-references
+.PHONY: scene_convolver_strip-pins-reference
+$(addsuffix -pins,$(PINS_LEVELS)): %-pins: %-handoff-folder
+	@python3 checks/view_pins.py compare $(PINS_FORM_$*) $(PINS_POSITIONS_$*) $(HANDOFF_OUT)/$* $* $($*_DESIGN)
 
 pins-references: scatter_tile-handoff-folder scene_convolver-handoff-folder
 	@for level in scatter_tile scene_convolver; do \
 		python3 checks/view_pins.py write checks/$$level-$(PINS_RELEASE).pins $(HANDOFF_OUT)/$$level $$level \
 			"Pins of $$level's hand-off views in release $(PINS_RELEASE), whose floorplans and pin scripts are those of commit 73a460d"; \
 	done
+
+# The strip's reference names the last commit of the scripts that place its macros and pins, and is
+# written only from a checkout in which they are unchanged
+STRIP_PIN_SCRIPTS := $(addprefix flow/scene_convolver_strip/,floorplan.tcl macros.tcl pins.tcl)
+scene_convolver_strip-pins-reference: scene_convolver_strip-handoff-folder
+	@git diff --quiet HEAD -- $(STRIP_PIN_SCRIPTS) \
+		|| { echo "pins reference: $(STRIP_PIN_SCRIPTS) differ from the last commit"; exit 1; }
+	@commit=$$(git log -1 --format=%h -- $(STRIP_PIN_SCRIPTS)); \
+	python3 checks/view_pins.py write $(PINS_POSITIONS_scene_convolver_strip) $(HANDOFF_OUT)/scene_convolver_strip \
+		$(scene_convolver_strip_DESIGN) \
+		"Pins of scene_convolver_strip's hand-off views, whose floorplan, macro and pin scripts are those of commit $$commit"
 
 # Rows of the integration notes' table of the top pins that moved, release 4.0 (whose pins are
 # release 2.0's) against release 5.0
@@ -130,17 +162,18 @@ pins-moves:
 
 # The comparison is seen to fail on copies of the views. In the top's, the first pin's shape is
 # 0.1 um wider, m_axis_tvalid is one track higher, s_axis_tvalid moves past s_axis_tuser and the
-# first input of the slow view is an output. In the tile's, scan_in[0] is on Metal4, psum_out_i[0] one track higher than its input,
-# feed_valid one track east and the first input of the slow view an output.
+# first input of the slow view is an output. The strip's takes the same changes, and clk moves
+# past cfg_clk on the north edge. In the tile's, scan_in[0] is on Metal4, psum_out_i[0] one track
+# higher than its input, feed_valid one track east and the first input of the slow view an output.
 PINS_FAULT := $(CI_OUT)/pins_fault
 define pins_fault
 $(1)-pins-fault: $(1)-handoff-folder
 	@rm -rf $$(PINS_FAULT)/$(1)
 	@mkdir -p $$(PINS_FAULT)/$(1)
-	@cp $$(HANDOFF_OUT)/$(1)/$(1)*.lib $$(PINS_FAULT)/$(1)/
-	@python3 checks/pins_fault.py $$(HANDOFF_OUT)/$(1)/$(1).lef $$(PINS_FAULT)/$(1)/$(1).lef $(2)
-	@sed -i '0,/direction : input;/s//direction : output;/' $$(PINS_FAULT)/$(1)/$(1)_slow.lib
-	@if python3 checks/view_pins.py compare checks/$(1).pins checks/$(1)-$$(PINS_RELEASE).pins $$(PINS_FAULT)/$(1) $(1) \
+	@cp $$(HANDOFF_OUT)/$(1)/$$($(1)_DESIGN)*.lib $$(PINS_FAULT)/$(1)/
+	@python3 checks/pins_fault.py $$(HANDOFF_OUT)/$(1)/$$($(1)_DESIGN).lef $$(PINS_FAULT)/$(1)/$$($(1)_DESIGN).lef $(2)
+	@sed -i '0,/direction : input;/s//direction : output;/' $$(PINS_FAULT)/$(1)/$$($(1)_DESIGN)_slow.lib
+	@if python3 checks/view_pins.py compare $$(PINS_FORM_$(1)) $$(PINS_POSITIONS_$(1)) $$(PINS_FAULT)/$(1) $(1) $$($(1)_DESIGN) \
 		> $$(PINS_FAULT)/$(1)/check.log 2>&1; then \
 		echo "pins fault: the comparison passed changed views of $(1)"; exit 1; fi
 	@grep -h "^FAIL" $$(PINS_FAULT)/$(1)/check.log
@@ -153,6 +186,9 @@ endef
 $(eval $(call pins_fault,scene_convolver,cfg_clk:wider=0.1 m_axis_tvalid:dy=0.42 s_axis_tvalid:dy=2.52,\
 	'lef form: 1 pins differ' 'lef form: pins in another order along the west side' 'lef positions: 3 pins differ' \
 	'liberty slow: 1 pins differ'))
+$(eval $(call pins_fault,scene_convolver_strip,cfg_clk:wider=0.1 m_axis_tvalid:dy=0.42 s_axis_tvalid:dy=2.52 clk:dx=14.4,\
+	'lef form: 1 pins differ.*cfg_clk' 'lef form: pins in another order along the north.*west side' \
+	'lef positions: 4 pins differ' 'liberty slow: 1 pins differ'))
 $(eval $(call pins_fault,scatter_tile,scan_in[0]:layer=Metal4 psum_out_i[0]:dy=0.42 feed_valid:dx=0.48,\
 	'lef form: 1 pins differ.*scan_in\[0\]' 'lef positions: 3 pins differ' 'south x: 1 of 25' \
 	'chain offsets: 2 of 112 .*psum_in_i\[0\]' 'liberty slow: 1 pins differ'))
@@ -188,9 +224,11 @@ views: $(addsuffix -handoff,$(LEVELS))
 # run, and the own checks that the command does not make. Every step runs; any failure fails.
 SIGNOFF_LEVELS := scatter_tile $(TOP_LEVELS)
 SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-scan-sim scatter_tile-model-check \
-	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver-scan-sim scene_convolver-model-check \
+	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver_strip-floorplan-check \
+	scene_convolver-scan-sim scene_convolver-model-check \
 	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scatter_tile-pins scene_convolver-pins \
-	scatter_tile-pins-fault scene_convolver-pins-fault floorplan-check-faults flow-slack flow-slack-fault \
+	scene_convolver_strip-pins scatter_tile-pins-fault scene_convolver-pins-fault scene_convolver_strip-pins-fault \
+	floorplan-check-faults flow-slack flow-slack-fault \
 	power-goals power-goals-fault scene_convolver-clock-phase-fault
 
 # The strip's sign-off and the own checks of its layout and timing, after the L's. The shared

@@ -1,6 +1,6 @@
 # Holds a placed database and the flow's settings to the floorplan and scan targets of its level.
 # Environment: CHECK_TARGETS (targets file), CHECK_DB (database), LEVEL_SETTINGS (flow settings),
-# and ROUTED_DB (routed database) for a level whose spare distance is held on the routed layout.
+# and ROUTED_DB (routed database) for a level whose spares are also held on the routed layout.
 # Prints one line per check and ends with "N passed, N failed"; exits 1 on any failure.
 
 source $::env(LEVEL_SETTINGS)
@@ -57,7 +57,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / ($row_area - $blocked_area)}]
 lassign $target_utilization low high
 report utilization [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "%.1f%% of the free core (target %.1f to %.1f%%)" $utilization $low $high]
+    [format "%.1f%% of the free core, %.0f of %.0f um2 (target %.1f to %.1f%%)" $utilization $cell_area \
+        [expr {$row_area - $blocked_area}] $low $high]
 
 # A level sized from a utilization starts the core at the target; a level whose outline its own
 # script draws names that script
@@ -78,6 +79,46 @@ if {[info exists target_floorplan_script]} {
         report start_utilization [expr {$start >= $low && $start <= $high}] \
             [format "cell area with scan flip-flops counted is %.2f%% of the core at the floorplan (target %.1f to %.1f%%)" \
                 $start $low $high]
+    }
+}
+
+# Outline of a level drawn for a slot: a rectangle within the slot, at the size that its floorplan
+# script derives. The script runs here up to its initialize_floorplan, which takes the die area in
+# place of drawing it, so the size comes from the masters as the flow reads them.
+if {[info exists target_outline_slot]} {
+    lassign $target_outline_slot slot_width slot_height
+    set outline [$block getDieArea]
+    set width [um [$outline dx]]
+    set height [um [$outline dy]]
+    set points [[$block getDieAreaPolygon] getPoints]
+    if {[llength $points] > 4 && [lindex $points 0] eq [lindex $points end]} {
+        set points [lrange $points 0 end-1]
+    }
+    report outline/shape [expr {[llength $points] == 4}] "die outline with [llength $points] corners (a rectangle has 4)"
+
+    rename initialize_floorplan flow_initialize_floorplan
+    proc initialize_floorplan {args} {
+        set ::derived_die [dict get $args -die_area]
+        return -code return
+    }
+    set derived_die {}
+    if {[catch {source $target_floorplan_script} message]} {
+        set derived_die {}
+        puts "floorplan script: $message"
+    }
+    rename initialize_floorplan {}
+    rename flow_initialize_floorplan initialize_floorplan
+    if {[llength $derived_die] != 4} {
+        report outline/width 0 "$target_floorplan_script derived no die area"
+        report outline/height 0 "$target_floorplan_script derived no die area"
+    } else {
+        lassign $derived_die x0 y0 x1 y1
+        set derived_width [expr {$x1 - $x0}]
+        set derived_height [expr {$y1 - $y0}]
+        report outline/width [expr {$width <= $slot_width && abs($width - $derived_width) * $dbu < 1}] \
+            [format "%.2f um (slot at most %.2f, %s derives %.2f)" $width $slot_width $target_floorplan_script $derived_width]
+        report outline/height [expr {$height <= $slot_height && abs($height - $derived_height) * $dbu < 1}] \
+            [format "%.2f um (slot at most %.2f, %s derives %.2f)" $height $slot_height $target_floorplan_script $derived_height]
     }
 }
 
@@ -544,11 +585,13 @@ if {[info exists target_scan_segments]} {
 
 # Spare groups by unit: for each unit, the largest distance from one of its registers to the
 # centre of the nearest group of its own, and for every group the distance from its centre to
-# its farthest input pin. Each spare flip-flop takes its data from a tie cell.
-if {[info exists target_spare_distance]} {
+# its farthest input pin. Each spare flip-flop takes its data from a tie cell. Items are named
+# LABEL/..., so that the placed and the routed layout each have their own.
+proc check_spare_units {label} {
+    global block spare_units clock_gate_cells target_spare_distance target_spare_extent
     set property [odb::dbStringProperty_find $block spare_group_units]
     if {$property eq "NULL"} {
-        report spares/units 0 "the placement recorded no units of the spare groups"
+        report $label/units 0 "the placement recorded no units of the spare groups"
     } else {
         set group_units [$property getValue]
         set members [dict create]
@@ -562,7 +605,8 @@ if {[info exists target_spare_distance]} {
                 if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
                 if {[[$iterm getMTerm] getName] in {SCD SCE RESET_B}} continue
                 set pin [$iterm getBBox]
-                dict lappend pins $number [list [expr {([$pin xMin] + [$pin xMax]) / 2.0}] [expr {([$pin yMin] + [$pin yMax]) / 2.0}]]
+                dict lappend pins $number [list [expr {([$pin xMin] + [$pin xMax]) / 2.0}] [expr {([$pin yMin] + [$pin yMax]) / 2.0}] \
+                    [$inst getName]/[[$iterm getMTerm] getName]]
             }
             if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isSequential]} {
                 set driver [net_driver [input_of $inst D]]
@@ -578,12 +622,17 @@ if {[info exists target_spare_distance]} {
             set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
             dict set centres $number [list $x $y]
             foreach pin [dict get $pins $number] {
-                set widest [expr {max($widest, [um [expr {abs([lindex $pin 0] - $x) + abs([lindex $pin 1] - $y)}]])}]
+                set distance [um [expr {abs([lindex $pin 0] - $x) + abs([lindex $pin 1] - $y)}]]
+                if {$distance > $widest} {
+                    set widest $distance
+                    set widest_pin [lindex $pin 2]
+                }
             }
         }
-        report spares/extent [expr {$widest <= $target_spare_extent}] \
-            [format "%d groups, farthest input pin %.1f um from its group's centre (at most %.1f)" [dict size $centres] $widest $target_spare_extent]
-        report spares/tied [expr {[llength $untied] == 0}] \
+        report $label/extent [expr {$widest <= $target_spare_extent}] \
+            [format "%d groups, farthest input pin %.1f um from its group's centre%s (at most %.1f)" [dict size $centres] $widest \
+                [expr {$widest > 0 ? " at $widest_pin" : ""}] $target_spare_extent]
+        report $label/tied [expr {[llength $untied] == 0}] \
             "every spare flip-flop's data input on a tie cell[expr {[llength $untied] ? ", not: [lrange $untied 0 4]" : ""}]"
 
         # Registers of each unit against its own groups
@@ -614,7 +663,7 @@ if {[info exists target_spare_distance]} {
             set box [$inst getBBox]
             dict lappend registers $found [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] [$inst getName]]
         }
-        report spares/units [expr {[llength $unitless] == 0}] \
+        report $label/units [expr {[llength $unitless] == 0}] \
             "every register in a unit of the spare plan[expr {[llength $unitless] ? ", not: [lrange $unitless 0 4]" : ""}]"
         foreach {unit patterns clock reset} $spare_units {
             set groups [expr {[dict exists $own $unit] ? [dict get $own $unit] : {}}]
@@ -636,66 +685,87 @@ if {[info exists target_spare_distance]} {
                 }
             }
             set ok [expr {[llength $groups] > 0 && [llength $points] > 0 && $largest <= $target_spare_distance}]
-            report spares/$unit $ok [format "%d registers, %d groups of its own, largest distance %.1f um%s (at most %.1f)" \
+            report $label/$unit $ok [format "%d registers, %d groups of its own, largest distance %.1f um%s (at most %.1f)" \
                 [llength $points] [llength $groups] $largest [expr {$farthest ne "" ? " at $farthest" : ""}] $target_spare_distance]
         }
     }
 }
+if {[info exists target_spare_distance]} {
+    check_spare_units spares
+}
 
-# Spare groups of a level that places them on a grid, on the routed layout: the largest distance
-# from a register to the centre of its nearest group, Manhattan. The repairs after the tree place
-# the cells again, so the placed database does not show where the groups end up. The placed
-# database is closed here and the routed one read in its place, so this check comes last.
+# Routed layout. The repairs after the tree place cells again, so the placed database does not
+# show where the spare groups end up. The placed database is closed here and the routed one read
+# in its place, so these items come last.
+set routed_items {}
 if {[info exists target_routed_spare_distance]} {
-    if {![info exists ::env(ROUTED_DB)] || ![file exists $::env(ROUTED_DB)]} {
-        report spares/routed 0 "no routed database to measure"
-    } else {
-        odb::dbChip_destroy [[ord::get_db] getChip]
-        read_db $::env(ROUTED_DB)
-        set block [ord::get_db_block]
-        set dbu [$block getDefUnits]
-        set members [dict create]
-        set registers {}
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-            if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
-                dict lappend members $number $point
-                continue
-            }
-            set master [$inst getMaster]
-            if {[$master isBlock] || ![$master isSequential] || [$master getName] in $clock_gate_cells} continue
-            if {[string match scan_lockup_* [$inst getName]]} continue
-            lappend registers [concat $point [list [$inst getName]]]
-        }
-        set centres [dict create]
-        dict for {number points} $members {
-            dict set centres $number [list \
-                [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
-                [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
-        }
-        set largest 0.0
-        set farthest ""
-        foreach register $registers {
-            lassign $register x y name
-            set nearest ""
-            dict for {number centre} $centres {
-                set distance [um [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]]
-                if {$nearest eq "" || $distance < $nearest} {
-                    set nearest $distance
-                    set group $number
-                }
-            }
-            if {$nearest ne "" && $nearest > $largest} {
-                set largest $nearest
-                set farthest "$name, group $group"
-            }
-        }
-        set ok [expr {[dict size $centres] == $spare_groups && [llength $registers] > 0 && $largest <= $target_routed_spare_distance}]
-        report spares/routed $ok [format "%d groups (%d in the settings), %d registers, largest distance %.1f um%s (at most %.1f)" \
-            [dict size $centres] $spare_groups [llength $registers] $largest [expr {$farthest ne "" ? " at $farthest" : ""}] \
-            $target_routed_spare_distance]
+    lappend routed_items spares/routed
+}
+if {[info exists target_spares_routed]} {
+    lappend routed_items routed/spares
+}
+if {[llength $routed_items] && (![info exists ::env(ROUTED_DB)] || ![file exists $::env(ROUTED_DB)])} {
+    foreach item $routed_items {
+        report $item 0 "no routed database to measure"
     }
+    set routed_items {}
+}
+if {[llength $routed_items]} {
+    odb::dbChip_destroy [[ord::get_db] getChip]
+    read_db $::env(ROUTED_DB)
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+}
+
+# Spare groups of a level that places them on a grid: the largest distance from a register to
+# the centre of its nearest group, Manhattan
+if {"spares/routed" in $routed_items} {
+    set members [dict create]
+    set registers {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+            dict lappend members $number $point
+            continue
+        }
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [$master getName] in $clock_gate_cells} continue
+        if {[string match scan_lockup_* [$inst getName]]} continue
+        lappend registers [concat $point [list [$inst getName]]]
+    }
+    set centres [dict create]
+    dict for {number points} $members {
+        dict set centres $number [list \
+            [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+    }
+    set largest 0.0
+    set farthest ""
+    foreach register $registers {
+        lassign $register x y name
+        set nearest ""
+        dict for {number centre} $centres {
+            set distance [um [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set group $number
+            }
+        }
+        if {$nearest ne "" && $nearest > $largest} {
+            set largest $nearest
+            set farthest "$name, group $group"
+        }
+    }
+    set ok [expr {[dict size $centres] == $spare_groups && [llength $registers] > 0 && $largest <= $target_routed_spare_distance}]
+    report spares/routed $ok [format "%d groups (%d in the settings), %d registers, largest distance %.1f um%s (at most %.1f)" \
+        [dict size $centres] $spare_groups [llength $registers] $largest [expr {$farthest ne "" ? " at $farthest" : ""}] \
+        $target_routed_spare_distance]
+}
+
+# Spare groups by unit, held as on the placed layout
+if {"routed/spares" in $routed_items} {
+    check_spare_units routed/spares
 }
 
 puts "$passed passed, $failed failed"
