@@ -231,8 +231,8 @@ SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-
 	floorplan-check-faults flow-slack flow-slack-fault \
 	power-goals power-goals-fault scene_convolver-clock-phase-fault
 
-# The strip's sign-off and the own checks of its layout and timing, after the L's. The shared
-# steps above (cell count, flow slack, power) count it too.
+# The strip's sign-off and its own scan and timing checks, after the L's. Its floorplan and pins
+# steps stand with the L's above, and the shared steps (cell count, flow slack, power) count it.
 SIGNOFF_STEPS += signoff-scene_convolver_strip scene_convolver_strip-scan-sim scene_convolver_strip-model-check \
 	scatter_tile-model-check-strip-loads flat-timing-strip reset-timing-strip scene_convolver_strip-clock-phase \
 	scene_convolver_strip-clock-phase-fault
