@@ -231,11 +231,34 @@ SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-
 	floorplan-check-faults flow-slack flow-slack-fault \
 	power-goals power-goals-fault scene_convolver-clock-phase-fault
 
+# Global routing of the strip ends with no gcell edge over the adjusted capacity, by the router's
+# report after its last pass in the stage log. The check is seen to fail on a copy of the tile's
+# log with such a report added after its last pass, and on one without its global route.
+ROUTE_OVERFLOW_FAULT := $(CI_OUT)/route_overflow_fault
+.PHONY: route-overflow route-overflow-fault
+route-overflow: $(BUILD)/scene_convolver_strip/11_global_route.odb
+	@tclsh checks/route_overflow.tcl scene_convolver_strip $(BUILD)/scene_convolver_strip/logs/11_global_route.log
+
+route-overflow-fault: $(BUILD)/scatter_tile/11_global_route.odb
+	@mkdir -p $(ROUTE_OVERFLOW_FAULT)
+	@{ cat $(BUILD)/scatter_tile/logs/11_global_route.log; \
+		echo "[INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks."; } \
+		> $(ROUTE_OVERFLOW_FAULT)/over.log
+	@grep -v "GRT-9038" $(BUILD)/scatter_tile/logs/11_global_route.log > $(ROUTE_OVERFLOW_FAULT)/unrouted.log
+	@for fault in "over:ended with 2 gcell edges over the adjusted capacity by 3 tracks" "unrouted:holds no global route"; do \
+		name=$${fault%%:*}; message=$${fault#*:}; \
+		if tclsh checks/route_overflow.tcl fault $(ROUTE_OVERFLOW_FAULT)/$$name.log > $(ROUTE_OVERFLOW_FAULT)/$$name.check 2>&1; then \
+			echo "route overflow fault $$name: the check passed a bad log"; exit 1; fi; \
+		grep -q "^FAIL  fault: .*$$message" $(ROUTE_OVERFLOW_FAULT)/$$name.check \
+			|| { cat $(ROUTE_OVERFLOW_FAULT)/$$name.check; echo "route overflow fault $$name: the check failed without the reason"; exit 1; }; \
+		echo "route overflow fault $$name: caught ($$message)"; \
+	done
+
 # The strip's sign-off and its own scan and timing checks, after the L's. Its floorplan and pins
 # steps stand with the L's above, and the shared steps (cell count, flow slack, power) count it.
 SIGNOFF_STEPS += signoff-scene_convolver_strip scene_convolver_strip-scan-sim scene_convolver_strip-model-check \
 	scatter_tile-model-check-strip-loads flat-timing-strip reset-timing-strip scene_convolver_strip-clock-phase \
-	scene_convolver_strip-clock-phase-fault
+	scene_convolver_strip-clock-phase-fault route-overflow route-overflow-fault
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
