@@ -1,6 +1,6 @@
 # Hand-off folder of each level: GDS, abstract, Liberty, netlists, SPEF, SDC and a manifest
 
-HANDOFF_RELEASE := release 6.0
+HANDOFF_RELEASE := release 7.0
 
 ifndef TIMER
 include tools/timer.mk
