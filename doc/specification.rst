@@ -1252,7 +1252,10 @@ by 0.18 to 0.21 ns. Two changes hold the spread:
   the tree builder's estimate; on Metal2 to Metal5 the branch towards the SRAM stack came out up to
   0.2 ns slower.
 
-The ``clk``/``cfg_clk`` phase margins at both grades are stated in the integration notes.
+The two trees share no buffer, and each reaches the control port after about 3 ns, so the
+``clk``/``cfg_clk`` phase margin is measured on the final layout, at both grades: ``cfg_clk`` may
+reach its pin 0.151 ns after ``clk`` and 0.169 ns before it (0.170 and 0.182 ns in the L), both
+set by hold, and the integration notes state them.
 
 Distances and budgets
 ~~~~~~~~~~~~~~~~~~~~~

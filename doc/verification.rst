@@ -276,15 +276,19 @@ top's netlist with the tile's placed netlist in each instance, so every chain ru
 Floorplan and scan check
 ------------------------
 
-``make scatter_tile-floorplan-check`` and ``make scene_convolver-floorplan-check`` hold each placed
-level and the flow's settings to the level's targets (``checks/LEVEL.targets.tcl``), one line an
+``make scatter_tile-floorplan-check``, ``make scene_convolver-floorplan-check`` and ``make
+scene_convolver_strip-floorplan-check`` hold each placed level and the flow's settings to the
+level's targets (``checks/LEVEL.targets.tcl``), one line an
 item. They check the utilization of the free core, the starting utilization or the script that
 draws the outline, the edge of every pin group and the offset of each chain output against its
 input, the routing layers, the layers of the power grid and of the supply pins, and the scan
 flip-flops, the scan enable and the chains, each traced from its scan output back to its scan
 input. At the top they also check the macro orientations, the channels between tiles and their
 blockages, the segments of each chain, and the spare groups of each unit (specification, section
-Spare distance at the top).
+Spare distance at the top), on the placed and on the routed top. The strip's check also holds its
+outline to the slot (at most 5,000 x 1,000 um) and to the width and height that its floorplan
+script derives, which it runs up to the outline, and its utilization to at least 10% of the free
+core, the L's 15% scaled by the ratio of the two free cores.
 
 The tile's spare distance is measured on the routed tile (stage ``final``), because the repairs
 after the clock tree place the cells again. The check takes every register of the tile, finds the
@@ -314,8 +318,17 @@ fail on the item that the fault concerns:
      - routed tile
      - ``spares/routed``
    * - The output stage's spare groups moved 300 um west
-     - placed top
-     - ``spares/output``
+     - placed and routed L, placed and routed strip
+     - ``spares/output``, ``routed/spares/output``
+   * - One gate of a spare group moved 40 um out of it
+     - routed L and routed strip
+     - the group's extent under ``routed/spares``
+   * - The strip's die 10 um wider, and 10 um taller
+     - placed strip
+     - ``outline/width``, ``outline/height``
+   * - Four rows in five cut from the strip
+     - placed strip
+     - ``utilization``
 
 The target is a step of the landing check and of ``make signoff``. A group lost inside the core
 is not a good fault on the tile, since on the specification's grid its neighbours still reach
@@ -465,6 +478,18 @@ fast, while the setup of ``cfg_clk`` to ``clk`` at slow falls from +2.929 ns at 
 verdicts fail at the hold of ``clk`` to ``cfg_clk`` at fast, -0.130 ns
 (``make scene_convolver-clock-phase-fault``, a step of ``make signoff``).
 
+The strip derivative gets the same checks on its own layout, each with the L's planted fault:
+``make scene_convolver_strip-model-check`` (its views, 636 arcs at each corner),
+``make scatter_tile-model-check-strip-loads`` (the tile's views at the loads that the strip gives
+them, up to 144.7 fF on ``u_tile_0``'s ``pchain_out_data[0]`` at slow, 986 arcs at each corner),
+``make flat-timing-strip`` (every corner and mode, 107 items), ``make reset-timing-strip`` (all
+three modes at every corner, with the tile's sessions run again in its own folder) and
+``make scene_convolver_strip-clock-phase`` (both grades). ``make route-overflow`` reads the end
+state of the strip's global routing from its stage log and fails on any gcell edge over the
+adjusted capacity; it is seen to fail on a copy of the tile's log with such a line added and on
+one without its global route (``make route-overflow-fault``). The figures are those of release
+7.0's clean-clone run (`Release 7.0 from a clean clone`).
+
 Symmetric output range
 ----------------------
 
@@ -573,10 +598,20 @@ What is not checked
   within the 6 edges between reads. The run takes a load's start as its first table read, and the
   end of the quiet time as 16 or 17 edges after the edge that captured the chirp start.
 - The surviving mutants above.
-- The top's spare limits on the routed layout. The floorplan check holds them on the placed top.
-  On the routed top of the 6.666 ns build the registers of every unit still lie within 85.2 um of
-  a group of their own, but a group's farthest input pin lies 43.8 um from its centre, against
-  30 um (15.5 um on the placed top).
+- Where the spare cells of a top stand between the placed and the routed layout. The floorplan
+  check holds both ends, and on release 7.0 the L's farthest group input lies 20.7 um from its
+  centre routed (18.1 placed) and the strip's 20.8 um (16.2). Nothing in the flow holds the top's
+  spare cells at the clock tree stage, and an early build of the strip (commit 1d28af9) had 298
+  of them moved there, one flip-flop by 139.6 um, which the routed check would have failed.
+- The strip's global routing ends one track over the adjusted capacity on one gcell edge, and
+  ``make route-overflow`` fails on it (``signoff/pending``). The L's ends 6 tracks over on 4 edges,
+  which no check holds, since the L has no such target.
+- ``make cell-count-fault`` requires both planted cells to be named, not that they are the only
+  failures, at both tops.
+- The reset assertion repair of the layout measures the strip's worst port as ``m_axis_tdata[2]``
+  at +0.105 ns at its own margin and parasitics, and ``make reset-timing-strip`` as
+  ``m_axis_tdata[17]`` at +0.515 ns. The two were not reconciled; only the check's figure is a
+  result.
 - That release 4.0's RTL equals release 3.0's at every port for every input. The gated transport,
   the tap line held in place and the retimed multiply are judged by the locked bench, the mutants
   and the equivalence of each netlist with its own RTL, not by a sequential comparison of the two

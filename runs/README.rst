@@ -654,3 +654,44 @@ Rebuilding releases 1.0 to 3.0).
      - 5 tracks over the adjusted capacity (top), 0 (tile)
      - 0
      - 236,353 (top's own cells), 303,956 (tile)
+   * - `Release 7.0 strip <release-7.0-strip.rst>`_, first outline (4,845.60 x 982.80 um)
+     - strip
+     - 1d28af9
+     - detailed placement, after the transport regions were cut to 42 um; global route stopped at
+       a tile clock pin spread of 0.184 ns
+     - +0.026 (flow, placed)
+     - 0
+     - +0.024 (flow)
+     - 9 tracks on 8 edges over the adjusted capacity
+     - not run
+     - (not read)
+   * - `Release 7.0 strip <release-7.0-strip.rst>`_, clock on Metal4 and Metal5, each tile pin on its own branch
+     - strip
+     - working tree of 1f075c0
+     - detailed route, stopped at a tile clock pin spread of 0.155 ns (0.120 at global route)
+     - -0.030 (flow, global route)
+     - (not read)
+     - +0.192 (flow)
+     - (not read)
+     - 0
+     - (not read)
+   * - `Release 7.0 strip <release-7.0-strip.rst>`_, one buffer for the tile pins, copied by the tree builder
+     - strip
+     - working tree of 1f075c0
+     - global route, stopped at a tile clock pin spread of 0.187 ns
+     - -0.041 (flow, tree)
+     - -0.041
+     - +0.178 (flow)
+     - (not read)
+     - not run
+     - (not read)
+   * - `Release 7.0 strip <release-7.0-strip.rst>`_, closed layout (4,905.60 x 994.14 um)
+     - strip
+     - 1f075c0
+     - GDS; sign-off passed every check but its record; one edge one track over at global route
+     - +0.099 (flow), +0.414 (sign-off), in ``func_150``
+     - 0
+     - +0.019 (flow), +0.082 (sign-off)
+     - 1 track on 1 edge over the adjusted capacity
+     - 0
+     - 238,002 (top's own cells)

@@ -6,13 +6,16 @@ delayed, Doppler-shifted and scaled copies of it, one for each scatterer of a sc
 loads over AXI4-Lite. It is hardened on IHP SG13G2 at 140 MHz, with a 150 MHz speed grade timed
 on the same layout, as two levels: `scatter_tile`, which holds eight scatterers and is placed six
 times, and the top level `scene_convolver`, which holds the delay line, the six feeders, the scene
-tables, the control port and the output stage.
+tables, the control port and the output stage. The top comes in two outlines from one RTL and one
+tile: the L (level `scene_convolver`) and the strip derivative (level `scene_convolver_strip`), a
+rectangle for a chip slot of at most 5,000 x 1,000 um along the die's south edge.
 
-<img src="doc/images/scene_convolver.png" width="480" alt="Routed scene_convolver">
+<img src="doc/images/scene_convolver.png" width="400" alt="Routed scene_convolver, the L"> <img src="doc/images/scene_convolver_strip.png" width="480" alt="Routed scene_convolver_strip">
 
-The routed block (3.91 x 1.84 mm bounding box, L-shaped, notch at the north-east), drawn from the
-layout of release 6.0 (commit 0d831ba). The six tiles sit in the lower leg, the five SRAMs
-in the arm.
+Left, the L (3.91 x 1.84 mm bounding box, notch at the north-east), drawn from the layout of
+release 6.0 (commit 0d831ba), which release 7.0 rebuilds byte for byte: the six tiles sit in the
+lower leg, the five SRAMs in the arm. Right, the strip (4.91 x 0.99 mm), drawn from the layout of
+release 7.0 (commit 68f3bb1): the SRAM stack at the west end, the tiles in the L's row east of it.
 
 ## Targets and results
 
