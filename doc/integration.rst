@@ -9,6 +9,9 @@ runs them at 150 and 75 MHz (mode ``func_150``). Ports and registers are in `Sce
 interface`, and the floorplan, clocking and budgets in `Scene convolver specification` (sections
 Floorplan, Clocks and resets, and Timing budgets).
 
+The block also comes as a rectangular strip derivative for another chip, with the same module,
+ports and function (section Strip derivative). The sections before that one describe the L.
+
 Figures come from the build in which release 6.0's sign-off record was written (commit a4f3fff),
 unless another release or run is named. Its sign-off passed both levels with every mode timed.
 Release 6.0 is commit 0d831ba, whose clean-clone build gave the same two GDS byte for byte and
@@ -608,6 +611,131 @@ spare cells, and the top's GDS is merged and signed off again with it. The outli
 the TopMetal1 straps do not move, so the chip's floorplan and TopMetal2 grid stay. The chip's fill
 must be redone where the block's metal changed.
 
+Strip derivative
+----------------
+
+``scene_convolver_strip`` is the same block in a rectangle, for a chip that keeps a slot of at most
+5,000 x 1,000 um along its south edge for it. It is built from the same RTL, bench and tile, and
+its views name the module ``scene_convolver``, as the L's do, with the same ports. A chip takes
+one of the two hand-off folders, ``build/handoff/scene_convolver`` (the L) or
+``build/handoff/scene_convolver_strip`` (the strip), never both. The file names inside are the
+same. Everything in the sections above holds for the strip but the outline, the pin positions, the
+supply straps' positions, the clock insertion and phase margins, and the power figures, which this
+section gives. Its figures come from the build of commit 68f3bb1, whose sign-off record was
+committed as 9d8d00e, and the clean-clone build of release 7.0 gave the same GDS.
+
+Outline
+~~~~~~~
+
+The strip is a rectangle of 4,905.60 x 994.14 um (4.88 mm2) with its origin at the south-west
+corner, the abstract's SIZE. The SRAM stack fills the west end up to x 1,012.32, the six tiles lie
+east of it along the south edge, the band above them, and the output strip at the east end. The
+abstract blocks Metal1 to TopMetal1 over the whole die, with openings only at the pins and over
+the supply straps, as the L's does, and leaves TopMetal2 free.
+
+Pins
+~~~~
+
+.. list-table:: Pins of the strip by side (abstract, pin centres)
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Layer, shape (x by y)
+     - Position (um)
+   * - West
+     - ``s_axis_*`` (22)
+     - Metal3, 0.72 x 0.2
+     - y 931.56 to 966.84, pitch 1.68
+   * - West
+     - ``scan_in[3:0]``
+     - Metal3, 0.72 x 0.2
+     - y 170.10 to 175.14, pitch 1.68
+   * - East
+     - ``m_axis_*`` (26)
+     - Metal3, 0.72 x 0.2
+     - y 377.16 to 419.16, pitch 1.68
+   * - East
+     - ``scan_out[3:0]``
+     - Metal3, 0.72 x 0.2
+     - y 573.72 to 578.76, pitch 1.68
+   * - North
+     - ``s_axil_*`` (106), in the L's order
+     - Metal3, 0.72 x 0.2
+     - x 20.16 to 171.36, pitch 1.44
+   * - North
+     - ``cfg_rst_n``, ``clk``, ``cfg_clk``, ``scan_en``
+     - Metal4, 0.2 x 0.72
+     - x 2,438.40, 2,448.00, 2,457.60, 2,467.20
+   * - North
+     - ``rst_n``
+     - Metal4, 0.2 x 0.72
+     - x 3,236.64
+
+The control port's pins keep the L's Metal3 shapes on the north edge, 0.72 um along it and 0.2 um
+deep. Metal3 runs horizontally, and the abstract blocks Metal4 over them, so the chip must reach
+each by a Metal3 stub across the edge, against the layer's direction, or move the controller's
+interface logic next to them. The budgets of every port are the L's, in both grades.
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+The periods, waveforms, uncertainty and OCV are the L's. The tree is deeper, since the strip's
+registers lie up to 3.4 mm from the clock pins.
+
+.. list-table:: Insertion delay of the strip from the clock pins (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, all registers
+     - ``clk``, mean of the top's registers
+     - ``cfg_clk`` (mean)
+     - Sign-off means, ``clk`` and ``cfg_clk``
+   * - Slow, 1.08 V, 125 C
+     - 2.913 to 3.299
+     - 3.126
+     - 3.027 to 3.036 (3.030)
+     - 3.159, 3.072
+   * - Fast, 1.32 V, -40 C
+     - 1.161 to 1.294
+     - 1.234
+     - 1.260 to 1.264 (1.262)
+     - 1.279, 1.315
+
+The six tile clock pins are reached at 1.742 to 1.760 ns at slow. The clock phase margins are the
+same at both grades: ``cfg_clk`` may reach its pin at most 0.151 ns after ``clk`` and at most
+0.169 ns before it (``make scene_convolver_strip-clock-phase``, against 0.170 and 0.182 ns for
+the L).
+
+The supply pins are TopMetal1 straps as in the L, 2.2 um wide, VDD and VSS alternating every
+39.72 um and centred on each tile, 69 VDD and 66 VSS straps over the whole height. The chip's
+TopMetal2 grid should drop onto every one.
+
+.. list-table:: Power and static drop of the strip, typical corner, the bench's workload
+   :header-rows: 1
+
+   * - Run
+     - Grade
+     - Block
+     - Against the L
+   * - Strip sign-off
+     - 150 MHz
+     - 177.80 mW (148 mA on each rail)
+     - 177.42 mW
+   * - ``make power``
+     - 150 MHz
+     - 180.12 mW
+     - 179.71 mW
+   * - ``make power``
+     - 140 MHz
+     - 168.11 mW
+     - 167.73 mW
+
+The static drop at the 150 MHz workload is 0.130% (1.56 mV) on VDD, at tile 0, and 0.175%
+(2.10 mV) on VSS, at the east end of the output strip, against the top's share of 1.5%. With the
+tile's 0.273% the block uses 0.448% of its 3% on VSS. As for the L, these are estimates from a
+simulation without cell delays at the typical corner.
+
 Release 6.0 against release 5.0
 -------------------------------
 
@@ -798,7 +926,8 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of each level in ``build/handoff/LEVEL``
-(``build/handoff/scatter_tile`` and ``build/handoff/scene_convolver``): the GDS, the abstract (LEF),
+(``build/handoff/scatter_tile``, ``build/handoff/scene_convolver`` and
+``build/handoff/scene_convolver_strip``): the GDS, the abstract (LEF),
 Liberty at the slow, typical and fast corners, the Verilog netlist and a netlist with supply pins,
 SPEF at each corner, and the SDC of each mode. One GDS and one set of views serve both grades, and
 only the SDC differs. An SDC is copied only when it stands alone, sourcing no script and naming no
@@ -806,6 +935,9 @@ file, and reads without a warning in a plain timer session with the level's netl
 every corner. The folder's ``manifest.txt`` lists every file with its content, size and SHA-256, the
 commit that was checked out and the tracked files that differed from it, so each copy can be checked
 against it.
+
+The strip's folder names its files after its module, ``scene_convolver``, like the L's, and its
+manifest names the level and the module.
 
 .. list-table:: Hand-off SDC of each level (``LEVEL`` is ``scene_convolver`` or ``scatter_tile``)
    :header-rows: 1

@@ -1,6 +1,123 @@
 Releases
 ========
 
+Release 7.0
+-----------
+
+Release 7.0 adds the strip derivative, ``scene_convolver_strip``: release 6.0's top level, RTL,
+bench and tile in a rectangle of 4,905.60 x 994.14 um, for a chip slot of at most 5,000 x
+1,000 um along its south edge (specification, section Strip derivative). The strip has a
+floorplan, macro and pin script of its own and shares the rest of the L's flow. Its plan was
+reviewed before the layout (`Design review`, section Review of the strip derivative), and its
+run record is `Release 7.0: the strip derivative`. The L and the tile are unchanged: release 7.0
+rebuilds release 6.0's GDS of both byte for byte.
+
+Release 7.0 is commit 952a01d, and the strip's sign-off record was written at 9d8d00e, whose
+layout scripts are the same. The flow changes that came with it:
+
+- a level's files are named after its top module (the strip's are ``scene_convolver.*``), and the
+  L and the strip share the tile row, the lookups and the band's top edge;
+- the clock tree stage takes the level's own options of the tree builder (the strip keeps its tile
+  clock buffer whole), and global routing and the ECO stage the level's own clock layers (the
+  strip routes its clock on Metal4 and Metal5);
+- the floorplan check holds the spare groups of both tops on the routed layout as well as the
+  placed one, and the strip's outline to its slot and to its script's derivation;
+- every own check of the L also runs on the strip, and ``make route-overflow`` holds the strip's
+  global routing; ``make LEVEL-congestion-image`` draws a level's congestion at global route.
+
+None of these changes the L's or the tile's layout. Each was followed by a rebuild of both whose
+final DEF, and so GDS, was unchanged.
+
+.. list-table:: Release 7.0 GDS
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``scatter_tile.gds``
+     - ``806325da1b3aca7d6d586145f02b98bbe9b703e786972f677ad0c56f838376ac`` (release 6.0's)
+   * - ``scene_convolver.gds``
+     - ``c60ecd6b356db9c981e41a4ab17ac6a61954b80a33e9ae7db3505a7fd03aca55`` (release 6.0's)
+   * - ``scene_convolver.gds`` of the strip
+     - ``79b4dc053916f9bb468daaa7755af4a7e42d5d76a8b294804485d01ff3ad3475``
+
+Signed off
+~~~~~~~~~~
+
+All three levels give SIGNOFF PASS in all three modes with every goal met: 29 checks on the tile,
+31 on the L and 31 on the strip. We ran ``make signoff`` and ``make release`` on a clean clone of
+commit 952a01d (run record `Release 7.0 from a clean clone`). ``make signoff`` passed 35 of its 36
+steps in 59.1 minutes. The one that failed is ``route-overflow``, the strip's global routing one
+track over the adjusted capacity on one gcell edge, which ``signoff/pending`` lists, so the strip
+is not signed off on that item. RELEASE_SENTENCE The landing check passed with an empty HOME on a
+second clean clone of the same commit (21 of 21 steps in 16.8 minutes, beside the ``make signoff``
+run). The L's and the tile's figures are release 6.0's, since their GDS are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scene_convolver_strip``
+     - Run
+   * - Outline, die area (goal)
+     - 4,905.60 x 994.14 um, 4,876,853 um2 (at most 4,877,000; the slot 5,000,000)
+     - ``make release``
+   * - Setup slack at slow, ``func`` and ``func_150``
+     - +0.807, +0.414 ns
+     - ``make release``
+   * - Hold slack at fast, every mode
+     - +0.082 ns
+     - ``make release``
+   * - The flow's own setup and hold slack, 140 and 150 MHz
+     - +0.403 and +0.099 ns, hold +0.019 ns
+     - ``make flow-slack``
+   * - Power at full load at 150 MHz (goal); ``make power`` at 140 and 150 MHz (goals)
+     - 177.80 mW (183.5); 168.11 mW (170.3) and 180.12 mW (183.5)
+     - ``make release``, ``make power-goals``
+   * - Static IR drop at the 150 MHz workload
+     - 0.175% (2.1 mV)
+     - ``make release``
+   * - DRC, LVS, antennas, detailed routing
+     - clean
+     - ``make release``
+   * - Global routing's end state
+     - 1 gcell edge 1 track over the adjusted capacity, free tracks remaining
+     - ``make route-overflow`` (fails, ``signoff/pending``)
+   * - Coverage, mutants caught (all, control)
+     - 100%, 100%, 93.3%, 80%
+     - ``make release``
+   * - Own checks
+     - floorplan and scan 69 of 69 (outline against the slot and the script, utilization 16.2%,
+       spare groups placed and routed), scan shift of 13,438 flip-flops, views 636 of 636 and the
+       tile's views at the strip's loads 986 of 986 at each corner, flat timing 107 of 107, reset
+       assertion in all three modes (worst port +0.515 ns in ``func_150``), clock phase 0.151 and
+       0.169 ns, cell count 13,684, pins 169 against release 2.0's form and the strip's own
+       reference; ``route-overflow`` failed
+     - ``make signoff``
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+Release 6.0's list stands, less the top's spare groups on the routed layout, which the floorplan
+check now holds at both tops. The strip's clock trees and its reset assertion are judged by the
+same checks as the L's; where the spare cells stand between placement and the tree is not held,
+and the layout's own reset repair and the reset check measure different worst ports
+(`Verification`, section What is not checked).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The strip's global routing ends one track over the adjusted capacity on one gcell edge, at the
+  east end of delay-line copy 1 over the feeder channel. Four attempts moved it without clearing
+  it (run record, section The reset and the outline).
+- The strip is 0.50 mm2 (11%) larger than the L's own area, because its SRAM stack is 117 um
+  taller than the tile row and the L's band, and the band carries nothing in that height. Shorter
+  channels or turned SRAMs were not tried.
+- The strip's clock tree is 0.5 ns deeper than the L's, and its clock phase margins are 0.151 and
+  0.169 ns (the L's 0.170 and 0.182 ns).
+- The control port's pins lie on the north edge as Metal3 shapes, which the chip reaches by a
+  Metal3 stub across the edge (integration notes, section Strip derivative).
+- Those of release 6.0.
+
 Release 6.0
 -----------
 

@@ -814,7 +814,8 @@ row) in the crowded rows of the arm: up to 29.7 um with all cells placed at one 
 um with the cells in three rows around it. Groups are placed 15 um inside the first limit (75 um), because detailed
 placement moves both the registers and the group's cells after the groups are placed. The flow
 adds no group after detailed placement, so a placement that breaks either limit fails the check
-and is fixed in the placement settings.
+and is fixed in the placement settings. The check holds both limits again on the routed top, since
+the repairs after the clock tree place the cells once more.
 
 Release 2.1's change measured the plan on release 2.0's routed top. It tapped 24 output register
 bits from five groups of the output stage, every register within 88.3 um of its group's centre,

@@ -39,9 +39,9 @@ The verdict lines of ``make release``::
     SIGNOFF PASS scatter_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS scene_convolver: 31 passed; not applicable: frozen, rebuilt, faults
 
-The check lines and notes of the two release runs are in `signoff/scatter_tile.txt
-<signoff/scatter_tile.txt>`__ and `signoff/scene_convolver.txt <signoff/scene_convolver.txt>`__,
-and the own checks' summary lines of ``make signoff`` in `own_checks.txt <own_checks.txt>`__
+The check lines and notes of the two release runs are in `signoff/scatter_tile-6.0.txt
+<signoff/scatter_tile-6.0.txt>`__ and `signoff/scene_convolver-6.0.txt <signoff/scene_convolver-6.0.txt>`__,
+and the own checks' summary lines of ``make signoff`` in `own_checks-6.0.txt <own_checks-6.0.txt>`__
 (release 5.0's under the names ending in ``-5.0``). Both record checks passed, so the figures equal
 those recorded in ``runs/signoff.csv`` from the build of the same scripts in the working folder.
 ``signoff/pending`` is empty.

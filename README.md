@@ -19,6 +19,8 @@ release 7.0 (commit 68f3bb1): the SRAM stack at the west end, the tiles in the L
 
 ## Targets and results
 
+### The L and the tile (release 6.0, rebuilt by release 7.0)
+
 Release 6.0: both levels pass the whole sign-off (SIGNOFF PASS) in all three modes, `func`
 (140 MHz), `func_150` (150 MHz) and `shift`, with every goal met, every own check passes, and
 `signoff/pending` is empty. Every figure of the table comes from one build, that of release 6.0
@@ -65,7 +67,54 @@ power`, benches of the sign-off run, or stage logs of the same build.
 | Coverage of lines and branches | 90% | 100%, 100% | sign-off of each level |
 | Mutants caught, all and control | 85%, 70%; release 5.0's 90% and 90% (tile), 93.3% and 80% (top) | tile 90%, 90%; top 93.3%, 80% (release 3.0 96.7%, 85%) | sign-off of each level |
 
+### Strip derivative (release 7.0)
+
+The strip is the same top level with the same tile, RTL and bench in a rectangle. It passes the
+whole sign-off (SIGNOFF PASS) in all three modes with every goal met, and every own check of it
+passes but one: its global routing ends one track over the adjusted capacity on one gcell edge
+(`signoff/pending`). Figures come from the clean-clone build of release 7.0 (commit 952a01d).
+The rows of the L's table above that the strip shares (latency, throughput, coverage, tile views,
+pins' form) hold for it as well.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Outline in the chip's slot (die area) | 5,000 x 1,000 um; 4,877,000 um2 derived (specification, section Strip derivative) | 4,905.60 x 994.14 um, 4,876,853 um2 | strip sign-off, `make scene_convolver_strip-floorplan-check` |
+| Setup at slow, 5% OCV, 0.2 ns uncertainty, 140 and 150 MHz | 0 ns | +0.807 ns (`func`), +0.414 ns (`func_150`) | strip sign-off |
+| Hold at slow and fast, every mode | 0 ns | +0.082 ns | strip sign-off |
+| The flow's own setup and hold slack, 140 and 150 MHz | zero or above | setup +0.403 and +0.099 ns, hold +0.019 ns | `make flow-slack` |
+| Power at full load, 150 MHz (sign-off) and 140 MHz (`make power-goals`) | 183.5 mW, 170.3 mW | 177.80 mW, 168.11 mW (180.12 mW at 150 MHz by `make power`) | strip sign-off, `make power-goals` |
+| Static IR drop at the 150 MHz workload | 1.5% | 0.175% (2.1 mV, VSS) | strip sign-off |
+| Block clock insertion delay and skew, all registers | 4.6 ns, 0.8 ns | 2.91 to 3.30 ns, 0.39 ns at slow | clock tree report after fill |
+| Spread of the tile clock pins, unshared trunk | 0.15 ns, 1.9 ns | 0.017 ns, 0.520 ns | clock tree report after fill |
+| Clock phase margin between `clk` and `cfg_clk`, both grades | stated | 0.151 ns (`cfg_clk` after `clk`) and 0.169 ns before | `make scene_convolver_strip-clock-phase` |
+| Channels between tiles | 30 um | 20.16 um | strip floorplan check |
+| Global routing, detailed routing | no overflow, clean | 1 gcell edge 1 track over the adjusted capacity (free tracks remain); detailed routing clean | `make route-overflow` (fails, pending), strip sign-off |
+| Reset assertion, all three modes, every corner | 0 ns | met (worst port `m_axis_tdata[17]`, +0.515 ns in `func_150` at slow) | `make reset-timing-strip` |
+| Strip's views against extracted timing; the tile's views at the strip's loads | 50 ps or 3% | 636 of 636 arcs, 986 of 986, at each corner | `make scene_convolver_strip-model-check`, `make scatter_tile-model-check-strip-loads` |
+| Flat timing, slow, typical and fast, all three modes | agrees | 107 of 107 items | `make flat-timing-strip` |
+| Pins: form against release 2.0's top, sides and order of the strip's plan, positions against the strip's own reference | the same | 169 pins | `make scene_convolver_strip-pins` |
+| Spare groups, placed and routed | 90 um, 30 um | 82.3 and 81.4 um, 16.2 and 20.8 um | strip floorplan check |
+| Placed cells of the top, and over all levels | about 11,000; 119,000 | 13,684; 135,994 | `make cell-count` |
+| Mutants caught, all and control | 93.3%, 80% (the L's) | 93.3%, 80% | strip sign-off |
+
 ## Status
+
+Release 7.0 adds the strip derivative `scene_convolver_strip` (run record
+[runs/release-7.0-strip.rst](runs/release-7.0-strip.rst)). It keeps release 6.0's RTL, bench and
+tile, and rebuilds release 6.0's GDS of the tile and the L byte for byte. Its plan was reviewed
+before the layout ([Design review](doc/design_review.rst), section Review of the strip
+derivative). Its outline is derived from the tile row and an SRAM stack at the L's channel sizes,
+and its clock tree hangs the six tile clock pins on one buffer and routes on Metal4 and Metal5,
+which held their spread to 0.017 ns where the L's tree structure spread them by 0.2 ns. Release
+7.0 is commit 952a01d. On a clean clone of it `make signoff` passed 35 of its 36 steps in 59.1
+minutes, with SIGNOFF PASS for `scatter_tile`, `scene_convolver` and `scene_convolver_strip` in
+all three modes, every goal met (RELEASE_README) ([runs/release-7.0.rst](runs/release-7.0.rst)).
+The step that failed is the strip's own routing check: its global routing ends one track over the
+adjusted capacity on one gcell edge, after four attempts, and `signoff/pending` lists it. The
+strip is therefore not signed off on that one item. The landing check passed with an empty HOME on
+a clean clone of 952a01d (21 of 21 steps in 16.8 minutes, beside a sign-off run), the strip's
+placement and floorplan check among them. How the strip compares with the L is in its run record,
+section The strip against the L.
 
 Release 6.0 adds the 150 MHz speed grade on release 5.0's outline, pins and RTL. The chip runs the
 block at 150 MHz behind a 75 MS/s tester head, and at 140 MHz behind the 70 MS/s head, from one GDS.
@@ -111,16 +160,17 @@ checks, and ends with a count of passed and failed steps.
 
 | Command | What it does |
 | --- | --- |
-| `make tile-place`, `make top-place` | synthesis to detailed placement of a level |
+| `make tile-place`, `make top-place`, `make strip-place` | synthesis to detailed placement of a level |
 | `make views` | every level to GDS, with LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC under `build/LEVEL/views` and `build/LEVEL/handoff` |
 | `make handoff` | one folder a level, `build/handoff/LEVEL`, with GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF at three corners, self-contained SDC of the three modes (`func`, `func_150`, `shift`; each read alone by the timer first) and a manifest of checksums and the commit |
-| `make signoff` | `make views handoff`, then the sign-off of the tile, the top and the strip, and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the loads of the top and of the strip), flat timing and reset assertion timing at every corner and in all three modes, four-state run, placed cell count, clock pin phase margins at both grades, the pins of both levels against their form and position references, the flow's own slack after fill at every level and both grades, the power goals of both grades, and the planted faults of the floorplan, pins, flow slack, power and clock phase checks |
+| `make signoff` | `make views handoff`, then the sign-off of the tile, the top and the strip, and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the loads of the top and of the strip), flat timing and reset assertion timing at every corner and in all three modes, four-state run, placed cell count, clock pin phase margins at both grades, the pins of every level against their form and position references, the flow's own slack after fill at every level and both grades, the power goals of both grades, the end state of the strip's global routing (`make route-overflow`), and the planted faults of the floorplan, pins, flow slack, power, clock phase and route overflow checks |
 | `make power` | power of every level at full load at both grades (the workload at 7.142 and at 6.666 ns), by group and by unit with each unit's clock gating efficiency, from the bench's workload run on the final netlists (`POWER_STAGE=10_cts` for the layout after the clock tree); `build/power/final/summary.txt`, and the strip with its own tiles' run in `build/power/final/scene_convolver_strip/summary.txt`; `make power-goals` holds both grades to their goals, the strip to the top's |
 | `make release` | the release bars of the sign-off command (`--release`), the tile, the top and the strip, on the build that `make signoff` made |
 | `make LEVEL-eco` | the ECO stage on the routed database of a level (it runs in every build; at the top it also repairs reset assertion paths, at the tile it centres the chain outputs between their budgets) |
 | `make reset-timing-fault`, `make reset-timing-flat-fault`, `make reset-timing-strip-flat-fault`, `make flat-timing-fault`, `make flat-timing-strip-fault`, `make LEVEL-model-check-fault`, `make scatter_tile-model-check-loads-fault`, `make scatter_tile-model-check-strip-loads-fault`, `make cell-count-fault`, `make LEVEL-pins-fault`, `make flow-slack-fault`, `make power-goals-fault`, `make LEVEL-clock-phase-fault` (the top and the strip) | own checks seen to fail on planted faults |
-| `make pins-references`, `make pins-moves` | write the pins checks' position references from the build, and the rows of the integration notes' table of the top pins that moved |
-| `make LEVEL-floorplan-check` | the placed level against its floorplan and scan targets (at the top also the spare distance of each unit, at the tile the spare distance on the routed tile); `make floorplan-check-faults` shows the check failing on planted faults |
+| `make pins-references`, `make scene_convolver_strip-pins-reference`, `make pins-moves` | write the pins checks' position references from the build (the L's and tile's of release 5.0, the strip's own), and the rows of the integration notes' table of the top pins that moved |
+| `make LEVEL-floorplan-check` | the placed level against its floorplan and scan targets (at both tops also the spare groups of each unit on the placed and the routed layout, and the strip's outline against its slot, at the tile the spare distance on the routed tile); `make floorplan-check-faults` shows the check failing on planted faults |
+| `make LEVEL-congestion-image` | a picture of the level's routing congestion at global route |
 
 `build/` holds every product. The flow's tools, their versions and which one runs each step are in
 [tools/README.rst](tools/README.rst). The sign-off command `signoff` is a required tool, installed
