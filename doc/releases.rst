@@ -48,7 +48,7 @@ All three levels give SIGNOFF PASS in all three modes with every goal met: 29 ch
 commit 952a01d (run record `Release 7.0 from a clean clone`). ``make signoff`` passed 35 of its 36
 steps in 59.1 minutes. The one that failed is ``route-overflow``, the strip's global routing one
 track over the adjusted capacity on one gcell edge, which ``signoff/pending`` lists, so the strip
-is not signed off on that item. RELEASE_SENTENCE The landing check passed with an empty HOME on a
+is not signed off on that item. ``make release`` gave SIGNOFF PASS with ``--release`` at all three levels in 26.1 minutes. The landing check passed with an empty HOME on a
 second clean clone of the same commit (21 of 21 steps in 16.8 minutes, beside the ``make signoff``
 run). The L's and the tile's figures are release 6.0's, since their GDS are the same.
 

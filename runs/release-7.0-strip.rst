@@ -40,7 +40,7 @@ Global routing then stopped the flow:
    Error: global_route.tcl, 48 clock tree: slow block clock pin spread 0.184 ns over 0.15
 
 The tree had met the spread at 0.036 ns on its own estimate. The strip's registers lie up to
-3.7 mm from the root, against 2.8 mm in the L, so the tree is 0.8 ns deeper (3.33 ns mean at
+3.7 mm from the root, against 2.8 mm in the L, so the tree is 0.7 ns deeper (3.33 ns mean at
 slow, against 2.61), and the tiles, whose model adds 1.27 ns inside, need their pins at 2.0 ns
 instead of 1.25. The tree builder gave each tile pin a branch of its own, padded with weak buffers
 over up to 4.8 mm of trunk. Tile 1's path came 0.16 ns later on the global routes than on the

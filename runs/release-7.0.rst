@@ -21,8 +21,8 @@ clean-clone ``make signoff``.
        which ``signoff/pending`` lists
      - 59.1 minutes
    * - ``make release``: ``--release`` on the tile, the L and the strip
-     - RELEASE_RESULT
-     - RELEASE_TIME
+     - SIGNOFF PASS for all three (29, 31 and 31 checks), exit 0
+     - 26.1 minutes
    * - ``.ci/run`` (landing check) on 952a01d, empty HOME
      - 21 of 21 steps passed, exit 0
      - 16.8 minutes, beside the clean-clone ``make signoff``

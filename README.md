@@ -108,7 +108,7 @@ and its clock tree hangs the six tile clock pins on one buffer and routes on Met
 which held their spread to 0.017 ns where the L's tree structure spread them by 0.2 ns. Release
 7.0 is commit 952a01d. On a clean clone of it `make signoff` passed 35 of its 36 steps in 59.1
 minutes, with SIGNOFF PASS for `scatter_tile`, `scene_convolver` and `scene_convolver_strip` in
-all three modes, every goal met (RELEASE_README) ([runs/release-7.0.rst](runs/release-7.0.rst)).
+all three modes, every goal met, and `make release` passed the release bars at all three levels in 26.1 minutes ([runs/release-7.0.rst](runs/release-7.0.rst)).
 The step that failed is the strip's own routing check: its global routing ends one track over the
 adjusted capacity on one gcell edge, after four attempts, and `signoff/pending` lists it. The
 strip is therefore not signed off on that one item. The landing check passed with an empty HOME on
