@@ -105,10 +105,11 @@ tile, and rebuilds release 6.0's GDS of the tile and the L byte for byte. Its pl
 before the layout ([Design review](doc/design_review.rst), section Review of the strip
 derivative). Its outline is derived from the tile row and an SRAM stack at the L's channel sizes,
 and its clock tree hangs the six tile clock pins on one buffer and routes on Metal4 and Metal5,
-which held their spread to 0.017 ns where the L's tree structure spread them by 0.2 ns. Release
-7.0 is commit 952a01d. On a clean clone of it `make signoff` passed 35 of its 36 steps in 59.1
-minutes, with SIGNOFF PASS for `scatter_tile`, `scene_convolver` and `scene_convolver_strip` in
-all three modes, every goal met, and `make release` passed the release bars at all three levels in 26.1 minutes ([runs/release-7.0.rst](runs/release-7.0.rst)).
+which held their spread to 0.017 ns, where a branch for each tile pin, as in the L, spread them by
+0.2 ns. Release 7.0 is commit 952a01d. On a clean clone of it `make signoff` passed 35 of its 36
+steps in 59.1 minutes, with SIGNOFF PASS for `scatter_tile`, `scene_convolver` and
+`scene_convolver_strip` in all three modes and every goal met, and `make release` passed the
+release bars at all three levels in 26.1 minutes ([runs/release-7.0.rst](runs/release-7.0.rst)).
 The step that failed is the strip's own routing check: its global routing ends one track over the
 adjusted capacity on one gcell edge, after four attempts, and `signoff/pending` lists it. The
 strip is therefore not signed off on that one item. The landing check passed with an empty HOME on
