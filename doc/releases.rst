@@ -50,7 +50,7 @@ steps in 59.1 minutes. The one that failed is ``route-overflow``, the strip's gl
 track over the adjusted capacity on one gcell edge, which ``signoff/pending`` lists, so the strip
 is not signed off on that item. ``make release`` gave SIGNOFF PASS with ``--release`` at all three levels in 26.1 minutes. The landing check passed with an empty HOME on a
 second clean clone of the same commit (21 of 21 steps in 16.8 minutes, beside the ``make signoff``
-run). The L's and the tile's figures are release 6.0's, since their GDS are the same.
+run), and on b3347b0, the release with its documents (13.9 minutes, alone). The L's and the tile's figures are release 6.0's, since their GDS are the same.
 
 .. list-table::
    :header-rows: 1

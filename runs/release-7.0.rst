@@ -26,6 +26,9 @@ clean-clone ``make signoff``.
    * - ``.ci/run`` (landing check) on 952a01d, empty HOME
      - 21 of 21 steps passed, exit 0
      - 16.8 minutes, beside the clean-clone ``make signoff``
+   * - ``.ci/run`` on b3347b0 (the release with its documents), empty HOME
+     - 21 of 21 steps passed, exit 0
+     - 13.9 minutes, alone
 
 The verdict lines of ``make signoff``::
 

@@ -113,8 +113,9 @@ release bars at all three levels in 26.1 minutes ([runs/release-7.0.rst](runs/re
 The step that failed is the strip's own routing check: its global routing ends one track over the
 adjusted capacity on one gcell edge, after four attempts, and `signoff/pending` lists it. The
 strip is therefore not signed off on that one item. The landing check passed with an empty HOME on
-a clean clone of 952a01d (21 of 21 steps in 16.8 minutes, beside a sign-off run), the strip's
-placement and floorplan check among them. How the strip compares with the L is in its run record,
+a clean clone of b3347b0, the release with its documents (21 of 21 steps in 13.9 minutes, alone),
+and on 952a01d (16.8 minutes beside a sign-off run), the strip's placement and floorplan check
+among them. How the strip compares with the L is in its run record,
 section The strip against the L.
 
 Release 6.0 adds the 150 MHz speed grade on release 5.0's outline, pins and RTL. The chip runs the
