@@ -92,7 +92,10 @@ check, cell count and hand-off SDC checks, at both tops (``make reset-timing-fau
 ``make reset-timing-flat-fault``, ``make reset-timing-strip-flat-fault``,
 ``make flat-timing-fault``, ``make flat-timing-strip-fault``, ``make LEVEL-model-check-fault``,
 ``make scatter_tile-model-check-loads-fault``, ``make scatter_tile-model-check-strip-loads-fault``,
-``make cell-count-fault``, ``make handoff-sdc-fault``). The strip's ran on another build of the
-same layout scripts (the same GDS) and caught every planted fault. The L's and the tile's, whose
-targets the strip's now share, gave release 6.0's verdicts on the same build. The planted faults of the floorplan, pins, flow slack, power goals, clock phase
+``make cell-count-fault``, ``make handoff-sdc-fault``). The strip's, the cell count's and the
+hand-off SDC's ran afterwards on the clean-clone build and caught every planted fault, the model
+check at ``s_axil_awvalid``, the tile's loads at ``psum_out_i[25]`` under the strip's loads, flat
+timing at slow, typical, ``func_150`` and a scan hop in ``shift``, and the reset flat fault through
+``u_tile_5``'s clears in ``func`` and ``func_150``. The L's and the tile's, whose targets the
+strip's now share, gave release 6.0's verdicts on another build of the same scripts. The planted faults of the floorplan, pins, flow slack, power goals, clock phase
 and route overflow checks ran in ``make signoff`` and were caught.
