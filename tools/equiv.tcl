@@ -71,7 +71,7 @@ file copy $stages $inputs/stages
 # Libraries of the slow corner, as synthesis read them
 set libraries [lmap lib [dict get $corner_libs slow] { real_path $lib }]
 
-# Design file: RTL, include folders and clocks
+# Design file: RTL, include folders, defines and clocks
 set design_file [json::json2dict [read_file $::env(EQUIV_JSON)]]
 set rtl [lmap file [dict get $design_file files] { real_path $file }]
 set clocks [lmap clock [dict get $design_file clocks] { dict get $clock port }]
@@ -83,6 +83,11 @@ foreach lib $libraries {
 }
 foreach folder [dict get $design_file inc] {
     lappend options -I [real_path $folder]
+}
+if {[dict exists $design_file defines]} {
+    foreach define [dict get $design_file defines] {
+        lappend options -D $define
+    }
 }
 foreach box $synth_blackboxes {
     lappend options --blackbox $box

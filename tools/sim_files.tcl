@@ -3,7 +3,7 @@
 # Usage: tclsh tools/sim_files.tcl bench DESIGN_JSON [RTL_FOLDER]
 #        tclsh tools/sim_files.tcl macros DESIGN_JSON
 #        tclsh tools/sim_files.tcl blocks DESIGN_JSON
-# bench: kit models of the SRAM macros, the own clock gate model, the RTL and the bench. A
+# bench: kit models of the SRAM macros, the defines, the own clock gate model, the RTL and the bench. A
 # RTL_FOLDER takes the place of rtl/ for every file under it, for a changed copy of the RTL.
 # macros: the kit models of the SRAM macros alone, for a netlist. blocks: every macro's name.
 package require json
@@ -48,9 +48,16 @@ if {$mode eq "macros"} {
     exit 0
 }
 
-# clock gate, RTL and bench
-puts tb/cells/sg13g2_slgcp_1.sv
+# defines of the design and the bench, then the clock gate, RTL and bench
 set bench [dict get $design bench]
+foreach holder [list $design $bench] {
+    if {[dict exists $holder defines] && [dict get $holder defines] ne "null"} {
+        foreach define [dict get $holder defines] {
+            puts "-D $define"
+        }
+    }
+}
+puts tb/cells/sg13g2_slgcp_1.sv
 foreach file [concat [dict get $design files] [dict get $bench files]] {
     if {$rtl_folder ne "" && [string match rtl/* $file]} {
         set file $rtl_folder/[string range $file 4 end]

@@ -49,6 +49,9 @@ foreach folder [split [string trim [expr {[info exists ::env(RTL_INC)] ? $::env(
         lappend options -include $folder
     }
 }
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : ""}] {
+    lappend options -define $define
+}
 foreach box $synth_blackboxes {
     lappend options -blackbox $box
 }
