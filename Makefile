@@ -55,6 +55,7 @@ endef
 define level_rules
 $(1)_RTL := $$(if $$(wildcard $$($(1)_JSON)),$$(shell tclsh flow/common/design_files.tcl $$($(1)_JSON)))
 $(1)_INC := $$(if $$(wildcard $$($(1)_JSON)),$$(shell tclsh flow/common/design_files.tcl -inc $$($(1)_JSON)))
+$(1)_DEFINES := $$(if $$(wildcard $$($(1)_JSON)),$$(shell tclsh flow/common/design_files.tcl -defines $$($(1)_JSON)))
 $(1)_LEVEL_FILES := $$($(1)_SETTINGS) $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$($(1)_DESIGN)_*) \
 	$$($(1)_LEVEL_FILES_SHARED)
 $(1)_ENV = LEVEL_SETTINGS=$$($(1)_SETTINGS) BUILD_DIR=$(BUILD)/$(1) NUM_THREADS=$(NUM_THREADS)
@@ -66,7 +67,7 @@ $(BUILD)/$(1)/synth.v: $$(call stamp,$$($(1)_JSON) $$($(1)_RTL) $(SYNTH_SCRIPT) 
 	@mkdir -p $(BUILD)/$(1)/logs
 	@printf '%s\n' $$($(1)_RTL) > $(BUILD)/$(1)/rtl_files.txt
 	@env $$($(1)_ENV) SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(BUILD)/$(1)/reports RTL_LIST=$(BUILD)/$(1)/rtl_files.txt \
-		RTL_INC="$$($(1)_INC)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" \
+		RTL_INC="$$($(1)_INC)" RTL_DEFINES="$$($(1)_DEFINES)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_BLOCK_LIBS="$$($(1)_BLOCK_LIBS)" \
 		$(SYNTH) > $(BUILD)/$(1)/logs/1_synth.log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
 	@sed -n '2,4p' $(BUILD)/$(1)/reports/synth_results.txt
 

@@ -6,7 +6,9 @@
 // CORE_READY falls, which answers the access with SLVERR.
 module control_port
   import scene_pkg::*;
-(
+#(
+  parameter int TABLE_WORDS = 256
+) (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic [11:0] s_axil_awaddr,
@@ -83,8 +85,12 @@ module control_port
   logic        commit_write;
   logic [31:0] register_value;
 
+  // Word address bits that must be zero in the table window. A window of 64 words leaves 0xA00 to
+  // 0xFFF unmapped; with 256 words the mask is empty.
+  localparam logic [7:0] WINDOW_MASK = 8'(256 - TABLE_WORDS);
+
   // decode
-  assign is_table       = address[11];
+  assign is_table       = address[11] & ~|(address[10:3] & WINDOW_MASK);
   assign is_id          = ~address[11] & (address[10:2] == 9'd0);
   assign is_status      = ~address[11] & (address[10:2] == 9'd1);
   assign is_commit      = ~address[11] & (address[10:2] == 9'd2);

@@ -1,7 +1,9 @@
 // Control block: control port, scene tables, loader and core events
 module scene_control
   import scene_pkg::*;
-(
+#(
+  parameter int TABLE_WORDS = 256
+) (
   input  logic                clk,
   input  logic                cfg_clk,
   input  logic                rst_n,
@@ -65,7 +67,9 @@ module scene_control
   logic [63:0] load_data;
 
   // cfg_clk domain
-  control_port u_port (
+  control_port #(
+    .TABLE_WORDS (TABLE_WORDS)
+  ) u_port (
     .cfg_clk          (cfg_clk),
     .cfg_rst_n        (cfg_rst_n),
     .s_axil_awaddr    (s_axil_awaddr),
@@ -122,7 +126,9 @@ module scene_control
     .events        (events)
   );
 
-  scene_tables u_tables (
+  scene_tables #(
+    .TABLE_WORDS (TABLE_WORDS)
+  ) u_tables (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),

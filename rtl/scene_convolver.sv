@@ -1,7 +1,15 @@
 // Scene convolver: input stage, delay line, feeders, scene control and output stage around six tiles
+
+// Words of each scene table: 256, or 64 for the strip derivative
+`ifndef SCENE_TABLE_WORDS
+`define SCENE_TABLE_WORDS 256
+`endif
+
 module scene_convolver
   import scene_pkg::*;
-(
+#(
+  parameter int TABLE_WORDS = `SCENE_TABLE_WORDS
+) (
   input  logic                   clk,
   input  logic                   cfg_clk,
   input  logic                   rst_n,
@@ -90,7 +98,9 @@ module scene_convolver
   logic [PSUM_W-1:0]           sum_q;
 
   // scene control
-  scene_control u_control (
+  scene_control #(
+    .TABLE_WORDS (TABLE_WORDS)
+  ) u_control (
     .clk            (clk),
     .cfg_clk        (cfg_clk),
     .rst_n          (rst_n),

@@ -4,7 +4,9 @@
 // by the control port, takes the first cycle in which the loader leaves its table alone. A read lands
 // in the SRAM's read register, which is clocked only after a read so that it keeps its word, and a
 // host read then copies its half into a register that the control port takes on done.
-module scene_tables (
+module scene_tables #(
+  parameter int TABLE_WORDS = 256
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -68,7 +70,9 @@ module scene_tables (
       end
     end
 
-    scene_table_ram u_ram (
+    scene_table_ram #(
+      .WORDS (TABLE_WORDS)
+    ) u_ram (
       .clk         (clk),
       .enable      (ram_enable[t]),
       .write       (ram_write[t]),

@@ -1,9 +1,10 @@
-# Prints the RTL files (or with -inc the include folders) that a design file lists, one a line
+# Prints the RTL files (or with -inc the include folders, with -defines the defines) that a design
+# file lists, one a line
 package require json
 
 set key files
-if {[lindex $argv 0] eq "-inc"} {
-    set key inc
+if {[lindex $argv 0] in {-inc -defines}} {
+    set key [string range [lindex $argv 0] 1 end]
     set argv [lrange $argv 1 end]
 }
 set channel [open [lindex $argv 0]]
