@@ -37,8 +37,8 @@ set target_macro_orientations {
     u_delay_line.u_copy_0.u_ram                     R0
     u_delay_line.u_copy_1.u_ram                     MX
     u_delay_line.u_copy_2.u_ram                     R0
-    {u_control.u_tables.g_table?\[0?\].u_ram.u_ram} MX
-    {u_control.u_tables.g_table?\[1?\].u_ram.u_ram} R0
+    {u_control.u_tables.g_table?\[0?\].u_ram.g_words_*.u_ram} MX
+    {u_control.u_tables.g_table?\[1?\].u_ram.g_words_*.u_ram} R0
 }
 set target_channel_row {u_tile_* 30.0}
 

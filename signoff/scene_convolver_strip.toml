@@ -1,7 +1,7 @@
-# Scene convolver, strip derivative: the same top level and tile in a rectangle for a slot along a
-# chip's south edge
+# Scene convolver, strip derivative: the same top level and tile, with 64-word scene tables, in a
+# rectangle for a slot along a chip's south edge
 include = "signoff/scene_convolver_strip.limits.toml"
-design = "designs/scene_convolver.json"
+design = "designs/scene_convolver_strip.json"
 patience = 3
 
 # cfg_clk is clk divided by two from one source: its edges fall on every second edge of clk
@@ -40,7 +40,7 @@ lib = { slow = "$build/scatter_tile/views/scatter_tile_slow.lib", typical = "$bu
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # Port budgets beyond the locked ones: specification, section Timing budgets
 [[timing.port]]
@@ -148,11 +148,11 @@ min = 0.0
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
 min = 0.0
 
-# Outline derived from the tile row and the SRAM stack, 4,905.60 x 994.14 um (specification,
-# Strip derivative)
+# Outline derived from the tile row and the SRAM stack with 64-word tables, 4,905.60 x 880.74 um
+# (specification, Strip derivative)
 [[goal]]
 figure = "die_area_um2"
-max = 4877000
+max = 4321000
 
 [power]
 mode = "func_150"

@@ -6,7 +6,11 @@ set design scene_convolver
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cells $kit/sg13g2_stdcell
 set srams $kit/sg13g2_sram
-set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+# The strip derivative names its own scene-table master before it reads these settings
+if {![info exists scene_ram_master]} {
+    set scene_ram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set sram_masters [list RM_IHPSG13_2P_256x32_c2_bm_bist $scene_ram_master]
 # The tile's views lie beside the top's build folder, also for runs in folders below it. The
 # last folder of that name, or of the strip derivative's, is the top's, since an absolute path
 # may hold the name twice.
@@ -61,9 +65,9 @@ set clk_period_ns [dict get $mode_periods func_150]
 # Path groups that each stage's timing report gives
 set path_groups {
     "delay-line reads"      {get_cells u_delay_line.u_copy_*.u_ram} {}
-    "scene-table reads"     {get_cells u_control.u_tables.g_table*.u_ram.u_ram} {}
+    "scene-table reads"     {get_cells u_control.u_tables.g_table*.u_ram.g_words_*.u_ram} {}
     "delay-line inputs"     {} {get_cells u_delay_line.u_copy_*.u_ram}
-    "scene-table inputs"    {} {get_cells u_control.u_tables.g_table*.u_ram.u_ram}
+    "scene-table inputs"    {} {get_cells u_control.u_tables.g_table*.u_ram.g_words_*.u_ram}
     "input stage"           {} {get_cells u_input.*}
     "feeders"               {} {get_cells u_feeder_*}
     "transport"             {} {get_cells u_transport.*}

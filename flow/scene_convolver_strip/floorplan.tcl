@@ -16,7 +16,7 @@ set row_h [ord::dbu_to_microns [$site_master getHeight]]
 # Masters that set the outline
 lassign [master_size scatter_tile] tile_w tile_h
 lassign [master_size RM_IHPSG13_2P_256x32_c2_bm_bist] delay_ram_w delay_ram_h
-lassign [master_size RM_IHPSG13_1P_256x64_c2_bm_bist] scene_ram_w scene_ram_h
+lassign [master_size $scene_ram_master] scene_ram_w scene_ram_h
 
 # Widths and heights in microns
 # The SRAM region keeps the L's arm: the same channels between the same SRAMs across the same

@@ -1,7 +1,7 @@
 # Strip derivative of the scene convolver top: the same top module and tile in a rectangle
 LEVELS += scene_convolver_strip
 scene_convolver_strip_DESIGN := scene_convolver
-scene_convolver_strip_JSON ?= designs/scene_convolver.json
+scene_convolver_strip_JSON ?= designs/scene_convolver_strip.json
 scene_convolver_strip_SETTINGS := flow/scene_convolver_strip/settings.tcl
 scene_convolver_strip_BLACKBOXES := scatter_tile
 scene_convolver_strip_BLOCK_LIBS := $(BUILD)/scatter_tile/views/scatter_tile_slow.lib

@@ -8,7 +8,7 @@ place_tile_row
 # feeder channel and copy 0 the foot. Each is mirrored against its place in the L, whose stack
 # runs the other way.
 set delay_rams [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
-set scene_rams [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+set scene_rams [instances_of $scene_ram_master]
 if {[llength $delay_rams] != 3 || [llength $scene_rams] != 2} {
   utl::error FLW 4 "Expected three delay-line and two scene-table SRAMs, found [llength $delay_rams] and [llength $scene_rams]."
 }

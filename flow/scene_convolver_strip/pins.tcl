@@ -38,7 +38,7 @@ proc place_row {ports edge centre pitch layer} {
 
 set last_tile [lindex [instances_of scatter_tile] end]
 set delay_rams [instances_of RM_IHPSG13_2P_256x32_c2_bm_bist]
-set scene_rams [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+set scene_rams [instances_of $scene_ram_master]
 
 # Sample input at the foot, where the input stage sits over delay-line copy 0
 set foot_centre [expr {([lindex [instance_box [lindex $delay_rams 0]] 3] + $die_h) / 2.0}]

@@ -2,6 +2,9 @@
 # rectangular outline: the same RTL, tile views, libraries, constraints, clock tree, repair and
 # routing settings, with the floorplan, macro and pin scripts of its own.
 
+# Scene tables of 64 words
+set scene_ram_master RM_IHPSG13_1P_64x64_c2_bm_bist
+
 source flow/scene_convolver/settings.tcl
 
 # Floorplan
