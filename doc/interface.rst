@@ -176,12 +176,12 @@ Bits not listed read 0.
      - 0 ``STREAMING`` (periods running), 1 ``LOADING`` (from a load's first table read to its
        end), 2 ``LOADED`` (scene in the tiles' shadow registers, waiting for a chirp start). A
        commit that waits for the quiet time after a swap shows neither.
-   * - 0x800 to 0xFFF
+   * - 0x800 to 0xFFF (0x800 to 0x9FF with 64-word tables)
      - ``TABLE``
      - RW
      - yes
-     - Table window. Word ``i`` (0 to 255) of the inactive table: low half at 0x800 + 8i, high
-       half at 0x804 + 8i. The strobes mask the bytes written.
+     - Table window. Word ``i`` (0 to 255, or 0 to 63) of the inactive table: low half at
+       0x800 + 8i, high half at 0x804 + 8i. The strobes mask the bytes written.
 
 ``CORE_RESET`` is set by ``rst_n`` and stays set until cleared. ``ACTIVE_TABLE`` is 0 after
 ``cfg_rst_n``.
@@ -198,7 +198,7 @@ edge 101. A clear against the event follows the rule for every flag below.
 Scene table and records
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Two tables of 256 words of 64 bits hold two scenes. One is active (its scene runs in the core) and
+Two tables of 64-bit words hold two scenes. One is active (its scene runs in the core) and
 the host writes the other, the inactive one, through the window. ``COMMIT`` hands the inactive table
 to the core. The core loads it into shadow registers and applies it at the next chirp start, when
 the tables swap roles, ``COMMITTED`` clears and ``SCENE_VALID`` is set.
@@ -233,6 +233,35 @@ the tables swap roles, ``COMMITTED`` clears and ``SCENE_VALID`` is set.
      - Output shift, 0 to 15
 
 Other bits and words are stored and read back but not used.
+
+Table depth
+~~~~~~~~~~~
+
+A scene needs words 0 to 54. The top is built with tables of 256 words (the L) or of 64 words (the
+strip derivative), set by the top's parameter ``TABLE_WORDS``, and the two builds differ only in
+the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Window
+     - 0xA00 to 0xFFF
+   * - 256-word tables
+     - words 0 to 255 at 0x800 to 0xFFF
+     - table words 64 to 255, stored and read back
+   * - 64-word tables
+     - words 0 to 63 at 0x800 to 0x9FF
+     - unmapped: SLVERR at once, no effect, read data 0, also while ``rst_n`` is low
+
+With 64-word tables an access from 0xA00 up is answered as at any unmapped address. It does not
+wait for the core, so it is answered in the same number of cycles whether or not the core is
+loading or in reset, and it touches neither table. For example, a write of the high half of word
+63 at 0x9FC followed by a write at 0xA00 gives OKAY and then SLVERR, and only word 63 changes.
+
+``ID`` reads the same in both builds. Software tells them apart by a read at 0xA00 while
+``CORE_READY`` is 1: the 256-word build answers OKAY (word 64), the 64-word build SLVERR. While
+``CORE_READY`` is 0 both answer SLVERR, so the read must wait for ``CORE_READY``.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -296,7 +296,8 @@ words written before power-up or before a core reset never reach a tile.
 Scene tables and loader
 -----------------------
 
-The two 256 x 64 single-port SRAMs run on ``clk``. Host accesses from the control port are
+The two single-port SRAMs of 64-bit words run on ``clk``. They hold 256 words in the L and 64 in the
+strip derivative (see Strip derivative, Table depth). Host accesses from the control port are
 requests from the ``cfg_clk`` domain that the ``clk`` domain carries out, with the loader first
 when both want the same SRAM. The table roles, ``COMMITTED`` and ``SCENE_VALID`` live in the
 ``cfg_clk`` domain, so they survive ``rst_n``.
@@ -1070,9 +1071,47 @@ Strip derivative
 The strip, ``scene_convolver_strip``, is the same top level in a rectangle, for a chip whose
 floorplan keeps a slot of at most 5,000 x 1,000 um along its south edge for the block, with the RF
 head's interface to the west, the DAC's to the east and the control subsystem to the north. It
-takes the RTL, the sizing parameter, the bench and the hardened tile of release 6.0 unchanged, so
-its module is ``scene_convolver`` and its views can stand in for the L's. Only the floorplan, the
-SRAM and pin placement and a few clock and routing settings are its own.
+takes the RTL, the sizing parameter and the hardened tile of release 6.0, with scene tables of 64
+words in place of 256, so its module is ``scene_convolver`` and its views can stand in for the
+L's where the chip's software keeps to the smaller table window. Only the table depth, the
+floorplan, the SRAM and pin placement and a few clock and routing settings are its own.
+
+Table depth
+~~~~~~~~~~~
+
+A scene uses words 0 to 54 of its table: the scatterer records at 8t + s (0 to 47 at the sizing
+parameter's largest value of 8, which the design uses), the feeder records at 48 to 53 and the
+output shift at 54. The sizing parameter may range from 4 to 8, and the records keep their
+addresses at every value, so no scene reaches past word 54, and 64 words hold every scene that
+256 do.
+
+The top has a parameter ``TABLE_WORDS``, 256 by default, which the strip's design description sets
+to 64 through the define ``SCENE_TABLE_WORDS``. Two places read it:
+
+* the scene-table wrapper instantiates ``RM_IHPSG13_1P_64x64_c2_bm_bist`` for 64 words and
+  ``RM_IHPSG13_1P_256x64_c2_bm_bist`` for 256, each in a generate block of its own
+  (``g_words_64``, ``g_words_256``), and takes address bits 5:0 for the smaller macro;
+* the control port's decode leaves 0xA00 to 0xFFF unmapped with 64 words, through a mask of the
+  word address bits above the window (0xC0 for 64 words, empty for 256).
+
+Everything else stays as it is. The table address stays 8 bits wide up to the wrapper, and the
+loader still reads words 54, 48 to 53 and 0 to 47 (Scene tables and loader). Bits 7 and 6 of the
+SRAM address registers load nothing in the strip, and synthesis removes them. An unmapped access
+is refused in the control port before any request reaches the ``clk`` domain, so a refused access
+at 0xA00 or above can neither race a load nor touch a table, whether the core runs, loads or is in
+reset (interface, section Table depth). The window's last word is 63 (0x9F8 and 0x9FC), and the
+first refused address is 0xA00.
+
+The 64-word macro is 784.48 x 64.36 um against 784.48 x 118.78 um, with the same pins in the same
+places along its long edge. Its slow-corner clock-to-output is 5.15 to 5.40 ns, within 5 ps of the
+256-word macro's, and its input setup and hold times are the same to 1 ps at slow and fast, so the
+SRAM read budget below (0.23 ns at 6.666 ns) and the hold repair at its inputs stay as derived for
+the larger macro.
+
+The generate block moves the L's two SRAM instance names, from
+``u_control.u_tables.g_table[t].u_ram.u_ram`` to ``u_control.u_tables.g_table[t].u_ram.g_words_256.u_ram``.
+Nothing else in the L's netlist moves, and its layout is release 6.0's except for those two names,
+which its GDS keeps as instance properties (see Release 8.0 in the releases).
 
 Outline
 ~~~~~~~
@@ -1088,18 +1127,20 @@ density (see Floorplan):
   x 1,012.32;
 * output strip of 100 um from tile 5's east edge to the die's edge, its 7.68 um margin included
   (92.64 um of core once the width is snapped to the sites), as the L's 80 um;
-* SRAM stack, from the south: scene table 1 (118.78 um), a 90 um configuration channel, scene
+* SRAM stack, from the south: scene table 1 (64.36 um), a 90 um configuration channel, scene
   table 0, a 10 um gap, delay-line copy 2 (136.97 um), a 130 um feeder channel, copy 1, a 10 um
-  gap, copy 0 and an 80 um foot, each edge snapped up to the 3.78 um rows, 979.02 um in all;
+  gap, copy 0 and an 80 um foot, each edge snapped up to the 3.78 um rows, 865.62 um in all;
 * tile row and band: the tiles' 778.68 um and at least the L's 80 um of band (83.16 um once
   snapped to the rows).
 
-The stack is the taller of the two, so it sets the height: 979.02 um of core and 7.56 um margins
-give 994.14 um, and the band gets the 200.34 um that the stack leaves above the tiles. The width is
-4,905.60 um. The die is 4,876,853 um2 (4.88 mm2), which is the strip's goal on ``die_area_um2``
-(4,877,000 um2), below the slot's 5,000,000 um2. It is 11% more than the L's own area (4.38 mm2),
-because the band runs 117 um taller than the L's over the 3,800 um of the tile row, and 32% less
-than the L's bounding box (7.22 mm2), which a rectangular slot would have to keep for the L.
+The stack is still the taller of the two, by one row (861.84 um for the tiles and band), so it sets
+the height: 865.62 um of core and 7.56 um margins give 880.74 um, and the band gets the 86.94 um
+that the stack leaves above the tiles. The width is 4,905.60 um. The die is 4,320,558 um2
+(4.32 mm2), which is the strip's goal on ``die_area_um2`` (4,321,000 um2), under the
+specification's limit of 4,380,000 um2 for the strip, which is the L's own area (4,380,412 um2),
+and 40% less than the L's bounding box (7.22 mm2), which a rectangular slot would have to keep for
+the L. The 256-word tables of release 7.0 made the stack 113.40 um taller and the die 994.14 um
+tall (4.88 mm2), with 117 um of band that nothing needed.
 
 Three sizes differ from the L's. Global routing overflowed the east column at 100 um, where the
 feeder outputs rise to the band and the parameter chain leaves the loader for tile 0, and again at
@@ -1122,7 +1163,7 @@ Floorplan
        feeder channel, the loader and table control in the configuration channel, and the control
        port, which the placer puts up the west column towards its pins
      - 0 to 1,012.32
-     - 0 to 994.14
+     - 0 to 880.74
    * - Tile row
      - ``u_tile_0`` to ``u_tile_5``, all MX so that their feed pins face the band, with placement
        blockages over the channels
@@ -1132,11 +1173,11 @@ Floorplan
      - transport registers in placement regions over the tiles' lower 42 um, the reset spine,
        the tiles' clock buffer and the clock trunk
      - 1,012.32 to 4,805.28
-     - 786.24 to 986.58
+     - 786.24 to 873.18
    * - Output strip
      - output stage, scan outputs' lockup latches
      - 4,805.28 to 4,905.60
-     - 0 to 994.14
+     - 0 to 880.74
 
 .. list-table:: SRAMs of the strip, from south to north (x = 87.84 for all)
    :header-rows: 1
@@ -1145,24 +1186,24 @@ Floorplan
      - y (um)
      - Orientation
      - Pins face
-   * - ``u_control.u_tables.g_table[1].u_ram.u_ram``
+   * - ``u_control.u_tables.g_table[1].u_ram.g_words_64.u_ram``
      - 7.56
      - MX
      - the configuration channel
-   * - ``u_control.u_tables.g_table[0].u_ram.u_ram``
-     - 219.24
+   * - ``u_control.u_tables.g_table[0].u_ram.g_words_64.u_ram``
+     - 162.54
      - R0
      - the configuration channel
    * - ``u_delay_line.u_copy_2.u_ram``
-     - 351.54
+     - 238.14
      - MX
      - the feeder channel
    * - ``u_delay_line.u_copy_1.u_ram``
-     - 619.92
+     - 506.52
      - R0
      - the feeder channel
    * - ``u_delay_line.u_copy_0.u_ram``
-     - 767.34
+     - 653.94
      - MX
      - the foot, with the input stage and the feeders of tiles 0 and 1
 
