@@ -25,17 +25,23 @@ lassign [master_size $scene_ram_master] scene_ram_w scene_ram_h
 # is the channel between the SRAMs and tile 0, where the feeder outputs rise to the band and the
 # parameter chain leaves the loader for tile 0. Global routing overflowed it at 100 and 120 um, at the
 # feeder channel's mouth, and the output strip at 80 um (the L's) where the partial sums come in.
-# The feeder channel is 10 um taller than the L's, which left one track over inside it.
+# The feeder channel is 10 um taller than the L's, which left one track over inside it. With the
+# 64-word tables the band came down to the L's height, and global routing overflowed at its west
+# end, where every feeder bus rises out of the east column and turns east, and in the west column,
+# which carries the control port's buses from the north edge to the configuration channel. The
+# band and the west column take the area that the smaller tables gave back. The band then sets the
+# height, and the feeder channel takes the two rows that the stack has left below it, since the
+# last track over came back to copy 1's corner above the channel's east end.
 set core_margin_x [expr {16 * $site_w}]
 set core_margin_y [expr {2 * $row_h}]
 set tile_channel 20.0
 set output_strip 100.0
-set band_height 80.0
+set band_height 92.0
 set foot_height 80.0
-set feeder_channel 130.0
+set feeder_channel 137.0
 set config_channel 90.0
 set back_to_back_gap 10.0
-set west_column 80.0
+set west_column 100.0
 set east_column 140.0
 
 proc next_row {y gap} {

@@ -26,9 +26,6 @@ set pins_script flow/scene_convolver_strip/pins.tcl
 
 # Placement
 set place_script flow/scene_convolver_strip/place.tcl
-# The band is over twice the L's height, so the transport regions keep the L's 42 um over the
-# tiles: a spare group that must stand above a region stays within reach of the registers in it.
-set transport_region_height 42.0
 
 # Clock tree
 # The tiles' buffer stays one, so that all six share the way to it: copied, its copies hung on
