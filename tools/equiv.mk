@@ -35,3 +35,30 @@ $(1)-equiv-fault: $(BUILD)/$(1)/$(EQUIV_STAGE)_equiv.v $(BUILD)/$(1)/synth.v
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# The L's synthesized netlist against release 6.0's. Synthesis makes the release's netlist again
+# from its RTL, taken from git, with today's script, which differs from the release's only in
+# reading defines, and the L has none.
+EQUIV_RELEASE := 0d831ba
+EQUIV_RELEASE_NAME := 6.0
+EQUIV_RELEASE_DIR := $(BUILD)/scene_convolver/release_$(EQUIV_RELEASE_NAME)
+
+$(EQUIV_RELEASE_DIR)/synth.v: $(call stamp,tools/equiv.mk $(SYNTH_SCRIPT) $(scene_convolver_SETTINGS) $(scene_convolver_BLOCK_LIBS))
+	@echo "scene_convolver: synthesis of release $(EQUIV_RELEASE_NAME) ($(EQUIV_RELEASE))"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/source $(@D)/logs
+	@git archive $(EQUIV_RELEASE) rtl designs/scene_convolver.json | tar -x -C $(@D)/source
+	@tclsh flow/common/design_files.tcl $(@D)/source/designs/scene_convolver.json | sed 's#^#$(@D)/source/#' > $(@D)/rtl_files.txt
+	@env $(scene_convolver_ENV) BUILD_DIR=$(@D) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports RTL_LIST=$(@D)/rtl_files.txt \
+		RTL_INC="" RTL_DEFINES="" SYNTH_BLACKBOXES="$(scene_convolver_BLACKBOXES)" SYNTH_BLOCK_LIBS="$(scene_convolver_BLOCK_LIBS)" \
+		$(SYNTH) > $(@D)/logs/1_synth.log 2>&1 || { tail -n 30 $(@D)/logs/1_synth.log; exit 1; }
+
+.PHONY: scene_convolver-equiv-release scene_convolver-equiv-release-fault
+scene_convolver-equiv-release: $(EQUIV_RELEASE_DIR)/synth.v $(BUILD)/scene_convolver/synth.v
+	@echo "scene_convolver: synthesized netlist against release $(EQUIV_RELEASE_NAME)'s"
+	@env $(scene_convolver_EQUIV_ENV) EQUIV_RELEASE_NETLIST=$< tclsh tools/equiv.tcl release
+
+# A copy of today's netlist with one gate changed must fail against the release's
+scene_convolver-equiv-release-fault: $(EQUIV_RELEASE_DIR)/synth.v $(BUILD)/scene_convolver/synth.v
+	@echo "scene_convolver: changed copy of the synthesized netlist against release $(EQUIV_RELEASE_NAME)'s, which must fail"
+	@env $(scene_convolver_EQUIV_ENV) EQUIV_RELEASE_NETLIST=$< EQUIV_FAULT="$(EQUIV_FAULT_GATES) *" tclsh tools/equiv.tcl release-fault

@@ -1,11 +1,14 @@
-# Equivalence of a level's layout netlist with its RTL, or of a copy that holds one wrong gate
+# Equivalence of a level's layout netlist with its RTL, or of a copy that holds one wrong gate. In
+# the release modes, the level's synthesized netlist against that of an earlier release, or a copy
+# of it with one wrong gate.
 package require json
 
 set mode [lindex $argv 0]
-if {$mode ni {check fault}} {
-    puts stderr "usage: tclsh tools/equiv.tcl check|fault"
+if {$mode ni {check fault release release-fault}} {
+    puts stderr "usage: tclsh tools/equiv.tcl check|fault|release|release-fault"
     exit 3
 }
+set against_release [string match release* $mode]
 source $::env(LEVEL_SETTINGS)
 set build $::env(BUILD_DIR)
 set threads $::env(NUM_THREADS)
@@ -49,14 +52,21 @@ proc run {log args} {
 }
 
 # Working folder with the inputs one folder below it, as eqcheck wants them
-set netlist [real_path $build/$::env(EQUIV_STAGE)_equiv.v]
-set stages [real_path $build/stages]
-foreach file [list $netlist $stages/hints.lec] {
+if {$against_release} {
+    set netlist [real_path $build/synth.v]
+    set release_netlist [real_path $::env(EQUIV_RELEASE_NETLIST)]
+    set needed [list $netlist $release_netlist]
+} else {
+    set netlist [real_path $build/$::env(EQUIV_STAGE)_equiv.v]
+    set stages [real_path $build/stages]
+    set needed [list $netlist $stages/hints.lec]
+}
+foreach file $needed {
     if {![file exists $file]} {
         fail "$file is missing"
     }
 }
-set work $build/[expr {$mode eq "check" ? "equiv" : "equiv_fault"}]
+set work $build/[dict get {check equiv fault equiv_fault release equiv_release release-fault equiv_release_fault} $mode]
 file mkdir $work
 set work [real_path $work]
 set inputs $work/inputs
@@ -65,8 +75,13 @@ foreach result {inputs job.yaml report.json eqcheck.log eqcheck.out reference.lo
 }
 file mkdir $inputs
 
-# Hints: the inner stages of the synthesis run that made this netlist
-file copy $stages $inputs/stages
+# Hints: the inner stages of the synthesis run that made this netlist. The release modes compare two
+# netlists register by register and need none.
+if {$against_release} {
+    file copy $release_netlist $inputs/release.v
+} else {
+    file copy $stages $inputs/stages
+}
 
 # Libraries of the slow corner, as synthesis read them
 set libraries [lmap lib [dict get $corner_libs slow] { real_path $lib }]
@@ -101,7 +116,7 @@ if {[run $work/reference.log gatesyn ref {*}$options {*}$rtl]} {
 }
 
 # Candidate: the netlist, or for the fault a copy with one AND gate on a data path made an OR
-if {$mode eq "check"} {
+if {$mode in {check release}} {
     file copy -force $netlist $inputs/netlist.v
 } else {
     lassign $::env(EQUIV_FAULT) from to pattern
@@ -130,9 +145,10 @@ if {$mode eq "check"} {
 
 # Job: mode strict with registers paired one to one and every clock of the design file. The scan
 # enable is held off, so that the scan flip-flops act as the RTL's plain ones.
+set golden [expr {$against_release ? "inputs/release.v" : "inputs/reference.v"}]
 set job [list \
     "input_paths:" \
-    "  - \['inputs/reference.v', 'inputs/reference.v.boxes'\]" \
+    "  - \['$golden', 'inputs/reference.v.boxes'\]" \
     "  - \['inputs/netlist.v', 'inputs/reference.v.boxes'\]" \
     "verilog_design1_top: '$design'" \
     "verilog_design2_top: '$design'" \
@@ -143,12 +159,14 @@ set job [list \
     "controls: plain" \
     "coarse_cells: true" \
     "clock: \[[join [lmap clock $clocks { string cat ' $clock ' }] {, }]\]" \
-    "hints: \['inputs/stages'\]" \
     "threads: $threads" \
     "budget_wall_s: $::env(EQUIV_WALL_S)" \
     "budget_rss_gb: $::env(EQUIV_MEMORY_GB)" \
     "report_json: 'report.json'" \
     "log_file: 'eqcheck.log'"]
+if {!$against_release} {
+    lappend job "hints: \['inputs/stages'\]"
+}
 if {[info exists scan_enable_port]} {
     lappend job "constants: {$scan_enable_port: 0}"
 }
@@ -190,6 +208,19 @@ proc key_lines {output report} {
 }
 
 set where "see $work/eqcheck.log"
+if {$mode eq "release"} {
+    if {$status == 0 && $verdict eq "EQUIVALENT" && [dict get $report end] eq "pass"} {
+        puts [format "equiv: PASS, synthesized netlist equal to %s in %.1f s, %d registers and clock gates paired" \
+            $::env(EQUIV_RELEASE_NETLIST) $seconds [dict get $report registers paired]]
+        foreach pair [dict get $report registers renamed] {
+            puts "  renamed: [lindex $pair 0] is [lindex $pair 1]"
+        }
+        puts "  claim: [dict get $report claim]"
+        exit 0
+    }
+    key_lines $output $report
+    fail [format "eqcheck exit %d, verdict %s after %.1f s, %s" $status $verdict $seconds $where]
+}
 if {$mode eq "check"} {
     if {$status == 0 && $verdict eq "EQUIVALENT" && [dict get $report end] eq "pass"} {
         puts [format "equiv: PASS, %s netlist equal to the RTL in %.1f s, %d registers and clock gates paired" \
