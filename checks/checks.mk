@@ -160,6 +160,13 @@ scene_convolver_strip-pins-reference: scene_convolver_strip-handoff-folder
 pins-moves:
 	@python3 checks/view_pins.py moves checks/scene_convolver.pins checks/scene_convolver-$(PINS_RELEASE).pins
 
+# Rows of the integration notes' table of the strip's pins that moved, release 7.0 (256-word tables)
+# against the strip's own reference
+.PHONY: strip-pins-moves
+strip-pins-moves:
+	@python3 checks/view_pins.py moves checks/scene_convolver_strip-7.0.pins $(PINS_POSITIONS_scene_convolver_strip) \
+		"Release 7.0" "Release 8.0"
+
 # The comparison is seen to fail on copies of the views. In the top's, the first pin's shape is
 # 0.1 um wider, m_axis_tvalid is one track higher, s_axis_tvalid moves past s_axis_tuser and the
 # first input of the slow view is an output. The strip's takes the same changes, and clk moves

@@ -341,7 +341,7 @@ def compare_pairs(after):
 
 # Pins that moved between two references, as reStructuredText table rows: each run of pins along
 # one side that moved by the same amount is one row, with the old and new centre of its ends
-def print_moves(old_reference, new_reference):
+def print_moves(old_reference, new_reference, old_name="Release 4.0", new_name="Release 5.0"):
     old_size, old_pins, _ = read_reference(old_reference)
     new_size, new_pins, _ = read_reference(new_reference)
     old_shapes = {pin[0]: pin[3][0][1] for pin in old_pins if not is_supply(pin)}
@@ -363,7 +363,7 @@ def print_moves(old_reference, new_reference):
             groups[-1].append(row)
         else:
             groups.append([row])
-    print("   * - Pins\n     - Side\n     - Release 4.0 (x, y)\n     - Release 5.0 (x, y)\n     - Moved by (x, y)")
+    print(f"   * - Pins\n     - Side\n     - {old_name} (x, y)\n     - {new_name} (x, y)\n     - Moved by (x, y)")
     for group in groups:
         first, last = group[0], group[-1]
         names = first[2] if len(group) == 1 else f"{first[2]} to {last[2]} ({len(group)} pins)"
@@ -377,8 +377,8 @@ def print_moves(old_reference, new_reference):
 
 
 def main():
-    if len(sys.argv) == 4 and sys.argv[1] == "moves":
-        print_moves(sys.argv[2], sys.argv[3])
+    if len(sys.argv) in (4, 6) and sys.argv[1] == "moves":
+        print_moves(*sys.argv[2:])
         return
     if len(sys.argv) == 6 and sys.argv[1] == "write":
         reference, folder, design, note = sys.argv[2:]

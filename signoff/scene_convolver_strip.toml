@@ -148,11 +148,11 @@ min = 0.0
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
 min = 0.0
 
-# Outline derived from the tile row and the SRAM stack with 64-word tables, 4,905.60 x 880.74 um
+# Outline derived from the tile row, band and SRAM stack with 64-word tables, 4,925.76 x 888.30 um
 # (specification, Strip derivative)
 [[goal]]
 figure = "die_area_um2"
-max = 4321000
+max = 4376000
 
 [power]
 mode = "func_150"
