@@ -256,12 +256,23 @@ the window:
 
 With 64-word tables an access from 0xA00 up is answered as at any unmapped address. It does not
 wait for the core, so it is answered in the same number of cycles whether or not the core is
-loading or in reset, and it touches neither table. For example, a write of the high half of word
-63 at 0x9FC followed by a write at 0xA00 gives OKAY and then SLVERR, and only word 63 changes.
+loading or in reset, and it touches neither table. For example, with ``CORE_READY`` at 1 and
+``COMMITTED`` at 0, a write of the high half of word 63 at 0x9FC followed by a write at 0xA00 gives
+OKAY and then SLVERR, and only word 63 changes. With ``COMMITTED`` at 1 or ``CORE_READY`` at 0 the
+write at 0x9FC gets SLVERR too, as every table write does then.
 
-``ID`` reads the same in both builds. Software tells them apart by a read at 0xA00 while
-``CORE_READY`` is 1: the 256-word build answers OKAY (word 64), the 64-word build SLVERR. While
-``CORE_READY`` is 0 both answer SLVERR, so the read must wait for ``CORE_READY``.
+``ID`` reads the same in both builds. Software tells them apart by a read at 0xA00 while the core
+is out of reset: the 256-word build answers OKAY (word 64), the 64-word build SLVERR. A pulse of
+``rst_n`` during the read would make the 256-word build answer SLVERR as well, so the read is
+bracketed by the sticky ``CORE_RESET`` flag:
+
+#. write 0x8 to ``EVENTS`` to clear ``CORE_RESET``, and wait for ``CORE_READY`` in ``STATUS``;
+#. read 0xA00;
+#. read ``EVENTS``. If ``CORE_RESET`` is set, start again. Otherwise OKAY means 256 words and
+   SLVERR means 64.
+
+The host's bus must take SLVERR as an answer and not as a fault, which every unmapped address
+needs as well.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +339,8 @@ Scan ports
      - Chain inputs, on the west edge.
    * - ``scan_out``
      - 4
-     - Chain outputs, on the east end of the lower leg, each from a lockup latch.
+     - Chain outputs, on the east end of the lower leg (on the east edge of the strip derivative),
+       each from a lockup latch.
 
 In shift both clocks run at 25 MHz. The chains, their lengths and their timing are in the
 integration notes (section Scan).

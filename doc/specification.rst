@@ -303,7 +303,8 @@ when both want the same SRAM. The table roles, ``COMMITTED`` and ``SCENE_VALID``
 ``cfg_clk`` domain, so they survive ``rst_n``.
 
 A load reads word 54 (shift), words 48 to 53 (feeder records, into the feeders' shadow registers)
-and the 48 scatterer records, which it sends down the parameter chain, last tile first (see the
+and the scatterer records, ``SCATTERERS`` a tile at words 8t + s with s below ``SCATTERERS`` (48
+at the design's value of 8), which it sends down the parameter chain, last tile first (see the
 interface, section scatter_tile ports). When the chain has settled, the load is finished. At the next chirp start the core applies
 the scene. It marks the chirp-start token so that each stage copies its shadow values as the
 sample passes (``feed_start`` for the tiles), and reports the swap to the ``cfg_clk`` domain,
@@ -693,12 +694,12 @@ south by 52.92 um and keep their sizes.
      - 1,409.94
      - R0
      - the feeder channel
-   * - ``u_control.u_tables.g_table[0].u_ram.u_ram``
+   * - ``u_control.u_tables.g_table[0].u_ram.g_words_256.u_ram``
      - 1,504.44
      - 1,557.36
      - MX
      - the control channel, with the control port and the loader
-   * - ``u_control.u_tables.g_table[1].u_ram.u_ram``
+   * - ``u_control.u_tables.g_table[1].u_ram.g_words_256.u_ram``
      - 1,716.12
      - 1,769.04
      - R0
@@ -1082,8 +1083,10 @@ Table depth
 A scene uses words 0 to 54 of its table: the scatterer records at 8t + s (0 to 47 at the sizing
 parameter's largest value of 8, which the design uses), the feeder records at 48 to 53 and the
 output shift at 54. The sizing parameter may range from 4 to 8, and the records keep their
-addresses at every value, so no scene reaches past word 54, and 64 words hold every scene that
-256 do.
+addresses at every value (at 4 a scene uses words 8t to 8t + 3), so no scene reaches past word 54,
+and 64 words hold every scene that 256 do. The requirements name two 256 x 64 SRAMs for the scene
+tables. The strip departs from that because 201 of the 256 words are never read, and their 113 um
+of SRAM stack set the strip's height in release 7.0.
 
 The top has a parameter ``TABLE_WORDS``, 256 by default, which the strip's design description sets
 to 64 through the define ``SCENE_TABLE_WORDS``. Two places read it:
@@ -1103,10 +1106,15 @@ reset (interface, section Table depth). The window's last word is 63 (0x9F8 and 
 first refused address is 0xA00.
 
 The 64-word macro is 784.48 x 64.36 um against 784.48 x 118.78 um, with the same pins in the same
-places along its long edge. Its slow-corner clock-to-output is 5.15 to 5.40 ns, within 5 ps of the
-256-word macro's, and its input setup and hold times are the same to 1 ps at slow and fast, so the
-SRAM read budget below (0.23 ns at 6.666 ns) and the hold repair at its inputs stay as derived for
-the larger macro.
+places along its long edge. Its slow-corner clock-to-output is 5.04 to 5.46 ns over the Liberty
+table's slews and loads, at most 4.4 ps more than the 256-word macro's, and its input setup and
+hold times are the same to 1 ps at slow and fast (address hold up to 1.38 ns at slow and 0.64 ns
+at fast), so the SRAM read budget below and the hold repair at its inputs stay as derived for the
+larger macro. The budget's 5.5 ns is the delay-line macro's clock-to-output at a clock slew of
+0.35 ns. The tree drives the SRAM clock pins with sharper edges than that (see Distances and
+budgets), and the read groups of the stage and sign-off reports are the measure. Its
+``VDDARRAY!`` pins are 18.9 um tall against 73.3 um, and the grid's Metal5 straps over each SRAM
+still reach them: the grid stage reports every supply pin connected.
 
 The generate block moves the L's two SRAM instance names, from
 ``u_control.u_tables.g_table[t].u_ram.u_ram`` to ``u_control.u_tables.g_table[t].u_ram.g_words_256.u_ram``.
@@ -1122,31 +1130,41 @@ end, whose channels keep the arm's sizes and width, so that each holds the same 
 density (see Floorplan):
 
 * tile row: six tiles of 615.36 um at a pitch of 635.52 um (20.16 um channels), 3,792.96 um;
-* SRAM region: an 80 um west column, the 784.48 um of the scene-table SRAMs and a 140 um east
-  column between the SRAMs and tile 0, from the core's west edge at 7.68 um, so tile 0 starts at
-  x 1,012.32;
+* SRAM region: a 100 um west column, the 784.48 um of the scene-table SRAMs and a 140 um east
+  column between the SRAMs and tile 0, from the core's west edge at 7.68 um, so the SRAMs start
+  at x 108.00 and tile 0 at x 1,032.48;
 * output strip of 100 um from tile 5's east edge to the die's edge, its 7.68 um margin included
   (92.64 um of core once the width is snapped to the sites), as the L's 80 um;
+* tile row and band: the tiles' 778.68 um and a band of 92 um (94.50 um once snapped to the
+  3.78 um rows), against the L's 90.72 um;
 * SRAM stack, from the south: scene table 1 (64.36 um), a 90 um configuration channel, scene
-  table 0, a 10 um gap, delay-line copy 2 (136.97 um), a 130 um feeder channel, copy 1, a 10 um
-  gap, copy 0 and an 80 um foot, each edge snapped up to the 3.78 um rows, 865.62 um in all;
-* tile row and band: the tiles' 778.68 um and at least the L's 80 um of band (83.16 um once
-  snapped to the rows).
+  table 0, a 10 um gap, delay-line copy 2 (136.97 um), a 137 um feeder channel, copy 1, a 10 um
+  gap, copy 0 and an 80 um foot, each edge snapped up to the rows, 873.18 um in all.
 
-The stack is still the taller of the two, by one row (861.84 um for the tiles and band), so it sets
-the height: 865.62 um of core and 7.56 um margins give 880.74 um, and the band gets the 86.94 um
-that the stack leaves above the tiles. The width is 4,905.60 um. The die is 4,320,558 um2
-(4.32 mm2), which is the strip's goal on ``die_area_um2`` (4,321,000 um2), under the
-specification's limit of 4,380,000 um2 for the strip, which is the L's own area (4,380,412 um2),
-and 40% less than the L's bounding box (7.22 mm2), which a rectangular slot would have to keep for
-the L. The 256-word tables of release 7.0 made the stack 113.40 um taller and the die 994.14 um
-tall (4.88 mm2), with 117 um of band that nothing needed.
+The tiles and band set the height: 873.18 um of core and 7.56 um margins give 888.30 um. The width
+is 4,925.76 um. The die is 4,375,553 um2 (4.38 mm2), which is the strip's goal on
+``die_area_um2`` (4,376,000 um2), under the specification's limit of 4,380,000 um2 for the strip,
+which is the L's own area (4,380,412 um2), and 39% less than the L's bounding box (7.22 mm2), which
+a rectangular slot would have to keep for the L. The 256-word tables of release 7.0 made the
+stack 113.40 um taller and the die 994.14 um tall (4.88 mm2), with 117 um of band that nothing
+needed.
+
+The 64-word tables first gave a die of 4,905.60 x 880.74 um (4,320,558 um2), with the release 7.0
+channels, an 80 um west column and a band of 86.94 um that the stack set. Global routing ended
+three tracks over on three edges there: at the band's west end and beside tile 0's north-west
+corner, where every feeder bus rises out of the east column and turns east into the transport
+regions, and in the west column, which carries the control port's buses from the north edge down
+to the configuration channel. We spent the 59,000 um2 under the limit on those places: 20 um more
+west column and 7.56 um more band. The transport regions went back to the L's rule (the lower half
+of the band) from the 42 um that release 7.0's taller band needed, so that the buses enter them
+over more rows, and the feeder channel took the two rows that the stack then had left below the
+band, which cleared the last track over at copy 1's corner (runs, Release 8.0 strip).
 
 Three sizes differ from the L's. Global routing overflowed the east column at 100 um, where the
 feeder outputs rise to the band and the parameter chain leaves the loader for tile 0, and again at
-120 um. It overflowed the output strip at the L's 80 um, where the partial sums come in beside the
-sample output's buffers. The feeder channel is 10 um taller than the L's, which moved the last
-track over from inside the channel to copy 1's corner, where it stays (see Verification).
+120 um, in release 7.0. It overflowed the output strip at the L's 80 um, where the partial sums
+come in beside the sample output's buffers. The feeder channel is 137 um against the L's 120 um,
+for the track that stayed over at copy 1's corner in release 7.0.
 
 Floorplan
 ~~~~~~~~~
@@ -1162,24 +1180,24 @@ Floorplan
      - the five SRAMs, the input stage and feeders 0 and 1 in the foot, feeders 2 to 5 in the
        feeder channel, the loader and table control in the configuration channel, and the control
        port, which the placer puts up the west column towards its pins
-     - 0 to 1,012.32
-     - 0 to 880.74
+     - 0 to 1,032.48
+     - 0 to 888.30
    * - Tile row
      - ``u_tile_0`` to ``u_tile_5``, all MX so that their feed pins face the band, with placement
        blockages over the channels
-     - 1,012.32 + 635.52 k
+     - 1,032.48 + 635.52 k
      - 7.56 to 786.24
    * - Feeder band
-     - transport registers in placement regions over the tiles' lower 42 um, the reset spine,
+     - transport registers in placement regions over the band's lower half, the reset spine,
        the tiles' clock buffer and the clock trunk
-     - 1,012.32 to 4,805.28
-     - 786.24 to 873.18
+     - 1,032.48 to 4,825.44
+     - 786.24 to 880.74
    * - Output strip
      - output stage, scan outputs' lockup latches
-     - 4,805.28 to 4,905.60
-     - 0 to 880.74
+     - 4,825.44 to 4,925.76
+     - 0 to 888.30
 
-.. list-table:: SRAMs of the strip, from south to north (x = 87.84 for all)
+.. list-table:: SRAMs of the strip, from south to north (x = 108.00 for all)
    :header-rows: 1
 
    * - Instance
@@ -1199,18 +1217,18 @@ Floorplan
      - MX
      - the feeder channel
    * - ``u_delay_line.u_copy_1.u_ram``
-     - 506.52
+     - 514.08
      - R0
      - the feeder channel
    * - ``u_delay_line.u_copy_0.u_ram``
-     - 653.94
+     - 661.50
      - MX
      - the foot, with the input stage and the feeders of tiles 0 and 1
 
 The stack runs the other way from the L's, so each SRAM is mirrored against its place there. The
 foot lies at the top, level with the band's west end, because copy 0 serves the two tiles nearest
-the stack. The configuration channel lies at the bottom, level with tile 0's parameter chain
-inputs (y 110 to 240 in the MX tile), which the loader drives. Back-to-back SRAM edges carry
+the stack. The configuration channel lies at the bottom (y 71.92 to 162.54), where it overlaps tile
+0's parameter chain inputs (y 110 to 241 in the MX tile), which the loader drives. Back-to-back SRAM edges carry
 placement blockages, as in the L.
 
 Pins

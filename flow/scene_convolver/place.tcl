@@ -68,7 +68,7 @@ foreach tile $tiles {
   incr index
 }
 
-# Regions over the band's lower half, or the height that the level sets: the whole tile width
+# Regions over the band's lower half: the whole tile width
 # for inner stages, and the span of the feed pins with 20 um either side for the last stage
 proc band_region {name x1 x2 y1 y2} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
@@ -80,11 +80,7 @@ proc band_region {name x1 x2 y1 y2} {
 set index 0
 foreach tile $tiles {
   lassign [instance_box $tile] x1 y1 x2 y2
-  if {[info exists ::transport_region_height]} {
-    set region_top [expr {$y2 + $::transport_region_height}]
-  } else {
-    set region_top [expr {($y2 + $band_top) / 2.0}]
-  }
+  set region_top [expr {($y2 + $band_top) / 2.0}]
   set group(transport_$index) [band_region transport_$index $x1 $x2 $y2 $region_top]
   set pins [lsort -real [dict get $feed_span $index]]
   set group(feed_$index) [band_region feed_$index [expr {[lindex $pins 0] - 20.0}] \
