@@ -73,7 +73,7 @@ reset_timing = env LEVEL_SETTINGS=$($($(1)_RESET_LEVEL)_SETTINGS) BUILD_DIR=$(or
 define reset_timing_session
 rm -f $(2)/$(1)_$(call reset_tag,$(3),$(4)).boundary; \
 $(call reset_timing,$(1),$(2),$(3),$(4)) > $(2)/$(1)_$(call reset_tag,$(3),$(4)).log 2>&1 || failed=1; \
-grep -h "^PASS\|^FAIL\|^failing \|^reset timing: .* reaches \|^reset timing: .* passed, " $(2)/$(1)_$(call reset_tag,$(3),$(4)).log; \
+grep -h "^reset timing: .* measured on \|^PASS\|^FAIL\|^failing \|^reset timing: .* worst port \|^reset timing: .* reaches \|^reset timing: .* passed, " $(2)/$(1)_$(call reset_tag,$(3),$(4)).log; \
 grep -q "^reset timing: $($(1)_RESET_NAME) $(call reset_label,$(3),$(4)), .* passed, " $(2)/$(1)_$(call reset_tag,$(3),$(4)).log \
 	|| { tail -n 5 $(2)/$(1)_$(call reset_tag,$(3),$(4)).log; \
 	echo "reset timing: $($(1)_RESET_NAME) $(call reset_label,$(3),$(4)), the session did not end"; failed=1; };

@@ -133,6 +133,18 @@ if {[llength $faults] || $partial} {
     error "reset timing: [llength $faults] drivers with loads unannotated ([join [lrange $faults 0 3] {, }]), $partial partially"
 }
 
+# What the figures rest on, to read them beside the layout's reset repair. The timer of a level's
+# own session takes a port budget's reference register on the path's own side (late in setup) at
+# launch and at capture alike, where the layout's timer takes it early at capture.
+set spefs [file tail $build/handoff/${design}_$corner.spef]
+if {$flat_block ne ""} {
+    lappend spefs [file tail $block_build/handoff/${flat_block}_$corner.spef]
+}
+puts [format "reset timing: %s %s measured on the hand-off netlist%s, %s (clk %.3f ns, propagated clocks and its derates) and the extracted parasitics %s%s" \
+    $session $label [expr {$flat_block eq "" ? "" : "s with $flat_block flat"}] [file tail $sdc] \
+    [get_property [get_clocks clk] period] [join $spefs " and "] \
+    [expr {$flat_block eq "" ? ", with each port budget's reference register on the path's own side at both ends" : ""}]]
+
 # Clear and preset pins of every register, with the value that asserts each. The arc's
 # edge at the pin gives the value: a fall for an active-low clear.
 set cell_clears [dict create]
@@ -532,6 +544,11 @@ foreach reset $resets {
                 lassign [lindex $rows 0] slack endpoint_name
                 puts [format "reset timing: %s %s worst %s endpoint %.3f ns at %s" $reset $check $class $slack $endpoint_name]
             }
+        }
+        set ports [lmap row [dict get $classes timed] { expr {[get_property [lindex $row 5] is_port] ? $row : [continue]} }]
+        if {[llength $ports]} {
+            lassign [lindex [lsort -real -index 0 $ports] 0] slack endpoint_name
+            puts [format "reset timing: %s %s %s worst port %.3f ns at %s" $reset $check $label $slack $endpoint_name]
         }
 
         # Flat: paths by the tile where they start, and receivers of the tile outputs that no
