@@ -98,24 +98,44 @@ cell-count: $(CELL_COUNT_INPUTS)
 	@tclsh checks/cell_count.tcl $(BUILD) $(CELL_COUNT_OUT) "$(CELL_COUNT_TOPS)" $(CELL_COUNT_LEFS)
 
 # The count is seen to fail on a copy of the tile's DEF in which one synthesized cell has a name
-# that no rule knows and one clock tree buffer has a NAND master
+# that no rule knows and one clock tree buffer has a NAND master, and on nothing else: those two
+# must be the only cells in no class, and no other level may fail. Each level named in
+# CELL_COUNT_FAULT_EXTRA also gets a synthesized cell renamed, which nobody planted, and the
+# target must then fail.
 CELL_COUNT_FAULT := $(CELL_COUNT_OUT)/fault
+CELL_COUNT_FAULT_EXTRA ?=
 cell-count-fault: $(CELL_COUNT_INPUTS)
+	@rm -rf $(CELL_COUNT_FAULT)
 	@mkdir -p $(addprefix $(CELL_COUNT_FAULT)/,scatter_tile $(CELL_COUNT_TOPS))
 	@for file in scatter_tile/synth.v $(foreach level,$(CELL_COUNT_TOPS),$(level)/synth.v $(level)/final.def); do \
 		ln -sf $(abspath $(BUILD))/$$file $(CELL_COUNT_FAULT)/$$file; done
 	@sed -e '0,/^    - _[0-9]*_ /s/^    - _\([0-9]*\)_ /    - stray_\1 /' \
 		-e '0,/^    - clkbuf_/s/^\(    - clkbuf_[^ ]*\) sg13g2_buf_[0-9]* /\1 sg13g2_nand2_1 /' \
 		$(BUILD)/scatter_tile/final.def > $(CELL_COUNT_FAULT)/scatter_tile/final.def
+	@diff $(BUILD)/scatter_tile/final.def $(CELL_COUNT_FAULT)/scatter_tile/final.def \
+		| sed -n 's/^>     - \([^ ]*\) .*/\1/p' > $(CELL_COUNT_FAULT)/planted.txt || true
+	@grep -q '^stray_' $(CELL_COUNT_FAULT)/planted.txt && grep -q '^clkbuf_' $(CELL_COUNT_FAULT)/planted.txt \
+		&& [ $$(wc -l < $(CELL_COUNT_FAULT)/planted.txt) -eq 2 ] \
+		|| { echo "cell count fault: the two cells were not planted"; exit 1; }
+	@for level in $(CELL_COUNT_FAULT_EXTRA); do \
+		sed -i '0,/^    - _\([0-9]*\)_ /s//    - unplanted_\1 /' $(CELL_COUNT_FAULT)/$$level/final.def; \
+		grep -m 1 -o '^    - unplanted_[0-9]* [^ ]*' $(CELL_COUNT_FAULT)/$$level/final.def \
+			| sed "s/^    - /cell count fault: not planted, in $$level: /" \
+			|| { echo "cell count fault: no cell of $$level renamed"; exit 1; }; \
+	done
 	@if tclsh checks/cell_count.tcl $(CELL_COUNT_FAULT) $(CELL_COUNT_FAULT)/out "$(CELL_COUNT_TOPS)" $(CELL_COUNT_LEFS) \
 		> $(CELL_COUNT_FAULT)/cell_count.log 2>&1; then \
 		echo "cell count fault: the count passed a DEF with two cells in no class"; exit 1; \
 	fi
 	@grep -h "^FAIL" $(CELL_COUNT_FAULT)/cell_count.log
-	@grep -q "^FAIL  scatter_tile: 2 cells in no class: .*stray_[0-9]* (no rule for the name" $(CELL_COUNT_FAULT)/cell_count.log \
-		&& grep -q "^FAIL  scatter_tile: .*clkbuf_[^ ]* (clock name with master sg13g2_nand2_1)" $(CELL_COUNT_FAULT)/cell_count.log \
-		|| { echo "cell count fault: the count failed without naming both cells"; exit 1; }
-	@echo "cell count fault: both planted cells named"
+	@stray=$$(grep '^stray_' $(CELL_COUNT_FAULT)/planted.txt); clock=$$(grep '^clkbuf_' $(CELL_COUNT_FAULT)/planted.txt); \
+	grep -qF "$$stray (no rule for the name" $(CELL_COUNT_FAULT)/cell_count.log \
+		&& grep -qF "$$clock (clock name with master sg13g2_nand2_1)" $(CELL_COUNT_FAULT)/cell_count.log \
+		|| { echo "cell count fault: the count failed without naming both planted cells ($$stray, $$clock)"; exit 1; }; \
+	[ $$(grep -c "^FAIL" $(CELL_COUNT_FAULT)/cell_count.log) -eq 1 ] \
+		&& grep -qF "FAIL  scatter_tile: 2 cells in no class: " $(CELL_COUNT_FAULT)/cell_count.log \
+		|| { echo "cell count fault: the count failed on more than the planted cells"; exit 1; }; \
+	echo "cell count fault: caught, $$stray and $$clock of scatter_tile named and nothing else"
 
 # Each level's hand-off views against two references. The form comes from the release whose pins
 # the level keeps: checks/scatter_tile.pins was written from release 1.0's tile views (those of
