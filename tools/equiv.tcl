@@ -204,6 +204,7 @@ if {$mode eq "check"} {
 if {$status in {1 2} && $verdict ne "EQUIVALENT"} {
     key_lines $output $report
     puts [format "equiv: PASS, the changed netlist fails with exit %d (%s) after %.1f s" $status $verdict $seconds]
+    puts "equiv fault: caught"
     exit 0
 }
 key_lines $output $report
