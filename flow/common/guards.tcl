@@ -132,4 +132,7 @@ edited_stage broken_chain 7_scan_chains {
 expect_failure broken_chain repair $settings "scan:"
 
 puts "$passed passed, $failed failed"
+if {!$failed} {
+    puts "guards: every one of the $passed bad inputs caught"
+}
 exit [expr {$failed > 0}]
