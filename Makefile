@@ -2,7 +2,10 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+# No target is intermediate. Under .SECONDARY, GNU make 4.4 took a stamp for an intermediate file
+# and compared the file behind it with the stage's output, so a checkout newer than the build, or
+# a stage run again with the same result, made every stage after it run again.
+.NOTINTERMEDIATE:
 .PHONY: FORCE help
 
 BUILD ?= build
