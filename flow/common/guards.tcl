@@ -68,20 +68,25 @@ write_file $guards/unconstrained/func.sdc [join [list \
 expect_failure unconstrained floorplan \
     [settings_with unconstrained [list "set sdc_func $guards/unconstrained/func.sdc"]] "check_setup"
 
-# A grid whose rails do not reach the straps
+# A grid whose rails do not reach the straps. The tile joins its rails to Metal4, the tops to
+# TopMetal1, so the connection is found by its lower layer.
 file mkdir $guards/open_grid
 set channel [open $grid_script]
 set grid [read $channel]
 close $channel
-regsub -line -all {^add_pdn_connect .*Metal1 Metal4.*$} $grid {} grid
-write_file $guards/open_grid/grid.tcl $grid
+if {![regsub -line -all {^add_pdn_connect .*-layers \{Metal1 [^\}]*\}.*$} $grid {} open_grid]} {
+    error "guards: $grid_script has no connection from the Metal1 rails to take out"
+}
+write_file $guards/open_grid/grid.tcl $open_grid
 file copy $build/4_pins.odb $guards/open_grid/4_pins.odb
 expect_failure open_grid grid \
     [settings_with open_grid [list "set grid_script $guards/open_grid/grid.tcl"]] "PSM-0069"
 
 # Supply pins that no global connection reaches
 file mkdir $guards/open_rule
-regsub -line -all {\^VSS\$} $grid {^VSS_ALONE$} rule_grid
+if {![regsub -line -all {\^VSS\$} $grid {^VSS_ALONE$} rule_grid]} {
+    error "guards: $grid_script has no global connection of the VSS pins to rename"
+}
 write_file $guards/open_rule/grid.tcl $rule_grid
 file copy $build/4_pins.odb $guards/open_rule/4_pins.odb
 expect_failure open_rule grid \
