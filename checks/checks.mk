@@ -247,9 +247,7 @@ SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-
 	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver_strip-floorplan-check \
 	scene_convolver-scan-sim scene_convolver-model-check \
 	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scatter_tile-pins scene_convolver-pins \
-	scene_convolver_strip-pins scatter_tile-pins-fault scene_convolver-pins-fault scene_convolver_strip-pins-fault \
-	floorplan-check-faults flow-slack flow-slack-fault \
-	power-goals power-goals-fault scene_convolver-clock-phase-fault
+	scene_convolver_strip-pins flow-slack power-goals
 
 # Global routing of the strip ends with no gcell edge over the adjusted capacity, by the router's
 # report after its last pass in the stage log. The check is seen to fail on a copy of the tile's
@@ -278,7 +276,36 @@ route-overflow-fault: $(BUILD)/scatter_tile/11_global_route.odb
 # steps stand with the L's above, and the shared steps (cell count, flow slack, power) count it.
 SIGNOFF_STEPS += signoff-scene_convolver_strip scene_convolver_strip-scan-sim scene_convolver_strip-model-check \
 	scatter_tile-model-check-strip-loads flat-timing-strip reset-timing-strip scene_convolver_strip-clock-phase \
-	scene_convolver_strip-clock-phase-fault route-overflow route-overflow-fault
+	route-overflow
+
+# Every planted fault of the project at every level, last: the flow's guards, equivalence, the
+# simulator's runs, the own checks and the hand-off SDC. Each runs on its own and must end with
+# its line that the fault was caught; one that is not caught, or can't run, fails the target.
+FAULTS_OUT := $(BUILD)/faults
+FAULT_STEPS := $(addsuffix -guards,$(LEVELS)) $(addsuffix -equiv-fault,$(LEVELS)) xprop-fault \
+	$(addsuffix -scan-sim-fault,$(LEVELS)) floorplan-check-faults \
+	$(addsuffix -model-check-fault,$(MODEL_CHECK_LEVELS)) scatter_tile-model-check-loads-fault \
+	scatter_tile-model-check-strip-loads-fault flat-timing-fault flat-timing-strip-fault reset-timing-fault \
+	reset-timing-flat-fault reset-timing-strip-flat-fault $(addsuffix -clock-phase-fault,$(PHASE_LEVELS)) \
+	cell-count-fault $(addsuffix -pins-fault,$(PINS_LEVELS)) flow-slack-fault route-overflow-fault \
+	handoff-sdc-fault power-goals-fault
+SIGNOFF_STEPS += faults
+
+.PHONY: faults
+faults:
+	@mkdir -p $(FAULTS_OUT)
+	@caught=0; missed=0; \
+	for step in $(FAULT_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step 2>&1 | tee $(FAULTS_OUT)/$$step.log \
+			&& tail -n 1 $(FAULTS_OUT)/$$step.log | grep -q "caught"; then \
+			caught=$$((caught + 1)); \
+		else \
+			missed=$$((missed + 1)); echo "=== $$step NOT CAUGHT"; \
+		fi; \
+	done; \
+	echo "faults: $$caught caught, $$missed not caught or not run, of $(words $(FAULT_STEPS)) steps"; \
+	test $$missed -eq 0
 
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%:
