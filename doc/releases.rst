@@ -99,9 +99,10 @@ What is not checked
 
 Release 6.0's list stands, less the top's spare groups on the routed layout, which the floorplan
 check now holds at both tops. The strip's clock trees and its reset assertion are judged by the
-same checks as the L's; where the spare cells stand between placement and the tree is not held,
-and the layout's own reset repair and the reset check measure different worst ports
-(`Verification`, section What is not checked).
+same checks as the L's; where the spare cells stand between placement and the tree is not held
+(`Verification`, section What is not checked). The layout's own reset repair and the reset check
+measure different worst ports, because the layout tool takes the output budgets' reference
+register early at capture (`Verification`, section Timing checks of our own).
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

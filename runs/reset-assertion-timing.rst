@@ -219,6 +219,109 @@ latches):
     FAIL  scene_convolver rst_n setup slow: worst -0.605 ns at m_axis_tdata[0], through u_output.m_axis_tdata[3]$_DFF_PN0_/RESET_B, 2 of 223 endpoints failing
     failing   setup   -0.470  m_axis_tdata[12]  (through u_output.m_axis_tdata[20]$_DFF_PN0_/RESET_B)
 
+The repair's worst port and the check's
+---------------------------------------
+
+On the strip of release 7.0 the ECO stage's reset assertion repair ends at ``m_axis_tdata[2]``
++0.105 ns, and ``make reset-timing-strip`` reads ``m_axis_tdata[17]`` at +0.515 ns at slow in
+``func_150``. We timed the same paths in both ways on the same layout (build of ea685e4) to find
+where the 0.41 ns comes from. The two read their inputs as follows:
+
+.. list-table:: What each side times
+   :header-rows: 1
+
+   * - Setting
+     - Reset repair (``flow/scene_convolver/reset_repair.tcl`` in the ECO stage)
+     - Reset check (``checks/reset_timing.tcl``)
+   * - Timer
+     - the layout tool's
+     - OpenSTA, as in sign-off
+   * - Layout
+     - ``12_route``, with the repair's cells resized in place, before the hold and setup repair
+       and the new routes of the ECO stage
+     - the final layout (hand-off netlist)
+   * - Parasitics
+     - extracted from ``12_route`` with the kit's rules (capacitance x1.12 at slow, x0.88 at
+       fast); a resized cell keeps its nets' extracted wires
+     - the hand-off SPEF, extracted from the final layout with the same rules and scales
+   * - Corners
+     - slow and fast in one session, the worst of the two (slow)
+     - slow, typical and fast, one session each
+   * - Mode and ``clk`` period
+     - ``constraints/scene_convolver_func.sdc`` at the ``func_150`` period, 6.666 ns
+     - the hand-off ``scene_convolver_func_150.sdc``, 6.666 ns
+   * - Derates and clocks
+     - 0.95 early and 1.05 late on cells and wires, propagated clocks
+     - the same, from the hand-off SDC
+   * - ``rst_n`` input delay
+     - 1.0 ns after ``clk`` at a reference register chosen in the session at slow and fast
+       (``u_control.u_loader.quiet[1]``)
+     - 1.0 ns after ``clk`` at the hand-off's reference register, chosen at slow
+       (``u_control.u_loader.pchain_data[18]``)
+   * - Reference register of the 3.2 ns output budget
+     - its early arrival, 2.915 ns at slow
+     - its late arrival, 3.343 ns at slow, as at launch
+
+The last row is the difference. A path from ``rst_n`` to ``m_axis_*`` runs from port to port, so
+both ends count from the clock at the reference register, and neither timer gives clock
+reconvergence credit between two ports. The layout tool takes that register late at launch and
+early at capture, and so counts the derated spread of one clock path twice (0.43 ns at slow).
+OpenSTA takes it on the path's own side at both ends (late in setup, early in hold), which
+cancels.
+
+.. list-table:: Worst reset assertion port at slow, ns
+   :header-rows: 1
+
+   * - Level
+     - Measure
+     - Port
+     - Slack
+   * - strip
+     - repair's log, after the repair
+     - ``m_axis_tdata[2]``
+     - +0.105
+   * - strip
+     - repair's timing on the final layout
+     - ``m_axis_tdata[17]``
+     - +0.090
+   * - strip
+     - the same session without derates
+     - ``m_axis_tdata[17]``
+     - +0.486
+   * - strip
+     - ``make reset-timing-strip``, ``func_150``
+     - ``m_axis_tdata[17]``
+     - +0.515
+   * - L
+     - repair's log, after the repair
+     - ``m_axis_tdata[3]``
+     - -0.244
+   * - L
+     - repair's timing on the final layout
+     - ``m_axis_tdata[3]``
+     - -0.279
+   * - L
+     - ``make reset-timing``, ``func_150``
+     - ``m_axis_tdata[3]``
+     - +0.099
+
+The later steps of the ECO stage and fill move the strip's ports by 15 ps, and the reference
+registers differ by 3 ps. Both figures are right for the timer that gives them. The check's is the
+one that a release reports, since it reads the port budgets as sign-off does. The repair's is
+pessimistic by the reference register's spread, so it sizes more than the check needs. We left the
+repair as it is, because the L runs it too and must keep its layout. The same difference applies to
+every output budget in the flow's own timing reports, less the reconvergence credit that a path from
+a register gets there (``m_axis_tdata[17]`` from its register: +2.132 ns in the layout tool, +2.503
+ns in OpenSTA).
+
+Each session of the check now names what it reads, and gives the worst port of each reset and
+check beside its verdict lines:
+
+::
+
+    reset timing: scene_convolver_strip slow func_150 measured on the hand-off netlist, scene_convolver_func_150.sdc (clk 6.666 ns, propagated clocks and its derates) and the extracted parasitics scene_convolver_slow.spef, with each port budget's reference register on the path's own side at both ends
+    reset timing: rst_n setup slow func_150 worst port 0.515 ns at m_axis_tdata[17]
+
 What is not covered
 -------------------
 
