@@ -330,7 +330,7 @@ fail on the item that the fault concerns:
      - placed strip
      - ``utilization``
 
-The target is a step of the landing check and of ``make signoff``. A group lost inside the core
+The target is a step of the landing check and of ``make faults``. A group lost inside the core
 is not a good fault on the tile, since on the specification's grid its neighbours still reach
 every point of its area within 140 um, so the fault takes a corner group.
 
@@ -436,14 +436,27 @@ the assertion of ``cfg_rst_n``, whose worst setup at slow falls from +1.429 ns i
 the reset 6.0 ns late fails at slow and at typical, and at slow in ``func_150`` (-2.090 ns), and
 one of its shift constraints with the reset at 38.0 ns fails in the shift mode
 (``make reset-timing-fault``). The run record Reset assertion through the clear arcs has the
-first run, which failed by up to 3.8 ns, and the fix. The planted faults of the four timing
-checks and of the cell count are not steps of ``make signoff``. On release 5.0's final build
-(working folder, the same GDS as the clean clone) all four caught their faults, as on release
-4.0's. The flat reset
+first run, which failed by up to 3.8 ns, and the fix. On release 5.0's final build (working
+folder, the same GDS as the clean clone) the planted faults of the four timing checks and of the
+cell count caught their faults, as on release 4.0's. The flat reset
 fault's own test first stopped there: the check failed the late reset as it should, with paths
 from ``u_tile_5``'s clear pins to the output stage among the failing ones, but its worst path
 passed the tile's lockup latch, and the test had looked at the worst path only. It now looks for
 such a path among the failing paths (commit 7205277).
+
+The ECO stage's reset assertion repair reads the same ports lower than the check. On release
+7.0's strip its log ends at ``m_axis_tdata[2]`` +0.105 ns, where the check gives
+``m_axis_tdata[17]`` +0.515 ns at slow in ``func_150``. Both read routed wires extracted by the
+same rules, the functional constraints at 6.666 ns with their derates and propagated clocks,
+and ``rst_n`` 1.0 ns after a reference register's clock. The repair times ``12_route`` in the
+layout tool at slow and fast together, and takes the reference register's early arrival for the
+3.2 ns output budget at capture. The check times the final hand-off netlist and SPEF in OpenSTA at
+each corner alone, and takes the same register's late arrival at both ends, as sign-off does.
+The repair is therefore pessimistic by that register's derated spread, 0.43 ns at slow. Timed
+the repair's way, the final strip reads +0.090 ns at ``m_axis_tdata[17]``. The check's figure is
+the result. Each of its sessions now names the netlist, SDC with its ``clk`` period and SPEF that
+it reads, and gives the worst port of each reset and check (run record Reset assertion through
+the clear arcs, section The repair's worst port and the check's).
 
 The tile's view has no arc from ``rst_n`` to an output, so the top's own session can only confirm
 that every receiver of the 112 tile outputs that ``rst_n`` reaches is held by it. The flat
@@ -461,7 +474,7 @@ receivers held and fails without, at the output stage through a clear pin of ``u
 (release 3.0: -0.769 ns at the even word's clock gate enable; release 2.0: -0.689 ns at
 ``u_output.even_i[3]``). The target runs in both functional modes, and on the first layout of the
 grade (commit 7d75e2f) failed at ``u_output.even_i[19]`` by -0.284 ns in ``func`` and by
--0.760 ns in ``func_150``. It is not a step of ``make signoff``. The run record Reset assertion and flat timing at every corner and mode
+-0.760 ns in ``func_150``. The run record Reset assertion and flat timing at every corner and mode
 has these runs.
 
 ``make scene_convolver-clock-phase`` measures the phase margin between the ``clk`` and ``cfg_clk``
@@ -476,7 +489,7 @@ differ only where setup is the smaller. In ``make signoff`` on a clean clone of 
 fast, while the setup of ``cfg_clk`` to ``clk`` at slow falls from +2.929 ns at 140 MHz to
 +2.453 ns at 150 MHz. With ``cfg_clk`` 0.3 ns late (a source latency set in the session) both
 verdicts fail at the hold of ``clk`` to ``cfg_clk`` at fast, -0.130 ns
-(``make scene_convolver-clock-phase-fault``, a step of ``make signoff``).
+(``make scene_convolver-clock-phase-fault``).
 
 The strip derivative gets the same checks on its own layout, each with the L's planted fault:
 ``make scene_convolver_strip-model-check`` (its views, 636 arcs at each corner),
@@ -518,7 +531,7 @@ corner. The position reference is written from release 5.0's build by ``make pin
 and every shape and the outline must equal it. On the tile, the 25 south pins must also keep
 release 1.0's x positions, and each of the 112 west pins must have its east twin at the same
 offset and layer. Each part is seen to fail on a planted fault (``make scatter_tile-pins-fault``,
-``make scene_convolver-pins-fault``, steps of ``make signoff``): a pin moved to Metal4, a chain
+``make scene_convolver-pins-fault``): a pin moved to Metal4, a chain
 output one track above its input, a south pin one track east, a shape 0.1 um wider, a pin one
 track along its edge, a pin moved past its neighbour and an input turned into an output in the
 slow view. Release 5.0 passes all of them. Positions that the outlines moved are held only to
@@ -580,6 +593,50 @@ passed in the same ``make signoff``, and the fault caught all four::
     FAIL  func_150  scatter_tile       24.201 mW  goal 24.2 mW
     FAIL  func      scene_convolver  no figure  goal 170.3 mW
 
+Planted faults
+--------------
+
+Every check that we wrote is seen to fail on a bad input of its own, and ``make faults`` runs all
+of these planted faults at every level, 31 targets in all:
+
+- the flow's guards of each level (``make LEVEL-guards``), seven bad inputs that must each stop
+  their stage,
+- the equivalence and scan shift faults of each level and the four-state run's fault,
+- the floorplan check's faults, the model check's at each level, the tile's at the L's and the
+  strip's loads, flat timing and reset timing at both tops, the flat reset fault at both tops and
+  the clock phase fault at both tops,
+- the cell count's, the pins' at each level, the flow slack's, the route overflow's, the hand-off
+  SDC's and the power goals'.
+
+Each target runs on its own and must end with its line that the fault was caught. One that is not
+caught, or can't run, fails ``make faults``, which goes on with the others and ends with the
+count. ``make signoff`` runs it as its last step. On the build of release 7.0's layouts with the
+scripts of this change, all 31 were caught in 4 min 42 s at 4 threads:
+
+::
+
+    === power-goals-fault
+    ...
+    fault scene_convolver_strip no_summary: caught
+    faults: 31 caught, 0 not caught or not run, of 31 steps
+
+``make cell-count-fault`` renames one synthesized cell of the tile and gives one clock tree buffer
+a NAND master, in a copy of the tile's DEF, and passes only when the count then fails on these two
+cells alone: one failure line, for the tile, with exactly two cells in no class. A level named in
+``CELL_COUNT_FAULT_EXTRA`` gets one more synthesized cell renamed, which must fail the target. With
+the strip named it failed:
+
+::
+
+    FAIL  scatter_tile: 2 cells in no class: stray_15513 (no rule for the name, master sg13g2_inv_1), clkbuf_0__00001_ (clock name with master sg13g2_nand2_1)
+    FAIL  scene_convolver_strip: 1 cells in no class: unplanted_07676 (no rule for the name, master sg13g2_inv_1)
+    cell count fault: the count failed on more than the planted cells
+
+The first run of ``make faults`` found the open grid guard of both tops going through, since it
+took out a connection from the rails to Metal4 and the tops join their rails to TopMetal1. The
+guard now takes out the rails' connection whatever the strap layer. The run record Planted faults
+has that run.
+
 What is not checked
 -------------------
 
@@ -606,12 +663,6 @@ What is not checked
 - The strip's global routing ends one track over the adjusted capacity on one gcell edge, and
   ``make route-overflow`` fails on it (``signoff/pending``). The L's ends 6 tracks over on 4 edges,
   which no check holds, since the L has no such target.
-- ``make cell-count-fault`` requires both planted cells to be named, not that they are the only
-  failures, at both tops.
-- The reset assertion repair of the layout measures the strip's worst port as ``m_axis_tdata[2]``
-  at +0.105 ns at its own margin and parasitics, and ``make reset-timing-strip`` as
-  ``m_axis_tdata[17]`` at +0.515 ns. The two were not reconciled; only the check's figure is a
-  result.
 - That release 4.0's RTL equals release 3.0's at every port for every input. The gated transport,
   the tap line held in place and the retimed multiply are judged by the locked bench, the mutants
   and the equivalence of each netlist with its own RTL, not by a sequential comparison of the two

@@ -695,3 +695,23 @@ Rebuilding releases 1.0 to 3.0).
      - 1 track on 1 edge over the adjusted capacity
      - 0
      - 238,002 (top's own cells)
+   * - `Reset assertion through the clear arcs <reset-assertion-timing.rst>`_, the strip's repair against the check
+     - strip
+     - ea685e4 (build of 952a01d)
+     - reset timing
+     - +0.105 (repair), +0.515 (check), worst port in ``func_150``
+     - (none)
+     - (none)
+     - not run
+     - not run
+     - (none)
+   * - `Planted faults <planted-faults.rst>`_
+     - all
+     - b4bafab (build of 952a01d)
+     - ``make faults``: 29 of 31, then 31 of 31
+     - (none)
+     - (none)
+     - (none)
+     - not run
+     - not run
+     - (none)

@@ -181,5 +181,7 @@ What is uncertain
 - The sign-off report counts logic cells by rules of its own. This count does not reproduce its
   16,972 and 8,113, and the plan's figures do not say which cells they include.
 - ``make cell-count-fault`` renames one synthesized cell of the tile and gives one clock tree
-  buffer a NAND master, in a copy of the DEF. The count failed and named both cells. No other
-  faulty input was planted.
+  buffer a NAND master, in a copy of the DEF. The count failed and named both cells. The target
+  now also requires that these two are the only failures, and fails when a level named in
+  ``CELL_COUNT_FAULT_EXTRA`` gets an unplanted cell renamed (`Verification`, section Planted
+  faults).

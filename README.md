@@ -165,11 +165,11 @@ checks, and ends with a count of passed and failed steps.
 | `make tile-place`, `make top-place`, `make strip-place` | synthesis to detailed placement of a level |
 | `make views` | every level to GDS, with LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC under `build/LEVEL/views` and `build/LEVEL/handoff` |
 | `make handoff` | one folder a level, `build/handoff/LEVEL`, with GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF at three corners, self-contained SDC of the three modes (`func`, `func_150`, `shift`; each read alone by the timer first) and a manifest of checksums and the commit |
-| `make signoff` | `make views handoff`, then the sign-off of the tile, the top and the strip, and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the loads of the top and of the strip), flat timing and reset assertion timing at every corner and in all three modes, four-state run, placed cell count, clock pin phase margins at both grades, the pins of every level against their form and position references, the flow's own slack after fill at every level and both grades, the power goals of both grades, the end state of the strip's global routing (`make route-overflow`), and the planted faults of the floorplan, pins, flow slack, power, clock phase and route overflow checks |
+| `make signoff` | `make views handoff`, then the sign-off of the tile, the top and the strip, and the own checks: floorplan and scan targets, scan shift simulation, model accuracy of the views (the tile's also at the loads of the top and of the strip), flat timing and reset assertion timing at every corner and in all three modes, four-state run, placed cell count, clock pin phase margins at both grades, the pins of every level against their form and position references, the flow's own slack after fill at every level and both grades, the power goals of both grades, the end state of the strip's global routing (`make route-overflow`), and last `make faults` |
 | `make power` | power of every level at full load at both grades (the workload at 7.142 and at 6.666 ns), by group and by unit with each unit's clock gating efficiency, from the bench's workload run on the final netlists (`POWER_STAGE=10_cts` for the layout after the clock tree); `build/power/final/summary.txt`, and the strip with its own tiles' run in `build/power/final/scene_convolver_strip/summary.txt`; `make power-goals` holds both grades to their goals, the strip to the top's |
 | `make release` | the release bars of the sign-off command (`--release`), the tile, the top and the strip, on the build that `make signoff` made |
 | `make LEVEL-eco` | the ECO stage on the routed database of a level (it runs in every build; at the top it also repairs reset assertion paths, at the tile it centres the chain outputs between their budgets) |
-| `make reset-timing-fault`, `make reset-timing-flat-fault`, `make reset-timing-strip-flat-fault`, `make flat-timing-fault`, `make flat-timing-strip-fault`, `make LEVEL-model-check-fault`, `make scatter_tile-model-check-loads-fault`, `make scatter_tile-model-check-strip-loads-fault`, `make cell-count-fault`, `make LEVEL-pins-fault`, `make flow-slack-fault`, `make power-goals-fault`, `make LEVEL-clock-phase-fault` (the top and the strip) | own checks seen to fail on planted faults |
+| `make faults` | every planted fault of the project at every level, each of which must end caught: the flow's guards, equivalence, scan shift and four-state faults, and those of the own checks and the hand-off SDC (`make reset-timing-fault`, `make reset-timing-flat-fault`, `make reset-timing-strip-flat-fault`, `make flat-timing-fault`, `make flat-timing-strip-fault`, `make LEVEL-model-check-fault`, `make scatter_tile-model-check-loads-fault`, `make scatter_tile-model-check-strip-loads-fault`, `make cell-count-fault`, `make LEVEL-pins-fault`, `make flow-slack-fault`, `make route-overflow-fault`, `make power-goals-fault`, `make LEVEL-clock-phase-fault` for the top and the strip, `make floorplan-check-faults`, `make handoff-sdc-fault`), which also run alone |
 | `make pins-references`, `make scene_convolver_strip-pins-reference`, `make pins-moves` | write the pins checks' position references from the build (the L's and tile's of release 5.0, the strip's own), and the rows of the integration notes' table of the top pins that moved |
 | `make LEVEL-floorplan-check` | the placed level against its floorplan and scan targets (at both tops also the spare groups of each unit on the placed and the routed layout, and the strip's outline against its slot, at the tile the spare distance on the routed tile); `make floorplan-check-faults` shows the check failing on planted faults |
 | `make LEVEL-congestion-image` | a picture of the level's routing congestion at global route |
