@@ -252,7 +252,7 @@ views: $(addsuffix -handoff,$(LEVELS))
 SIGNOFF_LEVELS := scatter_tile $(TOP_LEVELS)
 SIGNOFF_STEPS := signoff-scatter_tile scatter_tile-floorplan-check scatter_tile-scan-sim scatter_tile-model-check \
 	signoff-scene_convolver scene_convolver-floorplan-check scene_convolver_strip-floorplan-check \
-	scene_convolver-scan-sim scene_convolver-model-check \
+	scene_convolver-scan-sim scene_convolver-model-check scene_convolver-equiv-release \
 	cell-count flat-timing reset-timing xprop scene_convolver-clock-phase scatter_tile-pins scene_convolver-pins \
 	scene_convolver_strip-pins flow-slack power-goals
 
@@ -295,7 +295,7 @@ FAULT_STEPS := $(addsuffix -guards,$(LEVELS)) $(addsuffix -equiv-fault,$(LEVELS)
 	scatter_tile-model-check-strip-loads-fault flat-timing-fault flat-timing-strip-fault reset-timing-fault \
 	reset-timing-flat-fault reset-timing-strip-flat-fault $(addsuffix -clock-phase-fault,$(PHASE_LEVELS)) \
 	cell-count-fault $(addsuffix -pins-fault,$(PINS_LEVELS)) flow-slack-fault route-overflow-fault \
-	handoff-sdc-fault power-goals-fault
+	handoff-sdc-fault power-goals-fault scene_convolver-equiv-release-fault
 SIGNOFF_STEPS += faults
 
 .PHONY: faults
