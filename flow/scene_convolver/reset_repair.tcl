@@ -261,6 +261,14 @@ proc eco_level_repair {} {
     set port_after [reset_worst_port]
     puts [format "eco: reset assertion repair kept %d changes and undid %d; worst port %s at %.3f ns before, %s at %.3f ns after" \
         $kept $undone [lindex $port_before 1] [lindex $port_before 0] [lindex $port_after 1] [lindex $port_after 0]]
+
+    # What these figures rest on. The layout timer takes a port budget's reference register late
+    # at launch and early at capture, and the reset check's timer takes it late at both, so the
+    # check reads the ports higher by that register's spread of arrival.
+    set period [get_property [get_clocks clk] period]
+    set mode [lindex [lmap {name value} $::mode_periods { expr {abs($value - $period) < 0.0005 ? $name : [continue]} }] 0]
+    puts [format "eco: reset assertion timed on the routed layout's extracted parasitics at %s, mode %s (clk %.3f ns), with the derates of the constraints and the port budgets' reference register late at launch and early at capture" \
+        [join $::corners " and "] $mode $period]
     set ::sta_preset_clear_arcs_enabled 0
     return $resized
 }
