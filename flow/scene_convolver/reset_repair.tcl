@@ -190,6 +190,8 @@ proc reset_worst_port {} {
 # A change stays only where the repaired path's slack rises; otherwise it is undone, and the cell
 # is not tried again.
 set reset_refused [dict create]
+set reset_buffered [dict create]
+set reset_buffer_cell sg13g2_buf_4
 
 proc eco_level_repair {} {
     set held [reset_held_registers]
@@ -254,6 +256,52 @@ proc eco_level_repair {} {
         incr resized $changed
         set failing [reset_failing_paths $held]
     }
+
+    # A register endpoint that still fails may be held back by a gate that has no stronger size
+    # (sg13g2_a22oi_1 is the only one of its kind) driving a long net. That gate gets a buffer on
+    # its output, kept only where the path's slack rises. Port endpoints are left to sizing, since
+    # this timer reads their budgets lower than the reset check does.
+    foreach row $failing {
+        lassign $row slack endpoint cells reset
+        if {$slack >= 0.0 || [string first / $endpoint] < 0} continue
+        set best ""
+        set best_delay 0.0
+        foreach cell $cells {
+            lassign $cell name delay
+            set inst [[ord::get_db_block] findInst $name]
+            if {[string match spare_* $name] || $inst eq "NULL" || [$inst isDoNotTouch]
+                    || [dict exists $::reset_buffered $name]} continue
+            if {[reset_next_master [[$inst getMaster] getName]] ne ""} continue
+            if {$delay > $best_delay} {
+                set best $name
+                set best_delay $delay
+            }
+        }
+        if {$best eq ""} continue
+        dict set ::reset_buffered $best 1
+        set net [get_nets -of_objects [get_pins -of_objects [get_cells $best] -filter "direction == output"]]
+        set before [reset_path_slack $reset $endpoint]
+        set buffer [insert_buffer -buffer_cell $::reset_buffer_cell -net $net -buffer_name reset_buffer \
+            -net_name reset_buffer_net]
+        set after [reset_path_slack $reset $endpoint]
+        if {$after <= $before} {
+            # remove_buffers takes every buffer of the design when given none
+            set inserted [get_cells -quiet [$buffer getName]]
+            if {[llength $inserted] != 1} {
+                error "eco: the inserted buffer [$buffer getName] is not found"
+            }
+            remove_buffers $inserted
+            puts [format "eco: reset assertion to %s (%.3f ns): buffer after %s undone, slack would be %.3f ns" \
+                $endpoint $before $best $after]
+            incr undone
+            continue
+        }
+        puts [format "eco: reset assertion to %s (%.3f ns): %s after %s, slack %.3f ns" \
+            $endpoint $before [$buffer getName] $best $after]
+        incr kept
+        incr resized
+    }
+    set failing [reset_failing_paths $held]
     if {[llength $failing]} {
         puts [format "eco: %d reset assertion paths still under %.2f ns, worst %.3f ns at %s" [llength $failing] \
             $::reset_repair_margin [lindex $failing 0 0] [lindex $failing 0 1]]
