@@ -5,7 +5,7 @@
 #        tclsh tools/sim_files.tcl blocks DESIGN_JSON
 # bench: kit models of the SRAM macros, the defines, the own clock gate model, the RTL and the bench. A
 # RTL_FOLDER takes the place of rtl/ for every file under it, for a changed copy of the RTL.
-# macros: the kit models of the SRAM macros alone, for a netlist. blocks: every macro's name.
+# macros: the kit models of the SRAM macros and the defines, for a netlist. blocks: every macro's name.
 package require json
 
 lassign $argv mode design_file rtl_folder
@@ -44,11 +44,8 @@ foreach macro $macros {
 foreach core [dict keys $cores] {
     puts $core
 }
-if {$mode eq "macros"} {
-    exit 0
-}
 
-# defines of the design and the bench, then the clock gate, RTL and bench
+# defines of the design and the bench, which a netlist run's bench needs as well
 set bench [dict get $design bench]
 foreach holder [list $design $bench] {
     if {[dict exists $holder defines] && [dict get $holder defines] ne "null"} {
@@ -57,6 +54,11 @@ foreach holder [list $design $bench] {
         }
     }
 }
+if {$mode eq "macros"} {
+    exit 0
+}
+
+# clock gate, RTL and bench
 puts tb/cells/sg13g2_slgcp_1.sv
 foreach file [concat [dict get $design files] [dict get $bench files]] {
     if {$rtl_folder ne "" && [string match rtl/* $file]} {
