@@ -98,6 +98,7 @@ set named_rules [list \
     {^clkbuf_}                                                  clock   $buffer_masters \
     {^tile_clock_root\d*$}                                      clock   $buffer_masters \
     {^(rebuffer|hold|fanout|load_slew|max_cap|input|output)\d+$} repair  $delay_masters \
+    {^reset_buffer\d+$}                                         repair  $buffer_masters \
     {^remap\d+$}                                                rebuilt {^sg13g2_} \
     {^(register|config)_reset_(leaf|zone|spine_(east|west))_\d+$} trees {^sg13g2_buf_\d+$} \
     {^(register|config)_reset_root\d*$}                         trees   {^sg13g2_buf_\d+$} \
@@ -181,7 +182,8 @@ proc classify {name master made_by_repair synth} {
         if {$rule eq "repair"} {
             regexp {^(\D+)} $name -> kind
             return [list repair [dict get {rebuffer "named rebuffer" hold "named hold" fanout "named fanout or load_slew"
-                load_slew "named fanout or load_slew" max_cap "named max_cap" input "port buffers" output "port buffers"} $kind]]
+                load_slew "named fanout or load_slew" max_cap "named max_cap" input "port buffers" output "port buffers"
+                reset_buffer "reset assertion repair"} $kind]]
         }
         return [list $rule ""]
     }
