@@ -122,7 +122,8 @@ if {$mode in {check release}} {
     lassign $::env(EQUIV_FAULT) from to pattern
     set text [read_file $netlist]
     set found ""
-    foreach {whole name pins} [regexp -all -inline -indices "\n $from (\\S+) \\((\[^;\]*)\\);" $text] {
+    # Layout netlists indent an instance by one space, synthesized ones by two
+    foreach {whole master name pins} [regexp -all -inline -indices "\n +($from) (\\S+) \\((\[^;\]*)\\);" $text] {
         foreach {pin net} [regexp -all -inline {\.[A-Z][A-Z0-9_]*\(([^()]*)\)} [string range $text {*}$pins]] {
             set net [string trim [string trimleft [string trim $net] \\]]
             if {[regexp {^\.(A|B)\(} $pin] && [string match $pattern $net]} {
@@ -132,7 +133,7 @@ if {$mode in {check release}} {
             }
         }
         if {$found ne ""} {
-            set text [string replace $text [lindex $whole 0] [expr {[lindex $whole 0] + [string length $from] + 1}] "\n $to"]
+            set text [string replace $text {*}$master $to]
             break
         }
     }
