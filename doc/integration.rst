@@ -615,23 +615,30 @@ Strip derivative
 ----------------
 
 ``scene_convolver_strip`` is the same block in a rectangle, for a chip that keeps a slot of at most
-5,000 x 1,000 um along its south edge for it. It is built from the same RTL, bench and tile, and
-its views name the module ``scene_convolver``, as the L's do, with the same ports. A chip takes
-one of the two hand-off folders, ``build/handoff/scene_convolver`` (the L) or
+5,000 x 1,000 um along its south edge for it. It is built from the same RTL and tile, with scene
+tables of 64 words instead of 256, and its views name the module ``scene_convolver``, as the L's
+do, with the same ports. The two differ at the control port only in the table window: words 0 to
+255 at 0x800 to 0xFFF in the L, words 0 to 63 at 0x800 to 0x9FF in the strip, where 0xA00 to 0xFFF
+answer SLVERR as unmapped addresses (interface, section Table depth). A scene uses words 0 to 54,
+so the same scene runs on both.
+
+A chip takes one of the two hand-off folders, ``build/handoff/scene_convolver`` (the L) or
 ``build/handoff/scene_convolver_strip`` (the strip), never both. The file names inside are the
-same. Everything in the sections above holds for the strip but the outline, the pin positions, the
-supply straps' positions, the clock insertion and phase margins, and the power figures, which this
-section gives. Its figures come from the build of commit 68f3bb1, whose sign-off record was
-committed as 9d8d00e, and the clean-clone build of release 7.0 gave the same GDS.
+same, and the strip's manifest names its table depth. The chip's software must follow the window
+of the folder it took. Software that is to run on both tells them apart by the read at 0xA00 that
+the interface describes. Everything in the sections above holds for the strip but the outline, the
+pin positions, the supply straps' positions, the clock insertion and phase margins, and the power
+figures, which this section gives. Its figures come from release 8.0's build (commit ecc3679).
 
 Outline
 ~~~~~~~
 
-The strip is a rectangle of 4,905.60 x 994.14 um (4.88 mm2) with its origin at the south-west
-corner, the abstract's SIZE. The SRAM stack fills the west end up to x 1,012.32, the six tiles lie
+The strip is a rectangle of 4,925.76 x 888.30 um (4.38 mm2) with its origin at the south-west
+corner, the abstract's SIZE. The SRAM stack fills the west end up to x 1,032.48, the six tiles lie
 east of it along the south edge, the band above them, and the output strip at the east end. The
 abstract blocks Metal1 to TopMetal1 over the whole die, with openings only at the pins and over
-the supply straps, as the L's does, and leaves TopMetal2 free.
+the supply straps, as the L's does, and leaves TopMetal2 free. Release 7.0's strip, with 256-word
+tables, was 4,905.60 x 994.14 um.
 
 Pins
 ~~~~
@@ -646,11 +653,11 @@ Pins
    * - West
      - ``s_axis_*`` (22)
      - Metal3, 0.72 x 0.2
-     - y 931.56 to 966.84, pitch 1.68
+     - y 825.72 to 861.00, pitch 1.68
    * - West
      - ``scan_in[3:0]``
      - Metal3, 0.72 x 0.2
-     - y 170.10 to 175.14, pitch 1.68
+     - y 114.66 to 119.70, pitch 1.68
    * - East
      - ``m_axis_*`` (26)
      - Metal3, 0.72 x 0.2
@@ -666,16 +673,59 @@ Pins
    * - North
      - ``cfg_rst_n``, ``clk``, ``cfg_clk``, ``scan_en``
      - Metal4, 0.2 x 0.72
-     - x 2,438.40, 2,448.00, 2,457.60, 2,467.20
+     - x 2,448.48, 2,458.08, 2,467.68, 2,477.28
    * - North
      - ``rst_n``
      - Metal4, 0.2 x 0.72
-     - x 3,236.64
+     - x 3,256.80
 
 The control port's pins keep the L's Metal3 shapes on the north edge, 0.72 um along it and 0.2 um
 deep. Metal3 runs horizontally, and the abstract blocks Metal4 over them, so the chip must reach
 each by a Metal3 stub across the edge, against the layer's direction, or move the controller's
 interface logic next to them. The budgets of every port are the L's, in both grades.
+
+Every pin keeps its side and order from release 7.0. The north edge came down with the die, the
+west column grew by 20 um and the configuration channel moved down with the smaller tables, so
+the pins moved as follows (``make strip-pins-moves``):
+
+.. list-table:: Pins that moved from release 7.0's strip (centres, um)
+   :header-rows: 1
+
+   * - Pins
+     - Side
+     - Release 7.0 (x, y)
+     - Release 8.0 (x, y)
+     - Moved by (x, y)
+   * - ``m_axis_tvalid`` to ``scan_out[3]`` (30 pins)
+     - east
+     - 4,905.24, 377.16 to 4,905.24, 578.76
+     - 4,925.40, 377.16 to 4,925.40, 578.76
+     - 20.16, 0.00
+   * - ``s_axil_awvalid`` to ``s_axil_rdata[31]`` (106 pins)
+     - north
+     - 20.16, 994.04 to 171.36, 994.04
+     - 20.16, 888.20 to 171.36, 888.20
+     - 0.00, -105.84
+   * - ``cfg_rst_n`` to ``scan_en`` (4 pins)
+     - north
+     - 2,438.40, 993.78 to 2,467.20, 993.78
+     - 2,448.48, 887.94 to 2,477.28, 887.94
+     - 10.08, -105.84
+   * - ``rst_n``
+     - north
+     - 3,236.64, 993.78
+     - 3,256.80, 887.94
+     - 20.16, -105.84
+   * - ``scan_in[0]`` to ``scan_in[3]`` (4 pins)
+     - west
+     - 0.36, 170.10 to 0.36, 175.14
+     - 0.36, 114.66 to 0.36, 119.70
+     - 0.00, -55.44
+   * - ``s_axis_tvalid`` to ``s_axis_tdata[19]`` (22 pins)
+     - west
+     - 0.36, 931.56 to 0.36, 966.84
+     - 0.36, 825.72 to 0.36, 861.00
+     - 0.00, -105.84
 
 Clocks and power
 ~~~~~~~~~~~~~~~~
@@ -692,23 +742,23 @@ registers lie up to 3.4 mm from the clock pins.
      - ``cfg_clk`` (mean)
      - Sign-off means, ``clk`` and ``cfg_clk``
    * - Slow, 1.08 V, 125 C
-     - 2.913 to 3.299
-     - 3.126
-     - 3.027 to 3.036 (3.030)
-     - 3.159, 3.072
+     - 3.128 to 3.373
+     - 3.228
+     - 3.046 to 3.060 (3.054)
+     - 3.262, 3.095
    * - Fast, 1.32 V, -40 C
-     - 1.161 to 1.294
-     - 1.234
-     - 1.260 to 1.264 (1.262)
-     - 1.279, 1.315
+     - 1.249 to 1.328
+     - 1.292
+     - 1.278 to 1.281 (1.280)
+     - 1.342, 1.334
 
-The six tile clock pins are reached at 1.742 to 1.760 ns at slow. The clock phase margins are the
-same at both grades: ``cfg_clk`` may reach its pin at most 0.151 ns after ``clk`` and at most
-0.169 ns before it (``make scene_convolver_strip-clock-phase``, against 0.170 and 0.182 ns for
-the L).
+The six tile clock pins are reached at 1.907 to 1.927 ns at slow. The clock phase margins are the
+same at both grades: ``cfg_clk`` may reach its pin at most 0.162 ns after ``clk`` and at most
+0.146 ns before it (``make scene_convolver_strip-clock-phase``, against 0.170 and 0.182 ns for
+the L), so the chip must hold the two clocks about 0.04 ns closer than for the L.
 
 The supply pins are TopMetal1 straps as in the L, 2.2 um wide, VDD and VSS alternating every
-39.72 um and centred on each tile, 69 VDD and 66 VSS straps over the whole height. The chip's
+39.72 um and centred on each tile, 67 VDD and 67 VSS straps over the whole height. The chip's
 TopMetal2 grid should drop onto every one.
 
 .. list-table:: Power and static drop of the strip, typical corner, the bench's workload
@@ -720,20 +770,20 @@ TopMetal2 grid should drop onto every one.
      - Against the L
    * - Strip sign-off
      - 150 MHz
-     - 177.80 mW (148 mA on each rail)
+     - 177.15 mW (148 mA on each rail)
      - 177.42 mW
    * - ``make power``
      - 150 MHz
-     - 180.12 mW
+     - 179.42 mW
      - 179.71 mW
    * - ``make power``
      - 140 MHz
-     - 168.11 mW
+     - 167.46 mW
      - 167.73 mW
 
-The static drop at the 150 MHz workload is 0.130% (1.56 mV) on VDD, at tile 0, and 0.175%
-(2.10 mV) on VSS, at the east end of the output strip, against the top's share of 1.5%. With the
-tile's 0.273% the block uses 0.448% of its 3% on VSS. As for the L, these are estimates from a
+The static drop at the 150 MHz workload is 0.130% (1.56 mV) on VDD, at tile 0, and 0.192%
+(2.30 mV) on VSS, at the east end of the output strip, against the top's share of 1.5%. With the
+tile's 0.273% the block uses 0.465% of its 3% on VSS. As for the L, these are estimates from a
 simulation without cell delays at the typical corner.
 
 Release 6.0 against release 5.0

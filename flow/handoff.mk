@@ -1,6 +1,6 @@
 # Hand-off folder of each level: GDS, abstract, Liberty, netlists, SPEF, SDC and a manifest
 
-HANDOFF_RELEASE := release 7.0
+HANDOFF_RELEASE := release 8.0
 
 ifndef TIMER
 include tools/timer.mk
@@ -45,7 +45,7 @@ $$(addprefix $(HANDOFF_OUT)/$(1)/,$$($(1)_HANDOFF_SDC)): $(HANDOFF_OUT)/$(1)/%.s
 
 # The manifest is written on every run, so that it names the commit of the checkout
 $(HANDOFF_OUT)/$(1)/manifest.txt: $$($(1)_HANDOFF_FILES) flow/common/manifest.tcl FORCE
-	@tclsh flow/common/manifest.tcl $(1) $(HANDOFF_OUT)/$(1) "$(HANDOFF_RELEASE)" $($(1)_DESIGN)
+	@tclsh flow/common/manifest.tcl $(1) $(HANDOFF_OUT)/$(1) "$(HANDOFF_RELEASE)" $($(1)_DESIGN) "$$($(1)_DEFINES)"
 
 .PHONY: $(1)-handoff-folder
 $(1)-handoff-folder: $(HANDOFF_OUT)/$(1)/manifest.txt

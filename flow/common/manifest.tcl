@@ -1,9 +1,14 @@
 # Writes FOLDER/manifest.txt of LEVEL's hand-off (of the RELEASE named, if any): each file's content,
-# size and SHA-256, and the commit. A derivative level names its files after its MODULE.
+# size and SHA-256, and the commit. A derivative level names its files after its MODULE. The
+# level's DEFINES give the scene tables' depth, 256 words unless SCENE_TABLE_WORDS sets it.
 
-lassign $argv level folder release module
+lassign $argv level folder release module defines
 if {$module eq ""} {
     set module $level
+}
+set table_words 256
+foreach define $defines {
+    regexp {^SCENE_TABLE_WORDS=(\d+)$} $define -> table_words
 }
 set manifest $folder/manifest.txt
 
@@ -45,6 +50,9 @@ foreach line [split [exec sha256sum {*}$files] \n] {
 set channel [open $manifest.new w]
 set title [expr {$module eq $level ? "Hand-off of $level" : "Hand-off of $level, module $module"}]
 puts $channel [expr {$release eq "" ? $title : "$title, $release"}]
+if {$level ne "scatter_tile"} {
+    puts $channel "Scene tables of $table_words words, table window 0x800 to [format 0x%03X [expr {0x800 + 8 * $table_words - 1}]]"
+}
 if {[llength $changed]} {
     puts $channel "Built from commit $commit with uncommitted changes to:"
     foreach path $changed {
