@@ -159,7 +159,7 @@ again globally under the heat map) shows the hot places along the delay-line cop
 around the foot, where every feeder output turns north to the band, and a band that carries little
 east of tile 0:
 
-.. image:: ../doc/images/scene_convolver_strip_congestion.png
+.. image:: ../doc/images/scene_convolver_strip_congestion-7.0.png
    :width: 800
 
 The closed layout
