@@ -70,7 +70,8 @@
    "+test=reset_sweep",
    "+test=random +seed=1",
    "+test=random +seed=2",
-   "+test=saturation"
+   "+test=saturation",
+   "+test=window"
   ],
   "defines": [
    "SCENE_TABLE_WORDS=64"
