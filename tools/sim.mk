@@ -22,7 +22,11 @@ define run_bench
 $(SIM) -f $(1) --top $(XPROP_BENCH) --seed $(SIM_SEED) +test=$(XPROP_TEST) > $(2) 2>&1
 endef
 
-.PHONY: xprop xprop-fault
+# The same run with the strip's design file, at its table depth of 64 words
+.PHONY: xprop xprop-fault xprop-strip
+xprop-strip:
+	@$(MAKE) --no-print-directory xprop XPROP_JSON=designs/scene_convolver_strip.json XPROP_OUT=$(SIM_OUT)/xprop_strip
+
 xprop:
 	@echo "four-state run of $(XPROP_BENCH), test $(XPROP_TEST)"
 	@mkdir -p $(XPROP_OUT)
