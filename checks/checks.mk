@@ -6,7 +6,7 @@ CI_OUT := $(BUILD)/ci
 # Top levels, which share the tile
 TOP_LEVELS := scene_convolver scene_convolver_strip
 
-.PHONY: floorplan-check-faults bench-scatter_tile bench-scene_convolver
+.PHONY: floorplan-check-faults bench-scatter_tile bench-scene_convolver bench-scene_convolver_strip
 .PHONY: early-scatter_tile $(addprefix early-,$(TOP_LEVELS))
 
 # Floorplan and scan targets of a level: target prefix, name, level, database, build folder, output
@@ -67,7 +67,7 @@ floorplan-check-faults: $(foreach level,scatter_tile scene_convolver scene_convo
 # Benches, coverage and mutants of each level
 # A run whose mutant runner started a script while it was still being written (the kernel's
 # "Text file busy") ran no check at all; it is run once more, and that run alone decides
-bench-scatter_tile bench-scene_convolver: bench-%:
+bench-scatter_tile bench-scene_convolver bench-scene_convolver_strip: bench-%:
 	@mkdir -p $(CI_OUT)
 	@$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/$*-bench \
 		> $(CI_OUT)/$*-bench.log 2>&1; status=$$?; cat $(CI_OUT)/$*-bench.log; \
@@ -75,6 +75,12 @@ bench-scatter_tile bench-scene_convolver: bench-%:
 		echo "bench-$*: a run did not start (Text file busy), running the checks once more"; \
 		$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(CI_OUT)/$*-bench; \
 	else exit $$status; fi
+
+# Both tops' benches side by side for the landing check, each with half the machine's cores
+.PHONY: bench-tops
+bench-tops:
+	@$(MAKE) --no-print-directory -j 2 bench-scene_convolver bench-scene_convolver_strip \
+		NUM_THREADS=$$(( $$(nproc) / 2 ))
 
 # Early sign-off: the placed tile, and each top level's synthesized netlist
 early-scatter_tile: $(BUILD)/scatter_tile/9_place.def
@@ -281,7 +287,7 @@ route-overflow-fault: $(BUILD)/scatter_tile/11_global_route.odb
 
 # The strip's sign-off and its own scan and timing checks, after the L's. Its floorplan and pins
 # steps stand with the L's above, and the shared steps (cell count, flow slack, power) count it.
-SIGNOFF_STEPS += signoff-scene_convolver_strip scene_convolver_strip-scan-sim scene_convolver_strip-model-check \
+SIGNOFF_STEPS += signoff-scene_convolver_strip scene_convolver_strip-scan-sim xprop-strip scene_convolver_strip-model-check \
 	scatter_tile-model-check-strip-loads flat-timing-strip reset-timing-strip scene_convolver_strip-clock-phase \
 	route-overflow
 
