@@ -666,3 +666,91 @@ planned at both periods. The reader found ten faults, and the plan was fixed for
      - low
      - The plan gives both the band's setting (80 um) and its snapped height.
      - Specification, section Strip derivative
+
+Review of the 64-word scene tables
+----------------------------------
+
+The plan of release 8.0 (specification, sections Scene tables and loader and Strip derivative, and
+the interface's Table depth) was reviewed by one reader who had only the requirements and the
+plan. The window's decode at words 63 and 64, the refused accesses against loads and resets, the
+stack and die arithmetic, the row snapping, the pin spans and the budget sums recompute as planned.
+The reader found eight faults, and the plan was fixed for each, or the row says why not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R41
+     - Telling the builds apart by a read at 0xA00 misleads when ``rst_n`` pulses around the read:
+       the 256-word build then answers SLVERR as well, and software takes it for the 64-word
+       build. The probe also rests on an error response.
+     - medium
+     - The interface brackets the read by the sticky ``CORE_RESET`` flag (clear it, read 0xA00,
+       read ``EVENTS``, start again if it is set) and says that the host's bus must take SLVERR
+       as an answer. A constant status bit was not added, because the release changes no RTL
+       beyond the table depth, the wrapper and the window.
+     - ``test=window`` of the strip (SLVERR at 0xA00 with the core out of reset, while ``rst_n``
+       is low and in the reload after it); the L's ``test=control`` reads words 64 to 255 with OKAY
+   * - R42
+     - No test of the 64-word build: the L's bench reaches neither ``g_words_64`` nor the window
+       mask, so a mask of 0x80 (0xA00 writes word 0) or 0x40 (0xC00 writes word 0) would survive.
+     - medium
+     - The strip's sign-off runs its bench, coverage and mutants with the define, and the bench
+       takes the depth from its own define, never from the design. Its runs write and read at
+       0xA00, 0xC00, 0xE00 and 0xFFC and read words 0 to 63 back unchanged, with ``COMMITTED`` at
+       0 and 1, during a load, while ``rst_n`` is low and right after each reset.
+     - ``test=window`` of the strip (0xA00 right after word 63, also in one cycle with a write of
+       it, 0xFFC, 0xFFF, every fifth word above the window, the alias of every used scene word,
+       during a committed load, while ``rst_n`` is low and in the reload after it), its coverage
+       and mutants
+   * - R43
+     - ``TABLE_WORDS`` values other than 64 and 256 are not defined, and a strip built without the
+       define is the L.
+     - low
+     - The plan names 64 and 256 as the only values. Without the define the strip's floorplan
+       finds no 64-word SRAM to place and stops, and its bench, which takes 64 from its own
+       define, fails on the L's window.
+     - Strip floorplan stage, strip bench runs
+   * - R44
+     - The 64-word macro's clock-to-output is 5.04 to 5.46 ns over the Liberty table, not 5.15 to
+       5.40, and the read budget's 5.5 ns holds only up to 0.35 ns of clock slew; at the table's
+       last slew it is 5.57 ns, which leaves 0.16 ns.
+     - low
+     - Range corrected. The budget stays at the 0.35 ns slew, and the plan gives the clock slew
+       at the SRAM clock pins: 0.11 to 0.12 ns at slow on release 8.0's global routes.
+     - Read groups of the strip's stage and sign-off reports
+   * - R45
+     - The plan quoted the L's band as 80 um (it is 90.72 um), and the strip's clock, phase and
+       distance figures were release 7.0's, on the 994.14 um die.
+     - low
+     - The band's setting and snapped height are given against the L's 90.72 um, and every
+       figure of the strip section is measured again on release 8.0's layout.
+     - Specification, section Strip derivative; runs, Release 8.0 strip
+   * - R46
+     - The L's SRAM names in the plan are the old ones, and nothing shows that the L rebuilt from
+       the new RTL is release 6.0's.
+     - low
+     - Names updated. ``make scene_convolver-equiv-release`` proves the L's netlist equal to
+       release 6.0's, register by register, with the two SRAMs renamed, its final DEF is 6.0's
+       but for those two names, and the L is signed off again.
+     - ``scene_convolver-equiv-release`` and its fault, clean-clone ``make signoff``
+   * - R47
+     - At 4 scatterers a tile the plan's load of 48 beats would fill a 24-stage chain with the
+       wrong records.
+     - low
+     - The plan now says that the loader sends ``SCATTERERS`` records a tile, at 8t + s with s
+       below ``SCATTERERS``, as it does. The design is built at 8 only.
+     - Not run at 4 (no build at 4)
+   * - R48
+     - The plan did not say that the strip departs from the requirements' 256 x 64 tables, its
+       window example held only with ``COMMITTED`` at 0 and ``CORE_READY`` at 1, and the
+       interface put ``scan_out`` on the L's lower leg alone.
+     - low
+     - The departure and its reason, the example's conditions and the strip's east edge are
+       stated.
+     - Specification, interface
