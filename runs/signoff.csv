@@ -35,15 +35,15 @@ scene_convolver_strip,bench_cycles_per_kilosample,2000
 scene_convolver_strip,bench_latency_cycles,19
 scene_convolver_strip,bench_workload_end_ns,23924
 scene_convolver_strip,bench_workload_start_ns,7363
-scene_convolver_strip,cell_area_um2,238002
-scene_convolver_strip,core_area_um2,4.78764e+06
-scene_convolver_strip,die_area_um2,4.87685e+06
+scene_convolver_strip,cell_area_um2,233252
+scene_convolver_strip,core_area_um2,4.28766e+06
+scene_convolver_strip,die_area_um2,4.37555e+06
 scene_convolver_strip,excepted_endpoints,0
 scene_convolver_strip,exceptions,2
-scene_convolver_strip,hold_slack_ns,0.081979
+scene_convolver_strip,hold_slack_ns,0.088218
 scene_convolver_strip,period_ns,7.142
-scene_convolver_strip,power_mw,177.797
-scene_convolver_strip,setup_slack_ns,0.413553
-scene_convolver_strip,synth_cells,8356
-scene_convolver_strip,timed_endpoints,19761
-scene_convolver_strip,wire_length_um,1.15827e+06
+scene_convolver_strip,power_mw,177.153
+scene_convolver_strip,setup_slack_ns,0.361018
+scene_convolver_strip,synth_cells,8322
+scene_convolver_strip,timed_endpoints,19707
+scene_convolver_strip,wire_length_um,1.14055e+06
