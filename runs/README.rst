@@ -715,3 +715,43 @@ Rebuilding releases 1.0 to 3.0).
      - not run
      - not run
      - (none)
+   * - `Release 8.0 strip <release-8.0-strip.rst>`_, 64-word tables in release 7.0's channels (4,905.60 x 880.74 um)
+     - strip
+     - 33216d4
+     - global route
+     - +0.001 (flow, placed), +0.134 (global route)
+     - 0
+     - +0.263 (flow, global route)
+     - 3 tracks on 3 edges over the adjusted capacity
+     - not run
+     - (not read)
+   * - `Release 8.0 strip <release-8.0-strip.rst>`_, west column 100 um and band 92 um (4,925.76 x 888.30 um)
+     - strip
+     - working tree of 33216d4
+     - global route
+     - -0.377 (flow, placed), +0.275 (global route)
+     - -1.066 (placed)
+     - +0.189 (flow, global route)
+     - 2 tracks on 2 edges
+     - not run
+     - (not read)
+   * - `Release 8.0 strip <release-8.0-strip.rst>`_, transport regions over the band's lower half
+     - strip
+     - working tree of 33216d4
+     - global route
+     - -0.466 (flow, placed), +0.118 (global route)
+     - -1.519 (placed)
+     - +0.214 (flow, global route)
+     - 1 track on 1 edge
+     - not run
+     - (not read)
+   * - `Release 8.0 strip <release-8.0-strip.rst>`_, feeder channel 137 um, closed layout
+     - strip
+     - 0783c81 (layout), ecc3679 (reset repair), 1f71a7f (sign-off record)
+     - GDS; sign-off passed every check
+     - +0.006 (flow), +0.361 (sign-off), in ``func_150``
+     - 0
+     - +0.031 (flow), +0.088 (sign-off)
+     - none over the adjusted capacity
+     - 0
+     - 233,250 (cell area, sign-off)
