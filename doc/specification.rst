@@ -1295,13 +1295,15 @@ Clock tree
 ~~~~~~~~~~
 
 The tree starts at ``clk`` on the north edge at the die's middle, so that it reaches the SRAM
-stack and the output strip equally far, up to 3.4 mm (2.8 mm in the L). Over the mean of the tile
-clock pins, as in the L, its registers came 0.24 ns later. Its limits are the L's: 4.6 ns of
+stack and the output strip equally far, up to 3.4 mm (2.8 mm in the L). On release 8.0's final
+layout the top's ``clk`` registers are reached at 3.13 to 3.37 ns at slow (3.23 ns on the mean).
+Its limits are the L's: 4.6 ns of
 insertion and 0.8 ns of skew at all registers, the tiles' counted through their model, 0.15 ns of
 spread at the six tile clock pins and 1.9 ns of trunk that two neighbouring tiles do not share.
 
 The tiles' model puts their registers 1.27 ns behind the clock pin, so the tree builder delays the
-tile pins to about 1.75 ns, against 1.25 ns in the L. With each tile pin on a branch of its own,
+tile pins to about 1.9 ns (1.907 to 1.927 ns at slow on the final layout, 1.75 ns in release 7.0),
+against 1.25 ns in the L. With each tile pin on a branch of its own,
 as in the L, those branches were padded over up to 3 mm, and after global routing the pins spread
 by 0.18 to 0.21 ns. Two changes hold the spread:
 
@@ -1314,15 +1316,15 @@ by 0.18 to 0.21 ns. Two changes hold the spread:
 
 The two trees share no buffer, and each reaches the control port after about 3 ns, so the
 ``clk``/``cfg_clk`` phase margin is measured on the final layout, at both grades: ``cfg_clk`` may
-reach its pin 0.151 ns after ``clk`` and 0.169 ns before it (0.170 and 0.182 ns in the L), both
-set by hold, and the integration notes state them.
+reach its pin 0.162 ns after ``clk`` and 0.146 ns before it (0.151 and 0.169 ns in release 7.0,
+0.170 and 0.182 ns in the L), both set by hold, and the integration notes state them.
 
 Distances and budgets
 ~~~~~~~~~~~~~~~~~~~~~
 
 The distances are Manhattan, between the centres of a delay-line copy's signal pins and of a
 tile's feed pins, and between tile 5's ``psum_out`` pins and the ``m_axis`` pins, on the final
-layouts of release 7.0.
+layouts of release 8.0 (the strip) and release 6.0 (the L).
 
 .. list-table:: Distances in the strip and in the L (um)
    :header-rows: 1
@@ -1331,22 +1333,22 @@ layouts of release 7.0.
      - Strip
      - L
    * - Copy 0 to tile 0 / tile 1
-     - 916 / 1,552
+     - 811 / 1,446
      - 341 / 629
    * - Copy 1 to tile 2 / tile 3
-     - 2,235 / 2,871
+     - 2,341 / 2,976
      - 1,548 / 2,184
    * - Copy 2 to tile 4 / tile 5
-     - 3,638 / 4,273
+     - 3,751 / 4,387
      - 2,940 / 3,575
    * - Tile 5's ``psum_out`` to ``m_axis``
      - 100
      - 80
    * - AXI4-Lite pins to the control port's registers
-     - 322
+     - 243
      - 75
 
-Every way from an SRAM to a tile is 575 to 923 um longer than in the L, because tile 0 starts
+Every way from an SRAM to a tile is 470 to 817 um longer than in the L, because tile 0 starts
 east of the whole stack instead of under the arm. The pipeline takes that up without a new
 register, since every stage that the distance touches has a budget of a whole cycle. The budgets
 below are at slow, at 6.666 ns and, in parentheses, at 7.142 ns, with the 0.2 ns uncertainty:
@@ -1358,17 +1360,19 @@ below are at slow, at 6.666 ns and, in parentheses, at 7.142 ns, with the 0.2 ns
   come at most 0.2 ns before its macro's (Timing budgets). The strip's tree reaches the stack from
   2.4 to 3.4 mm, so the read groups of each stage report are the figures to watch.
 * Feeder transport: a stage spans one tile pitch (635.52 um) along the band. The feeder's output
-  register and the first transport register over tile 0 are up to 1.8 mm apart, from the feeder
+  register and the first transport register over tile 0 are up to 1.9 mm apart, from the feeder
   channel's west end up the east column to the far end of tile 0's region, against about 0.5 mm in
-  the L. At about 0.7 ns a millimetre of buffered wire that costs 1.25 ns, and the stage keeps over
-  4 ns of its cycle.
+  the L. At about 0.7 ns a millimetre of buffered wire that costs 1.34 ns, and the stage keeps over
+  4 ns of its cycle (the transport group has +2.40 ns after fill at 6.666 ns).
 * Output stage: tile 5's chain outputs meet the output stage in the output strip, so the pair add,
   shift and rounding and the 3.2 ns output budget are as in the L.
 * Control channel: the AXI4-Lite budgets of 7.1 ns leave 6.032 ns (6.984 ns at 14.284 ns) of each
   ``cfg_clk`` period inside the block, on each side of the control port's registers. The pins are
   at the north edge over the west column, and the placer pulls those registers up the column
-  towards them (322 um from the pins' centre on the final layout), while the loader and the table
-  control stay in the configuration channel.
+  towards them (243 um from the pins' centre on the final layout), while the loader and the table
+  control stay in the configuration channel. The control port's read data therefore crosses the
+  column's height from the table control, and the reset repair buffers the weakest of its gates
+  (see Reset assertion below).
 * Reset assertion: ``rst_n`` arrives 1.0 ns after the mean clock arrival, so its clears must change
   ``m_axis`` within 6.666 - 0.2 - 1.0 - 3.2 = 2.266 ns (2.742 ns), over about 2.2 mm from the
   pin to the output registers. The tiles' ``rst_n`` pins have 3.0 ns of input budget, so the
@@ -1377,15 +1381,17 @@ below are at slow, at 6.666 ns and, in parentheses, at 7.142 ns, with the 0.2 ns
   reset does not hold meet setup within one ``clk`` period less the 1.0 ns. ``cfg_rst_n`` stays
   with the clocks at the die's middle, 2.4 mm from its loads at the west end, and every path of
   its assertion into the ``clk`` domain has one ``clk`` period too. The reset timing check holds
-  all of these in every mode and corner.
+  all of these in every mode and corner. On release 8.0's layout its worst port is
+  ``m_axis_tdata[21]`` at +0.388 ns in ``func_150``, after the reset repair put a buffer behind
+  three gates of the control port's read data, which carry ``CORE_READY`` up the west column.
 * Chain hops: the hop budget holds no wire, and nothing lies between two tiles, as in the L. The
   registers of the top that feed tile 0's chain inputs (the loader and the ``psum_in_valid``
   stage) and that take tile 5's outputs (the output stage) are on the main tree, within the 0.8 ns
   of skew, not on the tiles' buffer. The top times those paths with propagated clocks against the
   tile's model, so their margin is the sign-off slack, not a derived budget.
 
-The tile clock pins spread by 0.010 ns after the tree, 0.03 to 0.07 ns at global routing and
-0.017 ns on the final layout, whose stage reports give the figure after each stage.
+The tile clock pins spread by 0.009 ns after the tree, 0.040 ns at global routing and 0.019 ns on
+the final layout of release 8.0, whose stage reports give the figure after each stage.
 
 The spare groups of the strip follow the top's rule (90 um to every register, 30 um from a group's
 centre to its inputs), and the floorplan check holds both on the placed and on the routed strip and
