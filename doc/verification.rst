@@ -107,6 +107,67 @@ one. The bench reads ``STATUS`` after each chirp start and lets the model follow
 shows. In the present design, chirp starts up to 64 edges after the COMMIT response miss the swap,
 and from 65 on they apply it.
 
+Table depth
+~~~~~~~~~~~
+
+The bench takes the depth of the scene tables from the define that sets the top's ``TABLE_WORDS``
+(``SCENE_TABLE_WORDS``, 256 without it). The model's two tables, the scoreboard's decode (a table
+access at word ``TABLE_WORDS`` or above is unmapped and must answer SLVERR) and the stimulus follow
+it. ``test=control`` wraps its fixed table words (70 to 73, 80 to 83, 99 to 104) into the window,
+and ``test=random`` draws its table words within the window and its unmapped reads from 0xA00 to
+0xFFF as well as below the window. One kind of its writes, made at any time with random strobes,
+ranges over 0x800 to 0xFFF in both builds, so in the strip three in four of them land above the
+window and must be refused.
+
+Without the define the L's eleven runs drive the ports exactly as release 6.0's bench did. We
+checked this by hand with a probe bound to the top that hashes every port at both ``clk`` edges:
+each run gives the same hash and the same log on release 6.0's RTL and bench (commit 0d831ba) and
+on this bench with the present RTL.
+
+The strip's design description adds a twelfth run, ``test=window``. It writes every word of both
+tables through the 64-word window and reads both halves back. Every access above the window must
+answer SLVERR, with read data 0, in exactly the edges of an access at 0x014, and leave every table
+word as it was, which the window's read-back checks. These accesses come right after an access of
+word 63 (0x9FC, then 0xA00 and 0xA04, and a write of 0x9FC with a read of 0xA00 in one cycle), at
+0xFF8, 0xFFC and 0xFFF, at every fifth word from 64 on, and at the three aliases of each used scene
+word. Four more fall inside the load of a commit, between its latest start and its earliest end
+(the run prints their edges), four while ``rst_n`` is low and four inside the reload of the
+committed table after it. Two complete scenes go through the window, one into each table, and
+each is committed, applied and compared with the model for 300 samples.
+
+Copies of the RTL with a planted fault in the window, run once under the sign-off command's bench
+check, all fail ``test=window`` and the strip's ``test=random +seed=1``: the decode without its
+mask (0xA00 to 0xFFF fold onto the window), with only bit 6 or only bit 7 of the mask, writes
+decoded without the mask, writes above the window that reach the table but answer SLVERR, and
+the 64-word SRAM without address bit 5. In the copy whose writes reach the table, each such write
+also answers 2 edges later than an unmapped access, which the edge count catches on its own.
+
+.. list-table:: Bench, coverage and mutants at both depths (``signoff run ... --only bench,coverage,mutants -j 4``)
+   :header-rows: 1
+
+   * - Top
+     - Runs, simulation time
+     - Lines, branches
+     - Mutants, all draws
+     - Mutants, control draws
+   * - ``scene_convolver`` (256 words), commit 756d4ae, out folder
+       ``/var/cache/scene_convolver/wt-bench/L-fn``
+     - 11 pass, 4.4 s
+     - 100% (838 of 838), 100% (460 of 460)
+     - 28 of 30 (bar 26), 3 proved equivalent, 3 set aside
+     - 16 of 20 (bar 14), 2 proved equivalent, 1 set aside
+   * - ``scene_convolver_strip`` (64 words), commit b2e9f6b, out folder
+       ``/var/cache/scene_convolver/wt-bench/strip-fn``
+     - 12 pass, 4.3 s
+     - 100% (838 of 838), 100% (460 of 460)
+     - 28 of 30 (bar 26), 3 proved equivalent, 2 set aside
+     - 16 of 20 (bar 14), 2 proved equivalent, 1 set aside
+
+Both hold release 7.0's rates of 93.3% and 80%. The survivors at both depths are the six listed
+below under Results (top 9, 14, 93, 94, 99 and 102; the strip's draw numbers the transport's
+``feed_start`` 15). No mutant of this draw falls in the window's decode, which the planted faults
+above cover instead.
+
 Results
 -------
 
@@ -209,6 +270,11 @@ other nine runs, started by hand in the same way, pass as well.
 RTL. The same run then fails from the first edge::
 
     ERROR edge 1: unknown control output: tvalid 0 tuser 0 awready 0 wready 0 bvalid 0 bresp 00 arready 0 rvalid x rresp 00
+
+``make xprop-strip`` runs the same test on the strip's design description, with its 64-word
+tables. On commit 756d4ae both targets pass, and so do all eleven runs of the L and all twelve of
+the strip started by hand, ``test=window`` among them. ``make xprop-fault`` with the strip's design
+description catches the planted reset fault in the same way.
 
 Scan shift
 ----------
