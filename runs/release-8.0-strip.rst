@@ -228,6 +228,58 @@ fast, 177.15 mW at the 150 MHz workload, a static drop of 0.192% (2.3 mV), no DR
    figures: ... die_area_um2=4.3756e+06 ... wire_length_um=1.1405e+06 power_mw=177.15 period_ns=7.142 setup_slack_ns=0.36102 hold_slack_ns=0.088218
    SIGNOFF PASS scene_convolver_strip: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The bench at two depths
+-----------------------
+
+The bench takes the table depth from the same define as the top (``SCENE_TABLE_WORDS``, 256
+without it), and the strip's design description adds ``test=window`` as its twelfth run
+(`Verification`, section Table depth). The L's eleven runs keep release 6.0's tests and checks: a
+probe that hashed every port at both ``clk`` edges gave the same hash and log for each of them on
+release 6.0's RTL and bench and on this bench with the present RTL. ``git diff 0d831ba -- tb/``
+holds these hunks, each for the reason given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File, hunk
+     - Change
+     - Why it had to change
+   * - ``scene_model.sv`` @@ -9
+     - ``TABLE_WORDS`` from ``SCENE_TABLE_WORDS``, else 256
+     - the one place where the bench learns the depth
+   * - ``scene_model.sv`` @@ -83, -141, -266
+     - the model's tables and the copies of them are ``TABLE_WORDS`` long
+     - the model's tables must have the build's depth
+   * - ``scene_scoreboard.sv`` @@ -187
+     - a table address is mapped only below word ``TABLE_WORDS``
+     - SLVERR is the expected answer above the strip's window; with 256 words the result is the old one
+   * - ``scene_convolver_tb.sv`` @@ -294
+     - ``window_word`` (a word modulo the depth) and ``unmapped_address`` (on from 0xA00 after 0x7FC)
+     - both give the old values with 256 words, and keep the strip's fixed words and unmapped draws in range
+   * - ``scene_convolver_tb.sv`` @@ -957, -981
+     - words 99 to 104 of the offsets test wrapped into the window
+     - they lay above the strip's window
+   * - ``scene_convolver_tb.sv`` @@ -1276
+     - ``test=control``'s table loops end at ``TABLE_WORDS``, its strobe words 70 to 73 and split-write words 80 to 83 are wrapped
+     - the strip's ``test=control`` failed at 0xA18
+   * - ``scene_convolver_tb.sv`` @@ -1661
+     - ``test=window`` and its tasks
+     - the strip's new run; no run of the L calls them
+   * - ``scene_convolver_tb.sv`` @@ -1693, -1706
+     - ``test=random`` draws its table words below ``TABLE_WORDS``, and its unmapped reads also from 0xA00 up with 64 words
+     - the strip's random runs failed at 0xA60 and 0xC6C
+   * - ``scene_convolver_tb.sv`` @@ -2205
+     - ``window`` in the test dispatcher
+     - to start the new run
+
+Both tops keep release 7.0's rates: 100% of lines and branches, and 28 of 30 and 16 of 20 mutants
+caught at each depth. The survivors are the same six at both, all listed in `Verification`
+(section Results), so no new survivor needed a test. No mutant of the draw fell in the window's
+decode. Six faults planted by hand in copies of the RTL (the decode's mask empty, only bit 6 or
+only bit 7 of it, writes decoded without it, writes above the window that reach the table but
+answer SLVERR, and the 64-word SRAM without address bit 5) each failed ``test=window`` and the
+strip's ``test=random +seed=1``. Those copies are not kept.
+
 The strip against release 7.0's and the L
 -----------------------------------------
 
