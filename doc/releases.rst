@@ -1,6 +1,141 @@
 Releases
 ========
 
+Release 8.0
+-----------
+
+Release 8.0 gives the strip derivative scene tables of 64 words (``RM_IHPSG13_1P_64x64_c2_bm_bist``)
+in place of 256, so that it is no larger than the L's own area (specification, section Strip
+derivative, Table depth). The depth is the top's parameter ``TABLE_WORDS``, 256 unless the define
+``SCENE_TABLE_WORDS`` sets it, which the strip's design description does. The scene-table wrapper
+chooses the macro, and the control port answers 0xA00 to 0xFFF as unmapped with 64 words. The
+bench takes the same define, and the strip's runs add ``test=window``. The plan was reviewed
+before the layout (`Design review`, section Review of the 64-word scene tables), and the strip's
+run record is `Release 8.0: the strip with 64-word scene tables`.
+
+The tile is release 6.0's, byte for byte. The L keeps its 256-word tables and its behaviour at every
+address, but the wrapper's generate block renamed its two scene-table SRAM instances
+(``u_control.u_tables.g_table[t].u_ram.u_ram`` is now
+``u_control.u_tables.g_table[t].u_ram.g_words_256.u_ram``), and the GDS keeps instance names as
+properties. So its GDS differs from release 6.0's in those two names alone: its final DEF is
+release 6.0's but for them, ``make scene_convolver-equiv-release`` proves its synthesized netlist
+equal to release 6.0's, register by register, and it is signed off again.
+
+Release 8.0 is commit eb00858. The flow changes that came with it:
+
+- synthesis, the equivalence reference and the simulator take the design file's defines, and the
+  L's settings take the scene-table master from a level that names its own;
+- the strip's outline: a 100 um west column, a band of 92 um and a 137 um feeder channel, with the
+  transport regions over the band's lower half at both tops, as the L always had them;
+- the reset assertion repair puts a buffer after the slowest gate without a stronger size of a
+  register endpoint that still fails after sizing (the strip's control port read data);
+- ``make faults`` runs every planted fault as one step of ``make signoff``, ``make
+  scene_convolver-equiv-release`` holds the L's netlist to release 6.0's, ``make xprop-strip``
+  runs the four-state bench at 64 words, and the hand-off manifests name the table depth.
+
+None of these changes the L's layout beyond the two names, nor the tile's. Each was followed by a
+rebuild of both whose final DEF was unchanged.
+
+.. list-table:: Release 8.0 GDS
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``scatter_tile.gds``
+     - ``806325da1b3aca7d6d586145f02b98bbe9b703e786972f677ad0c56f838376ac`` (release 6.0's)
+   * - ``scene_convolver.gds``
+     - ``b0277c00b517f815ae08e7f5c481ad42072ed3ad2308b92cb4751376f7991cb4`` (release 6.0's
+       ``c60ecd6b...`` with the two SRAM names)
+   * - ``scene_convolver.gds`` of the strip
+     - ``98605b0b30a92eb96042bfd8ebd8c23614135f5a2fc032339f4344b2d4bc1d7e``
+
+Signed off
+~~~~~~~~~~
+
+All three levels give SIGNOFF PASS in all three modes with every goal met: 29 checks on the tile,
+31 on the L and 31 on the strip, and every own check passes, so ``signoff/pending`` is empty. We
+ran ``make signoff`` and ``make release`` on a clean clone of commit eb00858 (run record `Release
+8.0 from a clean clone`). ``make signoff`` passed all 30 of its steps in 64.2 minutes, its last,
+``make faults``, catching 32 of 32 planted faults. ``make release`` gave SIGNOFF PASS with
+``--release`` at all three levels in 27.6 minutes. The landing check passed with an
+empty HOME on a second clean clone of the same commit (22 of 22 steps in 17.7 minutes, beside the
+``make signoff`` run). The tile's and the L's figures are release 6.0's, since their layouts are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scene_convolver_strip``
+     - Run
+   * - Outline, die area (goal; limit)
+     - 4,925.76 x 888.30 um, 4,375,553 um2 (at most 4,376,000; the limit 4,380,000)
+     - ``make release``
+   * - Setup slack at slow, ``func`` and ``func_150``
+     - +0.759, +0.361 ns
+     - ``make release``
+   * - Hold slack at fast, every mode
+     - +0.088 ns
+     - ``make release``
+   * - The flow's own setup and hold slack, 140 and 150 MHz
+     - +0.335 and +0.006 ns, hold +0.031 ns
+     - ``make flow-slack``
+   * - Power at full load at 150 MHz (goal); ``make power`` at 140 and 150 MHz (goals)
+     - 177.15 mW (183.5); 167.46 mW (170.3) and 179.42 mW (183.5)
+     - ``make release``, ``make power-goals``
+   * - Static IR drop at the 150 MHz workload
+     - 0.192% (2.3 mV)
+     - ``make release``
+   * - DRC, LVS, antennas, detailed routing
+     - clean
+     - ``make release``
+   * - Global routing's end state
+     - no gcell edge over the adjusted capacity
+     - ``make route-overflow``
+   * - Coverage, mutants caught (all, control)
+     - 100%, 100%, 93.3%, 80%
+     - ``make release``
+   * - Own checks
+     - floorplan and scan 69 of 69, scan shift of 13,433 flip-flops, the four-state run at 64
+       words, views 636 of 636 and the tile's views at the strip's loads 986 of 986 at each corner,
+       flat timing 107 of 107, reset assertion in all three modes (worst port +0.388 ns in
+       ``func_150``), clock phase 0.162 and 0.146 ns, cell count 13,390, pins 169 against release
+       2.0's form and the strip's own reference
+     - ``make signoff``
+
+Release 7.0's strip
+~~~~~~~~~~~~~~~~~~~
+
+Release 7.0's strip, with 256-word tables, is rebuilt from its release commit, whose design
+description of the strip is the L's and whose scripts place the 256-word SRAMs:
+
+.. code-block:: text
+
+   git clone REPOSITORY scene_convolver_7_0
+   cd scene_convolver_7_0
+   git checkout 952a01d
+   make strip-gds NUM_THREADS=8
+   make signoff-scene_convolver_strip NUM_THREADS=8
+
+The first make builds the tile too, and gives the strip's GDS of SHA-256 ``79b4dc05...`` (release
+7.0, below). Its sign-off configuration reads the strip's limits of the time, so its lock check
+fails on ``signoff/scene_convolver_strip.limits.toml``, whose die area limit release 8.0 lowered
+(``signoff lock`` on a checkout of 952a01d gave LOCK FAIL naming that file alone), while every
+other check runs as it did for release 7.0. The strip's build of that commit was not run again
+for release 8.0.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+Release 7.0's list stands, less the strip's global routing, which now ends with no edge over, and
+the reset repair against the reset check, whose figures now name what each rests on (runs, Reset
+assertion timing). In addition:
+
+- the table depth is checked at 64 and 256 words only, the two values the design descriptions set;
+  other values of ``TABLE_WORDS`` are not rejected at elaboration;
+- the L's GDS is not byte for byte release 6.0's (the two SRAM names above);
+- the strip's feeder group has +0.006 ns at 150 MHz on the flow's own timing, the smallest margin
+  of any group (+0.361 ns at sign-off).
+
 Release 7.0
 -----------
 

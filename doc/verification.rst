@@ -142,27 +142,26 @@ decoded without the mask, writes above the window that reach the table but answe
 the 64-word SRAM without address bit 5. In the copy whose writes reach the table, each such write
 also answers 2 edges later than an unmapped access, which the edge count catches on its own.
 
-.. list-table:: Bench, coverage and mutants at both depths (``signoff run ... --only bench,coverage,mutants -j 4``)
+.. list-table:: Bench, coverage and mutants at both depths (clean-clone ``make signoff`` of release 8.0, commit eb00858)
    :header-rows: 1
 
    * - Top
-     - Runs, simulation time
+     - Runs
      - Lines, branches
      - Mutants, all draws
      - Mutants, control draws
-   * - ``scene_convolver`` (256 words), commit 756d4ae, out folder
-       ``/var/cache/scene_convolver/wt-bench/L-fn``
-     - 11 pass, 4.4 s
+   * - ``scene_convolver`` (256 words)
+     - 11 pass
      - 100% (838 of 838), 100% (460 of 460)
-     - 28 of 30 (bar 26), 3 proved equivalent, 3 set aside
-     - 16 of 20 (bar 14), 2 proved equivalent, 1 set aside
-   * - ``scene_convolver_strip`` (64 words), commit b2e9f6b, out folder
-       ``/var/cache/scene_convolver/wt-bench/strip-fn``
-     - 12 pass, 4.3 s
+     - 28 of 30 (bar 26), 3 proved equivalent
+     - 16 of 20 (bar 14), 2 proved equivalent
+   * - ``scene_convolver_strip`` (64 words)
+     - 12 pass
      - 100% (838 of 838), 100% (460 of 460)
-     - 28 of 30 (bar 26), 3 proved equivalent, 2 set aside
-     - 16 of 20 (bar 14), 2 proved equivalent, 1 set aside
+     - 28 of 30 (bar 26), 3 proved equivalent
+     - 16 of 20 (bar 14), 2 proved equivalent
 
+All runs of a top together take under 5 seconds of simulation.
 Both hold release 7.0's rates of 93.3% and 80%. The survivors at both depths are the six listed
 below under Results (top 9, 14, 93, 94, 99 and 102; the strip's draw numbers the transport's
 ``feed_start`` 15). No mutant of this draw falls in the window's decode, which the planted faults
@@ -171,7 +170,7 @@ above cover instead.
 Results
 -------
 
-.. list-table:: Coverage and mutants, all ten runs
+.. list-table:: Coverage and mutants, every run of each level
    :header-rows: 1
 
    * - Level
@@ -182,19 +181,28 @@ Results
    * - ``scene_convolver``
      - 100% (838 of 838)
      - 100% (460 of 460)
-     - 28 of 30 caught (bar 26), 3 proved equivalent, 3 set aside
-     - 16 of 20 caught (bar 14), 1 proved equivalent, 1 set aside
+     - 28 of 30 caught (bar 26), 3 proved equivalent
+     - 16 of 20 caught (bar 14), 2 proved equivalent
+   * - ``scene_convolver_strip``
+     - 100% (838 of 838)
+     - 100% (460 of 460)
+     - 28 of 30 caught (bar 26), 3 proved equivalent
+     - 16 of 20 caught (bar 14), 2 proved equivalent
    * - ``scatter_tile``
      - 100% (396 of 396)
      - 100% (299 of 299)
      - 27 of 30 caught (bar 26), 1 proved equivalent
      - 18 of 20 caught (bar 14)
 
-These are release 5.0's figures (``make release`` on a clean clone of commit cecbeb7), the same as release 4.0's, since the RTL did not change. Sign-off draws its mutants from the RTL, so a changed RTL gets a new draw. Release
+These are release 8.0's figures (``make signoff`` on a clean clone of commit eb00858). The top's
+rates are release 4.0's to 7.0's, at both table depths; the tile's RTL has not changed since
+release 4.0. Sign-off draws its mutants from the RTL, so a changed RTL gets a new draw. Release
 3.0 caught 29 of 30 and 17 of 20 at the top and 26 of 30 and 16 of 20 at the tile. The tile's
 rates rose to 90% and 90%. The top's fell to 93.3% and 80%, below release 3.0's 96.7% and 85%,
-and the bench is locked from release 4.0 on, so it cannot take a better test. The two new kinds
-of survivor at the top are listed below with the others (top 14 and 94).
+and the bench was locked from release 4.0 to 7.0, so it could not take a better test. The two new
+kinds of survivor at the top are listed below with the others (top 14 and 94). Release 8.0's bench
+is no longer locked, and its draws at both depths leave the same six survivors as before, each
+explained below, so none needed a new test.
 
 The top's draw caught 28 of 30 before the last run of ``test=core_reset`` was added. That run
 catches a mutant that sets ``await_clear`` in the loader after any apply, even one of a reloaded
@@ -272,7 +280,7 @@ RTL. The same run then fails from the first edge::
     ERROR edge 1: unknown control output: tvalid 0 tuser 0 awready 0 wready 0 bvalid 0 bresp 00 arready 0 rvalid x rresp 00
 
 ``make xprop-strip`` runs the same test on the strip's design description, with its 64-word
-tables. On commit 756d4ae both targets pass, and so do all eleven runs of the L and all twelve of
+tables, and is a step of ``make signoff``. On release 8.0 both targets pass, and so do all eleven runs of the L and all twelve of
 the strip started by hand, ``test=window`` among them. ``make xprop-fault`` with the strip's design
 description catches the planted reset fault in the same way.
 
@@ -776,4 +784,4 @@ Figures
      - ``test=swap``
    * - Coverage and mutants
      - see Results
-     - all ten runs
+     - every run of the level

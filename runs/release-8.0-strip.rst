@@ -8,7 +8,9 @@ the smaller tables to the closed layout, and compares it with release 7.0's stri
 
 Every figure is from the working build of the commits named, on the flow's own timing in
 ``func_150`` at slow (the flow reads the constraints at 6.666 ns) unless a row says otherwise.
-Sign-off figures come from the strip's sign-off run on the closed layout (commit ecc3679).
+Sign-off figures come from the strip's sign-off run on the closed layout (the build of commit
+1f71a7f, whose layout is that of ecc3679 and of release 8.0, eb00858: the clean clone of release
+8.0 gave the same GDS).
 Release 7.0's figures are those of its clean clone (952a01d), and the L's come from the same
 build as the strip's.
 
