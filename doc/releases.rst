@@ -59,7 +59,8 @@ ran ``make signoff`` and ``make release`` on a clean clone of commit eb00858 (ru
 ``make faults``, catching 32 of 32 planted faults. ``make release`` gave SIGNOFF PASS with
 ``--release`` at all three levels in 27.6 minutes. The landing check passed with an
 empty HOME on a second clean clone of the same commit (22 of 22 steps in 17.7 minutes, beside the
-``make signoff`` run). The tile's and the L's figures are release 6.0's, since their layouts are.
+``make signoff`` run), and alone on e4dc285, the release with its documents (13.3 minutes). The
+tile's and the L's figures are release 6.0's, since their layouts are.
 
 .. list-table::
    :header-rows: 1

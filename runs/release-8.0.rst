@@ -26,6 +26,9 @@ clean-clone ``make signoff``.
    * - ``.ci/run`` (landing check) on eb00858, empty HOME
      - 22 of 22 steps passed, exit 0
      - 17.7 minutes, beside the clean-clone ``make signoff``
+   * - ``.ci/run`` on e4dc285 (the release with its documents), empty HOME
+     - 22 of 22 steps passed, exit 0
+     - 13.3 minutes, alone
 
 The verdict lines of ``make signoff``::
 

@@ -120,7 +120,8 @@ adjusted capacity, so `signoff/pending` is empty. Release 8.0 is commit eb00858.
 in all three modes, every goal met, every own check passing and 32 of 32 planted faults caught
 (`make faults`), and `make release` passed the release bars at all three levels in 27.6 minutes
 ([runs/release-8.0.rst](runs/release-8.0.rst)). The landing check passed with an empty HOME on a
-second clean clone of eb00858 (22 of 22 steps in 17.7 minutes, beside the `make signoff` run).
+second clean clone of eb00858 (22 of 22 steps in 17.7 minutes, beside the `make signoff` run),
+and alone on e4dc285, the release with its documents (22 of 22 in 13.3 minutes).
 How the strip compares with release 7.0's and with the L is in its run record, section The strip
 against release 7.0's and the L.
 
