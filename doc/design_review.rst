@@ -691,9 +691,9 @@ The reader found eight faults, and the plan was fixed for each, or the row says 
        build. The probe also rests on an error response.
      - medium
      - The interface brackets the read by the sticky ``CORE_RESET`` flag (clear it, read 0xA00,
-       read ``EVENTS``, start again if it is set) and says that the host's bus must take SLVERR
-       as an answer. A constant status bit was not added, because the release changes no RTL
-       beyond the table depth, the wrapper and the window.
+       read ``EVENTS``, start again if that read answers SLVERR or the flag is set) and says that
+       the host's bus must take SLVERR as an answer. A constant status bit was not added, because
+       the release changes no RTL beyond the table depth, the wrapper and the window.
      - ``test=window`` of the strip (SLVERR at 0xA00 with the core out of reset, while ``rst_n``
        is low and in the reload after it); the L's ``test=control`` reads words 64 to 255 with OKAY
    * - R42

@@ -119,17 +119,19 @@ Ports: ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil
 
 The slave serves one transaction at a time. A write is accepted when both ``s_axil_awvalid`` and
 ``s_axil_wvalid`` are high. ``s_axil_awready`` and ``s_axil_wready`` are then high together for one
-cycle. A read is accepted with ``s_axil_arready`` high for one cycle. When a write and a read are
-waiting in the same cycle, the write is accepted first, and the read is accepted only after the
-write's response has been given (``s_axil_bvalid`` high). A read of a register written by the
+cycle. A read is accepted with ``s_axil_arready`` high for one cycle. Each ready is low in every
+other cycle. When a write and a read are waiting in the same cycle, the write is accepted first,
+and the read is accepted only after the write's response has been given (``s_axil_bvalid``
+high). A read of a register written by the
 preceding write therefore returns the new value. Each response is held until its ready is high.
 Every output of the port comes straight from a register, and no input reaches an output in the
 same cycle.
 
 While ``cfg_rst_n`` is low, the port accepts nothing and all its valid and ready outputs are low.
-While ``rst_n`` is low, accesses marked "core" below are accepted and answered with SLVERR (reads
-return 0), and have no effect. An access that is waiting for the core when ``rst_n`` is asserted
-is answered with SLVERR. Whether such a write took effect is not defined.
+While ``CORE_READY`` is 0, that is while ``rst_n`` is low and on the first ``clk`` edge after its
+release, accesses marked "core" below are accepted and answered with SLVERR (reads return 0), and
+have no effect. An access that is waiting for the core when ``rst_n`` is asserted is answered
+with SLVERR. Whether such a write took effect is not defined.
 
 Registers
 ~~~~~~~~~
@@ -156,7 +158,8 @@ Bits not listed read 0.
      - RO
      - no
      - 0 ``ACTIVE_TABLE`` (table holding the running scene), 1 ``COMMITTED``, 2 ``SCENE_VALID``,
-       3 ``CORE_READY`` (``rst_n`` released). Other bits 0.
+       3 ``CORE_READY``, cleared when ``rst_n`` is asserted and set on the first ``clk`` edge after
+       its release. Other bits 0.
    * - 0x008
      - ``COMMIT``
      - RW
@@ -175,7 +178,7 @@ Bits not listed read 0.
      - yes
      - 0 ``STREAMING`` (periods running), 1 ``LOADING`` (from a load's first table read to its
        end), 2 ``LOADED`` (scene in the tiles' shadow registers, waiting for a chirp start). A
-       commit that waits for the quiet time after a swap shows neither.
+       commit that waits for the quiet time after an application shows neither.
    * - 0x800 to 0xFFF (0x800 to 0x9FF with 64-word tables)
      - ``TABLE``
      - RW
@@ -195,13 +198,19 @@ after the one that puts the saturated sample on ``m_axis``, so it can be read fr
 For example, a clipped sample whose ``m_axis_tvalid`` rises at edge 100 sets ``SATURATED`` at
 edge 101. A clear against the event follows the rule for every flag below.
 
+``UNDERRUN`` and ``MISSED_SWAP`` are set on the ``clk`` edge after the one that captured the
+period's transfer (for a zero sample, the edge that ended the period's first cycle), and
+``PHASE_ERROR`` on the edge after the one that captured the dropped transfer.
+
 Scene table and records
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Two tables of 64-bit words hold two scenes. One is active (its scene runs in the core) and
 the host writes the other, the inactive one, through the window. ``COMMIT`` hands the inactive table
-to the core. The core loads it into shadow registers and applies it at the next chirp start, when
-the tables swap roles, ``COMMITTED`` clears and ``SCENE_VALID`` is set.
+to the core. The core loads it into shadow registers and applies it at the next chirp start. The
+tables swap roles, ``COMMITTED`` clears and ``SCENE_VALID`` is set on the ``cfg_clk`` edge 2 or 3
+``clk`` cycles after the edge that captured the chirp-start sample (for a zero sample, the edge
+that ended the period's first cycle).
 
 .. list-table:: Record layout (``t`` tile 0 to 5, ``s`` scatterer 0 to 7)
    :header-rows: 1
@@ -268,8 +277,8 @@ bracketed by the sticky ``CORE_RESET`` flag:
 
 #. write 0x8 to ``EVENTS`` to clear ``CORE_RESET``, and wait for ``CORE_READY`` in ``STATUS``;
 #. read 0xA00;
-#. read ``EVENTS``. If ``CORE_RESET`` is set, start again. Otherwise OKAY means 256 words and
-   SLVERR means 64.
+#. read ``EVENTS``. If the read answers SLVERR or ``CORE_RESET`` is set, start again. Otherwise
+   OKAY at 0xA00 means 256 words and SLVERR means 64.
 
 The host's bus must take SLVERR as an answer and not as a fault, which every unmapped address
 needs as well.
@@ -287,14 +296,18 @@ Outcomes where requests meet
    * - Table write or read while ``rst_n`` is low
      - SLVERR, no effect, read data 0.
    * - Table read while the core loads the committed table (which is the inactive one)
-     - The read waits for the load's access to that word to finish and returns the stored word.
-       Reads are never refused for this reason. The wait is at most 100 ``clk`` cycles.
+     - The read waits until the load has finished its reads of that table, and returns the stored
+       word. Reads are never refused for this reason. The response comes at most 100 ``clk``
+       cycles after the read's acceptance.
    * - Table write against a load
      - Cannot meet. The core loads only the committed table, which refuses writes, or after
        ``rst_n`` the active table, which the window never reaches.
-   * - Table read within 4 ``clk`` cycles of a swap
-     - Returns the word of either table. Outside that window it returns the inactive table, as
-       ``STATUS.ACTIVE_TABLE`` shows.
+   * - Table access or ``COMMIT`` against a swap
+     - Judged by the roles and ``COMMITTED`` as they stand before the edge that accepts it. An
+       access accepted up to and on the edge on which the roles change sees the old roles: a table
+       read returns the word of the table being applied, a table write is refused with SLVERR, and
+       a ``COMMIT`` is answered OKAY with no effect. One accepted after that edge acts on the new
+       inactive table.
    * - ``COMMIT`` while ``rst_n`` is low
      - SLVERR, not committed.
    * - Write and read of one register in the same cycle
@@ -303,12 +316,15 @@ Outcomes where requests meet
      - The clear acts on one ``clk`` edge between the write's acceptance and its response, and an
        event on that edge leaves the flag set. Seen from the port, an event between acceptance
        and response may or may not be cleared, and an event after the response always shows.
-   * - ``EVENTS`` read against an event
-     - A flag set on an edge before the read's acceptance always shows. A flag set on the edge of
-       the read's response or later never does, and one set in between may or may not.
+   * - Read of a register against a change of it (``STATUS``, ``COMMIT``, ``EVENTS``,
+       ``CORE_STATUS``)
+     - The read returns the value before the edge that accepts it, which is also the edge on which
+       its response starts. A change on an earlier edge always shows, and a change on that edge or
+       later never does.
    * - Chirp start while a load is pending and not finished
      - No swap. ``MISSED_SWAP`` is set. The scene is applied at the first chirp start after the
-       load has finished.
+       load has finished. A load is pending from the response to its ``COMMIT`` write, or from the
+       release of ``rst_n`` for a reload, until a chirp start applies it, the quiet time included.
    * - Chirp start with no load pending
      - Nothing is applied. No flag.
 
@@ -316,10 +332,11 @@ Loads
 ~~~~~
 
 A load starts at the latest of: the response to the ``COMMIT`` write, the release of ``rst_n``,
-and 16 ``clk`` cycles after the previous swap. It takes at least 40 and at most 100 ``clk``
-cycles, and ``CORE_STATUS.LOADED`` shows its end. A chirp start accepted 100 cycles or more after
-the load started therefore applies the scene, and one accepted within 40 cycles of the start
-cannot.
+and the end of the quiet time, 16 ``clk`` cycles after the previous application of a scene, with
+or without a swap of roles. ``rst_n`` ends the quiet time. A load takes at least 40 and at most
+100 ``clk`` cycles, and ``CORE_STATUS.LOADED`` shows its end. A chirp start accepted 100 cycles or
+more after the load started therefore applies the scene, and one accepted within 40 cycles of the
+start cannot.
 
 Scan ports
 ----------
@@ -358,7 +375,11 @@ The configuration state (``ACTIVE_TABLE``, ``COMMITTED``, ``SCENE_VALID``) survi
 the core reloads the scene that is to run next: the committed table if ``COMMITTED`` is 1, else
 the active table if ``SCENE_VALID`` is 1, else nothing, so that a block whose host has never
 committed a scene keeps its output at zero. A reloaded active table is applied at the next chirp
-start without a swap of roles.
+start without a swap of roles. A ``COMMIT`` before that ends the reload, and the committed table is
+loaded instead and applied with a swap. If ``rst_n`` is asserted after the edge that captured a
+chirp-start sample that applies a committed scene and before the edge on which the roles change,
+the swap is lost: the roles, ``COMMITTED`` and ``SCENE_VALID`` stay as they were, and the
+committed table is reloaded.
 
 ``cfg_rst_n`` alone clears the control port, ``ACTIVE_TABLE`` (table 0 active), ``COMMITTED`` and
 ``SCENE_VALID``. The core goes on running the scene in its tiles, and ``EVENTS``, which lives in
@@ -369,8 +390,8 @@ the core is cancelled, and no later chirp start applies the shadow registers or 
 until a new commit has been fully loaded.
 The one exception is a chirp-start sample whose decision falls in the first ``clk`` cycle after
 ``cfg_rst_n`` is asserted: its transfer was captured before the reset, and it may still apply a
-loaded scene. The roles are cleared all the same, so the host commits again after any
-``cfg_rst_n``.
+loaded scene, or set ``MISSED_SWAP`` if a load was in progress. The roles are cleared all the
+same, so the host commits again after any ``cfg_rst_n``.
 
 scatter_tile ports
 ------------------

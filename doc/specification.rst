@@ -309,8 +309,9 @@ interface, section scatter_tile ports). When the chain has settled, the load is 
 the scene. It marks the chirp-start token so that each stage copies its shadow values as the
 sample passes (``feed_start`` for the tiles), and reports the swap to the ``cfg_clk`` domain,
 which toggles ``ACTIVE_TABLE`` (only for a committed table), clears ``COMMITTED`` and sets
-``SCENE_VALID``. The loader starts no new load until 16 cycles after a swap, by when tile 5 has
-copied its shadows (11 cycles after the decision).
+``SCENE_VALID``. After each application, with or without a swap of roles, the loader starts no
+new load for 16 cycles (the quiet time in the interface, section Loads), by when tile 5 has copied
+its shadows (11 cycles after the decision).
 
 Clocks and resets
 -----------------
